@@ -1,0 +1,372 @@
+=====================================================
+Mayon IRC Sweep Correlator and Interference Rejector
+=====================================================
+
+1 Description
+=============
+
+The block ``irc`` receives radar sweeps from the video processor, keeps the
+most recent sweeps in SRAM banks, removes interference from other radars by a
+range-displacement test and integrates the live sweep with the stored ones.
+It passes two integrated range cells per clock to the scan converter. It is
+one flat level in IHP SG13G2, clocked at 118 MHz (8.47 ns), with
+``NUM_BANKS`` single-port RM_IHPSG13_1P_512x64_c2_bm_bist macros. The
+parameter ``NUM_BANKS`` lies between 6 and 10 and is set from the first
+synthesis (section 12). Throughput does not depend on it.
+
+The ports, beat formats, registers and reset behaviour seen at the boundary
+are specified in the companion document *Mayon IRC Ports and Registers*. This
+document specifies the function, the pipeline and the physical plan.
+
+2 Sweep processing
+==================
+
+2.1 Sweeps and ranges
+---------------------
+
+A sweep is a header beat and 1,024 data beats, carrying raw cells 0 to 2,047
+of 12 bits. The header gives the interval since the previous transmit and the
+range offset ``off`` (0 to 7). Range cell i of a sweep is its raw cell
+i + ``off``, and a raw cell past 2,047 reads as zero. Output beat k carries
+range cells 2k and 2k+1.
+
+2.2 Banks and stored sweeps
+---------------------------
+
+Each sweep is written, in raw order, into one bank, which holds 512 words of
+four 16-bit cells. The cell format is given in the following table.
+
+========= ===============================================================
+Bits      Content
+========= ===============================================================
+[11:0]    Amplitude, zero where the live cell was gated
+[12]      Hit flag, set when the received amplitude is at or above
+          ``HIT_THRESHOLD``, whether or not the cell was gated
+[13]      Set where the live cell was gated
+[15:14]   Zero
+========= ===============================================================
+
+Raw cells before range zero (raw cells 0 to ``off`` - 1) are stored ungated,
+so that the span test of a later sweep near range zero sees them.
+
+Banks are written in rotation. The bank being written is chosen at the header
+of a sweep, is marked invalid at that header, and takes the sweep's offset.
+When the sweep's 1,024th data beat is accepted the bank becomes valid with an
+age of zero, and the write pointer moves to the next bank. A sweep that is
+ended early leaves its bank invalid, and the next sweep writes the same bank.
+At every accepted header each bank's age increases by the header's interval,
+saturating at 2^24 - 1.
+
+A stored sweep b takes part in a live sweep when, at that sweep's header, the
+bank is valid, is not the bank being written and has an age of at most
+``WINDOW``. Such a bank is called counted.
+
+2.3 Return flags and the gating test
+------------------------------------
+
+For range cell i and a counted bank b with offset ``off_b``, the span is raw
+cells i + ``off_b`` - 2 to i + ``off_b`` + 2 of that bank. The bank has a return
+at i when any hit flag in the span is set. When the span reaches outside raw
+cells 0 to 2,047, the bank is left out of the test at that cell. The count at
+i is the number of counted banks whose span lies inside the sweep and holds no
+hit flag.
+
+The live cell i, of amplitude ``A``, is gated when ``MIN_COUNT`` is not zero,
+``A`` is at or above ``STRONG_THRESHOLD`` and the count is at or above
+``MIN_COUNT``. A gated cell sets its output flag and enters the integrator as
+zero. Because the stored hit flag follows the received amplitude, a real
+target that was gated once still shows as a return in later sweeps.
+
+2.4 Weighted mean
+-----------------
+
+Each sweep has one weight for the live sweep, ``w_live`` = table[0], and one
+for each bank. A counted bank of age ``age_b`` has the weight
+table[min(``age_b`` >> ``AGE_SHIFT``, 15)], and every other bank has the
+weight zero. The weight sum ``W`` = ``w_live`` + the sum of the bank weights
+lies between 0 and 2,805. The reciprocal ``R`` is computed once per sweep as
+floor(2^24 / ``W``), and as zero when ``W`` is zero.
+
+For range cell i, ``S`` = ``w_live`` * ``A_live`` + the sum over banks of
+``w_b`` * ``a_b``, where ``A_live`` is the live amplitude after gating and
+``a_b`` is the stored amplitude at raw cell i + ``off_b`` (zero past raw cell
+2,047). The output value is (``S`` * ``R``) >> 20, an unsigned 12.4 number.
+Because ``S`` is at most 4,095 ``W`` and ``R`` at most 2^24 / ``W``, the value
+never exceeds 65,520 and needs no saturation. Since ``R`` is fixed for the
+sweep, the output gain follows neither the stagger nor the number of valid
+banks.
+
+2.5 Sweep boundaries and framing errors
+---------------------------------------
+
+The settings of a sweep (thresholds, minimum count, counted banks, weights,
+reciprocal, offsets) are captured when its header is taken by the sequencer
+and travel with the sweep, so the tail of a sweep is processed with its own
+settings while the next sweep has started. A header that arrives before the
+1,024th data beat ends the current sweep early. The output of the ended sweep
+stops after the beats received, live cells past them read as zero, and
+``SHORT_SWEEPS`` counts it. Data beats outside a sweep are dropped and counted
+in ``STRAY_BEATS``.
+
+3 Configuration
+===============
+
+Settings are written over AXI into staging registers in the ``cfg_clk``
+domain. A write of 1 to ``CONTROL.COMMIT`` copies every staging register into
+the committed set in one ``cfg_clk`` cycle. The core loads the whole committed
+set into a sweep's settings at each header. A half-written table is therefore
+never seen by a sweep, writes after a commit wait for the next commit, and a
+core reset alone needs no new commit, since the next header reloads the
+committed set. The loading edge is given in *Mayon IRC Ports and Registers*,
+section 5.
+
+``cfg_clk`` is ``core_clk`` divided by two at the clock root and rises with
+it, so paths between the domains are timed with one ``core_clk`` period and
+need no synchroniser.
+
+4 Pipeline and latency
+======================
+
+4.1 Look-ahead and flush
+------------------------
+
+Range alignment needs raw cells up to four beats ahead of the output beat, so
+the look-ahead holds five beats: the output position and four beats behind
+it. It advances when a beat enters it. In a cycle in which no beat enters, the
+stages that hold beats of an ended sweep advance toward the output position
+and the next sweep's beats keep their places, so the last four beats of a
+sweep leave without waiting for the next one and no empty slot enters a sweep.
+A sweep has ended once its 1,024th data beat or the next header has been
+accepted. The bank windows (section 5) advance with the output position.
+Every stage after the look-ahead advances each cycle with a valid bit and never
+stalls.
+
+4.2 Stages
+----------
+
+The stages that a beat passes at full rate are given in the following table.
+Cycle 0 is the cycle in which the beat is accepted.
+
+====== =========== ================================================================
+Cycle  Unit        Stage
+====== =========== ================================================================
+1      vin         Port register (ungated)
+2      vin         Holding register (ungated), read by the gated sequencer
+3      vin         Sequencer: header decode, beat count, framing, sweep settings
+4      vin         Transport east along the band
+5-9    corr        Look-ahead, five positions; beat k reaches the output position
+                   when beat k+4 enters
+10     corr, bank  Live realignment; bank window cells and return flags
+11     corr        Transport from the channel mouths to the hub
+12     corr        Count of banks without a return, gating decision
+13     integ       Products of weights and amplitudes
+14     integ       Adder tree, first half
+15     integ       Adder tree, second half, sum ``S``
+16     integ       Product ``S`` * ``R`` and normalisation
+17     vout        Transport east, output buffer write
+18     vout        Output register, ``vo_valid`` high
+====== =========== ================================================================
+
+The latency L is therefore 18 cycles, within the limit of 20. The sweep writer
+takes the gating decision from cycle 12 and writes the bank in cycle 14 or
+later.
+
+4.3 Sweep settings
+------------------
+
+The sequencer takes a header in cycle 3. At that edge it updates the ages and
+loads the committed set. The weights, the weight sum and the reciprocal follow
+in a pipeline that ends before data beat 0 of the same sweep reaches cycle 16,
+which at full rate is 14 cycles after the header was taken. The reciprocal is a
+restoring division with three quotient bits per stage. Settings of up to three
+sweeps are held at once (the sweep leaving the pipeline, the sweep being
+processed and the next one). When all three places are in use ``vi_ready`` is
+held low, which only happens with sweeps shorter than the pipeline.
+
+5 Memory organisation and bank access
+=====================================
+
+5.1 Bank slice
+--------------
+
+Each bank slice holds its SRAM behind the wrapper ``irc_sram``, a capture
+register under the read data pins, a write data register, a write queue of
+four words, a read queue of three words, a window of three words, head
+registers with words 0 to 3 of the stored sweep, and the return flag logic.
+Only the 13 bits of each cell that processing uses (amplitude and hit flag)
+are captured. ``A_BM`` is tied high, ``A_BIST_EN`` low and ``A_DLY`` high.
+
+5.2 Access schedule
+-------------------
+
+The single port serves one access per cycle, with reads first. A sweep is
+written one word every two beats, in raw order, by the sweep writer. The head
+registers take words 0 to 3 as they are written, so a bank needs no read at
+the start of a sweep. At each header leaving the look-ahead, the window is
+loaded from the head registers and reads resume at word 4, ahead of need,
+keeping the read queue full. The window advances one word every two beats.
+Reads never reach a word of the current sweep that is still in the write
+queue, because the only bank written during a sweep is not read in it, and
+its tail words are read about a thousand cycles after they are written.
+
+5.3 Realignment
+---------------
+
+For output beat k the window of bank b presents raw cells
+2k + ``off_b`` - 2 to 2k + ``off_b`` + 3. From them it forms the two stored
+amplitudes and the two return flags, with a bank whose span leaves the sweep
+marked as having a return, so the correlator counts it out. Each bank sends 26
+bits a beat to the hub.
+
+6 Flow control
+==============
+
+The output buffer has 24 entries, at least L plus the five cycles of credit
+return. The video input holds one credit for each entry. A credit is taken in
+every cycle in which ``vi_ready`` is high, given back one cycle later when no
+beat came or the beat was dropped, and otherwise given back when the beat's
+output leaves the block. ``vi_ready`` is high only while a credit is free, so
+the buffer never overflows and no stage after the look-ahead stalls.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are given in the following table. Each domain has a clock
+multiplexer ``irc_clock_mux`` at its root, which selects ``scan_clk`` when
+``scan_mode`` is high.
+
+=========== ========= ======= ================================================
+Clock       Period    Mode    Sinks
+=========== ========= ======= ================================================
+core_clk    8.47 ns   func    Every core register and SRAM
+cfg_clk     16.94 ns  func    AXI slave and register file
+scan_clk    40 ns     shift   Every register, through both root multiplexers
+=========== ========= ======= ================================================
+
+7.2 Modes
+---------
+
+In mode ``func``, ``scan_mode`` and ``scan_en`` are low. In mode ``shift`` both
+are high. ``scan_mode`` changes only while the clocks are stopped.
+
+7.3 Resets
+----------
+
+Each reset has its own synchroniser ``irc_reset_sync`` in its domain, which
+samples the pin with two stages, so assertion and release both happen at
+clock edges. A reset first closes the domain's ports and then resets its
+registers two cycles later, so no port accepts a transfer while the logic
+behind it is in reset and the other domain only ever samples register outputs
+that changed at a clock edge. Under ``scan_mode`` the internal resets are held
+inactive. The sequence, the minimum lengths and what each domain does while
+the other is in reset are given in *Mayon IRC Ports and Registers*, section 6.
+
+8 Clock gating and trunk
+========================
+
+8.1 Regions
+-----------
+
+Between bursts the block idles for most of each interval, so every unit has a
+clock gate of its own. The regions are given in the following table.
+
+========== ================ ============================================================
+Region     Tap              Gated registers
+========== ================ ============================================================
+vin        West band end    Sequencer, sweep settings, transport
+corr       Hub              Look-ahead, realignment, correlator, sweep writer
+integ      Hub              Weights, reciprocal, products, adder tree, normalisation
+bank b     Half-channel     SRAM, capture, queues, window, head registers
+vout       East band end    Output buffer and output port registers
+cfg        South spine      Staging and committed registers, status read-back
+========== ================ ============================================================
+
+Registers that must see an arriving transfer stay ungated: the video input
+port and holding registers with the credit logic, the AXI channel registers,
+the enable registers and the reset synchronisers.
+
+8.2 Gate enables
+----------------
+
+Each gate is an ``irc_clock_gate`` (sg13g2_slgcp_1, test enable on ``scan_en``)
+placed at its tap. Its enable comes from a register placed beside the gate,
+clocked from an ungated branch balanced to the leaves, and computed one cycle
+ahead from registered state. The enable register changes about 0.4 ns after
+the leaves' edge, while the gate's latch is closed, and has most of a period
+to reach the gate. The ``vout`` gate stays open while ``vo_valid`` is high.
+
+8.3 Trunk
+---------
+
+Each domain has one trunk from its root multiplexer at the south end of the
+spine up to a hub at the die centre. Taps leave the hub for the two band ends
+and the four half-channels, and the ``cfg`` tap leaves the trunk on the south
+spine. The leaf tree of each region is built below its gate. The plan aims at
+2.2 ns of insertion delay at every sink of both domains, so that the two
+clocks arrive together, against the limits of 2.7 ns insertion and 0.6 ns
+skew per domain. The trunk is buffered on upper metal with a non-default rule
+of double width and spacing. Its estimated delay and the tap coordinates are
+given in section 9.4.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+Utilisation counts the standard cells and macros of the synthesised netlist,
+before scan, tree and repair, over the core area. The outline is sized for 53%
+with a die 1.4 times as wide as it is tall, and is fixed at RTL freeze from the
+measured area.
+
+9.2 Macros
+----------
+
+The macros stand in two columns against the west and east core edges, with
+``NUM_BANKS`` / 2 rows in each. Rows face each other in pairs across a channel,
+pins toward the channel. Banks are numbered west then east from the north row
+down. Between the columns a spine runs from the south to the north edge, and a
+band between the middle rows runs from the west to the east edge.
+
+9.3 Regions and pins
+--------------------
+
+Each bank slice lies in its half-channel under its macro's pins. Correlator and
+integrator sit at the hub, where band and channels meet. The video input is at
+the west end of the band and its pins on the west edge, the video output at the
+east end with its pins on the east edge. The configuration unit and the clock,
+reset, test and AXI pins are at the south end of the spine.
+
+9.4 Trunk estimate
+------------------
+
+The estimate of the trunk's delay at the floorplan is recorded with the run
+that made it in the runs table.
+
+10 Power
+========
+
+Signal routing uses Metal2 to Metal5 and the supply grid Metal1 to TopMetal1.
+Nothing is drawn on TopMetal2, which carries the chip grid. The grid has Metal1
+rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins,
+and vertical TopMetal1 straps. The block's supply pins are its TopMetal1
+straps, fed where the chip's TopMetal2 grid crosses them, as stated in the
+integration notes. The static IR drop limit is 3% on each rail.
+
+11 Test
+=======
+
+Scan uses sg13g2_sdfrbp flip-flops in eight chains of about equal length, each
+within one clock domain, ordered by placement, none ending on a synchroniser's
+first stage. SRAMs are not scanned. Scan shift is timed at 40 ns in mode
+``shift``.
+
+12 Size
+=======
+
+The size target is 31,000 logic cells (buffers and ties aside) in the
+synthesised netlist. ``NUM_BANKS`` is set from the first synthesis to come
+nearest that figure. The counts are recorded in the runs table.
