@@ -84,7 +84,8 @@ Each sweep has one weight for the live sweep, ``w_live`` = table[0], and one
 for each bank. A counted bank of age ``age_b`` has the weight
 table[min(``age_b`` >> ``AGE_SHIFT``, 15)], and every other bank has the
 weight zero. The weight sum ``W`` = ``w_live`` + the sum of the bank weights
-lies between 0 and 2,805. The reciprocal ``R`` is computed once per sweep as
+lies between 0 and 255 ``NUM_BANKS``, since the bank being written never
+counts. The reciprocal ``R`` is computed once per sweep as
 floor(2^24 / ``W``), and as zero when ``W`` is zero.
 
 For range cell i, ``S`` = ``w_live`` * ``A_live`` + the sum over banks of
