@@ -160,10 +160,11 @@ Cycle  Unit        Stage
 10     corr, bank  Live realignment; bank window cells and return flags
 11     corr        Transport from the channel mouths to the hub
 12     corr        Count of banks without a return, gating decision
-13     integ       Products of weights and amplitudes
-14     integ       Adder tree, first half
-15     integ       Adder tree, second half, sum ``S``
-16     integ       Product ``S`` * ``R`` and normalisation
+13     integ       Products of weights and amplitudes, reduced to three
+                   carry-save rows
+14     integ       Sum ``S``
+15     integ       Product ``S`` * ``R``, reduced to three carry-save rows
+16     integ       Final addition and normalisation
 17     vout        Transport east, output buffer write
 18     vout        Output register, ``vo_valid`` high
 ====== =========== ================================================================
@@ -177,12 +178,18 @@ later.
 
 The sequencer takes a header in cycle 3. At that edge it updates the ages and
 loads the committed set. The weights, the weight sum and the reciprocal follow
-in a pipeline that ends before data beat 0 of the same sweep reaches cycle 16,
-which at full rate is 14 cycles after the header was taken. The reciprocal is a
-restoring division with three quotient bits per stage. Settings of up to three
-sweeps are held at once (the sweep leaving the pipeline, the sweep being
-processed and the next one). When all three places are in use ``vi_ready`` is
-held low, which only happens with sweeps shorter than the pipeline.
+in a pipeline that completes ``R`` 10 cycles later. The reciprocal is a
+restoring division with three quotient bits in each of eight stages. At full
+rate data beat 0 of the same sweep reads ``R`` at least two cycles after it is
+complete.
+
+Settings of up to four sweeps are held at once in settings places. A place
+stays in use until the header of the following sweep has passed the last stage
+that reads settings. ``vi_ready`` is held low whenever a further header could
+find no free place, counting the headers in the port and holding registers and
+one possible acceptance in each of the current and the next cycle. At full
+rate two places are in use, so this happens only with sweeps shorter than the
+pipeline.
 
 5 Memory organisation and bank access
 =====================================
@@ -191,24 +198,32 @@ held low, which only happens with sweeps shorter than the pipeline.
 --------------
 
 Each bank slice holds its SRAM behind the wrapper ``irc_sram``, a capture
-register under the read data pins, a write data register, a write queue of
-four words, a read queue of three words, a window of three words, head
-registers with words 0 to 3 of the stored sweep, and the return flag logic.
+register under the read data pins, a write queue of two words whose head
+drives the macro's data pins, a read queue of three words, a window of three
+words, head registers with words 0 to 3 of the stored sweep, and the return
+flag logic.
 Only the 13 bits of each cell that processing uses (amplitude and hit flag)
 are captured. ``A_BM`` is tied high, ``A_BIST_EN`` low and ``A_DLY`` high.
 
 5.2 Access schedule
 -------------------
 
-The single port serves one access per cycle, with reads first. A sweep is
-written one word every two beats, in raw order, by the sweep writer. The head
+The single port serves one access per cycle, with reads first. The read of
+word 4 at a header goes first, and any other read waits one cycle after a
+read, so a write always finds a free cycle within two. A sweep is written one
+word every two beats, in raw order, by the sweep writer. The head
 registers take words 0 to 3 as they are written, so a bank needs no read at
 the start of a sweep. At each header leaving the look-ahead, the window is
 loaded from the head registers and reads resume at word 4, ahead of need,
 keeping the read queue full. The window advances one word every two beats.
 Reads never reach a word of the current sweep that is still in the write
 queue, because the only bank written during a sweep is not read in it, and
-its tail words are read about a thousand cycles after they are written.
+its tail words are read about a thousand cycles after they are written. The
+only bank that is read while it has writes waiting is the one that the last
+complete sweep wrote, from the next header on. Its last word enters the queue
+at most three cycles after that header, so two entries suffice; a third would
+need reads in three successive cycles, which only three headers in successive
+cycles could cause, and three such headers fill the settings places first.
 
 5.3 Realignment
 ---------------

@@ -1,0 +1,395 @@
+// ============================================================================
+// irc_integ.sv
+// Weighted integrator with per-sweep normalisation
+// ============================================================================
+
+module irc_integ #(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  output logic                       active_next,
+
+  input  logic                       set_load,
+  input  logic                       set_load_next,
+  input  logic [1:0]                 set_slot,
+  input  logic [NUM_BANKS-1:0]       set_counted,
+  input  logic [NUM_BANKS*24-1:0]    set_age,
+  input  logic [4:0]                 set_age_shift,
+  input  logic [127:0]               set_weights,
+
+  input  logic                       in_valid,
+  input  logic                       in_valid_next,
+  input  logic                       in_header,
+  input  logic [22:0]                in_header_data,
+  input  logic [1:0]                 in_slot,
+  input  logic [23:0]                in_live,
+  input  logic [1:0]                 in_flag,
+  input  logic [NUM_BANKS*24-1:0]    in_bank,
+
+  output logic                       out_valid,
+  output logic                       out_header,
+  output logic [31:0]                out_data,
+  output logic [1:0]                 out_flag,
+  output logic                       header_done
+);
+
+  // --------------------------------------------------------------------------
+  // Carry-save reduction
+  // --------------------------------------------------------------------------
+
+  // Term 0 is the live cell, term 1 + b is bank b. Every weight bit gives one
+  // partial product row, and the rows are reduced by levels of full adders.
+  // Written out like this the stages map about 1.5 ns faster at the slow
+  // corner than with the synthesis tool's own multiply and sum mapping.
+  localparam int PLACES       = 4;
+  localparam int TERMS        = NUM_BANKS + 1;
+  localparam int PRODUCT_ROWS = 8 * TERMS;
+  localparam int SCALE_ROWS   = 24;
+  localparam int MAX_ROWS     = PRODUCT_ROWS;
+  localparam int MAX_LEVELS   = 12;
+
+  // S is below 4095 * 2805 < 2^24 and S * R below 4095 * 2^24 < 2^36, so
+  // both sums are formed modulo those powers of two without error.
+  localparam logic [35:0] SUM_MASK   = 36'h0_00FF_FFFF;
+  localparam logic [35:0] SCALE_MASK = 36'hF_FFFF_FFFF;
+
+  typedef logic [35:0] row_t;
+  typedef logic [MAX_ROWS-1:0][35:0] row_set_t;
+
+  function automatic int rows_after_level(input int rows);
+    if (rows > 2) begin
+      return 2 * (rows / 3) + rows % 3;
+    end
+    return rows;
+  endfunction
+
+  function automatic int levels_to(input int rows, input int target);
+    int count;
+    int levels;
+    count  = rows;
+    levels = 0;
+    for (int level = 0; level < MAX_LEVELS; level++) begin
+      if (count > target) begin
+        count  = rows_after_level(count);
+        levels = levels + 1;
+      end
+    end
+    return levels;
+  endfunction
+
+  function automatic int rows_after(input int rows, input int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < MAX_LEVELS; level++) begin
+      if (level < levels) begin
+        count = rows_after_level(count);
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic row_set_t compress(input row_set_t rows, input int count, input row_t mask);
+    row_set_t result;
+    int       groups;
+    groups = count / 3;
+    for (int i = 0; i < MAX_ROWS; i++) begin
+      result[i] = '0;
+    end
+    for (int g = 0; g < MAX_ROWS / 3; g++) begin
+      if (g < groups) begin
+        result[2*g]   = (rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2]) & mask;
+        result[2*g+1] = ((rows[3*g] & rows[3*g+1] | rows[3*g+2] & (rows[3*g] ^ rows[3*g+1])) << 1) & mask;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (k < count % 3) begin
+        result[2*groups+k] = rows[3*groups+k];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic row_set_t reduce(input row_set_t rows, input int count, input int levels, input row_t mask);
+    row_set_t current;
+    int       remaining;
+    current   = rows;
+    remaining = count;
+    for (int level = 0; level < MAX_LEVELS; level++) begin
+      if (level < levels) begin
+        current   = compress(current, remaining, mask);
+        remaining = rows_after_level(remaining);
+      end
+    end
+    return current;
+  endfunction
+
+  // Rows kept at each register, chosen to balance the four stages
+  localparam int PRODUCT_LEVELS = levels_to(PRODUCT_ROWS, 3);
+  localparam int PRODUCT_KEPT   = rows_after(PRODUCT_ROWS, PRODUCT_LEVELS);
+  localparam int SUM_LEVELS     = levels_to(PRODUCT_KEPT, 2);
+  localparam int SCALE_LEVELS   = levels_to(SCALE_ROWS, 3);
+  localparam int SCALE_KEPT     = rows_after(SCALE_ROWS, SCALE_LEVELS);
+  localparam int RESULT_LEVELS  = levels_to(SCALE_KEPT, 2);
+
+  // --------------------------------------------------------------------------
+  // Declarations
+  // --------------------------------------------------------------------------
+
+  logic [PLACES-1:0][TERMS-1:0][7:0] place_weights;
+  logic [PLACES-1:0][24:0]           place_reciprocal;
+  logic                              total_valid;
+  logic [1:0]                        total_slot;
+  logic [11:0]                       weight_sum;
+  logic                              weights_busy;
+  logic                              reciprocal_busy;
+
+  // Stage 1, partial products in carry-save form
+  logic                              product_valid;
+  logic                              product_header;
+  logic [22:0]                       product_header_data;
+  logic [1:0]                        product_slot;
+  logic [1:0]                        product_flag;
+  logic [1:0][PRODUCT_KEPT-1:0][23:0] product_rows;
+
+  // Stage 2, weighted sum S
+  logic                              sum_stage_valid;
+  logic                              sum_stage_header;
+  logic [22:0]                       sum_stage_header_data;
+  logic [1:0]                        sum_stage_slot;
+  logic [1:0]                        sum_stage_flag;
+  logic [1:0][23:0]                  weighted_sum;
+
+  // Stage 3, S * R in carry-save form
+  logic                              scale_valid;
+  logic                              scale_header;
+  logic [22:0]                       scale_header_data;
+  logic [1:0]                        scale_flag;
+  logic [1:0][SCALE_KEPT-1:0][35:0]  scale_rows;
+
+  row_set_t                          product_next [2];
+  row_set_t                          sum_next [2];
+  row_set_t                          scale_next [2];
+  row_set_t                          result_next [2];
+  logic [1:0][15:0]                  cell_value;
+
+  // --------------------------------------------------------------------------
+  // Sweep settings
+  // --------------------------------------------------------------------------
+
+  irc_sweep_weights #(
+    .NUM_BANKS (NUM_BANKS),
+    .PLACES    (PLACES)
+  ) u_weights (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .set_load      (set_load),
+    .set_slot      (set_slot),
+    .set_counted   (set_counted),
+    .set_age       (set_age),
+    .set_age_shift (set_age_shift),
+    .set_weights   (set_weights),
+    .place_weights (place_weights),
+    .total_valid   (total_valid),
+    .total_slot    (total_slot),
+    .weight_sum    (weight_sum),
+    .busy          (weights_busy)
+  );
+
+  irc_reciprocal #(
+    .PLACES (PLACES)
+  ) u_reciprocal (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .load             (total_valid),
+    .slot             (total_slot),
+    .divisor          (weight_sum),
+    .place_reciprocal (place_reciprocal),
+    .busy             (reciprocal_busy)
+  );
+
+  // --------------------------------------------------------------------------
+  // Stage 1, products
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      row_set_t rows;
+      for (int i = 0; i < MAX_ROWS; i++) begin
+        rows[i] = '0;
+      end
+      for (int t = 0; t < TERMS; t++) begin
+        logic [11:0] amplitude;
+        logic [7:0]  weight;
+        if (t == 0) begin
+          amplitude = in_live[12*lane +: 12];
+        end else begin
+          amplitude = in_bank[24*(t-1) + 12*lane +: 12];
+        end
+        weight = place_weights[in_slot][t];
+        for (int j = 0; j < 8; j++) begin
+          if (weight[j]) begin
+            rows[8*t+j] = 36'(amplitude) << j;
+          end
+        end
+      end
+      product_next[lane] = reduce(rows, PRODUCT_ROWS, PRODUCT_LEVELS, SUM_MASK);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid       <= 1'b0;
+      product_header      <= 1'b0;
+      product_header_data <= '0;
+      product_slot        <= '0;
+      product_flag        <= '0;
+      product_rows        <= '0;
+    end else begin
+      product_valid       <= in_valid;
+      product_header      <= in_valid & in_header;
+      product_header_data <= in_header_data;
+      product_slot        <= in_slot;
+      product_flag        <= in_flag;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int i = 0; i < PRODUCT_KEPT; i++) begin
+          product_rows[lane][i] <= product_next[lane][i][23:0];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2, weighted sum
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      row_set_t rows;
+      for (int i = 0; i < MAX_ROWS; i++) begin
+        rows[i] = '0;
+      end
+      for (int i = 0; i < PRODUCT_KEPT; i++) begin
+        rows[i] = 36'(product_rows[lane][i]);
+      end
+      sum_next[lane] = reduce(rows, PRODUCT_KEPT, SUM_LEVELS, SUM_MASK);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_stage_valid       <= 1'b0;
+      sum_stage_header      <= 1'b0;
+      sum_stage_header_data <= '0;
+      sum_stage_slot        <= '0;
+      sum_stage_flag        <= '0;
+      weighted_sum          <= '0;
+    end else begin
+      sum_stage_valid       <= product_valid;
+      sum_stage_header      <= product_header;
+      sum_stage_header_data <= product_header_data;
+      sum_stage_slot        <= product_slot;
+      sum_stage_flag        <= product_flag;
+      for (int lane = 0; lane < 2; lane++) begin
+        weighted_sum[lane] <= 24'(sum_next[lane][0] + sum_next[lane][1]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3, scaling by the reciprocal
+  // --------------------------------------------------------------------------
+
+  // The last read of the settings places, so a header leaving this stage
+  // frees the place of the sweep before it
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      row_set_t    rows;
+      logic [24:0] reciprocal;
+      reciprocal = place_reciprocal[sum_stage_slot];
+      for (int i = 0; i < MAX_ROWS; i++) begin
+        rows[i] = '0;
+      end
+      for (int j = 0; j < SCALE_ROWS; j++) begin
+        if (weighted_sum[lane][j]) begin
+          rows[j] = 36'(reciprocal) << j;
+        end
+      end
+      scale_next[lane] = reduce(rows, SCALE_ROWS, SCALE_LEVELS, SCALE_MASK);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_valid       <= 1'b0;
+      scale_header      <= 1'b0;
+      scale_header_data <= '0;
+      scale_flag        <= '0;
+      scale_rows        <= '0;
+    end else begin
+      scale_valid       <= sum_stage_valid;
+      scale_header      <= sum_stage_header;
+      scale_header_data <= sum_stage_header_data;
+      scale_flag        <= sum_stage_flag;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int i = 0; i < SCALE_KEPT; i++) begin
+          scale_rows[lane][i] <= scale_next[lane][i];
+        end
+      end
+    end
+  end
+
+  assign header_done = scale_header;
+
+  // --------------------------------------------------------------------------
+  // Stage 4, normalised output
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      row_set_t rows;
+      for (int i = 0; i < MAX_ROWS; i++) begin
+        rows[i] = '0;
+      end
+      for (int i = 0; i < SCALE_KEPT; i++) begin
+        rows[i] = scale_rows[lane][i];
+      end
+      result_next[lane] = reduce(rows, SCALE_KEPT, RESULT_LEVELS, SCALE_MASK);
+      cell_value[lane]  = 16'((result_next[lane][0] + result_next[lane][1]) >> 20);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      out_header <= 1'b0;
+      out_data   <= '0;
+      out_flag   <= '0;
+    end else begin
+      out_valid  <= scale_valid;
+      out_header <= scale_header;
+      if (scale_header) begin
+        out_data <= {9'd0, scale_header_data};
+        out_flag <= 2'b00;
+      end else begin
+        out_data <= {cell_value[1], cell_value[0]};
+        out_flag <= scale_flag;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Clock gate enable
+  // --------------------------------------------------------------------------
+
+  assign active_next = set_load_next
+                     | set_load
+                     | weights_busy
+                     | reciprocal_busy
+                     | in_valid_next
+                     | in_valid
+                     | product_valid
+                     | sum_stage_valid
+                     | scale_valid;
+
+endmodule
