@@ -4,7 +4,7 @@
 // ============================================================================
 
 module irc #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 6
 ) (
   input  logic        core_clk,
   input  logic        cfg_clk,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module irc_cfg #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 6
 ) (
   input  logic                      cfg_clk,
   input  logic                      cfg_gclk,
@@ -142,7 +142,6 @@ module irc_cfg #(
   logic [31:0] staged_write_value;
   logic [9:0]  read_word;
   logic [31:0] read_value;
-  logic        read_error;
 
   // --------------------------------------------------------------------------
   // Decode helpers
@@ -158,6 +157,17 @@ module irc_cfg #(
                | (word == WORD_WEIGHT1)
                | (word == WORD_WEIGHT2)
                | (word == WORD_WEIGHT3);
+  endfunction
+
+  function automatic logic is_readable(input logic [9:0] word);
+    is_readable = is_staging(word)
+                | (word == WORD_ID)
+                | (word == WORD_CONTROL)
+                | (word == WORD_STATUS)
+                | (word == WORD_SHORT_SWEEPS)
+                | (word == WORD_STRAY_BEATS)
+                | (word == WORD_SWEEPS)
+                | ((word >= WORD_BANK_STATUS) & (word < WORD_BANK_STATUS + 10'(NUM_BANKS)));
   endfunction
 
   function automatic logic [31:0] field_mask(input logic [9:0] word);
@@ -348,7 +358,6 @@ module irc_cfg #(
 
   always_comb begin
     read_value = 32'd0;
-    read_error = 1'b0;
     case (read_word)
       WORD_ID:               read_value = ID_VALUE;
       WORD_CONTROL:          read_value = 32'd0;
@@ -365,12 +374,11 @@ module irc_cfg #(
       WORD_SHORT_SWEEPS:     read_value = core_in_reset ? 32'd0 : {16'd0, short_sweeps};
       WORD_STRAY_BEATS:      read_value = core_in_reset ? 32'd0 : {16'd0, stray_beats};
       WORD_SWEEPS:           read_value = core_in_reset ? 32'd0 : sweeps;
-      default:               read_error = 1'b1;
+      default:               read_value = 32'd0;
     endcase
 
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (read_word == WORD_BANK_STATUS + 10'(b)) begin
-        read_error = 1'b0;
         if (!core_in_reset) begin
           read_value = {bank_valid[b], 4'd0, bank_offset[3*b +: 3], bank_age[24*b +: 24]};
         end
@@ -396,7 +404,7 @@ module irc_cfg #(
       rvalid_q  <= rvalid_next;
       if (ar_handshake) begin
         rdata_q <= read_value;
-        rresp_q <= read_error ? RESP_SLVERR : RESP_OKAY;
+        rresp_q <= is_readable(read_word) ? RESP_OKAY : RESP_SLVERR;
       end
     end
   end

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module irc_lookahead #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 6
 ) (
   input  logic                                gclk,
   input  logic                                rst_n,

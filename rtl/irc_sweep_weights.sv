@@ -4,7 +4,7 @@
 // ============================================================================
 
 module irc_sweep_weights #(
-  parameter int NUM_BANKS = 8,
+  parameter int NUM_BANKS = 6,
   parameter int PLACES    = 4
 ) (
   input  logic                                      clk,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module irc_vin #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 6
 ) (
   input  logic                                clk,
   input  logic                                gclk,

@@ -1,0 +1,101 @@
+# =============================================================================
+# bench.mk
+# Testbench runs and four-state simulation
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+KIT_REF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS   := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+KIT_CELLS     := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+design_list    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))$(1)))")
+RTL_FILES     := $(call design_list,['files'])
+BENCH_FILES   := $(call design_list,['bench']['files'])
+
+# -----------------------------------------------------------------------------
+# bench: every run of design.json, built and judged as sign-off does
+# -----------------------------------------------------------------------------
+
+BENCH_DIR     := build/tb/bench
+BENCH_PERIOD  := 8.47
+BENCH_FLAGS   := --cc --main --exe --timing --timescale 1ns/1ps --prefix Vbench -o bench \
+                 --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+                 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+                 -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY=
+
+.PHONY: bench xcheck xcheck-fault
+
+$(BENCH_DIR)/obj/bench: $(RTL_FILES) $(BENCH_FILES) tb/irc_tb_cells.sv design.json
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) --top-module irc_tb --Mdir $(BENCH_DIR)/obj \
+	  tb/irc_tb_cells.sv $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1)
+	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(BENCH_DIR)/compile.log 2>&1 \
+	  || (grep -m 20 'error' $(BENCH_DIR)/compile.log; exit 1)
+
+# A run passes when its last line is BENCH PASS and nothing failed on the
+# way. The report that Verilator prints at $finish starts with a dash.
+bench: $(BENCH_DIR)/obj/bench
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	  > $(BENCH_DIR)/runs.txt
+	@status=0; total=0; \
+	while IFS= read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(BENCH_DIR)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/bench +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	     ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; status=1; \
+	  fi; \
+	  printf '%-28s %-5s %6.2f s\n' "$$name" $$verdict $$seconds; \
+	done < $(BENCH_DIR)/runs.txt; \
+	printf '%-28s %-5s %6.2f s\n' "all runs" "" $$total; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# xcheck: four-state simulation of the reset with Icarus Verilog
+# -----------------------------------------------------------------------------
+
+# The RTL by default. XCHECK_NETLIST=file runs the same check on a netlist.
+XCHECK_DIR     := build/tb/xcheck
+XCHECK_FLAGS   := -g2012 -gno-specify -DFUNCTIONAL -s irc_xcheck_tb
+XCHECK_NETLIST ?=
+XCHECK_DESIGN  := $(if $(XCHECK_NETLIST),$(XCHECK_NETLIST),$(RTL_FILES))
+
+# The kit's cell models use timing-check constructs that Icarus does not
+# support, reported as "sorry" lines; -gno-specify leaves them out.
+xcheck: $(XCHECK_DESIGN) tests/xcheck/irc_xcheck_tb.sv
+	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	iverilog $(XCHECK_FLAGS) -o $(XCHECK_DIR)/xcheck.vvp $(KIT_CELLS) $(SRAM_MODELS) $(XCHECK_DESIGN) \
+	  tests/xcheck/irc_xcheck_tb.sv > $(XCHECK_DIR)/compile.log 2>&1; \
+	  status=$$?; grep -v 'sorry:' $(XCHECK_DIR)/compile.log | head -20; exit $$status
+	vvp -n $(XCHECK_DIR)/xcheck.vvp | tee $(XCHECK_DIR)/xcheck.log
+	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# The same check on a copy whose core reset pin is tied off, so that no core
+# register is ever reset. This target succeeds only when the check fails.
+XCHECK_FAULT   := build/tb/xcheck_fault
+
+xcheck-fault: $(XCHECK_DESIGN) tests/xcheck/irc_xcheck_tb.sv tests/xcheck/break_reset.sed
+	@rm -rf $(XCHECK_FAULT) && mkdir -p $(XCHECK_FAULT)/design
+	cp $(XCHECK_DESIGN) $(XCHECK_FAULT)/design/
+	sed -i -f tests/xcheck/break_reset.sed $(addprefix $(XCHECK_FAULT)/design/,$(notdir $(XCHECK_DESIGN)))
+	@cd $(XCHECK_FAULT)/design && ! cmp -s $(abspath $(firstword $(filter %/irc.sv %.v,$(XCHECK_DESIGN)))) \
+	  $(notdir $(firstword $(filter %/irc.sv %.v,$(XCHECK_DESIGN))))
+	iverilog $(XCHECK_FLAGS) -o $(XCHECK_FAULT)/xcheck.vvp $(KIT_CELLS) $(SRAM_MODELS) \
+	  $(addprefix $(XCHECK_FAULT)/design/,$(notdir $(XCHECK_DESIGN))) tests/xcheck/irc_xcheck_tb.sv \
+	  > $(XCHECK_FAULT)/compile.log 2>&1; \
+	  status=$$?; grep -v 'sorry:' $(XCHECK_FAULT)/compile.log | head -20; exit $$status
+	vvp -n $(XCHECK_FAULT)/xcheck.vvp > $(XCHECK_FAULT)/xcheck.log 2>&1 || true
+	@cat $(XCHECK_FAULT)/xcheck.log
+	@grep -q '^XCHECK FAIL' $(XCHECK_FAULT)/xcheck.log
