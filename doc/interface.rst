@@ -123,18 +123,18 @@ Each accepted header and each accepted data beat that belongs to a sweep gives
 exactly one output beat, in the same order. The fields are given in the
 following table.
 
-============ ============== ======================================================
-Beat         Bits           Content
-============ ============== ======================================================
-Header       ``vo_data[19:0]``   Interval, passed through
-Header       ``vo_data[22:20]``  Range offset, passed through
-Header       ``vo_data[31:23]``  Zero
-Header       ``vo_flag``         Zero
-Data k       ``vo_data[15:0]``   Integrated range cell 2k, unsigned 12.4
-Data k       ``vo_data[31:16]``  Integrated range cell 2k+1, unsigned 12.4
-Data k       ``vo_flag[0]``      Range cell 2k was gated as interference
-Data k       ``vo_flag[1]``      Range cell 2k+1 was gated as interference
-============ ============== ======================================================
+============ ==================== ==========================================
+Beat         Bits                 Content
+============ ==================== ==========================================
+Header       ``vo_data[19:0]``    Interval, passed through
+Header       ``vo_data[22:20]``   Range offset, passed through
+Header       ``vo_data[31:23]``   Zero
+Header       ``vo_flag``          Zero
+Data k       ``vo_data[15:0]``    Integrated range cell 2k, unsigned 12.4
+Data k       ``vo_data[31:16]``   Integrated range cell 2k+1, unsigned 12.4
+Data k       ``vo_flag[0]``       Range cell 2k was gated as interference
+Data k       ``vo_flag[1]``       Range cell 2k+1 was gated as interference
+============ ==================== ==========================================
 
 3 Transfer rules
 ================
