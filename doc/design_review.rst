@@ -64,4 +64,5 @@ port budgets are given against the mean clock arrival at the block's
 registers, as the specification's limits state, so the insertion delay does
 not count against the budget. What remains is the skew of the ``vi_ready``
 register against the mean, the clock-to-output and the wire to the west edge.
-@C4
+At placement (runs record P3) the output has 1.533 ns of setup slack at the
+slow corner, which is left for that skew once the tree is built.

@@ -359,8 +359,13 @@ reset, test and AXI pins are at the south end of the spine.
 9.4 Trunk estimate
 ------------------
 
-The estimate of the trunk's delay at the floorplan is recorded with the run
-that made it in the runs table.
+At the floorplan the trunk was estimated as a single path on Metal5 at double
+width and spacing, buffered every 600 um at the slow corner, over the 2.39 mm
+from the clock pins to the farthest bank gate of the eight-bank outline. The
+estimate is 0.83 ns at the gate input, 1.05 ns at its output and 1.96 ns at the
+far end of the macro through three leaf levels of fanout 8, against the limit
+of 2.7 ns (runs record P3). The six-bank outline is smaller, so the figure is
+an upper estimate.
 
 10 Power
 ========

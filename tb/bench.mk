@@ -49,8 +49,8 @@ bench: $(BENCH_DIR)/obj/bench
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/obj/bench +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
 	  code=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  total=$$(echo "$$total + $$seconds" | bc); \
+	  seconds=$$(awk -v from=$$start -v to=$$(date +%s.%N) 'BEGIN { printf "%.2f", to - from }'); \
+	  total=$$(awk -v sum=$$total -v add=$$seconds 'BEGIN { printf "%.2f", sum + add }'); \
 	  if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
 	     ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
 	    verdict=PASS; \

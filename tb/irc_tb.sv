@@ -114,6 +114,7 @@ module irc_tb;
 
   initial begin
     bench = new(bus);
+    bench.drive_idle();
     copy_inputs();
     bench.run();
   end

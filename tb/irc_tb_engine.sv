@@ -159,6 +159,7 @@ package irc_tb_engine_pkg;
     bit           read_pending;
     bit           axi_jitter;
     bit           bench_started;
+    bit           monitoring;
     bit           abort;
 
     // ========================================================================
@@ -343,6 +344,7 @@ package irc_tb_engine_pkg;
     // design, so the model's open sweep is cut where the outputs stopped
     function void core_reset_bookkeeping();
       core_booked = 1'b1;
+      monitoring  = 1'b1;
       if (model == null) return;
       push_ready_beats(1'b1);
       model.flush_open_sweep();
@@ -550,6 +552,10 @@ package irc_tb_engine_pkg;
     function void video_handshakes();
       bit accept;
       bit take;
+
+      // Outputs are judged only once the first reset has closed the ports,
+      // because every register may start from any value
+      if (!monitoring) return;
 
       if (s_vo_valid === 1'b1 && (p_vo_valid !== 1'b1 || vo_taken_previous)) record_presentation();
 
@@ -841,9 +847,15 @@ package irc_tb_engine_pkg;
 
       // Ready rules
       if (!closed && !cfg_pin_low && cfg_close_edge < 0 && bench_started) begin
-        if (s_awready !== !holds_address) fail($sformatf("axi_awready %b while the slave holds an address: %0b", s_awready, holds_address));
-        if (s_wready !== !holds_data) fail($sformatf("axi_wready %b while the slave holds data: %0b", s_wready, holds_data));
-        if (s_arready !== !read_pending) fail($sformatf("axi_arready %b while a read response is pending: %0b", s_arready, read_pending));
+        if (s_awready !== !holds_address) begin
+          fail($sformatf("axi_awready %b while the slave holds an address: %0b", s_awready, holds_address));
+        end
+        if (s_wready !== !holds_data) begin
+          fail($sformatf("axi_wready %b while the slave holds data: %0b", s_wready, holds_data));
+        end
+        if (s_arready !== !read_pending) begin
+          fail($sformatf("axi_arready %b while a read response is pending: %0b", s_arready, read_pending));
+        end
       end
 
       if (cfg_close_edge >= 0 && cycle >= cfg_close_edge && !cfg_abandoned) begin
@@ -1173,22 +1185,8 @@ package irc_tb_engine_pkg;
     // Start and end of a run
     // ========================================================================
 
-    task start_bench();
-      logic [31:0] id;
-      settings_t reference;
-
-      period_ns     = 8.47;
-      void'($value$plusargs("period_ns=%f", period_ns));
-      error_limit   = ERROR_LIMIT;
-      void'($value$plusargs("error_limit=%d", error_limit));
-      trace_from    = -1;
-      trace_to      = -1;
-      void'($value$plusargs("trace_from=%d", trace_from));
-      void'($value$plusargs("trace_to=%d", trace_to));
-      error_count   = 0;
-      abort         = 1'b0;
-      cycle         = 0;
-      next_cfg_edge = 1'b0;
+    // Both resets low and every other input idle, from time 0
+    function void drive_idle();
       bus.core_rst_n    = 1'b0;
       bus.cfg_rst_n     = 1'b0;
       bus.scan_mode     = 1'b0;
@@ -1209,6 +1207,25 @@ package irc_tb_engine_pkg;
       bus.axi_araddr    = 12'd0;
       bus.axi_arprot    = 3'd0;
       bus.axi_rready    = 1'b0;
+    endfunction
+
+    task start_bench();
+      logic [31:0] id;
+      settings_t reference;
+
+      period_ns     = 8.47;
+      void'($value$plusargs("period_ns=%f", period_ns));
+      error_limit   = ERROR_LIMIT;
+      void'($value$plusargs("error_limit=%d", error_limit));
+      trace_from    = -1;
+      trace_to      = -1;
+      void'($value$plusargs("trace_from=%d", trace_from));
+      void'($value$plusargs("trace_to=%d", trace_to));
+      error_count   = 0;
+      abort         = 1'b0;
+      cycle         = 0;
+      next_cfg_edge = 1'b0;
+      drive_idle();
 
       model                     = null;
       num_banks                 = 0;
@@ -1276,6 +1293,7 @@ package irc_tb_engine_pkg;
       read_pending              = 1'b0;
       axi_jitter                = 1'b1;
       bench_started             = 1'b0;
+      monitoring                = 1'b0;
       add_commit(0, settings_of(staging_reset()));
 
       // Both resets from time 0. Outputs are judged only once the reset has

@@ -965,8 +965,17 @@ package irc_tb_runs_pkg;
           cfg_reset_pulse(random.range(CFG_RESET_MIN, 40));
           wait_cfg_open();
           configure(random_settings());
-        end else if (choice < 95) begin
+        end else if (choice < 93) begin
           configure(random_settings());
+        end else if (choice < 97) begin
+          wait_drained();
+          queue_sweep(stagger_interval(round), random.range(0, 7));
+          wait_drained();
+          full_rate = 1'b1;
+          queue_sweep(stagger_interval(round + 1), random.range(0, 7));
+          queue_sweep(stagger_interval(round + 2), random.range(0, 7));
+          wait_drained();
+          full_rate = 1'b0;
         end else begin
           wait_drained();
           check_status_registers();

@@ -119,8 +119,8 @@ module irc_xcheck_tb;
     if (enabled && $isunknown(value)) begin
       failures++;
       if (failures <= 10) begin
-        if (width == 1) $display("XCHECK: %s is %b at %0t ps, core cycle %0d", name, value[0], $time, cycle);
-        else $display("XCHECK: %s is %b at %0t ps, core cycle %0d", name, value, $time, cycle);
+        if (width == 1) $display("XCHECK: %s is %b at %0.2f ns, core cycle %0d", name, value[0], $realtime, cycle);
+        else $display("XCHECK: %s is %b at %0.2f ns, core cycle %0d", name, value, $realtime, cycle);
       end
     end
   endtask

@@ -1,0 +1,186 @@
+# ============================================================================
+# Makefile
+# Build, flow and sign-off targets of irc
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+THREADS := 4
+
+# Yosys's ABC can stall on a long temporary path
+export TMPDIR := /tmp
+
+# ============================================================================
+# Design and paths
+# ============================================================================
+
+NUM_BANKS ?= $(shell sed -n 's/.*parameter *int *NUM_BANKS *= *\([0-9][0-9]*\).*/\1/p' rtl/irc.sv | head -n 1)
+
+STAMPS        := build/stamps
+SYNTH_WORK    := build/synth
+SYNTH_RESULTS := $(SYNTH_WORK)/results/ihp-sg13g2/irc/base
+SIGNOFF_CONFIG := signoff/irc.toml
+
+export IRC_NETLIST   := $(SYNTH_RESULTS)/1_2_yosys.v
+export IRC_SDC       := constraints/irc_func.sdc
+export IRC_SHIFT_SDC := constraints/irc_shift.sdc
+export IRC_PD        := build/pd
+export IRC_THREADS   := $(THREADS)
+
+# CI places without timing repair
+export IRC_QUICK ?= 0
+
+PLACED_DB := $(IRC_PD)/8_place.odb
+
+ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+            WORK_HOME=$(SYNTH_WORK) NUM_BANKS=$(NUM_BANKS) NUM_CORES=$(THREADS)
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+TOOL_VERSIONS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
+
+# ============================================================================
+# Stamps
+# ============================================================================
+
+# A stage reruns when the hash of its inputs changes, whatever their dates.
+# The stamp NAME.sha is rewritten only when its content changes, and
+# NAME.done is touched once the stage has run on it.
+define hash_inputs
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo "$(3)"; } > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth.tcl $(IRC_SDC)
+
+$(STAMPS)/synth.sha: FORCE
+	$(call hash_inputs,synth,$(SYNTH_INPUTS),NUM_BANKS=$(NUM_BANKS) $(TOOL_VERSIONS))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	test -s $(IRC_NETLIST)
+	touch $@
+
+.PHONY: synth synth-report
+synth: $(STAMPS)/synth.done
+	@grep -A2 'Chip area' $(SYNTH_WORK)/reports/ihp-sg13g2/irc/base/synth_stat.txt
+
+# Timing of the mapped netlist, with ideal clocks and no wires
+synth-report: synth
+	$(ORFS) do-synth-report
+
+# ============================================================================
+# Physical stages
+# ============================================================================
+
+FLOORPLAN_SCRIPTS := floorplan macro_place pin_place scan_replace power_grid
+PLACE_SCRIPTS     := global_place scan_stitch detail_place
+CTS_SCRIPTS       := cts
+ROUTE_SCRIPTS     := global_route detail_route
+FINAL_SCRIPTS     := final
+
+PD_COMMON := flow/pd_load.tcl flow/pd_settings.tcl $(IRC_SDC) $(IRC_SHIFT_SDC)
+
+# Stage NAME after stage UPSTREAM, running the listed flow scripts in order
+define pd_stage
+$(STAMPS)/$(1).sha: $(STAMPS)/$(2).done FORCE
+	$$(call hash_inputs,$(1),$(STAMPS)/$(2).sha $(PD_COMMON) $(3:%=flow/%.tcl),IRC_QUICK=$(IRC_QUICK) $(TOOL_VERSIONS))
+
+$(STAMPS)/$(1).done: $(STAMPS)/$(1).sha
+	@mkdir -p $(IRC_PD)/logs
+	for script in $(3); do \
+	  $(OPENROAD) flow/$$$$script.tcl 2>&1 | tee $(IRC_PD)/logs/$$$$script.log || exit 1; \
+	done
+	touch $$@
+
+.PHONY: $(1)
+$(1): $(STAMPS)/$(1).done
+endef
+
+$(eval $(call pd_stage,floorplan,synth,$(FLOORPLAN_SCRIPTS)))
+$(eval $(call pd_stage,place,floorplan,$(PLACE_SCRIPTS)))
+$(eval $(call pd_stage,cts,place,$(CTS_SCRIPTS)))
+$(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS)))
+$(eval $(call pd_stage,final,route,$(FINAL_SCRIPTS)))
+
+.PHONY: gds all
+gds: final
+all: final
+
+# ============================================================================
+# Testbench
+# ============================================================================
+
+# Icarus does not elaborate parts of the RTL, so the four-state check runs
+# on the synthesised netlist
+XCHECK_NETLIST ?= $(IRC_NETLIST)
+
+$(IRC_NETLIST): $(STAMPS)/synth.done ;
+
+ifneq ($(wildcard tb/bench.mk),)
+include tb/bench.mk
+else
+.PHONY: bench xcheck
+bench xcheck:
+	@echo "tb/bench.mk is missing, so $@ cannot run"
+	@false
+endif
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: check early
+
+check: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The project's own checks, beside the signoff command
+OWN_CHECKS := check xcheck
+
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Coverage and mutants join once every bench run passes
+CI_SIGNOFF := lock,design,bench,coverage,mutants
+
+.PHONY: ci
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
+	$(MAKE) --no-print-directory place early check IRC_QUICK=1
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+.PHONY: clean
+clean:
+	rm -rf $(STAMPS) $(SYNTH_WORK) $(IRC_PD)

@@ -1,0 +1,89 @@
+# ============================================================================
+# pd_settings.tcl
+# Physical design settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilisation        0.53
+set die_aspect         1.4
+set core_margin        10.0
+set site_name          CoreSite
+
+# Every routing layer on the cell grid, so tracks meet the pins
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+set track_layers       {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set sram_master        RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Halos by macro side, channel height from the bank slices at this density
+set halo_pin_side      12.0
+set halo_back_side     8.0
+set halo_spine_side    10.0
+set channel_min        80.0
+set channel_density    0.45
+set band_min           60.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_h        Metal3
+set pin_layer_v        Metal4
+set pin_min_distance   1.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width         0.44
+
+# Metal5 straps every 18 rows, an odd number of row pairs, so that both the
+# VDD and the VSS strap lie over a rail of their own net
+set m5_core_width      2.0
+set m5_core_pitch      68.04
+
+set m5_sram_width      2.0
+set m5_sram_pitch      20.0
+
+# TopMetal1 covers 2 x 6 / 42 = 29% of the core, above the deck's 25% minimum
+set tm1_width          6.0
+set tm1_pitch          42.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chain_count   8
+set scan_flop_map      {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.62
+set signal_layers      {Metal2 Metal5}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_layers         {Metal4 Metal5}
+set root_row_offset      7.56
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100

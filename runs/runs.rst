@@ -1,0 +1,31 @@
+=====================================================
+Mayon IRC Runs
+=====================================================
+
+1 Table of runs
+===============
+
+Every run that decided something is listed below, failed ones too. Timing is
+at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup
+uncertainty; hold is at the fast corner. Before the clock tree the clocks are
+ideal, so hold figures there only show what hold repair must do. Area is the
+standard-cell area of the netlist after synthesis buffers are removed, and
+the die is sized from it at 53% utilisation.
+
+===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
+Run   Stage        NUM_BANKS Logic cells  WNS (ns)  TNS (ns)  Hold (ns)  Overflow DRC   Cell area (um2)
+===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
+P1    Placement    8         86,528       -0.028    -0.11     -0.67      n/a      n/a   1,234,995
+P2    Placement    8         59,778       -0.023    -0.023    -0.675     n/a      n/a   1,064,118
+P3    Placement    6         48,686       -0.020    -0.037    -0.675     n/a      n/a   873,423
+===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
+
+No run has reached the clock tree, routing or GDS yet, so overflow and DRC
+counts are not available.
+
+2 Records
+=========
+
+- ``first-synthesis.rst``: P1, the first synthesis and placement at eight banks
+- ``size-and-banks.rst``: P2 and the choice of ``NUM_BANKS``
+- ``placement-6-banks.rst``: P3, the placed design at six banks
