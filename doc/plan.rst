@@ -324,8 +324,25 @@ spine. The leaf tree of each region is built below its gate. The plan aims at
 2.2 ns of insertion delay at every sink of both domains, so that the two
 clocks arrive together, against the limits of 2.7 ns insertion and 0.6 ns
 skew per domain. The trunk is buffered on upper metal with a non-default rule
-of double width and spacing. Its estimated delay and the tap coordinates are
-given in section 9.4.
+of double width and spacing. Its estimated delay is given in section 9.4.
+
+The taps of the six-bank outline (die 2190.89 x 1564.92 um) are planned at the
+coordinates in the following table, with each region's gate and enable
+register at its tap.
+
+============== ============== =================================================
+Tap            Position (um)  Region
+============== ============== =================================================
+Root           1095, 20       Root multiplexers, south end of the spine
+cfg            1095, 150      cfg
+Hub            1095, 620      corr, integ
+West band      200, 620       vin
+East band      1990, 620      vout
+Channel A, W   400, 1240      bank 0, bank 2
+Channel A, E   1790, 1240     bank 1, bank 3
+South, W       400, 70        bank 4
+South, E       1790, 70       bank 5
+============== ============== =================================================
 
 9 Floorplan
 ===========
@@ -343,7 +360,8 @@ measured area.
 
 The macros stand in two columns against the west and east core edges, with
 ``NUM_BANKS`` / 2 rows in each. Rows face each other in pairs across a channel,
-pins toward the channel. Banks are numbered west then east from the north row
+pins toward the channel. With an odd number of rows, as with six banks, the
+south row faces the south edge and its channel runs along the core edge. Banks are numbered west then east from the north row
 down. Between the columns a spine runs from the south to the north edge, and a
 band between the middle rows runs from the west to the east edge.
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // irc_tb_pkg.sv
-// Testbench types, register map and stimulus helpers
+// Testbench types, register map and stimulus
 // ============================================================================
 
 package irc_tb_pkg;
