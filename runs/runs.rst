@@ -29,3 +29,4 @@ counts are not available.
 - ``first-synthesis.rst``: P1, the first synthesis and placement at eight banks
 - ``size-and-banks.rst``: P2 and the choice of ``NUM_BANKS``
 - ``placement-6-banks.rst``: P3, the placed design at six banks
+- ``verification.rst``: B1, the testbench, coverage and mutants
