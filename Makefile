@@ -141,7 +141,7 @@ endif
 # Checks
 # ============================================================================
 
-.PHONY: check early
+.PHONY: check early clock
 
 check: place
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -149,12 +149,32 @@ check: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
+# Insertion, skew and gated share of each region, one corner a session
+clock: cts
+	for corner in slow fast; do \
+	  IRC_CLOCK_CORNER=$$corner $(OPENROAD) scripts/measure_clock.tcl || exit 1; \
+	done
+
+# ============================================================================
+# Reports and pictures
+# ============================================================================
+
+.PHONY: trunk image
+
+# Trunk delay estimate at the floorplan
+trunk: floorplan
+	$(OPENROAD) flow/trunk_estimate.tcl
+
+# Picture of the placed design for the run records
+image: place
+	QT_QPA_PLATFORM=offscreen IRC_IMAGE=runs/irc_placed.png $(OPENROAD) flow/layout_image.tcl
+
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 # The project's own checks, beside the signoff command
-OWN_CHECKS := check xcheck
+OWN_CHECKS := check clock xcheck
 
 .PHONY: signoff
 signoff: final

@@ -3,7 +3,7 @@ P1: First Synthesis and Placement at Eight Banks
 =====================================================
 
 The first complete RTL was synthesised with ORFS at ``NUM_BANKS`` = 8 and the
-flow's default ABC script, then placed with the project's stages.
+ABC area script (``ABC_AREA`` = 1), then placed with the project's stages.
 
 The netlist held 184,948 cells, of which 98,420 were buffers that ABC leaves
 on almost every net. The floorplan removes them, which left 86,528 logic

@@ -12,7 +12,10 @@ changes followed.
   suffice (plan, section 5.2). The beat index that travelled through seven
   stages is now counted in the sweep writer.
 - Synthesis uses the ABC speed script with Kogge-Stone adders in place of the
-  default mapping, as chosen from trial placements.
+  area script. On one RTL at eight banks the area script gave 75,519 logic
+  cells and a placed WNS of -0.585 ns (TNS -10.00 ns), Yosys's own script
+  55,130 cells and -0.615 ns (TNS -36.75 ns), and the speed script 59,789
+  cells and -0.520 ns (TNS -0.91 ns), all before the final repair settings.
 - ``NUM_BANKS`` was set to 6.
 
 With the first two changes the netlist at eight banks had 59,778 logic cells,

@@ -81,9 +81,3 @@ scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "each reset pin is asynchronous and is sampled by the two-stage synchroniser of its own domain"
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "the reset pins stay asynchronous in shift, while scan_mode holds the synchronised resets inactive"
