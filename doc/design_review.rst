@@ -20,12 +20,12 @@ R2   High     A reset that asserts on the clock leaves     Ports close at a defi
               the ports handshaking for two more edges     the logic resets (see C3), and no port
                                                            accepts a transfer while the logic behind
                                                            it is in reset
-R3   High     Gate enable registers on the tap clock are   Enable registers beside each gate on an      Clock tree not built yet
+R3   High     Gate enable registers on the tap clock are   Enable registers beside each gate on an      ``make clock`` (run C1)
               up to 1 ns early and break the skew limit    ungated branch balanced to the leaves
 R4   High     A look-ahead that advances every cycle sends The look-ahead and bank windows advance      ``test=flow``
               empty slots when input gaps or output        only on entering beats and on the flush of
               stalls occur                                 an ended sweep
-R5   Medium   One delay cell leaves SRAM data input hold   Hold repair budgets two delay cells on each  Routed hold, not run yet
+R5   Medium   One delay cell leaves SRAM data input hold   Hold repair budgets two delay cells on each  Hold at C1; routed: not run
               0.14 ns short at the slow corner             data pin; macro clock may lead by 0.3 ns
 R6   Medium   The first words of a stored sweep arrive two Head registers keep words 0 to 3 of every    ``test=banks``, ``test=workload``
               cycles after beat 0 needs them               bank, so no read is needed at a sweep start

@@ -86,4 +86,17 @@ set cts_root_buffer      sg13g2_buf_16
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
-set cts_buffer_distance  100
+set cts_buffer_distance  250
+set cts_setup_margin     0.0
+set cts_hold_margin      0.05
+set cts_hold_buffer_percent 30
+set cts_balance_tolerance 0.06
+set cts_region_tolerance  0.15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Metal2 and Metal3 are kept lighter, which halves detailed routing time
+set route_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 5

@@ -18,10 +18,13 @@ Run   Stage        NUM_BANKS Logic cells  WNS (ns)  TNS (ns)  Hold (ns)  Overflo
 P1    Placement    8         86,528       -0.028    -0.11     -0.67      n/a      n/a   1,234,995
 P2    Placement    8         59,778       -0.023    -0.023    -0.675     n/a      n/a   1,064,118
 P3    Placement    6         48,686       -0.020    -0.037    -0.675     n/a      n/a   873,423
+C1    Clock tree   6         48,686       +0.007    0.000     +0.045     n/a      n/a   873,423
+G1    Global route 6         48,686       -1.161    -66.8     +0.015     39,981   n/a   873,423
 ===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
 
-No run has reached the clock tree, routing or GDS yet, so overflow and DRC
-counts are not available.
+No run has reached detailed routing or GDS yet, so DRC counts are not
+available. The cell area column gives the synthesised area; repair and the
+tree add to it (2,182,303 um2 of cells and macros after C1).
 
 2 Records
 =========
@@ -30,3 +33,5 @@ counts are not available.
 - ``size-and-banks.rst``: P2 and the choice of ``NUM_BANKS``
 - ``placement-6-banks.rst``: P3, the placed design at six banks
 - ``verification.rst``: B1, the testbench, coverage and mutants
+- ``clock-tree.rst``: C1, the clock tree and its measurement
+- ``global-route.rst``: G1, the first global route, which overflowed

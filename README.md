@@ -28,20 +28,26 @@ table; the records are in `runs/`.
 | Utilisation at floorplan | 53% | 53.0% | P3 |
 | Die aspect | 1.4 | 1.400 (2190.89 x 1564.92 um) | P3 |
 | Scan chains | 8, about equal | 7 x 1,137 (core) + 1 x 468 (cfg) | P3 |
-| Insertion delay, skew, gated share | 2.7 ns, 0.6 ns, 85% | not measured: no clock tree yet | |
-| Setup and hold with parasitics | no violation | not run: not routed | |
+| Insertion delay, slow corner | at most 2.7 ns | 2.681 ns core_clk, 1.963 ns cfg_clk (placement parasitics) | C1 |
+| Skew per domain | within 0.6 ns | 0.484 ns core_clk, 0.191 ns cfg_clk | C1 |
+| Registers behind regional gates | at least 85% | 97.8% | C1 |
+| Setup and hold after the tree | no violation | setup +0.007 ns slow, hold +0.045 ns fast (placement parasitics) | C1 |
+| Global route overflow | none | 39,981 | G1 |
+| Setup and hold with extracted parasitics | no violation | not run: not routed | |
 | Static IR drop | 3% per rail | not run | |
 | DRC and LVS | clean | not run: no GDS yet | |
 
-The block is not signed off. It has been taken through placement; the clock
-tree, routing, GDS and the whole sign-off run are the next work. The RTL is
-not frozen.
+The block is not signed off. It has been taken through placement and the
+clock tree. Global routing overflows, because no vertical layer crosses the
+macro columns (record G1), so detailed routing, GDS and the whole sign-off
+run wait for a floorplan change. The RTL is not frozen.
 
 What is closed: the RTL passes its eleven testbench runs against the
 reference model, with coverage above 90% of lines and branches and the
 mutant bars met (`signoff run signoff/irc.toml --only
-lock,design,bench,coverage,mutants`). What is open: everything after
-placement, and the size, which is 57% above the planned 31,000 cells.
+lock,design,bench,coverage,mutants`). What is open: routing and everything
+after it (listed in `signoff/pending`), the scan shift simulation, and the
+size, which is 57% above the planned 31,000 cells.
 
 ## Tools
 
@@ -72,8 +78,10 @@ Other targets:
 | `make floorplan`, `make place` | project stages in `flow/`, databases in `build/pd/` |
 | `make bench` | every testbench run, as signoff builds it |
 | `make xcheck` | four-state Icarus simulation of the reset, on the synthesised netlist |
+| `make cts`, `make clock` | clock tree, and its insertion, skew and gated share per region |
 | `make check`, `make early` | floorplan check, early sign-off |
-| `make signoff` | the whole build and sign-off with the project's own checks |
+| `make route` | global routing; stops there, since detailed routing is not written yet |
+| `make signoff` | the whole build and sign-off with the project's own checks; fails until the flow reaches GDS |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link
 to a cache folder; everything in it is rebuilt from the committed files.
