@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
-THREADS := 4
+THREADS := 8
 
 # Yosys's ABC can stall on a long temporary path
 export TMPDIR := /tmp
@@ -114,9 +114,52 @@ $(eval $(call pd_stage,cts,place,$(CTS_SCRIPTS)))
 $(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS)))
 $(eval $(call pd_stage,final,route,$(FINAL_SCRIPTS)))
 
+# ============================================================================
+# GDS
+# ============================================================================
+
+KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEFS  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+             $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+KIT_GDS   := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+FINAL_GDS := $(IRC_PD)/final.gds
+
+# The SRAM's bit-cell kit holds a few cells that have no drawing of their own
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# The technology file finds its LEFs from the DEF's folder, so it is written
+# there with absolute paths
+$(STAMPS)/gds.done: $(STAMPS)/final.done
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --output $(IRC_PD)/klayout.lyt \
+	  --lef-files $(KIT_LEFS) --reference-dir $(abspath $(IRC_PD)) \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+	klayout -zz -rd design_name=irc -rd in_def=$(IRC_PD)/final.def -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file="" -rd out_file=$(FINAL_GDS) -rd tech_file=$(IRC_PD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(IRC_PD)/logs/stream.log
+	test -s $(FINAL_GDS)
+	touch $@
+
 .PHONY: gds all
-gds: final
-all: final
+gds: $(STAMPS)/gds.done
+all: gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEWS := build/views
+
+.PHONY: views
+views: gds
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  IRC_VIEW_CORNER=$$corner IRC_VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	cp $(FINAL_GDS) $(IRC_PD)/final.v $(IRC_PD)/final.spef $(IRC_PD)/final.sdc $(VIEWS)/
+	cp $(IRC_SDC) $(IRC_SHIFT_SDC) $(VIEWS)/
+	ls -l $(VIEWS)
 
 # ============================================================================
 # Testbench
@@ -141,7 +184,7 @@ endif
 # Checks
 # ============================================================================
 
-.PHONY: check early clock
+.PHONY: check early clock clock-final top-metal top-metal-fault
 
 check: place
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -149,11 +192,61 @@ check: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
-# Insertion, skew and gated share of each region, one corner a session
+# Insertion, skew and gated share of each region, one corner a session, on
+# the clock-tree database and on the final layout
 clock: cts
 	for corner in slow fast; do \
-	  IRC_CLOCK_CORNER=$$corner $(OPENROAD) scripts/measure_clock.tcl || exit 1; \
+	  IRC_CLOCK_DB=$(IRC_PD)/9_cts.odb IRC_CLOCK_CORNER=$$corner $(OPENROAD) scripts/measure_clock.tcl || exit 1; \
 	done
+
+clock-final: final
+	for corner in slow fast; do \
+	  IRC_CLOCK_DB=$(IRC_PD)/final.odb IRC_CLOCK_SPEF=$(IRC_PD)/final.spef IRC_CLOCK_CORNER=$$corner \
+	    $(OPENROAD) scripts/measure_clock.tcl || exit 1; \
+	done
+
+# Nothing on TopMetal2, which carries the chip's grid. The fault run must
+# fail on a layout with one TopMetal2 box.
+top-metal: gds
+	$(PYTHON_EXE) scripts/check_top_metal.py $(FINAL_GDS) irc
+
+top-metal-fault:
+	@mkdir -p build/top_metal
+	$(PYTHON_EXE) tests/top_metal/make_cases.py build/top_metal
+	$(PYTHON_EXE) scripts/check_top_metal.py build/top_metal/clean.gds irc
+	! $(PYTHON_EXE) scripts/check_top_metal.py build/top_metal/top_metal.gds irc
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+# The final netlist by default; NETLIST=file checks another one, against the
+# chain listing beside it where there is one
+SCAN_DIR     := build/scan
+NETLIST      ?= $(IRC_PD)/final.v
+SCAN_CHAINS  ?= $(wildcard $(dir $(NETLIST))scan_chains.tsv)
+SCAN_FLAGS    = $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
+SCAN_SOURCES := scripts/scan_shift.py tests/scan/scan_shift_tb.sv tests/scan/scan_cells.v
+
+$(IRC_PD)/final.v: $(STAMPS)/final.done ;
+
+.PHONY: scan-shift scan-shift-fault
+
+scan-shift: $(NETLIST) $(SCAN_SOURCES)
+	python3 scripts/scan_shift.py $(NETLIST) $(SCAN_DIR)/shift $(SCAN_FLAGS)
+
+# The same check on a copy with one scan data pin tied low. This target
+# succeeds only when the check fails on that one chain.
+scan-shift-fault: $(NETLIST) $(SCAN_SOURCES) tests/scan/break_chain.sed
+	@rm -rf $(SCAN_DIR)/fault && mkdir -p $(SCAN_DIR)/fault
+	sed -f tests/scan/break_chain.sed $(NETLIST) > $(SCAN_DIR)/fault/netlist.v
+	@! cmp -s $(NETLIST) $(SCAN_DIR)/fault/netlist.v
+	python3 scripts/scan_shift.py $(SCAN_DIR)/fault/netlist.v $(SCAN_DIR)/fault $(SCAN_FLAGS) \
+	  > $(SCAN_DIR)/fault/scan_shift.log 2>&1 || true
+	@cat $(SCAN_DIR)/fault/scan_shift.log
+	@grep -q '^SCAN SHIFT FAIL' $(SCAN_DIR)/fault/scan_shift.log
+	@grep -q 'nothing scanned follows' $(SCAN_DIR)/fault/scan_shift.log
+	@test $$(grep -c '^[0-9].* FAIL$$' $(SCAN_DIR)/fault/scan_shift.log) -eq 1
 
 # ============================================================================
 # Reports and pictures
@@ -174,10 +267,10 @@ image: place
 # ============================================================================
 
 # The project's own checks, beside the signoff command
-OWN_CHECKS := check clock xcheck
+OWN_CHECKS := check clock clock-final top-metal top-metal-fault scan-shift scan-shift-fault xcheck xcheck-fault
 
 .PHONY: signoff
-signoff: final
+signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	for target in $(OWN_CHECKS); do \

@@ -154,11 +154,11 @@ Cycle  Unit        Stage
 1      vin         Port register (ungated)
 2      vin         Holding register (ungated), read by the gated sequencer
 3      vin         Sequencer: header decode, beat count, framing, sweep settings
-4      vin         Transport east along the band
+4      vin         Transport toward the centre of the core
 5-9    corr        Look-ahead, five positions; beat k reaches the output position
                    when beat k+4 enters
 10     corr, bank  Live realignment; bank window cells and return flags
-11     corr        Transport from the channel mouths to the hub
+11     corr        Transport from the bank slices to the centre
 12     corr        Count of banks without a return, gating decision
 13     integ       Products of weights and amplitudes, reduced to three
                    carry-save rows
@@ -358,21 +358,39 @@ measured area.
 9.2 Macros
 ----------
 
-The macros stand in two columns against the west and east core edges, with
-``NUM_BANKS`` / 2 rows in each. Rows face each other in pairs across a channel,
-pins toward the channel. With an odd number of rows, as with six banks, the
-south row faces the south edge and its channel runs along the core edge. Banks are numbered west then east from the north row
-down. Between the columns a spine runs from the south to the north edge, and a
-band between the middle rows runs from the west to the east edge.
+The SRAM abstract blocks Metal1 to Metal4 over the whole macro, so only
+Metal5, which runs east to west, can cross one. Every macro therefore stands
+against a core edge with its pins toward the centre, and no net has to cross
+a macro. The placement is given in the following table, for the six-bank
+outline.
+
+====== ============ =========== ======================================
+Bank   Place        Orientation Pins face
+====== ============ =========== ======================================
+0      North-west   R0          South
+1      North-east   R0          South
+2      West edge    R90         East, upright and centred on the core
+3      East edge    R270        West, upright and centred on the core
+4      South-west   MX          North
+5      South-east   MX          North
+====== ============ =========== ======================================
+
+An earlier outline stood the macros in two columns of three rows, with the
+middle row inside the core. Its global route overflowed, because the middle
+row cut the west and east thirds of the core in two for every vertical net
+(runs record G1). The gaps between the upright banks and the corner banks
+are about 187 um, and the free stretch of the north and south edges between
+the corner banks is about 600 um wide.
 
 9.3 Regions and pins
 --------------------
 
-Each bank slice lies in its half-channel under its macro's pins. Correlator and
-integrator sit at the hub, where band and channels meet. The video input is at
-the west end of the band and its pins on the west edge, the video output at the
-east end with its pins on the east edge. The configuration unit and the clock,
-reset, test and AXI pins are at the south end of the spine.
+Each bank slice lies along its macro's pin edge. Correlator and integrator
+sit at the centre of the core. The video input pins are on the west edge in
+the gap between banks 4 and 2, with ``vin`` beside them, and the video output
+pins on the east edge between banks 5 and 3, with ``vout``. The configuration
+unit and the clock, reset, test and AXI pins are on the south edge between
+banks 4 and 5 (the spine).
 
 9.4 Trunk estimate
 ------------------

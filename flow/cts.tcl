@@ -234,6 +234,32 @@ dict for {domain pins} $domain_pins {
   dict set domain_target $domain [mean_arrival $pins]
 }
 
+# Paths between core_clk and cfg_clk are timed in one core_clk period, so
+# both domains are balanced to the later mean. The earlier domain is
+# delayed once, at its root.
+set common 0.0
+dict for {domain target} $domain_target {
+  set common [expr { max($common, $target) }]
+}
+foreach {domain mux} {core_clk u_core_clock_mux.u_mux cfg_clk u_cfg_clock_mux.u_mux} {
+  set before [dict get $domain_target $domain]
+  if { $common - $before <= $cts_balance_tolerance } {
+    continue
+  }
+  set loads {}
+  foreach iterm [[output_net [[top_block] findInst $mux]] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set probes [lrange [dict get $domain_pins $domain] 0 127]
+  set after  [delay_loads $loads $probes $common ${domain}_root [center_of [[top_block] findInst $mux]]]
+  puts [format "Root %-8s mean %6.3f -> %6.3f ns (target %6.3f)" $domain $before $after $common]
+}
+dict for {domain target} $domain_target {
+  dict set domain_target $domain $common
+}
+
 # A region whose leaves arrive early is delayed at its gate output, and
 # every enable register is moved from the ungated tree onto its own gate's
 # clock input and delayed there to the domain's mean. The tree builder
@@ -336,7 +362,13 @@ proc rebuffer_chains { shortest } {
 # Setup first, then hold at both corners with a small margin. The SRAM
 # inputs carry most of the hold repair, since their hold time at the slow
 # corner exceeds the clock-to-output of a register.
-repair_design -verbose
+save_stage 9_cts_tree
+
+# repair_design stops on a scan enable net that reaches a gate's SCE pin
+# while the gate is marked do-not-touch (RSZ-3006)
+with_kit_cells_free {
+  repair_design -verbose
+}
 repair_timing -setup -verbose -setup_margin $cts_setup_margin
 set chained [rebuffer_chains 3]
 puts "Rebuffer cells in chains of three or more: [llength $chained]"

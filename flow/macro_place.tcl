@@ -1,6 +1,6 @@
 # ============================================================================
 # macro_place.tcl
-# Bank SRAMs in two columns of facing rows
+# Bank SRAMs in a ring along the core edges, pins toward the centre
 # ============================================================================
 
 source [file join [file dirname [info script]] pd_load.tcl]
@@ -9,31 +9,33 @@ read_libraries
 read_db $pd_dir/1_floorplan.odb
 
 # ----------------------------------------------------------------------------
-# Banks and their slices
+# Banks
 # ----------------------------------------------------------------------------
 
-set banks      [sram_banks]
-set bank_count [dict size $banks]
-set row_count  [expr { ($bank_count + 1) / 2 }]
-if { $bank_count < 6 || $bank_count > 10 } {
-  error "found $bank_count SRAMs, the floorplan takes 6 to 10"
-}
-set expected {}
-for {set bank 0} {$bank < $bank_count} {incr bank} {
-  lappend expected $bank
-}
-if { [dict keys $banks] ne $expected } {
-  error "bank indices are not 0 to [expr { $bank_count - 1 }]: [dict keys $banks]"
+# The SRAM abstract blocks Metal1 to Metal4, so only Metal5, which runs east
+# to west, crosses a macro. Every macro therefore stands against a core edge
+# with its pins toward the centre, and no routing has to cross one: banks 0
+# and 1 in the north corners, banks 2 and 3 upright on the west and east
+# edges, banks 4 and 5 in the south corners (run G1 overflowed with a row of
+# macros standing inside the core).
+set banks [sram_banks]
+if { [dict keys $banks] ne {0 1 2 3 4 5} } {
+  error "the ring floorplan takes banks 0 to 5, found [dict keys $banks]"
 }
 
 set master       [[dict get $banks 0] getMaster]
 set macro_width  [microns [$master getWidth]]
 set macro_height [microns [$master getHeight]]
 
-set slice_area [dict create]
-foreach bank [dict keys $banks] {
-  dict set slice_area $bank 0.0
-}
+set core       [[top_block] getCoreArea]
+set core_llx   [microns [$core xMin]]
+set core_lly   [microns [$core yMin]]
+set core_urx   [microns [$core xMax]]
+set core_ury   [microns [$core yMax]]
+set row_height [microns [[[lindex [[top_block] getRows] 0] getSite] getHeight]]
+
+# Logic area of each bank slice, for its channel
+set slice_area [dict create 0 0.0 1 0.0 2 0.0 3 0.0 4 0.0 5 0.0]
 foreach inst [[top_block] getInsts] {
   set cell [$inst getMaster]
   if { [$cell isBlock] || ![regexp {^g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank] } {
@@ -43,127 +45,100 @@ foreach inst [[top_block] getInsts] {
   dict set slice_area $bank [expr { [dict get $slice_area $bank] + $area }]
 }
 
-# ----------------------------------------------------------------------------
-# Rows and gaps from north to south
-# ----------------------------------------------------------------------------
-
-# Row r (from 1) holds banks 2(r-1) (west) and 2(r-1)+1 (east). Odd rows face
-# south and even rows north, so rows 1 and 2, 3 and 4 face each other across
-# a channel. Rows 2 and 3 stand back to back across the band, as do rows 4
-# and 5 across a narrow gap. An odd last row faces a channel of its own on
-# the south core edge.
-proc row_banks { row } {
-  set west [expr { 2 * ($row - 1) }]
-  set banks [list $west]
-  if { $west + 1 < $::bank_count } {
-    lappend banks [expr { $west + 1 }]
-  }
-  return $banks
+# Depth of the strip that a slice fills along its macro's pin edge
+proc slice_depth { bank } {
+  return [expr { [dict get $::slice_area $bank] / ($::macro_width * $::channel_density) + $::halo_pin_side }]
 }
 
-set core       [[top_block] getCoreArea]
-set core_llx   [microns [$core xMin]]
-set core_lly   [microns [$core yMin]]
-set core_urx   [microns [$core xMax]]
-set core_ury   [microns [$core yMax]]
-set row_height [microns [[[lindex [[top_block] getRows] 0] getSite] getHeight]]
-
-proc snap_down { value } {
-  set steps [expr { floor(($value - $::core_lly) / $::row_height + 1e-6) }]
+proc snap_row { value } {
+  set steps [expr { round(($value - $::core_lly) / $::row_height) }]
   return [expr { round(($::core_lly + $steps * $::row_height) * 1000.0) / 1000.0 }]
 }
 
-proc snap_up { value } {
-  set steps [expr { ceil(($value - $::core_lly) / $::row_height - 1e-6) }]
-  return [expr { round(($::core_lly + $steps * $::row_height) * 1000.0) / 1000.0 }]
-}
+# ----------------------------------------------------------------------------
+# Positions
+# ----------------------------------------------------------------------------
 
-# A channel holds the slices of the rows that face it, column by column, at
-# the channel density, plus a pin-side halo for each of those rows.
-proc channel_height { rows } {
-  set height 0.0
-  foreach column {0 1} {
-    set area 0.0
-    foreach row $rows {
-      set bank [lindex [row_banks $row] $column]
-      if { $bank ne "" } {
-        set area [expr { $area + [dict get $::slice_area $bank] }]
-      }
-    }
-    set need [expr { $area / ($::macro_width * $::channel_density) + [llength $rows] * $::halo_pin_side }]
-    set height [expr { max($height, $need) }]
-  }
-  return [expr { ceil(max($height, $::channel_min) / $::row_height) * $::row_height }]
-}
+# An upright macro stands between the strips of the corner macros above and
+# below it, centred on the core's height.
+set north_y  [expr { $core_ury - $macro_height }]
+set south_y  $core_lly
+set upright_y [snap_row [expr { ($core_lly + $core_ury - $macro_width) / 2.0 }]]
 
-# Rows 1 and 2 hang from the north edge, the rest stand on the south edge,
-# and the band between rows 2 and 3 takes what is left.
-set row_y [dict create]
-set top [expr { $core_ury - $macro_height }]
-dict set row_y 1 $top
-set channel_1 [channel_height {1 2}]
-dict set row_y 2 [snap_down [expr { $top - $channel_1 - $macro_height }]]
-
-set bottom $core_lly
-if { $row_count % 2 == 1 } {
-  set bottom [expr { $bottom + [channel_height [list $row_count]] }]
-}
-for {set row $row_count} {$row >= 3} {incr row -1} {
-  dict set row_y $row [snap_up $bottom]
-  set bottom [expr { [dict get $row_y $row] + $macro_height }]
-  if { $row - 1 < 3 } {
-    break
-  }
-  if { ($row - 1) % 2 == 1 } {
-    set bottom [expr { $bottom + [channel_height [list [expr { $row - 1 }] $row]] }]
-  } else {
-    set bottom [expr { $bottom + 2.0 * $halo_back_side }]
+set gap_north [expr { $north_y - ($upright_y + $macro_width) }]
+set gap_south [expr { $upright_y - ($south_y + $macro_height) }]
+foreach {bank gap} [list 0 $gap_north 1 $gap_north 4 $gap_south 5 $gap_south] {
+  if { $gap < [slice_depth $bank] + $halo_back_side } {
+    error [format "gap of %.2f um beside bank %d is below its slice depth %.2f um" $gap $bank [slice_depth $bank]]
   }
 }
+puts [format "Gaps beside the upright macros: %.2f um north, %.2f um south" $gap_north $gap_south]
 
-set band_lly [expr { [dict get $row_y 3] + $macro_height }]
-set band_ury [dict get $row_y 2]
-set band     [expr { $band_ury - $band_lly }]
-puts [format "Band between rows 2 and 3: %.2f um (%.2f to %.2f)" $band $band_lly $band_ury]
-if { $band < $band_min } {
-  error [format "band of %.2f um is below %.2f um: the core is too short for the channels" $band $band_min]
-}
+# Bank, orientation, lower-left corner, and the side that faces the centre.
+# With the pins on the bottom edge in R0: R0 faces south, MX north, R90 east
+# and R270 west.
+set places [list \
+  0 R0   $core_llx                         $north_y   south \
+  1 R0   [expr { $core_urx - $macro_width }]  $north_y   south \
+  2 R90  $core_llx                         $upright_y east \
+  3 R270 [expr { $core_urx - $macro_height }] $upright_y west \
+  4 MX   $core_llx                         $south_y   north \
+  5 MX   [expr { $core_urx - $macro_width }]  $south_y   north]
 
 # ----------------------------------------------------------------------------
-# Placement
+# Placement and halos
 # ----------------------------------------------------------------------------
 
 set report [open $pd_dir/macros.rpt w]
-puts $report [format "%-6s %-4s %-6s %-7s %10s %10s  %s" bank row column orient x y instance]
-dict for {bank inst} $banks {
-  set row    [expr { $bank / 2 + 1 }]
-  set column [expr { $bank % 2 == 0 ? "west" : "east" }]
-  set orient [expr { $row % 2 == 1 ? "R0" : "MX" }]
-  set x      [expr { $column eq "west" ? $core_llx : $core_urx - $macro_width }]
-  set y      [dict get $row_y $row]
-
+puts $report [format "%-6s %-7s %-6s %10s %10s %10s %10s  %s" bank orient pins llx lly urx ury instance]
+foreach {bank orient x y facing} $places {
+  set inst [dict get $banks $bank]
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
-  puts $report [format "%-6d %-4d %-6s %-7s %10.3f %10.3f  %s" $bank $row $column $orient $x $y [$inst getName]]
 
-  # Halo as a hard blockage: wide on the pin side, narrow at the back and on
-  # the spine side, none on the core edge that the macro stands against.
-  set box  [$inst getBBox]
-  set llx  [microns [$box xMin]]
-  set lly  [microns [$box yMin]]
-  set urx  [microns [$box xMax]]
-  set ury  [microns [$box yMax]]
-  set south [expr { $orient eq "R0" ? $halo_pin_side : $halo_back_side }]
-  set north [expr { $orient eq "R0" ? $halo_back_side : $halo_pin_side }]
-  if { $column eq "west" } {
-    set urx [expr { $urx + $halo_spine_side }]
-  } else {
-    set llx [expr { $llx - $halo_spine_side }]
+  set box [$inst getBBox]
+  set llx [microns [$box xMin]]
+  set lly [microns [$box yMin]]
+  set urx [microns [$box xMax]]
+  set ury [microns [$box yMax]]
+
+  # The pins must lie on the side that faces the centre
+  set pin_x 0.0
+  set pin_y 0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found px py
+    if { $found } {
+      set pin_x [expr { $pin_x + [microns $px] }]
+      set pin_y [expr { $pin_y + [microns $py] }]
+      incr pins
+    }
   }
-  set lly [expr { max($core_lly, $lly - $south) }]
-  set ury [expr { min($core_ury, $ury + $north) }]
-  odb::dbBlockage_create [top_block] [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
+  set pin_x [expr { $pin_x / $pins }]
+  set pin_y [expr { $pin_y / $pins }]
+  set near [dict create \
+    south [expr { abs($pin_y - $lly) }] north [expr { abs($ury - $pin_y) }] \
+    west  [expr { abs($pin_x - $llx) }] east  [expr { abs($urx - $pin_x) }]]
+  if { [dict get $near $facing] > 5.0 } {
+    error [format "bank %d in %s: its pins lie %.1f um from the %s side" $bank $orient [dict get $near $facing] $facing]
+  }
+  puts $report [format "%-6d %-7s %-6s %10.3f %10.3f %10.3f %10.3f  %s" \
+    $bank $orient $facing $llx $lly $urx $ury [$inst getName]]
+
+  # Hard halo: wide on the pin side, narrow on the other inner sides, none
+  # against the core edge.
+  set halo [dict create south $halo_back_side north $halo_back_side west $halo_spine_side east $halo_spine_side]
+  dict set halo $facing $halo_pin_side
+  set hllx [expr { max($core_llx, $llx - [dict get $halo west]) }]
+  set hlly [expr { max($core_lly, $lly - [dict get $halo south]) }]
+  set hurx [expr { min($core_urx, $urx + [dict get $halo east]) }]
+  set hury [expr { min($core_ury, $ury + [dict get $halo north]) }]
+  odb::dbBlockage_create [top_block] [dbu $hllx] [dbu $hlly] [dbu $hurx] [dbu $hury]
 }
 close $report
 

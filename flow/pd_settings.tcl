@@ -23,13 +23,12 @@ set track_layers       {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 set sram_master        RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# Halos by macro side, channel height from the bank slices at this density
+# Halos by macro side; a bank slice is taken to fill the strip along its
+# macro's pins at this density
 set halo_pin_side      12.0
 set halo_back_side     8.0
 set halo_spine_side    10.0
-set channel_min        80.0
 set channel_density    0.45
-set band_min           60.0
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -99,4 +98,12 @@ set cts_region_tolerance  0.15
 
 # Metal2 and Metal3 are kept lighter, which halves detailed routing time
 set route_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_congestion_iterations 5
+set route_congestion_iterations 30
+set grt_setup_margin   0.0
+set grt_hold_margin    0.03
+set antenna_iterations 5
+set antenna_ratio_margin 10
+
+# Fill cells, no decap, so that no cell is added after the route
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iterations 64

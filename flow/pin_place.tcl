@@ -9,37 +9,30 @@ read_libraries
 read_db $pd_dir/2_macros.odb
 
 # ----------------------------------------------------------------------------
-# Band and spine from the placed macros
+# Spine and edge gaps from the placed macros
 # ----------------------------------------------------------------------------
 
-# The band lies between row 2 (banks 2 and 3) and row 3 (banks 4 and 5), the
-# spine between the west and the east column.
+# The spine is the free stretch of the south edge between banks 4 and 5. The
+# video ports take the west and east edges between the south corner macros
+# and the upright ones (banks 2 and 3), beside the units that serve them.
 set banks [sram_banks]
-set band_lly  -1e9
-set band_ury   1e9
-set spine_llx -1e9
-set spine_urx  1e9
-dict for {bank inst} $banks {
-  set box [$inst getBBox]
-  set row [expr { $bank / 2 + 1 }]
-  if { $row == 2 } {
-    set band_ury [expr { min($band_ury, [microns [$box yMin]]) }]
-  }
-  if { $row == 3 } {
-    set band_lly [expr { max($band_lly, [microns [$box yMax]]) }]
-  }
-  if { $bank % 2 == 0 } {
-    set spine_llx [expr { max($spine_llx, [microns [$box xMax]]) }]
-  } else {
-    set spine_urx [expr { min($spine_urx, [microns [$box xMin]]) }]
-  }
+proc bbox_of { bank } {
+  set box [[dict get $::banks $bank] getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
+lassign [bbox_of 4] - - spine_llx west_lly
+lassign [bbox_of 5] spine_urx - - east_lly
+lassign [bbox_of 2] - west_ury - -
+lassign [bbox_of 3] - east_ury - -
 set spine_centre [expr { ($spine_llx + $spine_urx) / 2.0 }]
-puts [format "Band %.2f to %.2f, spine %.2f to %.2f" $band_lly $band_ury $spine_llx $spine_urx]
+puts [format "Spine %.2f to %.2f, west gap %.2f to %.2f, east gap %.2f to %.2f" \
+  $spine_llx $spine_urx $west_lly $west_ury $east_lly $east_ury]
 
-# Pins keep clear of the macro halos at the band and spine edges
-set band_lly  [expr { $band_lly + $halo_back_side }]
-set band_ury  [expr { $band_ury - $halo_back_side }]
+# Pins keep clear of the macro halos
+set west_lly  [expr { $west_lly + $halo_back_side }]
+set west_ury  [expr { $west_ury - $halo_back_side }]
+set east_lly  [expr { $east_lly + $halo_back_side }]
+set east_ury  [expr { $east_ury - $halo_back_side }]
 set spine_llx [expr { $spine_llx + $halo_spine_side }]
 set spine_urx [expr { $spine_urx - $halo_spine_side }]
 
@@ -69,12 +62,12 @@ foreach {name offset} [list cfg_clk -1 core_clk 0 scan_clk 1] {
 }
 
 # ----------------------------------------------------------------------------
-# Video ports at the band ends
+# Video ports in the edge gaps
 # ----------------------------------------------------------------------------
 
-set_io_pin_constraint -region left:[span $band_lly $band_ury] \
+set_io_pin_constraint -region left:[span $west_lly $west_ury] \
   -pin_names [ports vi_*]
-set_io_pin_constraint -region right:[span $band_lly $band_ury] \
+set_io_pin_constraint -region right:[span $east_lly $east_ury] \
   -pin_names [ports vo_*]
 
 # ----------------------------------------------------------------------------

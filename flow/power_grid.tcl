@@ -65,10 +65,13 @@ add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 # SRAM grid
 # ----------------------------------------------------------------------------
 
-# The macro's supply pins run upright on Metal4: VDD! only over its bottom
-# 39 um, VDDARRAY! above it and VSS! over the full height. Straps every
-# 20 um cross each of them in either orientation.
-define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary \
+# The macro's supply pins run along its height on Metal4: VDD! only over its
+# bottom 39 um, VDDARRAY! above it and VSS! over the full height. On the
+# corner macros (R0, MX) they run north to south, and Metal5 straps every
+# 20 um cross each of them. On the upright macros (R90, R270) they run east
+# to west, parallel to Metal5, and the core's TopMetal1 straps cross them
+# instead, joined by stacked vias.
+define_pdn_grid -name sram -macro -cells $sram_master -orient {R0 MX R180 MY} -grid_over_boundary \
   -halo [list $halo_spine_side $halo_back_side $halo_spine_side $halo_back_side]
 
 add_pdn_stripe -grid sram -layer Metal5 -width $m5_sram_width -pitch $m5_sram_pitch \
@@ -76,6 +79,10 @@ add_pdn_stripe -grid sram -layer Metal5 -width $m5_sram_width -pitch $m5_sram_pi
 
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name sram_upright -macro -cells $sram_master -orient {R90 R270 MXR90 MYR90} \
+  -grid_over_boundary -halo [list $halo_back_side $halo_spine_side $halo_back_side $halo_spine_side]
+add_pdn_connect -grid sram_upright -layers {Metal4 TopMetal1}
 
 pdngen
 

@@ -113,7 +113,7 @@ set same_outline [expr { [$core xMin] == [[$plan getCoreArea] xMin] && [$core yM
 item $same_outline "outline kept from floorplan" ""
 
 # ----------------------------------------------------------------------------
-# Macros by row
+# Macros
 # ----------------------------------------------------------------------------
 
 set grid [expr { round([[[ord::get_db] getTech] getManufacturingGrid]) }]
@@ -128,37 +128,47 @@ foreach inst [$block getInsts] {
   }
 }
 set bank_count [dict size $banks]
-item [expr { $bank_count >= 6 && $bank_count <= 10 }] "bank count" $bank_count
+item [expr { [lsort -integer [dict keys $banks]] eq {0 1 2 3 4 5} }] "bank count" $bank_count
 
-set row_y [dict create]
+# Each bank's orientation and the core edges that it stands against: the
+# corner banks touch two edges, the upright ones the west or east edge, and
+# every macro's pins face the centre.
+set ring {
+  0 R0   {west north}
+  1 R0   {east north}
+  2 R90  {west}
+  3 R270 {east}
+  4 MX   {west south}
+  5 MX   {east south}
+}
 set macros_ok 1
-dict for {bank inst} $banks {
-  set row     [expr { $bank / 2 + 1 }]
-  set want    [expr { $row % 2 == 1 ? "R0" : "MX" }]
+foreach {bank want edges} $ring {
+  if { ![dict exists $banks $bank] } {
+    set macros_ok 0
+    continue
+  }
+  set inst    [dict get $banks $bank]
   set box     [$inst getBBox]
-  set west    [expr { $bank % 2 == 0 }]
-  set flush   [expr { $west ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax] }]
+  set flush   1
+  foreach edge $edges {
+    switch $edge {
+      west  { set touches [expr { [$box xMin] == [$core xMin] }] }
+      east  { set touches [expr { [$box xMax] == [$core xMax] }] }
+      south { set touches [expr { [$box yMin] == [$core yMin] }] }
+      north { set touches [expr { [$box yMax] == [$core yMax] }] }
+    }
+    set flush [expr { $flush && $touches }]
+  }
   set on_grid [expr { [$box xMin] % $grid == 0 && [$box yMin] % $grid == 0 }]
   set fixed   [expr { [$inst getPlacementStatus] in {FIRM LOCKED COVER} }]
   set ok      [expr { [$inst getOrient] eq $want && $flush && $on_grid && $fixed }]
   if { !$ok } {
     set macros_ok 0
-    item 0 "macro bank $bank" [format "orient %s (want %s), %s edge flush %d, on grid %d, fixed %d" \
-      [$inst getOrient] $want [expr { $west ? "west" : "east" }] $flush $on_grid $fixed]
+    item 0 "macro bank $bank" [format "orient %s (want %s), flush with %s %d, on grid %d, fixed %d" \
+      [$inst getOrient] $want $edges $flush $on_grid $fixed]
   }
-  dict lappend row_y $row [$box yMin]
 }
-set rows_descend 1
-set previous {}
-foreach row [lsort -integer [dict keys $row_y]] {
-  set ys [lsort -unique [dict get $row_y $row]]
-  if { [llength $ys] != 1 || ($previous ne {} && [lindex $ys 0] >= $previous) } {
-    set rows_descend 0
-  }
-  set previous [lindex $ys 0]
-}
-item $macros_ok "macro orientation and columns" "R0 in odd rows, MX in even rows, flush with the core edge"
-item $rows_descend "macro rows from north" "[dict size $row_y] rows"
+item $macros_ok "macro orientation and edges" "corner banks R0 north and MX south, upright banks R90 west and R270 east"
 
 # ----------------------------------------------------------------------------
 # Keep-outs
@@ -203,21 +213,17 @@ item [expr { $unplaced == 0 }] "every cell placed" "$unplaced unplaced"
 # Pins by interface
 # ----------------------------------------------------------------------------
 
-set band_lly -1e12
-set band_ury  1e12
-set spine_llx -1e12
-set spine_urx  1e12
-dict for {bank inst} $banks {
-  set box [$inst getBBox]
-  set row [expr { $bank / 2 + 1 }]
-  if { $row == 2 } { set band_ury [expr { min($band_ury, [$box yMin]) }] }
-  if { $row == 3 } { set band_lly [expr { max($band_lly, [$box yMax]) }] }
-  if { $bank % 2 == 0 } {
-    set spine_llx [expr { max($spine_llx, [$box xMax]) }]
-  } else {
-    set spine_urx [expr { min($spine_urx, [$box xMin]) }]
-  }
+# Video ports between the south corner banks and the upright ones, the rest
+# on the south edge between banks 4 and 5
+proc bank_box { bank } {
+  return [[dict get $::banks $bank] getBBox]
 }
+set spine_llx [[bank_box 4] xMax]
+set spine_urx [[bank_box 5] xMin]
+set west_lly  [[bank_box 4] yMax]
+set west_ury  [[bank_box 2] yMin]
+set east_lly  [[bank_box 5] yMax]
+set east_ury  [[bank_box 3] yMin]
 set spine_centre [expr { ($spine_llx + $spine_urx) / 2.0 }]
 
 proc side_of { box } {
@@ -251,9 +257,9 @@ foreach bterm [$block getBTerms] {
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
   if { [string match vi_* $name] } {
-    set ok [expr { $side eq "west" && $y > $band_lly && $y < $band_ury }]
+    set ok [expr { $side eq "west" && $y > $west_lly && $y < $west_ury }]
   } elseif { [string match vo_* $name] } {
-    set ok [expr { $side eq "east" && $y > $band_lly && $y < $band_ury }]
+    set ok [expr { $side eq "east" && $y > $east_lly && $y < $east_ury }]
   } elseif { $name in {core_clk cfg_clk scan_clk} } {
     set ok [expr { $side eq "south" && abs($x - $spine_centre) <= $clock_reach * $unit }]
   } else {
@@ -267,7 +273,7 @@ foreach miss [lrange $pin_misses 0 9] {
   puts "      $miss"
 }
 item [expr { [llength $pin_misses] == 0 }] "pin sides by interface" \
-  "vi_ west at the band, vo_ east at the band, the rest south on the spine, clocks at its centre"
+  "vi_ west and vo_ east below the upright banks, the rest south on the spine, clocks at its centre"
 item $pin_layers_ok "pin layers" "Metal2 to Metal5"
 
 # ----------------------------------------------------------------------------

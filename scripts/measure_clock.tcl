@@ -4,7 +4,8 @@
 # ============================================================================
 
 # Reads a database with a built tree (IRC_CLOCK_DB, default build/pd/9_cts.odb)
-# at one corner (IRC_CLOCK_CORNER, slow or fast) and exits 1 on any miss.
+# at one corner (IRC_CLOCK_CORNER, slow or fast), with extracted parasitics
+# where IRC_CLOCK_SPEF names them, and exits 1 on any miss.
 # Limits can be tightened by IRC_LIMIT_INSERTION, IRC_LIMIT_SKEW and
 # IRC_LIMIT_GATED, never relaxed.
 
@@ -13,6 +14,7 @@ source [file join [file dirname [info script]] .. flow pd_load.tcl]
 set database [env_or_default IRC_CLOCK_DB $pd_dir/9_cts.odb]
 set corner   [env_or_default IRC_CLOCK_CORNER slow]
 set rc_from  [env_or_default IRC_CLOCK_PARASITICS placement]
+set spef     [env_or_default IRC_CLOCK_SPEF ""]
 
 set limit_insertion 2.7
 set limit_skew      0.6
@@ -36,7 +38,11 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform/setRC.tcl
 set_wire_rc -clock -layers $clock_layers
-estimate_parasitics -$rc_from
+if { $spef ne "" } {
+  read_spef $spef
+} else {
+  estimate_parasitics -$rc_from
+}
 
 # ----------------------------------------------------------------------------
 # Sinks by region

@@ -3,7 +3,7 @@
 # Sign-off configuration of the irc block
 # ============================================================================
 
-include = "signoff/irc.limits.toml"
+include = ["signoff/irc.limits.toml", "signoff/irc.power.toml"]
 design  = "design.json"
 
 [files]

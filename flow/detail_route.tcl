@@ -1,0 +1,60 @@
+# ============================================================================
+# detail_route.tcl
+# Fill, detailed routing and antenna repair
+# ============================================================================
+
+source [file join [file dirname [info script]] pd_load.tcl]
+
+load_stage 10_grt
+set ::clock_tree_built 1
+read_sdc $sdc_file
+free_scan_enable
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fill goes in before the route, so that the router sees every cell that
+# the layout will hold
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set bottom_layer [lindex $signal_layers 0]
+set top_layer    [lindex $signal_layers end]
+detailed_route \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer    $top_layer \
+  -droute_end_iter      $route_end_iterations \
+  -output_drc           $pd_dir/11_route_drc.rpt \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# A net still over the ratio after the route gets a diode in a gap between
+# fill cells, and the changed nets are routed again.
+set violations [check_antennas -report_file $pd_dir/11_route_antenna.rpt]
+puts "Antenna violations after the route: $violations"
+if { $violations > 0 } {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  filler_placement $fill_cells
+  connect_supplies
+  detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -droute_end_iter      $route_end_iterations \
+    -output_drc           $pd_dir/11_route_drc.rpt \
+    -verbose 1
+  set violations [check_antennas -report_file $pd_dir/11_route_antenna.rpt]
+  puts "Antenna violations after repair: $violations"
+}
+
+check_placement -verbose
+save_stage 11_route

@@ -1,0 +1,53 @@
+# ============================================================================
+# final.tcl
+# Final database, netlist, DEF, parasitics and reports
+# ============================================================================
+
+source [file join [file dirname [info script]] pd_load.tcl]
+
+load_stage 11_route
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+connect_supplies
+write_db      $pd_dir/final.odb
+write_def     $pd_dir/final.def
+write_verilog $pd_dir/final.v
+write_verilog -include_pwr_gnd $pd_dir/final_pg.v
+write_sdc     $pd_dir/final.sdc
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $pd_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $pd_dir/final.spef
+}
+
+set report $pd_dir/final_timing.rpt
+set channel [open $report w]
+close $channel
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    puts "Worst $delay slack, $corner corner"
+    report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3
+    report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3 >> $report
+  }
+}
+foreach delay {max min} {
+  report_tns -$delay -digits 3 >> $report
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+report_design_area
