@@ -150,7 +150,7 @@ block accepts a beat in every cycle, so a sweep takes 1,025 cycles.
 
 The output of data beat k follows its input by a fixed latency. With
 ``vo_ready`` high and no input gap, output beat k is presented (``vo_valid``
-high) exactly 18 ``core_clk`` cycles after the cycle in which input beat k was
+high) exactly 19 ``core_clk`` cycles after the cycle in which input beat k was
 accepted, for header and data beats alike. Under input gaps or output stalls
 only the order and the values are defined.
 

@@ -164,12 +164,13 @@ Cycle  Unit        Stage
                    carry-save rows
 14     integ       Sum ``S``
 15     integ       Product ``S`` * ``R``, reduced to three carry-save rows
-16     integ       Final addition and normalisation
-17     vout        Transport east, output buffer write
-18     vout        Output register, ``vo_valid`` high
+16     integ       Last carry-save level, carry out of the low 20 bits
+17     integ       Addition of the upper 16 bits, normalised value
+18     vout        Transport east, output buffer write
+19     vout        Output register, ``vo_valid`` high
 ====== =========== ================================================================
 
-The latency L is therefore 18 cycles, within the limit of 20. The sweep writer
+The latency L is therefore 19 cycles, within the limit of 20. The sweep writer
 takes the gating decision from cycle 12 and writes the bank in cycle 14 or
 later.
 

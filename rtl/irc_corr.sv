@@ -84,7 +84,7 @@ module irc_corr #(
   logic [1:0]                       gate_hit;
 
   // Integrator occupancy, cycles 13 to 15
-  logic [2:0]                       integ_line;
+  logic [3:0]                       integ_line;
 
   // --------------------------------------------------------------------------
   // Look-ahead and live realignment, cycles 5 to 10
@@ -232,15 +232,15 @@ module irc_corr #(
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      integ_line <= 3'd0;
+      integ_line <= 4'd0;
     end else begin
-      integ_line <= {integ_line[1:0], in_valid};
+      integ_line <= {integ_line[2:0], in_valid};
     end
   end
 
-  // The video output gate opens on a beat in the integrator's third stage,
+  // The video output gate opens on a beat in the integrator's fourth stage,
   // one cycle before it reaches the output register of the integrator.
-  assign integ_busy = integ_line[2];
+  assign integ_busy = integ_line[3];
 
   assign active_next = beat_valid_next
                      | lookahead_busy

@@ -167,6 +167,16 @@ module irc_integ #(
   logic [1:0]                        scale_flag;
   logic [1:0][SCALE_KEPT-1:0][35:0]  scale_rows;
 
+  // Stage 4, result in two rows, upper bits and the carry out of the rest
+  logic                              final_valid;
+  logic                              final_header;
+  logic [22:0]                       final_header_data;
+  logic [1:0]                        final_flag;
+  logic [1:0][1:0][15:0]             final_high;
+  logic [1:0]                        final_carry;
+  logic [1:0][1:0][15:0]             high_next;
+  logic [1:0]                        carry_next;
+
   row_set_t                          product_next [2];
   row_set_t                          sum_next [2];
   row_set_t                          scale_next [2];
@@ -342,20 +352,56 @@ module irc_integ #(
   assign header_done = scale_header;
 
   // --------------------------------------------------------------------------
-  // Stage 4, normalised output
+  // Stage 4, two rows and the carry into bit 20
   // --------------------------------------------------------------------------
 
+  // The normalised value is bits 35:20 of the sum of the two rows. The low 20
+  // bits are added here for their carry only, and the upper 16 bits in the
+  // next stage, so that no cycle holds a full 36-bit addition behind the
+  // carry-save level (run C2 missed setup by 0.29 ns on that path).
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      row_set_t rows;
+      row_set_t    rows;
+      logic [20:0] low_sum;
       for (int i = 0; i < MAX_ROWS; i++) begin
         rows[i] = '0;
       end
       for (int i = 0; i < SCALE_KEPT; i++) begin
         rows[i] = scale_rows[lane][i];
       end
-      result_next[lane] = reduce(rows, SCALE_KEPT, RESULT_LEVELS, SCALE_MASK);
-      cell_value[lane]  = 16'((result_next[lane][0] + result_next[lane][1]) >> 20);
+      result_next[lane]  = reduce(rows, SCALE_KEPT, RESULT_LEVELS, SCALE_MASK);
+      low_sum            = {1'b0, result_next[lane][0][19:0]} + {1'b0, result_next[lane][1][19:0]};
+      carry_next[lane]   = low_sum[20];
+      high_next[lane][0] = result_next[lane][0][35:20];
+      high_next[lane][1] = result_next[lane][1][35:20];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_valid       <= 1'b0;
+      final_header      <= 1'b0;
+      final_header_data <= '0;
+      final_flag        <= '0;
+      final_high        <= '0;
+      final_carry       <= '0;
+    end else begin
+      final_valid       <= scale_valid;
+      final_header      <= scale_header;
+      final_header_data <= scale_header_data;
+      final_flag        <= scale_flag;
+      final_high        <= high_next;
+      final_carry       <= carry_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 5, normalised output
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      cell_value[lane] = final_high[lane][0] + final_high[lane][1] + 16'(final_carry[lane]);
     end
   end
 
@@ -366,14 +412,14 @@ module irc_integ #(
       out_data   <= '0;
       out_flag   <= '0;
     end else begin
-      out_valid  <= scale_valid;
-      out_header <= scale_header;
-      if (scale_header) begin
-        out_data <= {9'd0, scale_header_data};
+      out_valid  <= final_valid;
+      out_header <= final_header;
+      if (final_header) begin
+        out_data <= {9'd0, final_header_data};
         out_flag <= 2'b00;
       end else begin
         out_data <= {cell_value[1], cell_value[0]};
-        out_flag <= scale_flag;
+        out_flag <= final_flag;
       end
     end
   end
@@ -390,6 +436,7 @@ module irc_integ #(
                      | in_valid
                      | product_valid
                      | sum_stage_valid
-                     | scale_valid;
+                     | scale_valid
+                     | final_valid;
 
 endmodule

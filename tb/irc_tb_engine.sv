@@ -12,7 +12,7 @@ package irc_tb_engine_pkg;
   // Constants
   // ==========================================================================
 
-  localparam int LATENCY          = 18;
+  localparam int LATENCY          = 19;
   localparam int LATENCY_LIMIT    = 20;
   localparam int SWEEP_CYCLES     = 1025;
   localparam int CORE_RESET_MIN   = 8;
