@@ -21,7 +21,7 @@
   "clocks": [
     {"port": "core_clk", "period_ns": 8.47, "target_ns": 8.47},
     {"port": "cfg_clk", "period_ns": 16.94, "target_ns": 16.94},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -44,7 +44,8 @@
       "+test=resets +seed=2",
       "+test=crossings",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

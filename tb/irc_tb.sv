@@ -79,23 +79,53 @@ module irc_tb;
   // Clocks
   // ==========================================================================
 
-  // cfg_clk toggles at every rising edge of core_clk, so both rise together
+  // cfg_clk toggles at every rising edge of core_clk, so both rise together.
+  // When the bench asks for scan clocks, core_clk and cfg_clk stop low before
+  // an edge at which both would rise, and scan_clk runs instead.
+  localparam real SCAN_PERIOD_NS = 40.0;
+
   real period_ns;
 
   initial begin
     period_ns = 8.47;
     void'($value$plusargs("period_ns=%f", period_ns));
-    bus.core_clk = 1'b0;
-    bus.cfg_clk  = 1'b0;
-    bus.scan_clk = 1'b0;
+    bus.core_clk    = 1'b0;
+    bus.cfg_clk     = 1'b0;
+    bus.scan_clk    = 1'b0;
+    bus.scan_clocks = 1'b0;
     forever begin
       #(period_ns / 2.0);
-      bus.core_clk = 1'b1;
-      bus.cfg_clk  = ~bus.cfg_clk;
-      #(period_ns / 2.0);
-      bus.core_clk = 1'b0;
+      if (bus.scan_clocks && !bus.cfg_clk) begin
+        run_scan_clock();
+      end else begin
+        bus.core_clk = 1'b1;
+        bus.cfg_clk  = ~bus.cfg_clk;
+        #(period_ns / 2.0);
+        bus.core_clk = 1'b0;
+      end
     end
   end
+
+  // scan_mode is changed by the bench in the pauses, with every clock low
+  task automatic run_scan_clock();
+    pause_clocks();
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      if (!bus.scan_clocks) break;
+      bus.scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      bus.scan_clk = 1'b0;
+    end
+    pause_clocks();
+  endtask
+
+  task automatic pause_clocks();
+    #(SCAN_PERIOD_NS);
+    -> bus.clocks_stopped;
+    #(SCAN_PERIOD_NS / 4.0);
+    copy_inputs();
+    #(SCAN_PERIOD_NS);
+  endtask
 
   // ==========================================================================
   // Bench
@@ -109,6 +139,12 @@ module irc_tb;
     if (bench != null) bench.step_and_judge();
     -> bus.stepped;
     #(period_ns / 4.0);
+    copy_inputs();
+  end
+
+  always @(negedge bus.scan_clk) begin
+    -> bus.scan_stepped;
+    #(SCAN_PERIOD_NS / 4.0);
     copy_inputs();
   end
 

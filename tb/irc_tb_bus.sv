@@ -49,4 +49,11 @@ interface irc_tb_bus;
   // Raised after the bench has stepped at a falling edge of core_clk
   event        stepped;
 
+  // Scan clocking, asked for by the bench. The clock generator raises
+  // clocks_stopped in the pause before and after scan_clk runs, and
+  // scan_stepped at each falling edge of scan_clk.
+  bit          scan_clocks;
+  event        clocks_stopped;
+  event        scan_stepped;
+
 endinterface

@@ -162,6 +162,13 @@ package irc_tb_engine_pkg;
     bit           monitoring;
     bit           abort;
 
+    // Scan mode, counted in scan_clk edges
+    longint         scan_cycle;
+    source_beat_t   scan_source[$];
+    bit             scan_vi_taken;
+    longint         scan_accepted[$];
+    output_record_t scan_outputs[$];
+
     // ========================================================================
     // Reporting
     // ========================================================================
@@ -169,7 +176,7 @@ package irc_tb_engine_pkg;
     function void fail(string message);
       error_count++;
       if (error_count <= error_limit) begin
-        $display("ERROR %0t ns, core edge %0d: %s", $realtime, cycle, message);
+        $display("ERROR %0.3f ns, core edge %0d: %s", $realtime, cycle, message);
       end
     endfunction
 
@@ -1180,6 +1187,179 @@ package irc_tb_engine_pkg;
       end
       return -1;
     endfunction
+
+    // ========================================================================
+    // Scan mode
+    // ========================================================================
+
+    // While scan_clk runs the cycle steps above stand still, so these tasks
+    // drive and judge the ports themselves, one step per scan_clk cycle. Both
+    // clock roots then run on scan_clk, so every edge is a cfg edge too.
+
+    function void scan_idle_inputs();
+      bus.vi_valid    = 1'b0;
+      bus.vi_header   = 1'b0;
+      bus.vi_data     = 24'd0;
+      bus.vo_ready    = 1'b1;
+      bus.axi_awvalid = 1'b0;
+      bus.axi_wvalid  = 1'b0;
+      bus.axi_bready  = 1'b0;
+      bus.axi_arvalid = 1'b0;
+      bus.axi_rready  = 1'b0;
+    endfunction
+
+    // A failure in scan mode ends the run at once, because no core step
+    // would come to end it
+    task scan_abort(string message);
+      fail(message);
+      finish_bench();
+      forever @(bus.clocks_stopped);
+    endtask
+
+    task scan_watchdog(longint start, int limit, string what);
+      if (scan_cycle - start > limit) begin
+        scan_abort($sformatf("watchdog in scan mode: %s did not finish within %0d scan_clk cycles", what, limit));
+      end
+    endtask
+
+    task scan_tick();
+      @(bus.scan_stepped);
+      scan_cycle++;
+
+      // Video source and sink, handshakes at the next rising edge
+      if (scan_vi_taken) void'(scan_source.pop_front());
+      if (scan_source.size() > 0) begin
+        bus.vi_valid  = 1'b1;
+        bus.vi_header = scan_source[0].header;
+        bus.vi_data   = scan_source[0].data;
+      end else begin
+        bus.vi_valid  = 1'b0;
+      end
+      scan_vi_taken = bus.vi_valid && (bus.vi_ready === 1'b1);
+      if (scan_vi_taken) scan_accepted.push_back(scan_cycle + 1);
+
+      bus.vo_ready = 1'b1;
+      if (bus.vo_valid === 1'b1) begin
+        output_record_t record;
+        record.sweep   = 0;
+        record.beat    = 0;
+        record.header  = bus.vo_header;
+        record.data    = bus.vo_data;
+        record.flag    = bus.vo_flag;
+        record.at_edge = scan_cycle;
+        scan_outputs.push_back(record);
+      end
+    endtask
+
+    task scan_ticks(int count);
+      repeat (count) scan_tick();
+    endtask
+
+    task scan_wait_source();
+      longint start;
+      start = scan_cycle;
+      while (scan_source.size() > 0) begin
+        scan_tick();
+        scan_watchdog(start, 100, "video source");
+      end
+    endtask
+
+    // The functional clocks stop low and scan_mode rises in the pause
+    task enter_scan();
+      bus.scan_clocks = 1'b1;
+      @(bus.clocks_stopped);
+      scan_idle_inputs();
+      bus.scan_mode = 1'b1;
+      bus.scan_en   = 1'b0;
+      scan_cycle    = 0;
+      scan_vi_taken = 1'b0;
+      scan_source.delete();
+      scan_accepted.delete();
+      scan_outputs.delete();
+      scan_tick();
+    endtask
+
+    task leave_scan();
+      scan_idle_inputs();
+      scan_tick();
+      bus.scan_clocks = 1'b0;
+      @(bus.clocks_stopped);
+      bus.scan_mode = 1'b0;
+      tick();
+    endtask
+
+    // A read response is valid from the edge of its address handshake, a
+    // write response from the write edge
+    task scan_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+      longint start;
+      bit accepted;
+      start = scan_cycle;
+      bus.axi_arvalid = 1'b1;
+      bus.axi_araddr  = address;
+      bus.axi_arprot  = 3'(random.word());
+      accepted = 1'b0;
+      while (!accepted) begin
+        accepted = (bus.axi_arready === 1'b1);
+        scan_tick();
+        scan_watchdog(start, 20, $sformatf("AXI read address 0x%03h", address));
+      end
+      bus.axi_arvalid = 1'b0;
+      if (bus.axi_rvalid !== 1'b1) begin
+        scan_abort($sformatf("scan mode: read of 0x%03h, rvalid not high after the address handshake", address));
+      end
+      data     = bus.axi_rdata;
+      response = bus.axi_rresp;
+      bus.axi_rready = 1'b1;
+      scan_tick();
+      bus.axi_rready = 1'b0;
+      if (bus.axi_rvalid !== 1'b0 || bus.axi_arready !== 1'b1) begin
+        fail($sformatf("scan mode: read of 0x%03h, rvalid %b arready %b after the response was taken", address,
+                       bus.axi_rvalid, bus.axi_arready));
+      end
+    endtask
+
+    task scan_write(logic [11:0] address, logic [31:0] data, output logic [1:0] response);
+      longint start;
+      bit address_taken;
+      bit data_taken;
+      start = scan_cycle;
+      bus.axi_awvalid = 1'b1;
+      bus.axi_awaddr  = address;
+      bus.axi_awprot  = 3'(random.word());
+      bus.axi_wvalid  = 1'b1;
+      bus.axi_wdata   = data;
+      bus.axi_wstrb   = 4'hF;
+      address_taken   = 1'b0;
+      data_taken      = 1'b0;
+      while (!address_taken || !data_taken) begin
+        if (bus.axi_awvalid && bus.axi_awready === 1'b1) address_taken = 1'b1;
+        if (bus.axi_wvalid && bus.axi_wready === 1'b1) data_taken = 1'b1;
+        scan_tick();
+        if (address_taken) bus.axi_awvalid = 1'b0;
+        if (data_taken) bus.axi_wvalid = 1'b0;
+        scan_watchdog(start, 20, $sformatf("AXI write to 0x%03h", address));
+      end
+      if (bus.axi_bvalid !== 1'b0) fail($sformatf("scan mode: write to 0x%03h, bvalid high before the write edge", address));
+      scan_tick();
+      if (bus.axi_bvalid !== 1'b1) begin
+        scan_abort($sformatf("scan mode: write to 0x%03h, bvalid not high after the write edge", address));
+      end
+      response = bus.axi_bresp;
+      bus.axi_bready = 1'b1;
+      scan_tick();
+      bus.axi_bready = 1'b0;
+      if (bus.axi_bvalid !== 1'b0) fail($sformatf("scan mode: write to 0x%03h, bvalid high after the response", address));
+    endtask
+
+    task scan_check(logic [11:0] address, logic [31:0] expected);
+      logic [31:0] data;
+      logic [1:0]  response;
+      scan_read(address, data, response);
+      if (response !== RESP_OKAY || data !== expected) begin
+        fail($sformatf("scan mode: read of 0x%03h returned 0x%08h with response %b, expected 0x%08h", address, data,
+                       response, expected));
+      end
+    endtask
 
     // ========================================================================
     // Start and end of a run

@@ -988,6 +988,99 @@ package irc_tb_runs_pkg;
       check_staging_registers();
     endtask
 
+    // ------------------------------------------------------------------------
+    // scan: both clock roots on scan_clk, resets held off under scan_mode
+    // ------------------------------------------------------------------------
+
+    // scan_en stays low, so that the run means the same on a netlist with
+    // its scan chains inserted
+    task run_scan();
+      logic [31:0] threshold;
+      logic [31:0] weights;
+      logic [23:0] header;
+      logic [1:0]  response;
+      int          latency;
+      int          data_beats;
+
+      threshold = 32'(random.range('h401, 'hFFF));
+      weights   = random.word();
+      if (weights == 32'h4040_4040) weights = ~weights;
+      axi_write(REG_HIT_THRESHOLD, threshold);
+      axi_check(REG_HIT_THRESHOLD);
+      wait_axi_idle();
+      ticks(8);
+
+      enter_scan();
+
+      // Configuration domain
+      scan_check(REG_ID, {ID_CODE, ID_VERSION, 8'(num_banks)});
+      scan_check(REG_HIT_THRESHOLD, threshold);
+      scan_write(REG_WEIGHT0, weights, response);
+      if (response !== RESP_OKAY) fail($sformatf("scan mode: write to WEIGHT0 responded %b", response));
+      scan_check(REG_WEIGHT0, weights);
+
+      // Core domain: a header and four data beats back to back
+      header = header_data(random.range(1, 'hFFFFF), random.range(0, 7));
+      scan_source.push_back('{header: 1'b1, data: header, gap: 0, not_before: 0});
+      for (int k = 0; k < 4; k++) scan_source.push_back('{header: 1'b0, data: 24'(random.word()), gap: 0, not_before: 0});
+      scan_wait_source();
+      scan_ticks(LATENCY + 4);
+      if (scan_outputs.size() != 1 || scan_accepted.size() != 5) begin
+        scan_abort($sformatf("scan mode: %0d beats accepted and %0d output beats, expected 5 and 1",
+                             scan_accepted.size(), scan_outputs.size()));
+      end
+      latency = int'(scan_outputs[0].at_edge + 1 - scan_accepted[0]);
+      if (scan_outputs[0].header !== 1'b1 || scan_outputs[0].data !== {9'd0, header[22:0]} ||
+          scan_outputs[0].flag !== 2'b00 || latency != LATENCY) begin
+        fail($sformatf("scan mode: output header %b data 0x%08h flag %b after %0d cycles, expected data 0x%08h after %0d",
+                       scan_outputs[0].header, scan_outputs[0].data, scan_outputs[0].flag, latency,
+                       {9'd0, header[22:0]}, LATENCY));
+      end
+
+      // Reset pins held low for 16 cycles, twice their minimum, change nothing
+      bus.cfg_rst_n = 1'b0;
+      scan_ticks(16);
+      bus.cfg_rst_n = 1'b1;
+      scan_ticks(8);
+      bus.core_rst_n = 1'b0;
+      scan_ticks(16);
+      bus.core_rst_n = 1'b1;
+      scan_ticks(8);
+      scan_check(REG_HIT_THRESHOLD, threshold);
+      scan_check(REG_WEIGHT0, weights);
+
+      // The open sweep was kept, so a second header ends it early and its
+      // four data beats leave
+      scan_source.push_back('{header: 1'b1, data: header_data(10000, 3), gap: 0, not_before: 0});
+      scan_wait_source();
+      scan_ticks(LATENCY + 8);
+      data_beats = 0;
+      foreach (scan_outputs[i]) if (scan_outputs[i].header === 1'b0) data_beats++;
+      if (scan_outputs.size() != 5 || data_beats != 4) begin
+        fail($sformatf("scan mode: %0d output beats with %0d data beats, expected the header and 4 data beats",
+                       scan_outputs.size(), data_beats));
+      end
+      scan_check(REG_SHORT_SWEEPS, 32'd1);
+      scan_check(REG_STATUS, 32'd0);
+
+      leave_scan();
+
+      // Functional mode again, from both resets as after power-up
+      core_reset_assert();
+      cfg_reset_assert();
+      ticks(CFG_RESET_MIN);
+      core_reset_release();
+      cfg_reset_release();
+      wait_core_open();
+      wait_cfg_open();
+      check_staging_registers();
+      full_rate = 1'b1;
+      queue_sweep(10000, random.range(0, 7));
+      wait_drained();
+      full_rate = 1'b0;
+      check_status_registers();
+    endtask
+
     // ========================================================================
     // Run selection
     // ========================================================================
@@ -1010,6 +1103,7 @@ package irc_tb_runs_pkg;
         "resets":    run_resets();
         "crossings": run_crossings();
         "random":    run_random();
+        "scan":      run_scan();
         default:     fail($sformatf("unknown test %s", test_name));
       endcase
 
