@@ -91,7 +91,7 @@ proc trunk_nets { net } {
 
 set trunk {}
 foreach mux {u_core_clock_mux.u_mux u_cfg_clock_mux.u_mux} {
-  lappend trunk {*}[trunk_nets [[[top_block] findInst $mux] findITerm X] getNet]]
+  lappend trunk {*}[trunk_nets [[[[top_block] findInst $mux] findITerm X] getNet]]
 }
 foreach net $trunk {
   assign_ndr -ndr trunk_2w2s -net [$net getName]
