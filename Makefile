@@ -92,10 +92,11 @@ FINAL_SCRIPTS     := final
 
 PD_COMMON := flow/pd_load.tcl flow/pd_settings.tcl $(IRC_SDC) $(IRC_SHIFT_SDC)
 
-# Stage NAME after stage UPSTREAM, running the listed flow scripts in order
+# Stage NAME after stage UPSTREAM, running the listed flow scripts in order,
+# with the stage's own settings files as further inputs
 define pd_stage
 $(STAMPS)/$(1).sha: $(STAMPS)/$(2).done FORCE
-	$$(call hash_inputs,$(1),$(STAMPS)/$(2).sha $(PD_COMMON) $(3:%=flow/%.tcl),IRC_QUICK=$(IRC_QUICK) $(TOOL_VERSIONS))
+	$$(call hash_inputs,$(1),$(STAMPS)/$(2).sha $(PD_COMMON) $(3:%=flow/%.tcl) $(4),IRC_QUICK=$(IRC_QUICK) $(TOOL_VERSIONS))
 
 $(STAMPS)/$(1).done: $(STAMPS)/$(1).sha
 	@mkdir -p $(IRC_PD)/logs
@@ -111,7 +112,7 @@ endef
 $(eval $(call pd_stage,floorplan,synth,$(FLOORPLAN_SCRIPTS)))
 $(eval $(call pd_stage,place,floorplan,$(PLACE_SCRIPTS)))
 $(eval $(call pd_stage,cts,place,$(CTS_SCRIPTS)))
-$(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS)))
+$(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS),flow/route_settings.tcl))
 $(eval $(call pd_stage,final,route,$(FINAL_SCRIPTS)))
 
 # ============================================================================

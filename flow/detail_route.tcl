@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] pd_load.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
 
 load_stage 10_grt
 set ::clock_tree_built 1

@@ -91,19 +91,3 @@ set cts_hold_margin      0.05
 set cts_hold_buffer_percent 30
 set cts_balance_tolerance 0.06
 set cts_region_tolerance  0.15
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# Metal2 and Metal3 are kept lighter, which halves detailed routing time
-set route_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_congestion_iterations 30
-set grt_setup_margin   0.0
-set grt_hold_margin    0.03
-set antenna_iterations 5
-set antenna_ratio_margin 10
-
-# Fill cells, no decap, so that no cell is added after the route
-set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_end_iterations 64
