@@ -253,15 +253,18 @@ scan-shift-fault: $(NETLIST) $(SCAN_SOURCES) tests/scan/break_chain.sed
 # Reports and pictures
 # ============================================================================
 
-.PHONY: trunk image
+.PHONY: trunk image image-final
 
 # Trunk delay estimate at the floorplan
 trunk: floorplan
 	$(OPENROAD) flow/trunk_estimate.tcl
 
-# Picture of the placed design for the run records
+# Pictures of the placed and the routed design for the run records
 image: place
 	QT_QPA_PLATFORM=offscreen IRC_IMAGE=runs/irc_placed.png $(OPENROAD) flow/layout_image.tcl
+
+image-final: final
+	QT_QPA_PLATFORM=offscreen IRC_IMAGE_STAGE=final IRC_IMAGE=runs/irc_routed.png $(OPENROAD) flow/layout_image.tcl
 
 # ============================================================================
 # Sign-off

@@ -28,9 +28,10 @@ cfg_clk     16.94 ns  ``core_clk`` divided by two at the root, rising with
 scan_clk    40 ns     Used only with ``scan_mode`` high; may be stopped otherwise
 =========== ========= ================================================================
 
-The block balances both domains to about 2.2 ns of insertion delay from its
-clock pins, so ``core_clk`` and ``cfg_clk`` must reach those pins with the
-same latency from the divider, within 0.1 ns.
+The block balances both domains to a common mean insertion delay from its
+clock pins (2.66 ns at the slow corner in run C3), so ``core_clk`` and
+``cfg_clk`` must reach those pins with the same latency from the divider,
+within 0.1 ns.
 
 3 Resets
 ========

@@ -319,30 +319,37 @@ to reach the gate. The ``vout`` gate stays open while ``vo_valid`` is high.
 ---------
 
 Each domain has one trunk from its root multiplexer at the south end of the
-spine up to a hub at the die centre. Taps leave the hub for the two band ends
-and the four half-channels, and the ``cfg`` tap leaves the trunk on the south
-spine. The leaf tree of each region is built below its gate. The plan aims at
-2.2 ns of insertion delay at every sink of both domains, so that the two
-clocks arrive together, against the limits of 2.7 ns insertion and 0.6 ns
-skew per domain. The trunk is buffered on upper metal with a non-default rule
-of double width and spacing. Its estimated delay is given in section 9.4.
+spine to the regional gates. Each gate is placed at the centre of its
+registers, with its enable register beside it, and the leaf tree of each
+region is built below its gate. The ungated registers and the enable
+registers hang on the trunk. Both domains are balanced to the later of their
+mean arrivals, so that paths between them see no skew from the tree. The
+plan aims at 2.2 ns of insertion delay at every sink, against the limits of
+2.7 ns insertion and 0.6 ns skew per domain. The tree is routed on Metal4
+and Metal5 with the default rule. A double-width rule on the 25 trunk nets
+made the router drop the rule net by net under congestion (run G1) and stop
+the incremental route of the repair step with GRT-0229 (run G2), so it is
+not used. The trunk's estimated delay is given in section 9.4.
 
-The taps of the six-bank outline (die 2190.89 x 1564.92 um) are planned at the
-coordinates in the following table, with each region's gate and enable
-register at its tap.
+The taps of the ring outline (die 2190.89 x 1564.92 um) follow from the
+placement of each region's registers. They are given in the following table
+as placed in run C3.
 
 ============== ============== =================================================
 Tap            Position (um)  Region
 ============== ============== =================================================
-Root           1095, 20       Root multiplexers, south end of the spine
-cfg            1095, 150      cfg
-Hub            1095, 620      corr, integ
-West band      200, 620       vin
-East band      1990, 620      vout
-Channel A, W   400, 1240      bank 0, bank 2
-Channel A, E   1790, 1240     bank 1, bank 3
-South, W       400, 70        bank 4
-South, E       1790, 70       bank 5
+Root           1095, 21       Root multiplexers, south end of the spine
+cfg            673, 690       cfg
+Centre         1093, 792      corr
+Centre         1115, 864      integ
+West           631, 811       vin
+North          1297, 1200     vout
+North-west     474, 1238      bank 0
+North-east     1782, 1212     bank 1
+West           599, 440       bank 2
+East           1853, 550      bank 3
+South-west     725, 293       bank 4
+South-east     1605, 304      bank 5
 ============== ============== =================================================
 
 9 Floorplan

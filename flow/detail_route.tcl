@@ -25,11 +25,8 @@ check_placement -verbose
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set bottom_layer [lindex $signal_layers 0]
-set top_layer    [lindex $signal_layers end]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer    $top_layer \
   -droute_end_iter      $route_end_iterations \
   -output_drc           $pd_dir/11_route_drc.rpt \
   -verbose 1
@@ -48,8 +45,6 @@ if { $violations > 0 } {
   filler_placement $fill_cells
   connect_supplies
   detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer \
     -droute_end_iter      $route_end_iterations \
     -output_drc           $pd_dir/11_route_drc.rpt \
     -verbose 1

@@ -59,47 +59,6 @@ detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Trunk rule
-# ----------------------------------------------------------------------------
-
-# Nets from each root multiplexer to the regional gates, found by walking
-# the tree down to every gate and keeping the nets that lead to one.
-create_ndr -name trunk_2w2s -width {Metal4 0.40 Metal5 0.40} -spacing {Metal4 0.42 Metal5 0.42}
-
-proc trunk_nets { net } {
-  set found {}
-  set leads_to_gate 0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if { [$master getName] eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK" } {
-      set leads_to_gate 1
-    } elseif { [string match sg13g2_buf* [$master getName]] || [string match sg13g2_dlygate* [$master getName]] } {
-      set below [trunk_nets [[[$iterm getInst] findITerm X] getNet]]
-      if { [llength $below] } {
-        set leads_to_gate 1
-        lappend found {*}$below
-      }
-    }
-  }
-  if { $leads_to_gate } {
-    lappend found $net
-  }
-  return $found
-}
-
-set trunk {}
-foreach mux {u_core_clock_mux.u_mux u_cfg_clock_mux.u_mux} {
-  lappend trunk {*}[trunk_nets [[[[top_block] findInst $mux] findITerm X] getNet]]
-}
-foreach net $trunk {
-  assign_ndr -ndr trunk_2w2s -net [$net getName]
-}
-puts "Trunk nets on the double rule: [llength $trunk]"
-
-# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -111,6 +70,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # The stage saves an overflowing route for diagnosis and then stops, since
 # detailed routing starts only from a route without overflow.
+file delete -force $pd_dir/10_grt_congestion.rpt
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $pd_dir/10_grt_congestion.rpt
 set overflow 0
@@ -123,6 +83,7 @@ if { $overflow } {
   save_stage 10_grt_overflow
   error "global route left $overflow congested places, see $pd_dir/10_grt_congestion.rpt"
 }
+save_stage 10_grt_unrepaired
 
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
@@ -139,7 +100,7 @@ foreach corner {slow fast} {
 
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -verbose -setup_margin $grt_setup_margin -skip_buffering
+repair_timing -setup -verbose -setup_margin $grt_setup_margin
 repair_timing -hold -verbose -hold_margin $grt_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $pd_dir/10_grt_congestion_repair.rpt

@@ -5,12 +5,12 @@
 
 # Share of each layer held back from global routing. With 0.65 on Metal2 and
 # 0.5 on Metal3 the centre of the core overflowed by 26,119 (run R1); these
-# values left 49 after ten rounds.
+# values left 49 after ten rounds and one after thirty (run G2).
 set route_adjustments           {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10}
-set route_congestion_iterations 30
+set route_congestion_iterations 50
 
 set grt_setup_margin            0.0
-set grt_hold_margin             0.03
+set grt_hold_margin             0.0
 
 set antenna_iterations          5
 set antenna_ratio_margin        10

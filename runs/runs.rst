@@ -20,6 +20,11 @@ P2    Placement    8         59,778       -0.023    -0.023    -0.675     n/a    
 P3    Placement    6         48,686       -0.020    -0.037    -0.675     n/a      n/a   873,423
 C1    Clock tree   6         48,686       +0.007    0.000     +0.045     n/a      n/a   873,423
 G1    Global route 6         48,686       -1.161    -66.8     +0.015     39,981   n/a   873,423
+C2    Clock tree   6         48,686       -0.288    -0.454    +0.035     n/a      n/a   873,423
+P4    Placement    6         48,521       +0.011    0.000     -0.672     n/a      n/a   877,925
+C3    Clock tree   6         48,521       +0.008    0.000     +0.058     n/a      n/a   877,925
+R1    Global route 6         48,521       n/a       n/a       n/a        26,119   n/a   877,925
+G2    Global route 6         48,521       see G2    see G2    see G2     0        n/a   877,925
 ===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
 
 No run has reached detailed routing or GDS yet, so DRC counts are not
@@ -35,3 +40,6 @@ tree add to it (2,182,303 um2 of cells and macros after C1).
 - ``verification.rst``: B1, the testbench, coverage and mutants
 - ``clock-tree.rst``: C1, the clock tree and its measurement
 - ``global-route.rst``: G1, the first global route, which overflowed
+- ``ring-floorplan.rst``: C2, P4 and C3, the ring floorplan and the final
+  addition split over two stages
+- ``global-route-2.rst``: R1 and G2, global routing on the ring

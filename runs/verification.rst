@@ -33,10 +33,10 @@ Run                        Result   Covers
 ========================== ======== ==========================================
 
 The workload run printed ``FIGURE cycles_per_sweep 1025`` and ``FIGURE
-latency_cycles 18``. The twelve runs took 4.9 s together in the sign-off
+latency_cycles 19``. The twelve runs took 4.4 s together in the sign-off
 run (``rtl_simulation_s``), of which the scan run took under 0.1 s.
 
-Coverage passed the 90% bars, with 99.9% of lines and 98.8% of branches.
+Coverage passed the 90% bars, with 99.9% of lines and 99.1% of branches.
 
 2 Scan run
 ==========
@@ -45,7 +45,7 @@ The functional clocks are stopped low after a falling edge of ``cfg_clk``,
 ``scan_mode`` is raised with every clock low, and ``scan_clk`` then runs at
 40 ns. In scan mode the run reads ``ID`` and a staging register written
 before the switch, writes and reads back ``WEIGHT0``, and sends a header with
-four data beats. The header must leave 18 ``scan_clk`` cycles after it was
+four data beats. The header must leave 19 ``scan_clk`` cycles after it was
 accepted, with its interval and offset. Each reset pin is then held low for
 16 cycles, twice its minimum, and the staged values must be unchanged. A
 second header must end the open sweep, whose four data beats then leave, and

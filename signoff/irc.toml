@@ -6,10 +6,14 @@
 include = ["signoff/irc.limits.toml", "signoff/irc.power.toml"]
 design  = "design.json"
 
+# The layout's folder; a first pass in another folder is judged with -D pd=...
+[vars]
+pd = "build/pd"
+
 [files]
 synth = "build/synth/results/ihp-sg13g2/irc/base/1_2_yosys.v"
-odb   = "build/pd/final.odb"
-gds   = "build/pd/final.gds"
+odb   = "$pd/final.odb"
+gds   = "$pd/final.gds"
 
 # ============================================================================
 # Modes
