@@ -361,7 +361,9 @@ South-east     1605, 304      bank 5
 Utilisation counts the standard cells and macros of the synthesised netlist,
 before scan, tree and repair, over the core area. The outline is sized for 53%
 with a die 1.4 times as wide as it is tall, and is fixed at RTL freeze from the
-measured area.
+measured area. At freeze the synthesised netlist holds 877,925 um2 of
+standard cells and 900,614 um2 of macros, which give a core of 2170.56 x
+1542.24 um and a die of 2190.89 x 1564.92 um (runs record P4).
 
 9.2 Macros
 ----------

@@ -35,15 +35,16 @@ detailed_route \
 # Antennas
 # ----------------------------------------------------------------------------
 
-# A net still over the ratio after the route gets a diode in a gap between
-# fill cells, and the changed nets are routed again.
+# The clean route is kept before any antenna repair. A net still over the
+# ratio then gets jumpers to a higher layer, which need no new cell, and only
+# the changed nets are routed again. Diodes would need the fill taken out,
+# and after a refill the router spent over 40 minutes on the whole die
+# (run D1).
+save_stage 11_route_first
 set violations [check_antennas -report_file $pd_dir/11_route_antenna.rpt]
 puts "Antenna violations after the route: $violations"
 if { $violations > 0 } {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  filler_placement $fill_cells
-  connect_supplies
+  repair_antennas sg13g2_antennanp -jumper_only -iterations 1
   detailed_route \
     -droute_end_iter      $route_end_iterations \
     -output_drc           $pd_dir/11_route_drc.rpt \

@@ -86,6 +86,15 @@ if { $overflow } {
 save_stage 10_grt_unrepaired
 
 # ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diodes go in ahead of timing repair, since the nets that they reroute
+# reached 4.4 ns of slew when repaired last (run G2)
+repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+connect_supplies
+
+# ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
@@ -104,12 +113,6 @@ repair_timing -setup -verbose -setup_margin $grt_setup_margin
 repair_timing -hold -verbose -hold_margin $grt_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $pd_dir/10_grt_congestion_repair.rpt
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_antennas -report_file $pd_dir/10_grt_antenna.rpt
 connect_supplies
 check_placement -verbose

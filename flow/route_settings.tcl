@@ -13,7 +13,7 @@ set grt_setup_margin            0.0
 set grt_hold_margin             0.0
 
 set antenna_iterations          5
-set antenna_ratio_margin        10
+set antenna_ratio_margin        30
 
 # Fill cells only, no decap, so that no cell is added after the route
 set fill_cells                  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -63,3 +63,13 @@ The usage of 65535 is a negative count that wrapped, on the trunk's
 double-width rule. The rule was taken off the trunk, setup repair may now
 insert buffers, and hold is repaired to zero margin, since it was already
 met on the routed estimate.
+
+With the rule off, the route ended without overflow after 8 min 38 s, and
+repair with buffers brought setup to -0.023 ns on two endpoints, with hold
+met at both corners. The antenna repair that followed rerouted the nets of
+132 diodes, and the saved database read -1.434 ns (TNS -10.1 ns) from
+``emit_header`` to the read address of bank 4, through buffers of 0.65 to
+0.84 ns and an sg13g2_o21ai_1 of 2.74 ns, with up to 4.4 ns of slew against
+the Liberty limit of 2.51 ns. The antenna repair now comes before the timing
+repair, so that repair sees the rerouted nets. That change had not been run
+when this record was written.

@@ -24,11 +24,12 @@ C2    Clock tree   6         48,686       -0.288    -0.454    +0.035     n/a    
 P4    Placement    6         48,521       +0.011    0.000     -0.672     n/a      n/a   877,925
 C3    Clock tree   6         48,521       +0.008    0.000     +0.058     n/a      n/a   877,925
 R1    Global route 6         48,521       n/a       n/a       n/a        26,119   n/a   877,925
-G2    Global route 6         48,521       see G2    see G2    see G2     0        n/a   877,925
+G2    Global route 6         48,521       -1.434    -10.1     +0.002     0        n/a   877,925
+D1    Detail route 6         48,521       n/a       n/a       n/a        0        0     877,925
 ===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
 
-No run has reached detailed routing or GDS yet, so DRC counts are not
-available. The cell area column gives the synthesised area; repair and the
+The DRC column of D1 is the router's own count before antenna repair. No
+run has reached GDS yet, so the kit's DRC has not been run. The cell area column gives the synthesised area; repair and the
 tree add to it (2,182,303 um2 of cells and macros after C1).
 
 2 Records
@@ -43,3 +44,4 @@ tree add to it (2,182,303 um2 of cells and macros after C1).
 - ``ring-floorplan.rst``: C2, P4 and C3, the ring floorplan and the final
   addition split over two stages
 - ``global-route-2.rst``: R1 and G2, global routing on the ring
+- ``detail-route.rst``: D1, the first detailed route

@@ -10,44 +10,57 @@ gated clock.
 
 ![Placed design](runs/irc_placed.png)
 
-The picture shows the placed design of run P3: the six macros in two columns,
-the bank slices in their channels, and the correlator and integrator in the
-band and spine.
+The picture shows the placed design of run P4: the six macros in a ring
+along the core edges with their pins toward the centre, the bank slices
+along the macros' pin edges, and the correlator and integrator in the centre.
 
 ## Status
 
-Each figure names the run that made it, on the commit that last changed this
-table; the records are in `runs/`.
+Each figure names the run that made it; the records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per sweep | 1,025 | 1,025 | bench `test=workload` |
-| Latency, input to output beat | at most 20 | 18 | bench `test=workload` |
-| Logic cells (planned size) | about 31,000 | 48,686 at 6 banks | P3, signoff `size` |
-| Setup slack after placement, slow corner | at least -0.42 ns | -0.020 ns | P3 |
-| Utilisation at floorplan | 53% | 53.0% | P3 |
-| Die aspect | 1.4 | 1.400 (2190.89 x 1564.92 um) | P3 |
-| Scan chains | 8, about equal | 7 x 1,137 (core) + 1 x 468 (cfg) | P3 |
-| Insertion delay, slow corner | at most 2.7 ns | 2.681 ns core_clk, 1.963 ns cfg_clk (placement parasitics) | C1 |
-| Skew per domain | within 0.6 ns | 0.484 ns core_clk, 0.191 ns cfg_clk | C1 |
-| Registers behind regional gates | at least 85% | 97.8% | C1 |
-| Setup and hold after the tree | no violation | setup +0.007 ns slow, hold +0.045 ns fast (placement parasitics) | C1 |
-| Global route overflow | none | 39,981 | G1 |
-| Setup and hold with extracted parasitics | no violation | not run: not routed | |
+| Latency, input to output beat | at most 20 | 19 | bench `test=workload` |
+| Logic cells (planned size) | about 31,000 | 48,521 at 6 banks | P4, signoff `size` |
+| Utilisation at floorplan | 53% | 53.1% | P4 |
+| Die aspect | 1.4 | 1.400 (2190.89 x 1564.92 um) | P4 |
+| Scan chains | 8, about equal | 7 x 1,150-1,152 (core) + 1 x 468 (cfg) | P4 |
+| Insertion delay, slow corner | at most 2.7 ns | 2.466-2.998 ns core_clk, 2.691-2.901 ns cfg_clk (placement parasitics) | C3 |
+| Skew per domain | within 0.6 ns | 0.532 ns core_clk, 0.210 ns cfg_clk | C3 |
+| Registers behind regional gates | at least 85% | 97.8% | C3 |
+| Global route overflow | none | 0 | G2 |
+| Setup and hold, global-route estimate | no violation | setup -1.434 ns slow after antenna repair (-0.023 ns before), hold +0.002 ns | G2 |
+| Detailed route violations | none | 0 before antenna repair | D1 |
+| Antenna violations | none | 50 nets after the route, repair not converged | D1 |
+| Setup and hold with extracted parasitics | no violation | not run: no final database | |
 | Static IR drop | 3% per rail | not run | |
 | DRC and LVS | clean | not run: no GDS yet | |
+| Whole sign-off run | SIGNOFF PASS | not run | |
 
-The block is not signed off. It has been taken through placement and the
-clock tree. Global routing overflows, because no vertical layer crosses the
-macro columns (record G1), so detailed routing, GDS and the whole sign-off
-run wait for a floorplan change. The RTL is not frozen.
+The block is not signed off. It has been taken through global routing
+without overflow and a first detailed route, which ended with no violation
+before antenna repair (record D1). The route after the repair had not
+converged when the run ended, so the final database, GDS and the whole
+sign-off run are still to come; `signoff/pending` lists every check that
+waits for them. The insertion delay misses the 2.7 ns target by up to
+0.3 ns (record C3).
 
-What is closed: the RTL passes its eleven testbench runs against the
+What is closed: the RTL passes its twelve testbench runs against the
 reference model, with coverage above 90% of lines and branches and the
 mutant bars met (`signoff run signoff/irc.toml --only
-lock,design,bench,coverage,mutants`). What is open: routing and everything
-after it (listed in `signoff/pending`), the scan shift simulation, and the
-size, which is 57% above the planned 31,000 cells.
+lock,design,bench,coverage,mutants`).
+
+The RTL was frozen at commit 74bc59f, the last commit that changes `rtl/`.
+After freeze an RTL change needs a reason from a report, a review or a
+failing test. At freeze the synthesised
+netlist has 877,925 um2 of standard cells (48,521 logic cells, synthesis
+buffers removed) and 900,614 um2 of macros. At 53% utilisation with a die
+1.4 times as wide as it is tall this gives a core of 2170.56 x 1542.24 um
+(3.3475 mm2) and a die of 2190.89 x 1564.92 um (3.4286 mm2).
+
+The design is flat, one level with no hardened partitions, so flat timing
+across a hierarchy has nothing to judge.
 
 ## Tools
 
@@ -75,13 +88,20 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make synth` | ORFS synthesis, `build/synth/` |
-| `make floorplan`, `make place` | project stages in `flow/`, databases in `build/pd/` |
+| `make floorplan`, `make place`, `make cts`, `make route`, `make final` | project stages in `flow/`, databases in `build/pd/` |
+| `make gds` | `build/pd/final.gds`, streamed with the kit's cell and SRAM layouts |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC |
 | `make bench` | every testbench run, as signoff builds it |
-| `make xcheck` | four-state Icarus simulation of the reset, on the synthesised netlist |
-| `make cts`, `make clock` | clock tree, and its insertion, skew and gated share per region |
+| `make xcheck`, `make xcheck-fault` | four-state Icarus simulation of the reset on the synthesised netlist, and its fault run |
+| `make clock`, `make clock-final` | insertion, skew and gated share per region, on the tree and on the final layout |
+| `make scan-shift`, `make scan-shift-fault` | shift through every scan chain of the final netlist, and its fault run |
+| `make top-metal`, `make top-metal-fault` | nothing drawn on TopMetal2 or TopVia2, and its fault run |
 | `make check`, `make early` | floorplan check, early sign-off |
-| `make route` | global routing; stops there, since detailed routing is not written yet |
-| `make signoff` | the whole build and sign-off with the project's own checks; fails until the flow reaches GDS |
+| `make signoff` | the whole build, `signoff run signoff/irc.toml` and every project check above |
+
+`signoff/irc.power.toml` is generated by `scripts/power_sources.tcl` from the
+power grid. It feeds the IR drop analysis only where the chip's TopMetal2
+pairs cross the block's TopMetal1 straps, as the integration notes assume.
 
 A stage reruns when the content of its inputs changes. `build/` may be a link
 to a cache folder; everything in it is rebuilt from the committed files.
