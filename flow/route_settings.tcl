@@ -10,7 +10,7 @@ set route_adjustments           {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10
 set route_congestion_iterations 50
 
 set grt_setup_margin            0.0
-set grt_hold_margin             0.0
+set grt_hold_margin             0.03
 
 set antenna_iterations          5
 set antenna_ratio_margin        30

@@ -27,12 +27,14 @@ Nothing was routed above Metal5.
 took the fill out, inserted 115 diodes and 21 jumpers in three rounds of
 ``repair_antennas``, refilled and routed again. The refill replaced every
 fill cell, and the second route started from 16,515 violations over the
-whole die, then fell to 2,776, 2,272, 558, 192, 121, 93 and 82. From the
-fourth round it ran on one thread at 4 to 7 minutes a round.
+whole die. It fell to 2,776, 2,272, 558, 192, 121, 93, 82, 43, 33, 4, 4 and
+0 in 39 min 37 s, from the fourth round on mostly on one thread. Six nets
+were still over the antenna ratio. The routed layout has 8,144,536 um of
+wire and 694,795 vias, nothing above Metal5.
 
-The clean route before the antenna repair was not saved, so nothing was
-left to fall back on. The script now saves it (``11_route_first``), repairs
-the remaining antennas with jumpers only, which need no cell and no refill,
-and routes only the changed nets again. The global route's antenna repair
+The clean route before the antenna repair was not saved. The script now
+saves it (``11_route_first``), repairs the remaining antennas with jumpers
+only, which need no cell and no refill, and routes only the changed nets
+again. The global route's antenna repair
 keeps a ratio margin of 30% in place of 10%, so that more nets get their
 diode before the fill goes in.

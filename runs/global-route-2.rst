@@ -62,7 +62,9 @@ reciprocal's places. Hold repair then stopped the incremental route:
 The usage of 65535 is a negative count that wrapped, on the trunk's
 double-width rule. The rule was taken off the trunk, setup repair may now
 insert buffers, and hold is repaired to zero margin, since it was already
-met on the routed estimate.
+met on the routed estimate. After the first whole run (S1) the hold margin
+is 0.03 ns again, since 35 shift paths missed hold by up to 0.097 ns on the
+extracted layout.
 
 With the rule off, the route ended without overflow after 8 min 38 s, and
 repair with buffers brought setup to -0.023 ns on two endpoints, with hold
