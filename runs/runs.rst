@@ -26,11 +26,14 @@ C3    Clock tree   6         48,521       +0.008    0.000     +0.058     n/a    
 R1    Global route 6         48,521       n/a       n/a       n/a        26,119   n/a   877,925
 G2    Global route 6         48,521       -1.434    -10.1     +0.002     0        n/a   877,925
 D1    Detail route 6         48,521       n/a       n/a       n/a        0        0     877,925
+S1    Sign-off     6         48,521       -6.582    -5,799    -0.113     0        0          877,925
 ===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
 
-The DRC column of D1 is the router's own count before antenna repair. No
-run has reached GDS yet, so the kit's DRC has not been run. The cell area column gives the synthesised area; repair and the
-tree add to it (2,182,303 um2 of cells and macros after C1).
+The DRC column of D1 is the router's own count, that of S1 the kit's deck.
+The hold column of S1 is the worst of every mode and corner. The cell area
+column gives the synthesised area; repair and the tree add to it
+(2,182,303 um2 of cells and macros after C1, 2,208,802 um2 in the final
+layout).
 
 2 Records
 =========
@@ -45,3 +48,5 @@ tree add to it (2,182,303 um2 of cells and macros after C1).
   addition split over two stages
 - ``global-route-2.rst``: R1 and G2, global routing on the ring
 - ``detail-route.rst``: D1, the first detailed route
+- ``signoff-1.rst``: F1 and S1, the final layout and the first whole sign-off
+- ``signoff.csv``: the main figures of S1, written by ``signoff run --record``

@@ -8,11 +8,12 @@ It is written in SystemVerilog and implemented flat in IHP SG13G2 at 118 MHz
 (8.47 ns) with six RM_IHPSG13_1P_512x64_c2_bm_bist macros and a regionally
 gated clock.
 
-![Placed design](runs/irc_placed.png)
+![Routed design](runs/irc_routed.png)
 
-The picture shows the placed design of run P4: the six macros in a ring
-along the core edges with their pins toward the centre, the bank slices
-along the macros' pin edges, and the correlator and integrator in the centre.
+The picture shows the routed design of run D1 (Metal5 uppermost): the six
+macros in a ring along the core edges with their pins toward the centre,
+the bank slices along the macros' pin edges, and the correlator and
+integrator in the centre.
 
 ## Status
 
@@ -31,20 +32,22 @@ Each figure names the run that made it; the records are in `runs/`.
 | Registers behind regional gates | at least 85% | 97.8% | C3 |
 | Global route overflow | none | 0 | G2 |
 | Setup and hold, global-route estimate | no violation | setup -1.434 ns slow after antenna repair (-0.023 ns before), hold +0.002 ns | G2 |
-| Detailed route violations | none | 0 before antenna repair | D1 |
-| Antenna violations | none | 50 nets after the route, repair not converged | D1 |
-| Setup and hold with extracted parasitics | no violation | not run: no final database | |
-| Static IR drop | 3% per rail | not run | |
-| DRC and LVS | clean | not run: no GDS yet | |
-| Whole sign-off run | SIGNOFF PASS | not run | |
+| Detailed route violations | none | 0 | D1 |
+| Antenna violations | none | 6 nets | S1 |
+| Setup with extracted parasitics | no violation | -6.582 ns slow, -1.513 ns typical, +1.398 ns fast | S1 |
+| Hold with extracted parasitics | no violation | -0.113 ns slow, -0.097 ns fast (35 shift paths) | S1 |
+| Insertion and skew, final layout | 2.7 ns, 0.6 ns | 2.880-3.610 ns, 0.730 ns core_clk (slow) | S1 |
+| Static IR drop | 3% per rail | 0.04% VDD, 0.03% VSS at 106.7 mW | S1 |
+| DRC and LVS | clean | clean (density not checked, SRAM inside not checked) | S1 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: antenna, electrical and slack miss | S1 |
 
-The block is not signed off. It has been taken through global routing
-without overflow and a first detailed route, which ended with no violation
-before antenna repair (record D1). The route after the repair had not
-converged when the run ended, so the final database, GDS and the whole
-sign-off run are still to come; `signoff/pending` lists every check that
-waits for them. The insertion delay misses the 2.7 ns target by up to
-0.3 ns (record C3).
+The block is not signed off. It has been taken to a routed GDS and through
+the first whole sign-off run (record S1). The misses are antennas on six
+nets, slew and capacitance on nets that the global route's antenna repair
+rerouted after timing repair, the setup misses that follow from them, hold
+on 35 shift paths by up to 0.113 ns, and the clock insertion target of
+2.7 ns; `signoff/pending` lists each with its figure. The flow has been
+changed for all but the last, and the changes have not been run yet.
 
 What is closed: the RTL passes its twelve testbench runs against the
 reference model, with coverage above 90% of lines and branches and the
