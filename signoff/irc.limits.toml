@@ -58,3 +58,7 @@ max = 1025
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 3430000
