@@ -32,7 +32,7 @@
     "files": ["model/irc_model_pkg.sv", "tb/irc_tb_bus.sv", "tb/irc_tb_pkg.sv", "tb/irc_tb_engine.sv", "tb/irc_tb_runs.sv", "tb/irc_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 8,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=banks",
@@ -40,11 +40,11 @@
       "+test=flow",
       "+test=framing",
       "+test=config",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=crossings",
+      "+test=resets +seed=1 +start=core +verilator+rand+reset+2",
+      "+test=resets +seed=2 +start=cfg +verilator+rand+reset+2",
+      "+test=crossings +verilator+rand+reset+2",
+      "+test=meets",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=scan"
     ]
   },

@@ -145,14 +145,24 @@ Data k       ``vo_flag[1]``       Range cell 2k+1 was gated as interference
 ``vi_ready`` is a register. It is high only while the output buffer has an
 entry for every beat that may be accepted, so an accepted beat is never
 refused later. ``vi_ready`` does not depend on ``vi_valid`` or ``vi_header`` in
-the same cycle. With ``vo_ready`` held high and ``vi_valid`` held high the
-block accepts a beat in every cycle, so a sweep takes 1,025 cycles.
+the same cycle. The block also holds the settings of at most four sweeps at
+once, and ``vi_ready`` is low while a further header could find no place for
+its settings. With ``vo_ready`` and ``vi_valid`` held high the block accepts a
+beat in every cycle as long as every sweep has at least 14 data beats, so a
+full sweep takes 1,025 cycles. Between shorter sweeps ``vi_ready`` can fall
+for a few cycles, and the order and the values of the output are kept.
 
-The output of data beat k follows its input by a fixed latency. With
-``vo_ready`` high and no input gap, output beat k is presented (``vo_valid``
-high) exactly 19 ``core_clk`` cycles after the cycle in which input beat k was
-accepted, for header and data beats alike. Under input gaps or output stalls
-only the order and the values are defined.
+Range alignment reads ahead, so a beat waits inside the block until the
+fourth beat after it in the same sweep has been accepted, or until its sweep
+has ended. A sweep ends when its 1,024th data beat or the next header is
+accepted, and its remaining beats then leave without waiting for further
+input. The output follows the input by a fixed latency. With ``vo_ready``
+high, output beat k is presented (``vo_valid`` high) exactly 19 ``core_clk``
+cycles after the cycle in which input beat k was accepted, for header and data
+beats alike, whenever a beat was accepted in each cycle after it until four
+beats of its sweep had followed it or its sweep had ended. A gap between a
+complete sweep and the next header therefore changes no latency. Under other
+input gaps or output stalls only the order and the values are defined.
 
 A data beat outside a sweep (after the 1,024th data beat of a sweep and before
 the next header, or before the first header after a core reset) is dropped. It
@@ -225,45 +235,61 @@ Offset   Name                  Access Reset         Fields
 Unused bits read as zero. Write bits of ``MIN_COUNT`` above its field are
 ignored. ``STATUS``, ``SHORT_SWEEPS``, ``STRAY_BEATS``, ``SWEEPS`` and
 ``BANK_STATUS`` come from the ``core_clk`` domain and return their reset
-values (all zero, with ``STATUS[0]`` set) while the core domain is in reset.
-``BANK_STATUS`` offsets from ``NUM_BANKS`` up to 0x0A4 are unmapped.
+values (all zero, with ``STATUS[0]`` set) while the core domain is in reset,
+at the edges given in 6.4. ``BANK_STATUS`` offsets from ``NUM_BANKS`` up to
+0x0A4 are unmapped.
 
 5 Where requests meet
 =====================
 
 The outcome of requests that meet on one register or resource is given in the
 following table. ``cfg_clk`` edges are also ``core_clk`` edges, so every such
-case is decided at one edge.
+case is decided at one edge. A header loads its sweep's settings at the third
+``core_clk`` edge after the edge that accepts it (the loading edge, at which
+the sequencer takes the header). The closing, reset and opening edges of a
+reset are defined in 6.1.
 
-=========================================== =====================================================
-Case                                        Outcome
-=========================================== =====================================================
-Write and read of one register, the read's  The read returns the value before the write
-sampling edge equal to the write edge
-Two settings written between commits        Both take effect at the next commit, together with
-                                            every other staged setting
-Commit at the edge at which a header's      The header uses the settings committed before that
-settings are loaded                         edge, so the new set starts with the next header
-Write to a staging register after a commit  Changes only the staged value; sweeps keep the
-                                            committed set until the next commit
-Status read while its counter moves         Returns the count at the read's sampling edge, with
-                                            every bit from that edge
-Read and write on one bank in one cycle     Handled inside the block; not visible at a port
-Core reset during an AXI transfer           The transfer completes normally; status registers
-                                            read their reset values while the core is in reset
-Configuration reset during an AXI transfer  The transfer is abandoned. Every AXI ready and valid
-                                            output is low from the closing edge (6.2) until two
-                                            cycles after the reset ends, so the master must
-                                            treat an unfinished transfer as lost
-Core reset during a sweep                   ``vi_ready`` and ``vo_valid`` fall at the closing
-                                            edge. Every beat in flight is discarded, and output
-                                            resumes with the first header after the reset
-=========================================== =====================================================
-
-A header loads its sweep's settings at the third ``core_clk`` edge after the
-edge that accepts it (the edge at which the sequencer takes it). A commit whose
-write edge is earlier than that edge applies to the sweep. A commit at that
-edge or later applies from the next header.
+============================================ =====================================================
+Case                                         Outcome
+============================================ =====================================================
+Write and read of one register, the read     The read returns the value before the write. This
+sampled at or before the write edge          includes a read whose address handshake falls in the
+                                             same cycle as those of the write
+Write and read of one register, the read     The read returns the written value
+sampled after the write edge
+Two settings written between commits         Both take effect at the next commit, together with
+                                             every other staged setting
+Commit and header                            A commit whose write edge is earlier than the
+                                             header's loading edge applies to its sweep. A commit
+                                             at the loading edge or later applies from the next
+                                             header
+Write to a staging register after a commit   Changes only the staged value. Sweeps keep the
+                                             committed set until the next commit
+Status read while its counter moves          Returns the count at the read's sampling edge, with
+                                             every bit from that edge
+Header while the ended sweep's last beats    The ended sweep's beats leave first, in order, at the
+are flushed, after any gap, including none   latency of 3.1. The header and its sweep keep that
+                                             latency too, and the sweep integrates the ended
+                                             sweep as a whole stored sweep, although that sweep's
+                                             last words are still being written into its bank
+Headers of short sweeps close together       ``vi_ready`` falls while the settings of four sweeps
+                                             are held (3.1). Beats are accepted later, in order,
+                                             with their values kept
+Core reset during an AXI transfer            The transfer completes normally. Status registers
+                                             read their reset values at the edges given in 6.4
+Configuration reset during an AXI transfer   Every AXI ready and valid output is low from the
+                                             closing edge to the opening edge. A write whose
+                                             write edge is at or before the closing edge has taken
+                                             effect, even when its response is never presented.
+                                             Any other unfinished transfer is lost
+Commit and configuration reset               A commit whose write edge is at or before the closing
+                                             edge applies to every header that loads up to and
+                                             including the reset edge. A header that loads after
+                                             the reset edge gets the reset values
+Core reset during a sweep                    ``vi_ready`` and ``vo_valid`` fall at the closing
+                                             edge. Every beat in flight is discarded, and output
+                                             resumes with the first header after the reset
+============================================ =====================================================
 
 6 Resets
 ========
@@ -274,20 +300,24 @@ edge or later applies from the next header.
 Each reset pin is sampled by a two-stage synchroniser on its own clock, so
 both assertion and release take effect at clock edges. The sequence on
 assertion is given in the following table, counted in cycles of the domain's
-clock from the first edge at which the second synchroniser stage is low.
+clock from the first edge at which the second synchroniser stage is low,
+which is the second edge after the first edge that samples the pin low.
 
 ======= ======================================================================
 Edge    Action
 ======= ======================================================================
 0       Reset request seen
 1       Ports close (closing edge). ``vi_ready`` and ``vo_valid``, or every
-        AXI ready and valid output, go low. The domain shows itself in reset
-        to the other domain
-3       Every other register of the domain is reset
+        AXI ready and valid output, go low
+2       The core domain shows itself in reset to the configuration domain
+        (6.4)
+3       Every other register of the domain is reset (reset edge)
 ======= ======================================================================
 
 On release, the registers leave reset at the first edge at which the second
-synchroniser stage is high, and the ports open one cycle later.
+synchroniser stage is high, which is the second edge after the first edge
+that samples the pin high. The ports open one cycle later (opening edge), so
+a transfer can be accepted at the first edge after the opening edge.
 
 6.2 Minimum length
 ------------------
@@ -298,6 +328,8 @@ A reset pin must be held low for at least 8 cycles of its domain's clock: 8
 uncertainty at the first stage, the closing edge, two cycles for the other
 domain to see the request, and one cycle in which every register is held
 reset. Both clocks must run during a reset. A shorter pulse may be missed.
+The minimum holds from any state, at power-up as well, for each reset alone
+and for both together.
 
 6.3 One domain alone
 --------------------
@@ -309,5 +341,30 @@ first, and the counters restart from zero.
 
 A configuration reset alone leaves the core running. The staged and committed
 settings return to their reset values at the reset edge, and every header
-accepted after that edge loads those values. Sweeps already accepted keep the
-settings that they loaded.
+whose loading edge is after the reset edge loads those values, up to the next
+commit. Sweeps whose headers loaded earlier keep the settings that they
+loaded.
+
+When both resets overlap, each domain follows its own sequence and the rules
+above hold for each of them.
+
+6.4 What the other domain sees
+------------------------------
+
+A read of ``STATUS``, ``SHORT_SWEEPS``, ``STRAY_BEATS``, ``SWEEPS`` or
+``BANK_STATUS`` samples the core registers at the read's sampling edge. Around
+a core reset, counted in ``core_clk`` edges from the closing edge C and the
+opening edge O of the core domain, the value returned is given in the
+following table.
+
+======================== =====================================================
+Sampling edge            Value returned
+======================== =====================================================
+Up to C + 1              The running value, as before the reset
+C + 2 to O + 1           The reset values, all zero with ``STATUS[0]`` set
+From O + 2               The value after the reset, starting from zero counts,
+                         bank 0 being written and every bank invalid
+======================== =====================================================
+
+The core sees the committed settings of the configuration domain only through
+the headers that load them (5 and 6.3).

@@ -19,6 +19,7 @@ package irc_tb_engine_pkg;
   localparam int CFG_RESET_MIN    = 16;
   localparam int STATUS_DELAY     = 32;
   localparam int PUSH_DELAY       = 3;
+  localparam int PLACE_BEATS      = 14;
   localparam int ERROR_LIMIT      = 25;
   localparam longint CYCLE_LIMIT  = 400000;
 
@@ -36,6 +37,8 @@ package irc_tb_engine_pkg;
 
     string        test_name;
     int           seed;
+    string        start_mode;
+    string        wrong;
     random_source random;
     random_source engine_random;
     scene         sweep_scene;
@@ -113,6 +116,7 @@ package irc_tb_engine_pkg;
     longint       last_header_present_edge;
     int           last_header_present_sweep;
     bit           last_header_full_rate;
+    bit           spacing_check;
 
     // Counted banks seen by the model at each header, for scenario checks
     int           counted_at_header[$];
@@ -150,6 +154,7 @@ package irc_tb_engine_pkg;
     int           write_response_wait;
     bit           write_response_seen;
     longint       write_hold_edge;
+    longint       last_write_hold_edge;
     bit           read_address_done;
     int           read_address_wait;
     int           read_response_wait;
@@ -160,6 +165,7 @@ package irc_tb_engine_pkg;
     bit           axi_jitter;
     bit           bench_started;
     bit           monitoring;
+    bit           axi_monitoring;
     bit           abort;
 
     // Scan mode, counted in scan_clk edges
@@ -178,6 +184,12 @@ package irc_tb_engine_pkg;
       if (error_count <= error_limit) begin
         $display("ERROR %0.3f ns, core edge %0d: %s", $realtime, cycle, message);
       end
+    endfunction
+
+    // A run given +wrong=NAME checks the rule NAME against a deliberately
+    // wrong expectation, to show that the check can fail
+    function bit wrong_is(string name);
+      return wrong == name;
     endfunction
 
     function string beat_name(int sweep, int beat);
@@ -425,7 +437,7 @@ package irc_tb_engine_pkg;
     endfunction
 
     function void check_video_protocol();
-      if (core_pin_low || core_closed()) return;
+      if (!monitoring || core_pin_low || core_closed()) return;
       if (p_vo_valid === 1'b1 && !vo_taken_previous) begin
         if (s_vo_valid !== 1'b1) begin
           fail("vo_valid fell before the beat was taken");
@@ -518,7 +530,7 @@ package irc_tb_engine_pkg;
                        beat_name(in_flight[0].sweep, in_flight[0].beat), latency, LATENCY));
       end
       if (in_flight[0].beat < 0) begin
-        if (last_header_full_rate && in_flight[0].previous_complete &&
+        if (spacing_check && last_header_full_rate && in_flight[0].previous_complete &&
             last_header_present_sweep == in_flight[0].sweep - 1) begin
           spacing = int'(cycle - last_header_present_edge);
           sweep_cycles_count++;
@@ -540,8 +552,9 @@ package irc_tb_engine_pkg;
       flight_t flight;
       if (in_flight.size() == 0) begin
         fail($sformatf("output beat 0x%08h taken with no accepted input beat outstanding", s_vo_data));
-        flight.sweep = -1;
-        flight.beat  = -2;
+        flight.sweep   = -1;
+        flight.beat    = -2;
+        flight.at_edge = -1;
       end else begin
         flight = in_flight.pop_front();
       end
@@ -551,6 +564,7 @@ package irc_tb_engine_pkg;
       record.data   = s_vo_data;
       record.flag   = s_vo_flag;
       record.at_edge   = at_edge;
+      record.accepted_at = flight.at_edge;
       dut_outputs.push_back(record);
       if (capture_on) captured.push_back(record);
       last_output_edge = at_edge;
@@ -599,7 +613,14 @@ package irc_tb_engine_pkg;
       endcase
     endfunction
 
+    // A write whose write edge is at or before the closing edge has taken
+    // effect, even when its response was never seen
     function void abandon_axi();
+      longint write_edge;
+      if (write_current != null && !write_response_seen && write_hold_edge >= 0 && !wrong_is("close_write")) begin
+        write_edge = write_hold_edge + 2;
+        if (write_edge <= cfg_close_edge) apply_write(write_current, write_edge);
+      end
       if (write_current != null) begin
         write_current.lost = 1'b1;
         write_current.done = 1'b1;
@@ -633,6 +654,7 @@ package irc_tb_engine_pkg;
         write_response_wait   = write_current.response_delay;
         write_response_seen   = 1'b0;
         write_hold_edge       = -1;
+        last_write_hold_edge  = -1;
       end
 
       if (s_bvalid === 1'b1 && !closed && (write_current == null || !write_address_done || !write_data_done)) begin
@@ -731,6 +753,7 @@ package irc_tb_engine_pkg;
       if (write_address_done && write_data_done && write_hold_edge < 0) begin
         write_hold_edge = (write_current.address_edge > write_current.data_edge) ?
                           write_current.address_edge : write_current.data_edge;
+        last_write_hold_edge = write_hold_edge;
         write_current.expect_response =
           (register_kind(write_current.address, num_banks) inside {KIND_STAGING, KIND_CONTROL}) ? RESP_OKAY : RESP_SLVERR;
       end
@@ -764,7 +787,7 @@ package irc_tb_engine_pkg;
 
       if (!read_address_done) begin
         if (read_current.align_to_write) begin
-          present = write_current != null && write_hold_edge == cycle - 1;
+          present = last_write_hold_edge >= 0 && last_write_hold_edge == cycle - 1 - read_current.align_edges;
         end else if (read_address_wait > 0) begin
           read_address_wait--;
           present = 1'b0;
@@ -839,6 +862,18 @@ package irc_tb_engine_pkg;
     function void axi_step();
       bit closed;
       closed = cfg_closed();
+
+      // The AXI outputs are judged once the first configuration reset has
+      // closed the port, since the domain may start from any state
+      if (cfg_close_edge >= 0 && cycle >= cfg_close_edge) axi_monitoring = 1'b1;
+      if (!axi_monitoring) begin
+        bus.axi_awvalid = 1'b0;
+        bus.axi_wvalid  = 1'b0;
+        bus.axi_arvalid = 1'b0;
+        bus.axi_bready  = engine_random.chance(50);
+        bus.axi_rready  = engine_random.chance(50);
+        return;
+      end
 
       // Hold rules of the response channels
       if (!closed && !cfg_pin_low) begin
@@ -999,7 +1034,7 @@ package irc_tb_engine_pkg;
       axi_write(REG_CONTROL, 32'd1, 4'h1);
     endtask
 
-    task configure(settings_t settings);
+    task stage(settings_t settings);
       register_file_t registers;
       registers = registers_of(settings);
       axi_write(REG_HIT_THRESHOLD, registers[4]);
@@ -1011,6 +1046,10 @@ package irc_tb_engine_pkg;
       axi_write(REG_WEIGHT1, registers[13]);
       axi_write(REG_WEIGHT2, registers[14]);
       axi_write(REG_WEIGHT3, registers[15]);
+    endtask
+
+    task configure(settings_t settings);
+      stage(settings);
       commit();
     endtask
 
@@ -1186,6 +1225,15 @@ package irc_tb_engine_pkg;
         if (captured[i].sweep == sweep && captured[i].beat == beat) return i;
       end
       return -1;
+    endfunction
+
+    function int gated_beats(int sweep);
+      int count;
+      count = 0;
+      foreach (captured[i]) begin
+        if (captured[i].sweep == sweep && captured[i].beat >= 0 && captured[i].flag != 2'b00) count++;
+      end
+      return count;
     endfunction
 
     // ========================================================================
@@ -1365,10 +1413,12 @@ package irc_tb_engine_pkg;
     // Start and end of a run
     // ========================================================================
 
-    // Both resets low and every other input idle, from time 0
+    // Every input idle from time 0. A reset pin is low from time 0 unless its
+    // domain is to start running from whatever state it powers up in.
     function void drive_idle();
-      bus.core_rst_n    = 1'b0;
-      bus.cfg_rst_n     = 1'b0;
+      if (!$value$plusargs("start=%s", start_mode)) start_mode = "both";
+      bus.core_rst_n    = (start_mode == "core") ? 1'b1 : 1'b0;
+      bus.cfg_rst_n     = (start_mode == "cfg") ? 1'b1 : 1'b0;
       bus.scan_mode     = 1'b0;
       bus.scan_en       = 1'b0;
       bus.scan_in       = 8'd0;
@@ -1395,6 +1445,7 @@ package irc_tb_engine_pkg;
 
       period_ns     = 8.47;
       void'($value$plusargs("period_ns=%f", period_ns));
+      if (!$value$plusargs("wrong=%s", wrong)) wrong = "";
       error_limit   = ERROR_LIMIT;
       void'($value$plusargs("error_limit=%d", error_limit));
       trace_from    = -1;
@@ -1436,6 +1487,7 @@ package irc_tb_engine_pkg;
       last_header_present_edge  = -1;
       last_header_present_sweep = -1;
       last_header_full_rate     = 1'b0;
+      spacing_check             = 1'b1;
       s_vi_ready                = 1'b0;
       s_vo_valid                = 1'b0;
       s_vo_header               = 1'b0;
@@ -1464,6 +1516,7 @@ package irc_tb_engine_pkg;
       write_response_wait       = 0;
       write_response_seen       = 1'b0;
       write_hold_edge           = -1;
+      last_write_hold_edge      = -1;
       read_address_done         = 1'b0;
       read_address_wait         = 0;
       read_response_wait        = 0;
@@ -1474,27 +1527,9 @@ package irc_tb_engine_pkg;
       axi_jitter                = 1'b1;
       bench_started             = 1'b0;
       monitoring                = 1'b0;
+      axi_monitoring            = 1'b0;
       add_commit(0, settings_of(staging_reset()));
-
-      // Both resets from time 0. Outputs are judged only once the reset has
-      // acted, because the synchronisers start from an unknown state.
-      core_pin_low          = 1'b1;
-      core_close_edge       = 10;
-      core_rise_step        = -1;
-      core_booked           = 1'b0;
-      cfg_pin_low           = 1'b1;
-      cfg_first_edge        = 1;
-      cfg_close_edge        = 10;
-      cfg_reset_edge        = 9;
-      cfg_rise_step         = -1;
-      cfg_open_edge         = -1;
-      cfg_abandoned         = 1'b0;
-
-      ticks(24);
-      core_reset_release();
-      cfg_reset_release();
-      wait_core_open();
-      wait_cfg_open();
+      power_up_resets();
       bench_started = 1'b1;
 
       // Identity and model
@@ -1522,6 +1557,54 @@ package irc_tb_engine_pkg;
       snapshots.delete();
       add_snapshot(1'b0, 0, 0, 1'b1);
       $display("irc_tb: test %s seed %0d, NUM_BANKS %0d, period %0.3f ns", test_name, seed, num_banks, period_ns);
+    endtask
+
+    // Every register starts in an unknown state. Each reset is held for its
+    // minimum length from time 0, both together (start=both), or one domain
+    // is reset alone while the other, reset before, runs (start=core and
+    // start=cfg). Outputs are judged only once a reset has closed the port.
+    task power_up_resets();
+      int core_length;
+      int cfg_length;
+
+      core_length = wrong_is("short_start") ? 1 : CORE_RESET_MIN;
+      cfg_length  = wrong_is("short_start") ? 1 : CFG_RESET_MIN;
+      core_pin_low    = (start_mode != "core");
+      core_close_edge = core_pin_low ? 4 : -1;
+      core_rise_step  = -1;
+      core_booked     = 1'b0;
+      cfg_pin_low     = (start_mode != "cfg");
+      cfg_first_edge  = 1;
+      cfg_close_edge  = cfg_pin_low ? 7 : -1;
+      cfg_reset_edge  = 11;
+      cfg_rise_step   = -1;
+      cfg_open_edge   = -1;
+      cfg_abandoned   = 1'b0;
+
+      case (start_mode)
+        "core": begin
+          ticks(cfg_length);
+          cfg_reset_release();
+          wait_cfg_open();
+          ticks(5);
+          core_reset_pulse(core_length);
+        end
+        "cfg": begin
+          ticks(core_length);
+          core_reset_release();
+          wait_core_open();
+          ticks(5);
+          cfg_reset_pulse(cfg_length);
+        end
+        default: begin
+          ticks(core_length);
+          core_reset_release();
+          ticks(cfg_length - core_length);
+          cfg_reset_release();
+        end
+      endcase
+      wait_core_open();
+      wait_cfg_open();
     endtask
 
     task finish_bench();

@@ -268,6 +268,7 @@ package irc_tb_pkg;
     logic [31:0] data;
     logic [1:0]  flag;
     longint      at_edge;
+    longint      accepted_at;
   } output_record_t;
 
   typedef struct {
@@ -303,6 +304,7 @@ package irc_tb_pkg;
     int          response_delay;
     longint      not_before;
     bit          align_to_write;
+    int          align_edges;
     bit          check;
 
     bit          started;
@@ -329,6 +331,7 @@ package irc_tb_pkg;
       response_delay = 0;
       not_before     = 0;
       align_to_write = 1'b0;
+      align_edges    = 0;
       check          = 1'b1;
       started        = 1'b0;
       done           = 1'b0;

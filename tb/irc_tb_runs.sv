@@ -680,9 +680,12 @@ package irc_tb_runs_pkg;
 
     task run_resets();
       longint release_step;
+      longint open_edge;
       axi_transfer write_transfer;
       axi_transfer read_transfer;
       int length;
+      int sweep;
+      int flagged;
 
       sweep_scene.noise_max    = 'h4FF;
       sweep_scene.leak_percent = 30;
@@ -755,6 +758,38 @@ package irc_tb_runs_pkg;
         wait_drained();
         full_rate = 1'b0;
 
+        // A header in the first cycle after a configuration reset ends
+        // loads the reset set, which does not gate, and not the gating set
+        // committed before the reset
+        if (round == 0) begin
+          configure(make_settings('hFFF, 'h100, 1, 'hFFFFFF, 12, flat_table('h40)));
+          captured.delete();
+          capture_on = 1'b1;
+          queue_sweep(10000, 2);
+          wait_drained();
+          cfg_reset_assert();
+          ticks(CFG_RESET_MIN);
+          cfg_reset_release();
+          open_edge = cfg_open_edge;
+          sweep     = sweep_serial + 1;
+          sweep_scene.build(5);
+          queue_beat(1'b1, header_data(10000, 5), 0, open_edge);
+          for (int k = 0; k < 1024; k++) queue_beat(1'b0, {sweep_scene.cells[2 * k + 1], sweep_scene.cells[2 * k]}, 0, 0);
+          wait_cfg_open();
+          wait_drained();
+          capture_on = 1'b0;
+          if (last_header_accept_edge != open_edge + 1) begin
+            fail($sformatf("scenario: header accepted at edge %0d, configuration port open at edge %0d",
+                           last_header_accept_edge, open_edge));
+          end
+          if (gated_beats(sweep - 1) == 0) fail("scenario: the set committed before the configuration reset gates nothing");
+          flagged = gated_beats(sweep);
+          if ((flagged > 0) != wrong_is("cfg_release")) begin
+            fail($sformatf("header in the first cycle after the configuration reset: %0d beats gated, expected %s",
+                           flagged, wrong_is("cfg_release") ? "the set committed before the reset" : "none"));
+          end
+        end
+
         // Both at their minimum length from a random state
         configure(random_settings());
         random_traffic(2);
@@ -813,7 +848,10 @@ package irc_tb_runs_pkg;
 
     task run_crossings();
       axi_transfer transfer;
+      axi_transfer commit_transfer;
       axi_transfer after;
+      int core_length;
+      int cfg_length;
       longint start;
       longint target;
       settings_t zero_weights;
@@ -915,8 +953,343 @@ package irc_tb_runs_pkg;
           fail($sformatf("scenario: reset edge %0d, header accepted at %0d", cfg_reset_edge, last_header_accept_edge));
         end
       end
+
+      // Both resets together at their minimum length, in each cycle of a
+      // commit that reaches a header and of a status read
+      core_length = wrong_is("short_reset") ? 2 : CORE_RESET_MIN;
+      cfg_length  = wrong_is("short_reset") ? 4 : CFG_RESET_MIN;
+      for (int offset = 0; offset < 16; offset++) begin
+        configure(random_settings());
+        stage(random_settings());
+        queue_sweep(10000, offset % 8);
+        wait_drained();
+        wait_cfg_step();
+        start = cycle;
+        transfer = make_transfer(1'b0, REG_STATUS, 32'd0, 4'h0);
+        transfer.not_before     = start + 4;
+        transfer.address_delay  = 0;
+        transfer.response_delay = 0;
+        commit_transfer = make_transfer(1'b1, REG_CONTROL, 32'd1, 4'h1);
+        commit_transfer.not_before     = start + 6;
+        commit_transfer.address_delay  = 0;
+        commit_transfer.data_delay     = 0;
+        commit_transfer.response_delay = 0;
+        sweep_scene.build(4);
+        queue_beat(1'b1, header_data(10000, 4), 0, start + 6);
+        for (int k = 0; k < 20; k++) queue_beat(1'b0, {sweep_scene.cells[2 * k + 1], sweep_scene.cells[2 * k]}, 0, 0);
+        while (cycle < start + offset) tick();
+        core_reset_assert();
+        cfg_reset_assert();
+        ticks(core_length);
+        core_reset_release();
+        ticks(cfg_length - core_length);
+        cfg_reset_release();
+        wait_core_open();
+        wait_cfg_open();
+        wait_transfer(transfer);
+        wait_transfer(commit_transfer);
+        queue_sweep(10000, 1, 30);
+        queue_sweep(10000, 2, 5);
+        wait_drained();
+        check_staging_registers();
+        check_status_registers();
+      end
       queue_sweep(10000, 0, 5);
       wait_drained();
+      check_status_registers();
+      check_staging_registers();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // meets: requests that meet on one register or resource
+    // ------------------------------------------------------------------------
+
+    // A write and a read of one register, the read sampled at the edge of
+    // the last write handshake, at the write edge and at the next cfg edge
+    task meets_read_write();
+      axi_transfer write_transfer;
+      axi_transfer read_transfer;
+      logic [11:0] address;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] expected;
+      int          word;
+      int          align;
+
+      for (int i = 0; i < 12; i++) begin
+        align   = 2 * (i % 3) - 2;
+        address = (i % 2) ? REG_WEIGHT1 : REG_WINDOW;
+        word    = int'(address[11:2]);
+        old_value = staged[word];
+        new_value = ~old_value & field_mask(word);
+
+        write_transfer = make_transfer(1'b1, address, new_value, 4'hF);
+        write_transfer.address_delay = 0;
+        write_transfer.data_delay    = 0;
+        read_transfer = make_transfer(1'b0, address, 32'd0, 4'h0);
+        read_transfer.align_to_write = 1'b1;
+        read_transfer.align_edges    = align;
+        wait_transfer(write_transfer);
+        wait_transfer(read_transfer);
+
+        if (read_transfer.address_edge - write_transfer.write_edge != align) begin
+          fail($sformatf("scenario: read sampled at edge %0d, write edge %0d, wanted %0d apart",
+                         read_transfer.address_edge, write_transfer.write_edge, align));
+        end
+        if (wrong_is("read_edge")) expected = (read_transfer.address_edge < write_transfer.write_edge) ? old_value : new_value;
+        else expected = (read_transfer.address_edge <= write_transfer.write_edge) ? old_value : new_value;
+        if (read_transfer.read_data !== expected) begin
+          fail($sformatf("read of 0x%03h sampled %0d edges from the write edge returned 0x%08h, expected 0x%08h",
+                         address, align, read_transfer.read_data, expected));
+        end
+      end
+    endtask
+
+    // A header after each gap from none to past the latency behind the
+    // 1,024th data beat, while that sweep's last beats are flushed and its
+    // last words are written into the bank that the header counts
+    task meets_flush();
+      int gaps;
+      int sweep_first;
+      int sweep;
+      int tail_index;
+      int next_index;
+      int gap;
+      longint expected_edge;
+
+      configure(make_settings('h900, 'hA00, 2, 'hFFFFFF, 12, weight_table(255, 40)));
+      sweep_scene.noise_max        = 'h6FF;
+      sweep_scene.leak_percent     = 30;
+      sweep_scene.spikes           = 20;
+      sweep_scene.spike_range_low  = 0;
+      sweep_scene.spike_range_high = 2047;
+      scatter_targets(16, 'h900, 'hFFF);
+      gaps = LATENCY + 6;
+
+      wait_drained();
+      sink_always();
+      counted_at_header.delete();
+      captured.delete();
+      capture_on    = 1'b1;
+      full_rate     = 1'b1;
+      spacing_check = 1'b0;
+      sweep_first   = sweep_serial + 1;
+      for (int g = 0; g <= gaps; g++) begin
+        drift_targets();
+        queue_sweep(stagger_interval(g), (g + 7) % 8, 1024, 0, 0, 0, g);
+      end
+      queue_sweep(10000, 3);
+      wait_drained();
+      full_rate     = 1'b0;
+      capture_on    = 1'b0;
+      spacing_check = 1'b1;
+
+      // The newest stored sweep is counted from the first header on
+      for (int s = 1; s <= gaps && s < counted_at_header.size(); s++) begin
+        if (counted_at_header[s] < ((s < num_banks - 1) ? s : num_banks - 1)) begin
+          fail($sformatf("scenario: sweep %0d counts %0d stored sweeps", sweep_first + s, counted_at_header[s]));
+        end
+      end
+
+      // Each tail leaves the latency after its input, whatever the gap
+      for (int g = 1; g <= gaps + 1; g++) begin
+        sweep      = sweep_first + g - 1;
+        tail_index = capture_find(sweep, 1023);
+        next_index = capture_find(sweep + 1, -1);
+        if (tail_index < 0 || next_index < 0) begin
+          fail($sformatf("%s or the next header was not captured", beat_name(sweep, 1023)));
+          continue;
+        end
+        gap = int'(captured[next_index].accepted_at - captured[tail_index].accepted_at) - 1;
+        if (gap != ((g <= gaps) ? g : 0)) begin
+          fail($sformatf("scenario: header of sweep %0d accepted %0d cycles after the last beat", sweep + 1, gap));
+        end
+        expected_edge = captured[tail_index].accepted_at + LATENCY;
+        if (wrong_is("flush")) expected_edge = captured[next_index].accepted_at + LATENCY;
+        if (captured[tail_index].at_edge != expected_edge) begin
+          fail($sformatf("%s left at edge %0d, expected %0d", beat_name(sweep, 1023), captured[tail_index].at_edge,
+                         expected_edge));
+        end
+      end
+    endtask
+
+    // A commit whose write edge falls at each cfg edge around the closing
+    // edge of a configuration reset, and a header loading at the reset edge
+    // or the edge after it
+    task meets_close_write();
+      settings_t   set_a;
+      settings_t   set_b;
+      axi_transfer write_transfer;
+      longint      start;
+      longint      close_edge;
+      longint      write_edge;
+      bit          effective;
+      bit          expect_gated;
+      int          sweep;
+      int          flagged;
+
+      set_a = make_settings('hFFF, 'hC00, 0, 'hFFFFFF, 12, flat_table('h40));
+      set_b = make_settings('hFFF, 'h100, 1, 'hFFFFFF, 12, flat_table('h40));
+      sweep_scene.noise_max        = 'hFFE;
+      sweep_scene.leak_percent     = 0;
+      sweep_scene.spikes           = 0;
+      sweep_scene.targets.delete();
+      configure(set_a);
+      queue_sweep(10000, 2);
+      queue_sweep(10000, 5);
+      wait_drained();
+
+      for (int d = -4; d <= 4; d += 2) begin
+        for (int late = 0; late < 2; late++) begin
+          configure(set_a);
+          stage(set_b);
+          wait_axi_idle();
+          wait_drained();
+
+          // Reset asserted at start + 8: closing edge start + 15, reset edge start + 19
+          wait_cfg_step();
+          start = cycle;
+          write_transfer = make_transfer(1'b1, REG_CONTROL, 32'd1, 4'h1);
+          write_transfer.not_before     = start + 12 + d;
+          write_transfer.address_delay  = 0;
+          write_transfer.data_delay     = 0;
+          write_transfer.response_delay = 0;
+          sweep = sweep_serial + 1;
+          sweep_scene.build(3);
+          queue_beat(1'b1, header_data(10000, 3), 0, start + 15 + late);
+          for (int k = 0; k < 1024; k++) queue_beat(1'b0, {sweep_scene.cells[2 * k + 1], sweep_scene.cells[2 * k]}, 0, 0);
+          captured.delete();
+          capture_on = 1'b1;
+          while (cycle < start + 8) tick();
+          cfg_reset_assert();
+          close_edge = cfg_close_edge;
+          ticks(CFG_RESET_MIN);
+          cfg_reset_release();
+          wait_cfg_open();
+          wait_transfer(write_transfer);
+          wait_drained();
+          capture_on = 1'b0;
+
+          if (close_edge != start + 15 || last_header_accept_edge != start + 16 + late) begin
+            fail($sformatf("scenario: closing edge %0d, header accepted at %0d, start %0d", close_edge,
+                           last_header_accept_edge, start));
+          end
+          write_edge = -1;
+          if (write_transfer.address_edge >= 0 && write_transfer.data_edge >= 0) begin
+            write_edge = 2 + ((write_transfer.address_edge > write_transfer.data_edge) ? write_transfer.address_edge :
+                                                                                         write_transfer.data_edge);
+          end
+          if (d <= 2 && write_edge != close_edge + d) begin
+            fail($sformatf("scenario: commit write edge %0d, closing edge %0d", write_edge, close_edge));
+          end
+
+          // Only set_b gates cells here, and only a commit that took effect
+          // before the reset edge brings it to the header
+          effective    = write_edge >= 0 && write_edge <= close_edge;
+          expect_gated = effective && late == 0;
+          if (wrong_is("close_write") && write_edge == close_edge) expect_gated = 1'b0;
+          flagged = gated_beats(sweep);
+          if ((flagged > 0) != expect_gated) begin
+            fail($sformatf("commit %0d edges from the closing edge, header loading %0d edges after the reset edge: %0d beats gated, expected %s",
+                           d, late, flagged, expect_gated ? "the committed set" : "no gating"));
+          end
+        end
+      end
+    endtask
+
+    // Status reads at every cfg edge around a core reset of minimum length
+    task meets_status_edges();
+      axi_transfer      reads[$];
+      axi_transfer      transfer;
+      status_snapshot_t running;
+      status_snapshot_t in_reset;
+      status_snapshot_t fresh;
+      logic [11:0]      address;
+      logic [31:0]      expected;
+      longint           base;
+      longint           close_edge;
+      longint           open_edge;
+      longint           edge_sampled;
+      int               early;
+
+      early = wrong_is("status_edges") ? 1 : 0;
+      sweep_scene.noise_max = 'h7FF;
+      in_reset = model_status(1'b1);
+      fresh    = '{default: '0};
+      for (int offset = 0; offset < 8; offset++) begin
+        queue_strays(2);
+        queue_sweep(10000, offset, 100);
+        queue_sweep(10000, offset);
+        wait_drained();
+        wait_axi_idle();
+        running = model_status(1'b0);
+        if (running.status == 32'd0 || running.short_sweeps == 32'd0 || running.stray_beats == 32'd0 ||
+            running.sweeps == 32'd0 || running.bank[0] == 32'd0) begin
+          fail("scenario: the status before the reset reads as after it");
+        end
+
+        wait_cfg_step();
+        base = cycle;
+        reads.delete();
+        for (int i = 0; i < 10; i++) begin
+          case ((i + offset) % 5)
+            0:       address = REG_STATUS;
+            1:       address = REG_SHORT_SWEEPS;
+            2:       address = REG_STRAY_BEATS;
+            3:       address = REG_SWEEPS;
+            default: address = REG_BANK_STATUS;
+          endcase
+          transfer = make_transfer(1'b0, address, 32'd0, 4'h0);
+          transfer.not_before     = base + 4 * i;
+          transfer.address_delay  = 0;
+          transfer.response_delay = 0;
+          reads.push_back(transfer);
+        end
+        while (cycle < base + 2 + offset) tick();
+        core_reset_assert();
+        close_edge = core_close_edge;
+        ticks(CORE_RESET_MIN);
+        core_reset_release();
+        open_edge = core_rise_step + 4;
+        foreach (reads[i]) wait_transfer(reads[i]);
+        wait_core_open();
+
+        foreach (reads[i]) begin
+          edge_sampled = reads[i].address_edge;
+          if (edge_sampled <= close_edge + 1 - early) expected = snapshot_field(running, reads[i].address);
+          else if (edge_sampled <= open_edge + 1 - early) expected = snapshot_field(in_reset, reads[i].address);
+          else expected = snapshot_field(fresh, reads[i].address);
+          if (reads[i].read_data !== expected) begin
+            fail($sformatf("0x%03h sampled at edge %0d, closing edge %0d, opening edge %0d: 0x%08h, expected 0x%08h",
+                           reads[i].address, edge_sampled, close_edge, open_edge, reads[i].read_data, expected));
+          end
+        end
+      end
+    endtask
+
+    // Back-to-back sweeps of the fewest data beats that keep full rate
+    task meets_places();
+      int beats;
+      beats = wrong_is("places") ? PLACE_BEATS - 1 : PLACE_BEATS;
+      sweep_scene.noise_max = 'hFFF;
+      wait_drained();
+      sink_always();
+      full_rate     = 1'b1;
+      spacing_check = 1'b0;
+      for (int s = 0; s < 12; s++) queue_sweep(stagger_interval(s), s % 8, beats);
+      queue_sweep(10000, 1);
+      wait_drained();
+      full_rate     = 1'b0;
+      spacing_check = 1'b1;
+    endtask
+
+    task run_meets();
+      sweep_scene.noise_max = 'h5FF;
+      meets_read_write();
+      meets_flush();
+      meets_close_write();
+      meets_status_edges();
+      meets_places();
       check_status_registers();
       check_staging_registers();
     endtask
@@ -925,7 +1298,16 @@ package irc_tb_runs_pkg;
     // random: everything mixed, compared with the model
     // ------------------------------------------------------------------------
 
+    // Two passes, the second drawn from seed + 1
     task run_random();
+      random_pass();
+      random        = new(longint'(seed) + 64'd1);
+      engine_random = new(longint'(seed) + 64'd1001);
+      sweep_scene.random = random;
+      random_pass();
+    endtask
+
+    task random_pass();
       int choice;
       axi_transfer transfer;
       logic [11:0] address;
@@ -1102,6 +1484,7 @@ package irc_tb_runs_pkg;
         "config":    run_config();
         "resets":    run_resets();
         "crossings": run_crossings();
+        "meets":     run_meets();
         "random":    run_random();
         "scan":      run_scan();
         default:     fail($sformatf("unknown test %s", test_name));
