@@ -88,6 +88,7 @@ FLOORPLAN_SCRIPTS := floorplan macro_place pin_place scan_replace power_grid
 PLACE_SCRIPTS     := global_place scan_stitch detail_place
 CTS_SCRIPTS       := cts
 ROUTE_SCRIPTS     := global_route detail_route
+ECO_SCRIPTS       := eco
 FINAL_SCRIPTS     := final
 
 PD_COMMON := flow/pd_load.tcl flow/pd_settings.tcl $(IRC_SDC) $(IRC_SHIFT_SDC)
@@ -113,7 +114,8 @@ $(eval $(call pd_stage,floorplan,synth,$(FLOORPLAN_SCRIPTS)))
 $(eval $(call pd_stage,place,floorplan,$(PLACE_SCRIPTS)))
 $(eval $(call pd_stage,cts,place,$(CTS_SCRIPTS)))
 $(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS),flow/route_settings.tcl))
-$(eval $(call pd_stage,final,route,$(FINAL_SCRIPTS)))
+$(eval $(call pd_stage,eco,route,$(ECO_SCRIPTS),flow/route_settings.tcl))
+$(eval $(call pd_stage,final,eco,$(FINAL_SCRIPTS)))
 
 # ============================================================================
 # GDS
@@ -150,17 +152,57 @@ all: gds
 # Hand-off views
 # ============================================================================
 
-VIEWS := build/views
+VIEWS       := build/views
+VIEW_FAULTS := build/view_faults
+VIEW_TEXTS  := irc.lef irc_slow_1p08V_125C.lib irc_typ_1p20V_25C.lib irc_fast_1p32V_m40C.lib \
+               irc_func.sdc irc_shift.sdc
+VIEW_CHECKS := abstract netlist physical
 
-.PHONY: views
-views: gds
-	@mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  IRC_VIEW_CORNER=$$corner IRC_VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl || exit 1; \
+# Corners go before modes, whose sessions read the corners' SPEFs. The text
+# views are also copied into views/, where sign-off compares them with these.
+$(STAMPS)/views.done: $(STAMPS)/gds.done flow/views.tcl $(PD_COMMON)
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs views $(STAMPS)
+	for view in layout slow typ fast func shift; do \
+	  IRC_VIEW=$$view IRC_VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/$$view.log || exit 1; \
 	done
-	cp $(FINAL_GDS) $(IRC_PD)/final.v $(IRC_PD)/final.spef $(IRC_PD)/final.sdc $(VIEWS)/
-	cp $(IRC_SDC) $(IRC_SHIFT_SDC) $(VIEWS)/
+	cp $(FINAL_GDS) $(VIEWS)/irc.gds
+	cp $(VIEW_TEXTS:%=$(VIEWS)/%) views/
 	ls -l $(VIEWS)
+	touch $@
+
+# Read-back of the views in folder $(1): one OpenROAD session a part, and
+# the GDS in KLayout
+check_views = status=0; \
+	for part in $(VIEW_CHECKS); do \
+	  IRC_CHECK=$$part IRC_VIEWS=$(1) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/check_top_metal.py $(1)/irc.gds irc || status=1; \
+	if [ $$status -eq 0 ]; then echo "VIEWS PASS"; else echo "VIEWS FAIL"; fi; \
+	exit $$status
+
+.PHONY: views views-check views-fault
+views: $(STAMPS)/views.done
+
+views-check: views
+	( $(call check_views,$(VIEWS)) ) 2>&1 | tee $(VIEWS)/logs/check.log
+
+# The check on a copy with one pin left out of the LEF and one missing port
+# named in the functional SDC. This target succeeds only when the check
+# fails on those two views and on no other.
+views-fault: views
+	@rm -rf $(VIEW_FAULTS) && mkdir -p $(VIEW_FAULTS)
+	ln -s $(abspath $(VIEWS))/*.* $(VIEW_FAULTS)/
+	rm $(VIEW_FAULTS)/irc.lef $(VIEW_FAULTS)/irc_func.sdc
+	sed '/^  PIN vo_valid$$/,/^  END vo_valid$$/d' $(VIEWS)/irc.lef > $(VIEW_FAULTS)/irc.lef
+	{ cat $(VIEWS)/irc_func.sdc; echo 'set_input_delay 1.0 -clock core_clk [get_ports {vi_missing}]'; } \
+	  > $(VIEW_FAULTS)/irc_func.sdc
+	@! cmp -s $(VIEWS)/irc.lef $(VIEW_FAULTS)/irc.lef
+	( $(call check_views,$(VIEW_FAULTS)) ) > $(VIEW_FAULTS)/check.log 2>&1 || true
+	@cat $(VIEW_FAULTS)/check.log
+	@grep -q '^VIEWS FAIL' $(VIEW_FAULTS)/check.log
+	@grep -q '^FAIL  lef pins .*missing vo_valid' $(VIEW_FAULTS)/check.log
+	@grep -q '^FAIL  sdc func .*vi_missing' $(VIEW_FAULTS)/check.log
+	@! grep '^FAIL' $(VIEW_FAULTS)/check.log | grep -v '^FAIL  \(lef\|top\|sdc func\) '
 
 # ============================================================================
 # Testbench
@@ -259,9 +301,11 @@ scan-shift-fault: $(NETLIST) $(SCAN_SOURCES) tests/scan/break_chain.sed
 trunk: floorplan
 	$(OPENROAD) flow/trunk_estimate.tcl
 
-# Pictures of the placed and the routed design for the run records
-image: place
-	QT_QPA_PLATFORM=offscreen IRC_IMAGE=runs/irc_placed.png $(OPENROAD) flow/layout_image.tcl
+# Pictures of the placed and the routed design for the run records. The
+# placed one colours the registers of each region and draws the trunk.
+image: cts
+	IRC_IMAGE_STAGE=9_cts IRC_REGION_DUMP=$(IRC_PD)/9_cts.regions $(OPENROAD) scripts/region_image.tcl
+	python3 scripts/region_image.py $(IRC_PD)/9_cts.regions runs/irc_placed.png
 
 image-final: final
 	QT_QPA_PLATFORM=offscreen IRC_IMAGE_STAGE=final IRC_IMAGE=runs/irc_routed.png $(OPENROAD) flow/layout_image.tcl
@@ -271,7 +315,8 @@ image-final: final
 # ============================================================================
 
 # The project's own checks, beside the signoff command
-OWN_CHECKS := check clock clock-final top-metal top-metal-fault scan-shift scan-shift-fault xcheck xcheck-fault
+OWN_CHECKS := check clock clock-final top-metal top-metal-fault scan-shift scan-shift-fault xcheck xcheck-fault \
+              views-check views-fault
 
 .PHONY: signoff
 signoff: views
@@ -301,3 +346,13 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(STAMPS) $(SYNTH_WORK) $(IRC_PD)
+
+# ============================================================================
+# Pin map
+# ============================================================================
+
+# Pin map of the final layout for the integration notes, regenerated into
+# doc/ and committed with its script
+.PHONY: pin-map
+pin-map: final
+	IRC_THREADS=1 openroad -no_init -exit -threads 1 scripts/pin_map.tcl

@@ -310,47 +310,80 @@ the enable registers and the reset synchronisers.
 
 Each gate is an ``irc_clock_gate`` (sg13g2_slgcp_1, test enable on ``scan_en``)
 placed at its tap. Its enable comes from a register placed beside the gate,
-clocked from an ungated branch balanced to the leaves, and computed one cycle
-ahead from registered state. The enable register changes about 0.4 ns after
+clocked from the tap through a chain of sg13g2_buf_2 buffers that brings it to
+the mean arrival of the region's leaves, and computed one cycle ahead from
+registered state. The enable register changes about 0.4 ns after
 the leaves' edge, while the gate's latch is closed, and has most of a period
 to reach the gate. The ``vout`` gate stays open while ``vo_valid`` is high.
 
 8.3 Trunk
 ---------
 
-Each domain has one trunk from its root multiplexer at the south end of the
-spine to the regional gates. Each gate is placed at the centre of its
-registers, with its enable register beside it, and the leaf tree of each
-region is built below its gate. The ungated registers and the enable
-registers hang on the trunk. Both domains are balanced to the later of their
-mean arrivals, so that paths between them see no skew from the tree. The
-plan aims at 2.2 ns of insertion delay at every sink, against the limits of
-2.7 ns insertion and 0.6 ns skew per domain. The tree is routed on Metal4
-and Metal5 with the default rule. A double-width rule on the 25 trunk nets
-made the router drop the rule net by net under congestion (run G1) and stop
-the incremental route of the repair step with GRT-0229 (run G2), so it is
-not used. The trunk's estimated delay is given in section 9.4.
+Each domain has a trunk of sg13g2_buf_16 buffers from its root multiplexer
+to the regional gates. The trunk is built by script before the tree builder
+runs, and the tree builder makes only the leaf trees below each gate and
+below each ungated branch. The trunk route is given in the following table.
 
-The taps of the ring outline (die 2190.89 x 1564.92 um) follow from the
-placement of each region's registers. They are given in the following table
-as placed in run C3.
+================= ==================================================================
+Part              Route
+================= ==================================================================
+Root              Both multiplexers on the south edge above the clock pins (1095, 18)
+Foot              One buffer 30 um north of each multiplexer, which drives every branch
+Spine             North along x = 1095 to the hub at the core's centre (1095, 782)
+South branches    From the foot, north then west or east, to the taps south of y = 582
+North branches    From the hub, north or south then west or east, to the other taps
+Tap               The last buffer of a branch, at the tap, drives the gate, the enable
+                  branch and the ungated branch of the tap
+================= ==================================================================
 
-============== ============== =================================================
-Tap            Position (um)  Region
-============== ============== =================================================
-Root           1095, 21       Root multiplexers, south end of the spine
-cfg            673, 690       cfg
-Centre         1093, 792      corr
-Centre         1115, 864      integ
-West           631, 811       vin
-North          1297, 1200     vout
-North-west     474, 1238      bank 0
-North-east     1782, 1212     bank 1
-West           599, 440       bank 2
-East           1853, 550      bank 3
-South-west     725, 293       bank 4
-South-east     1605, 304      bank 5
-============== ============== =================================================
+Every path from a root to a tap has the same number of buffers, spread
+evenly along its route and at most 1,100 um apart, so that the taps are
+balanced by stages of one cell. Wire delay over 1,100 um of Metal4 or Metal5
+is under 10 ps, so a stage costs about 0.11 ns at the slow corner whatever
+its length. A tap whose leaves still arrive more than 0.25 ns before the
+domain's latest region gets one more buffer at the tap. No delay cells are
+used anywhere in the clock network, and the two domains are not padded to
+each other's insertion, since the paths between them are timed with both
+latencies.
+
+8.4 Taps
+--------
+
+Each tap is the centre of the registers that it clocks, as placed: a gate's
+leaves, or the registers of an ungated branch. A tap fixed by the outline
+needs each unit's registers held to the floorplan, and fences held that way
+left placement 2.7 to 15 ns short of setup (runs P5 to P7), so the taps
+follow the placement and the fences are not used. The gate and its enable
+register stand at the tap. The ungated registers form three branches: the
+video input port, holding and credit registers and the core's reset
+registers on ``core_clk``, and the AXI and reset registers on ``cfg_clk``.
+The taps of the run of record are given in section 8.6.
+
+8.5 Delay budget
+----------------
+
+The budget of the farthest sink of ``core_clk`` (a bank 0 or bank 1 leaf) at
+the slow corner is given in the following table. The stage delays were
+measured on placement parasitics after the tree was built, so the figures
+are estimates until the extracted layout is measured.
+
+========================== ========== =======================================
+Stage                      Delay (ns) Note
+========================== ========== =======================================
+Clock pin to multiplexer   BUDGET_MUX
+Foot and trunk             BUDGET_TRUNK
+Gate                       BUDGET_GATE
+Leaf tree                  BUDGET_LEAF
+Total                      BUDGET_TOTAL Against the limit of 2.7 ns
+========================== ========== =======================================
+
+Extraction added 0.4 to 0.6 ns to the earlier tree, whose delay cells and
+long unbuffered branches depended on wire load. The trunk's stages depend
+little on it, so the budget keeps a margin of 0.3 ns under the limit for
+extraction and rerouting. The tree is routed on Metal4 and Metal5 with the
+default rule. A double-width rule on the trunk nets made the router drop the
+rule net by net under congestion (run G1) and stop the incremental route of
+the repair step with GRT-0229 (run G2), so it is not used.
 
 9 Floorplan
 ===========

@@ -45,66 +45,256 @@ proc output_net { inst } {
 }
 
 # Root multiplexers at the south end of the spine, above their clock pins
-set core_bottom [microns [[[top_block] getCoreArea] yMin]]
-foreach {domain mux} {core_clk u_core_clock_mux.u_mux cfg_clk u_cfg_clock_mux.u_mux} {
+set core_box [[top_block] getCoreArea]
+set core_llx [microns [$core_box xMin]]
+set core_lly [microns [$core_box yMin]]
+set core_urx [microns [$core_box xMax]]
+set core_ury [microns [$core_box yMax]]
+set centre_x [expr { ($core_llx + $core_urx) / 2.0 }]
+set centre_y [expr { ($core_lly + $core_ury) / 2.0 }]
+
+set root_of [dict create core_clk u_core_clock_mux.u_mux cfg_clk u_cfg_clock_mux.u_mux]
+dict for {domain mux} $root_of {
   set pin_box [[lindex [[[top_block] findBTerm $domain] getBPins] 0] getBBox]
   set pin_x   [microns [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]]
   set inst    [[top_block] findInst $mux]
   set width   [microns [[$inst getMaster] getWidth]]
-  place_at $inst [expr { $pin_x - $width / 2 }] [expr { $core_bottom + $root_row_offset }]
+  place_at $inst [expr { $pin_x - $width / 2 }] [expr { $core_lly + $root_row_offset }]
 }
 
-# Each gate goes to the centre of its registers and its enable register
-# beside it on the same row. The tap is thus wherever placement has put the
-# region's registers.
-set gate_taps [dict create]
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# Gates at their taps, each enable register beside its gate
+set gates [dict create]
+set gate_domain [dict create]
 foreach inst [[top_block] getInsts] {
-  if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {
-    continue
+  if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
+    set region [region_of_gate [$inst getName]]
+    dict set gates $region $inst
+    dict set gate_domain $region [get_property [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0] name]
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [[output_net $inst] getITerms] {
+}
+
+# Ungated registers hang on branches of their own: the video input port,
+# holding and credit registers, the core's reset registers, and the AXI and
+# reset registers of cfg_clk
+set ungated [dict create]
+dict for {domain mux} $root_of {
+  foreach iterm [[output_net [[top_block] findInst $mux]] getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
     }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [regexp {\.enable_q} $name] } {
+      continue
+    }
+    if { $domain eq "cfg_clk" } {
+      dict lappend ungated ${domain}:axi $iterm
+    } elseif { [regexp {^(u_vin\.|vi_|credit_return)} $name] } {
+      dict lappend ungated ${domain}:ports $iterm
+    } else {
+      dict lappend ungated ${domain}:resets $iterm
+    }
+  }
+}
+# Each tap is the centre of the registers that it clocks, a gate's leaves or
+# the registers of an ungated branch. Fencing the units to the floorplan
+# left placement 2.7 to 15 ns short of setup (runs P5 to P7), so the taps
+# follow the placement.
+proc centre_of_pins { iterms } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
     lassign [center_of [$iterm getInst]] x y
     set sum_x [expr { $sum_x + $x }]
     set sum_y [expr { $sum_y + $y }]
-    incr count
   }
-  set tap_x [expr { $sum_x / $count }]
-  set tap_y [expr { $sum_y / $count }]
-  place_at $inst $tap_x $tap_y
+  return [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
+}
 
-  set enable [[[$inst findITerm GATE] getNet] getITerms]
-  foreach iterm $enable {
-    if { [$iterm isOutputSignal] } {
-      set register [$iterm getInst]
-      set width [microns [[$register getMaster] getWidth]]
-      place_at $register [expr { $tap_x - $width - 1.0 }] $tap_y
+set taps [dict create]
+dict for {region gate} $gates {
+  set leaves {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend leaves $iterm
     }
   }
-  dict set gate_taps [$inst getName] $count
+  dict set taps $region [centre_of_pins $leaves]
 }
+dict for {key iterms} $ungated {
+  dict set taps [lindex [split $key :] 1] [centre_of_pins $iterms]
+}
+
+dict for {region gate} $gates {
+  lassign [dict get $taps $region] tap_x tap_y
+  place_at $gate $tap_x $tap_y
+  set enable [[[$gate findITerm GATE] getNet] getFirstOutput]
+  set register [$enable getInst]
+  place_at $register [expr { $tap_x - [microns [[$register getMaster] getWidth]] - 1.0 }] $tap_y
+}
+
 detailed_placement
 
-set roots {u_core_clock_mux.u_mux u_cfg_clock_mux.u_mux}
-fix_in_place [concat $roots [dict keys $gate_taps]]
-foreach name [concat $roots [dict keys $gate_taps]] {
-  set count [expr { [dict exists $gate_taps $name] ? [dict get $gate_taps $name] : "" }]
-  puts [format "%-36s at %8.1f %8.1f  %s" $name {*}[center_of [[top_block] findInst $name]] $count]
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# Each domain's trunk runs from its root multiplexer through a buffer at the
+# foot of the spine. The south taps branch there, and a spine buffered to
+# the hub feeds the north and centre taps. Every path from the root to a tap
+# gets the same number of buffers, spread evenly along its route, so the
+# taps are balanced by stages of one cell and not by delay cells.
+proc new_net { name } {
+  set net [odb::dbNet_create [top_block] $name]
+  $net setSigType CLOCK
+  return $net
 }
 
+proc new_buffer { name master x y input_net } {
+  set inst [odb::dbInst_create [top_block] [[ord::get_db] findMaster $master] $name]
+  place_at $inst $x $y
+  [$inst findITerm A] connect $input_net
+  set output [new_net ${name}_out]
+  [$inst findITerm X] connect $output
+  lappend ::trunk_cells $inst
+  return $output
+}
+
+# Buffers in series along an L-shaped route (vertical first, then
+# horizontal), the last one at the route's end. Returns the last net.
+proc buffer_route { prefix net from to count } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set vertical   [expr { abs($y1 - $y0) }]
+  set horizontal [expr { abs($x1 - $x0) }]
+  set length     [expr { max(1.0, $vertical + $horizontal) }]
+  for { set step 1 } { $step <= $count } { incr step } {
+    set along [expr { $length * $step / double($count) }]
+    if { $along <= $vertical } {
+      set x $x0
+      set y [expr { $y0 + ($y1 > $y0 ? 1 : -1) * $along }]
+    } else {
+      set x [expr { $x0 + ($x1 > $x0 ? 1 : -1) * ($along - $vertical) }]
+      set y $y1
+    }
+    set net [new_buffer ${prefix}_$step $::trunk_buffer $x $y $net]
+  }
+  return $net
+}
+
+proc stages_for { from to } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [expr { max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $::trunk_spacing))) }]
+}
+
+set trunk_cells {}
+set hub [list $centre_x $centre_y]
+set tap_nets [dict create]
+
+# The roots and gates are do-not-touch kit cells, whose pins are moved here
+with_kit_cells_free {
+  dict for {domain mux} $root_of {
+    set root_inst [[top_block] findInst $mux]
+    set root_net  [output_net $root_inst]
+    lassign [center_of $root_inst] root_x root_y
+    set foot [list $root_x [expr { $root_y + $trunk_foot_offset }]]
+
+    # Loads of the root net that move onto the trunk
+    set root_loads {}
+    foreach iterm [$root_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend root_loads $iterm
+      }
+    }
+    foreach iterm $root_loads {
+      $iterm disconnect
+    }
+    set foot_net [new_buffer ${domain}_trunk_foot $trunk_buffer {*}$foot $root_net]
+
+    # Taps of the domain, north ones from the hub
+    set domain_taps {}
+    dict for {region gate} $gates {
+      if { [dict get $gate_domain $region] eq $domain } {
+        lappend domain_taps $region
+      }
+    }
+    foreach key [dict keys $ungated ${domain}:*] {
+      set region [lindex [split $key :] 1]
+      if { $region ni $domain_taps } {
+        lappend domain_taps $region
+      }
+    }
+    set spine_stages [stages_for $foot $hub]
+    set depth [dict create]
+    foreach region $domain_taps {
+      set tap [dict get $taps $region]
+      if { [lindex $tap 1] > $centre_y - $hub_catchment } {
+        dict set depth $region [expr { $spine_stages + [stages_for $hub $tap] }]
+      } else {
+        dict set depth $region [stages_for $foot $tap]
+      }
+    }
+    set deepest [tcl::mathfunc::max {*}[dict values $depth]]
+
+    set hub_net ""
+    foreach region $domain_taps {
+      set tap [dict get $taps $region]
+      if { [lindex $tap 1] > $centre_y - $hub_catchment } {
+        if { $hub_net eq "" } {
+          set hub_net [buffer_route ${domain}_trunk_spine $foot_net $foot $hub $spine_stages]
+        }
+        set count [expr { $deepest - $spine_stages }]
+        set net [buffer_route ${domain}_trunk_$region $hub_net $hub $tap $count]
+      } else {
+        set net [buffer_route ${domain}_trunk_$region $foot_net $foot $tap $deepest]
+      }
+      dict set tap_nets ${domain}:$region $net
+      puts [format "Tap %-8s %-6s at %7.1f %7.1f  %d stages" $domain $region {*}$tap $deepest]
+    }
+  }
+
+  # Each tap net drives its gate, its enable register and a buffer for the
+  # ungated registers there. The enable registers get a branch of their own
+  # once the leaf trees are built.
+  set leaf_nets {}
+  dict for {region gate} $gates {
+    set net [dict get $tap_nets [dict get $gate_domain $region]:$region]
+    [$gate findITerm CLK] connect $net
+    set register [[[[$gate findITerm GATE] getNet] getFirstOutput] getInst]
+    [$register findITerm CLK] connect $net
+    lappend leaf_nets [[$gate findITerm GCLK] getNet]
+  }
+  dict for {key iterms} $ungated {
+    lassign [split $key :] domain region
+    lassign [dict get $taps $region] tap_x tap_y
+    set net [new_buffer ${domain}_ungated_$region $trunk_buffer [expr { $tap_x + 12.0 }] $tap_y \
+               [dict get $tap_nets $key]]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    lappend leaf_nets $net
+  }
+}
+connect_supplies
+detailed_placement
+fix_in_place [concat [dict values $root_of] [lmap {region gate} $gates { $gate getName }] \
+                     [lmap inst $trunk_cells { $inst getName }]]
+
 # ----------------------------------------------------------------------------
-# Tree
+# Leaf trees
 # ----------------------------------------------------------------------------
 
 # The fanout limit of 8 in the cell Liberty binds the clock nets too, so
-# leaves are clustered by 8 and the root buffers are spaced along the trunk.
+# leaves are clustered by 8. The tree builder makes only the trees below the
+# gates and ungated branches, whose nets are named.
 with_kit_cells_free {
   clock_tree_synthesis \
+    -clk_nets                     [join [lmap net $leaf_nets { $net getName }] " "] \
     -root_buf                     $cts_root_buffer \
     -buf_list                     $cts_buffers \
     -sink_clustering_enable \
@@ -112,7 +302,6 @@ with_kit_cells_free {
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -macro_clustering_size        $cts_cluster_size \
     -distance_between_buffers     $cts_buffer_distance \
-    -balance_levels \
     -apply_ndr                    none
 }
 report_cts
@@ -133,38 +322,6 @@ estimate_parasitics -placement
 # Balance
 # ----------------------------------------------------------------------------
 
-# The tree builder left a root buffer of an ungated tree (cfg_root_regs)
-# driving 16 loads, over the Liberty fanout limit of 8 that sign-off also
-# holds clocks to. Such loads are split into groups of 8, each behind a
-# buffer of its own.
-foreach inst [[top_block] getInsts] {
-  if { ![regexp {^(clkbuf|delaybuf)} [$inst getName]] } {
-    continue
-  }
-  set net [$inst findITerm X]
-  if { [$net getNet] eq "NULL" } {
-    continue
-  }
-  set loads {}
-  foreach iterm [[$net getNet] getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  if { [llength $loads] <= $cts_cluster_size } {
-    continue
-  }
-  set base [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-  for { set first 0 } { $first < [llength $loads] } { incr first $cts_cluster_size } {
-    set group [lrange $loads $first [expr { $first + $cts_cluster_size - 1 }]]
-    lassign [center_of [[lindex $group 0] getInst]] x y
-    set pins [lmap iterm $group { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name ${base}_split_$first -net_name ${base}_split_$first
-  }
-  puts "Split [llength $loads] loads of [$inst getName]"
-}
-
 proc arrival { pin } {
   return [get_property $pin arrival_max_rise]
 }
@@ -177,30 +334,7 @@ proc mean_arrival { pins } {
   return [expr { $total / [llength $pins] }]
 }
 
-# Delays the given loads by a chain of cells at their feet until the mean
-# arrival at the probe pins reaches the target.
-proc delay_loads { loads probes target prefix location } {
-  for { set step 0 } { $step < 16 } { incr step } {
-    set gap [expr { $target - [mean_arrival $probes] }]
-    if { $gap < $::cts_balance_tolerance } {
-      break
-    }
-    if { $gap > 0.9 } {
-      set cell sg13g2_dlygate4sd3_1
-    } elseif { $gap > 0.45 } {
-      set cell sg13g2_dlygate4sd1_1
-    } else {
-      set cell sg13g2_buf_2
-    }
-    with_kit_cells_free {
-      insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-        -buffer_name ${prefix}_balance_$step -net_name ${prefix}_balance_$step
-    }
-  }
-  return [mean_arrival $probes]
-}
-
-# Register clock pins below a net, through the tree's buffers
+# Register and SRAM clock pins below a net, through the tree's buffers
 proc clock_sinks { net } {
   set pins {}
   if { $net eq "NULL" } {
@@ -213,98 +347,119 @@ proc clock_sinks { net } {
     set inst [$iterm getInst]
     if { [string match sg13g2_buf* [[$inst getMaster] getName]] } {
       lappend pins {*}[clock_sinks [[$inst findITerm X] getNet]]
-    } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
-      lappend pins [get_pins [$inst getName]/CLK]
+    } elseif { [[$iterm getMTerm] getName] in {CLK A_CLK} } {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     }
   }
   return $pins
 }
 
-# Target of each domain: the mean arrival at its registers
-set domain_pins [dict create]
-foreach inst [[top_block] getInsts] {
-  if { ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
-    continue
-  }
-  set pin [get_pins [$inst getName]/CLK]
-  dict lappend domain_pins [get_property [lindex [get_property $pin clocks] 0] name] $pin
-}
-set domain_target [dict create]
-dict for {domain pins} $domain_pins {
-  dict set domain_target $domain [mean_arrival $pins]
-}
-
-# Paths between core_clk and cfg_clk are timed in one core_clk period, so
-# both domains are balanced to the later mean. The earlier domain is
-# delayed once, at its root.
-set common 0.0
-dict for {domain target} $domain_target {
-  set common [expr { max($common, $target) }]
-}
-foreach {domain mux} {core_clk u_core_clock_mux.u_mux cfg_clk u_cfg_clock_mux.u_mux} {
-  set before [dict get $domain_target $domain]
-  if { $common - $before <= $cts_balance_tolerance } {
-    continue
-  }
-  set loads {}
-  foreach iterm [[output_net [[top_block] findInst $mux]] getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+# A tap whose leaves arrive early gets more buffers at the tap, one stage at
+# a time, until its mean is within a stage of the domain's latest.
+proc tap_means { domain } {
+  set means [dict create]
+  dict for {key net} $::tap_nets {
+    if { [lindex [split $key :] 0] ne $domain } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [$inst findITerm GCLK] ne "NULL" } {
+        lappend pins {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+      } elseif { [string match sg13g2_buf* [[$inst getMaster] getName]] } {
+        lappend pins {*}[clock_sinks [[$inst findITerm X] getNet]]
+      }
+    }
+    if { [llength $pins] > 0 } {
+      dict set means $key [mean_arrival $pins]
     }
   }
-  set probes [lrange [dict get $domain_pins $domain] 0 127]
-  set after  [delay_loads $loads $probes $common ${domain}_root [center_of [[top_block] findInst $mux]]]
-  puts [format "Root %-8s mean %6.3f -> %6.3f ns (target %6.3f)" $domain $before $after $common]
-}
-dict for {domain target} $domain_target {
-  dict set domain_target $domain $common
+  return $means
 }
 
-# A region whose leaves arrive early is delayed at its gate output, and
-# every enable register is moved from the ungated tree onto its own gate's
-# clock input and delayed there to the domain's mean. The tree builder
-# hangs the enable registers on one ungated tree across the die, which
-# reached the far taps 0.3 ns after the leaves.
-dict for {name count} $gate_taps {
-  set gate   [[top_block] findInst $name]
-  set prefix [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_icg$} $name ""] _]
-  set domain [get_property [lindex [get_property [get_pins $name/CLK] clocks] 0] name]
-  set target [dict get $domain_target $domain]
-  set spot   [center_of $gate]
-
-  set leaves {}
-  foreach iterm [[output_net $gate] getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend leaves [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+foreach domain [dict keys $root_of] {
+  for { set round 0 } { $round < 8 } { incr round } {
+    set means [tap_means $domain]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set added 0
+    dict for {key mean} $means {
+      if { $latest - $mean < $cts_balance_tolerance } {
+        continue
+      }
+      set net   [dict get $tap_nets $key]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      lassign [center_of [[$net getFirstOutput] getInst]] x y
+      with_kit_cells_free {
+        set output [new_buffer [regsub -all : $key _]_balance_$round $trunk_buffer $x $y $net]
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $output
+        }
+      }
+      dict set tap_nets $key $output
+      incr added
+    }
+    estimate_parasitics -placement
+    dict for {key mean} [tap_means $domain] {
+      puts [format "Balance round %d %-16s mean %6.3f ns" $round $key $mean]
+    }
+    if { $added == 0 } {
+      break
     }
   }
-  set probes [lrange [clock_sinks [output_net $gate]] 0 63]
-  set before [mean_arrival $probes]
-  if { $target - $before > $cts_region_tolerance } {
-    set after [delay_loads $leaves $probes $target ${prefix}_leaves $spot]
-    puts [format "Region %-28s leaves %6.3f -> %6.3f ns (target %6.3f)" $prefix $before $after $target]
-  }
 }
 
-set enables [dict create]
-dict for {name count} $gate_taps {
-  set gate [[top_block] findInst $name]
+# Each enable register leaves its tap net for a chain of small buffers that
+# brings it to its region's mean leaf arrival, so that it stays within the
+# domain's skew and launches the enable after the leaves' edge. The tree
+# builder clocks each SRAM from its own short branch, 0.5 ns before the
+# registers of its slice, so the SRAM clock pin gets such a chain too.
+# Legalisation spreads a chain's buffers and lengthens it, so each round of
+# buffers is legalised before the chains are measured again.
+set chain_pins [dict create]
+set chain_targets [dict create]
+set chain_spots [dict create]
+dict for {region gate} $gates {
+  set target [mean_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]
   set register [[[[$gate findITerm GATE] getNet] getFirstOutput] getInst]
-  set clock_pin [$register findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect [[$gate findITerm CLK] getNet]
-  dict set enables $name $register
+  dict set chain_pins    ${region}_enable [get_pins [$register getName]/CLK]
+  dict set chain_targets ${region}_enable $target
+  dict set chain_spots   ${region}_enable [center_of $register]
 }
-estimate_parasitics -placement
-
-dict for {name register} $enables {
-  set prefix [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_icg$} $name ""] _]
-  set domain [get_property [lindex [get_property [get_pins $name/CLK] clocks] 0] name]
-  set target [dict get $domain_target $domain]
-  set pin    [get_pins [$register getName]/CLK]
-  set before [arrival $pin]
-  set after  [delay_loads $pin [list $pin] $target ${prefix}_enable [center_of $register]]
-  puts [format "Enable %-28s %6.3f -> %6.3f ns (target %6.3f)" $prefix $before $after $target]
+dict for {bank sram} [sram_banks] {
+  dict set chain_pins    bank${bank}_sram [get_pins [$sram getName]/A_CLK]
+  dict set chain_targets bank${bank}_sram [dict get $chain_targets bank${bank}_enable]
+  dict set chain_spots   bank${bank}_sram [center_of [[[[$sram findITerm A_CLK] getNet] getFirstOutput] getInst]]
+}
+for { set step 0 } { $step < 24 } { incr step } {
+  set added 0
+  dict for {name pin} $chain_pins {
+    if { [dict get $chain_targets $name] - [arrival $pin] < $cts_chain_tolerance } {
+      continue
+    }
+    with_kit_cells_free {
+      insert_buffer -buffer_cell $enable_buffer -load_pins $pin -location [dict get $chain_spots $name] \
+        -buffer_name ${name}_clock_$step -net_name ${name}_clock_$step
+    }
+    incr added
+  }
+  if { $added == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for {name pin} $chain_pins {
+  puts [format "Chain %-12s %6.3f ns against leaves %6.3f ns" $name [arrival $pin] [dict get $chain_targets $name]]
 }
 
 puts "Timing after the tree, before repair"

@@ -1,6 +1,6 @@
 # ============================================================================
 # detail_route.tcl
-# Fill, detailed routing and antenna repair
+# Fill and detailed routing
 # ============================================================================
 
 source [file join [file dirname [info script]] pd_load.tcl]
@@ -31,27 +31,7 @@ detailed_route \
   -output_drc           $pd_dir/11_route_drc.rpt \
   -verbose 1
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# The clean route is kept before any antenna repair. A net still over the
-# ratio then gets jumpers to a higher layer, which need no new cell, and only
-# the changed nets are routed again. Diodes would need the fill taken out,
-# and after a refill the router spent over 40 minutes on the whole die
-# (run D1).
-save_stage 11_route_first
 set violations [check_antennas -report_file $pd_dir/11_route_antenna.rpt]
 puts "Antenna violations after the route: $violations"
-if { $violations > 0 } {
-  repair_antennas sg13g2_antennanp -jumper_only -iterations 1
-  detailed_route \
-    -droute_end_iter      $route_end_iterations \
-    -output_drc           $pd_dir/11_route_drc.rpt \
-    -verbose 1
-  set violations [check_antennas -report_file $pd_dir/11_route_antenna.rpt]
-  puts "Antenna violations after repair: $violations"
-}
-
 check_placement -verbose
 save_stage 11_route

@@ -68,21 +68,26 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# The stage saves an overflowing route for diagnosis and then stops, since
+# A route that overflows is saved for diagnosis and stops the stage, since
 # detailed routing starts only from a route without overflow.
-file delete -force $pd_dir/10_grt_congestion.rpt
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
-  -congestion_report_file $pd_dir/10_grt_congestion.rpt
-set overflow 0
-if { [file exists $pd_dir/10_grt_congestion.rpt] } {
-  set channel [open $pd_dir/10_grt_congestion.rpt]
-  set overflow [regexp -all -line {^violation} [read $channel]]
-  close $channel
+proc route_without_overflow { name } {
+  set report $::pd_dir/${name}_congestion.rpt
+  file delete -force $report
+  global_route -congestion_iterations $::route_congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $report
+  set overflow 0
+  if { [file exists $report] } {
+    set channel [open $report]
+    set overflow [regexp -all -line {^violation} [read $channel]]
+    close $channel
+  }
+  if { $overflow } {
+    save_stage ${name}_overflow
+    error "global route left $overflow congested places, see $report"
+  }
 }
-if { $overflow } {
-  save_stage 10_grt_overflow
-  error "global route left $overflow congested places, see $pd_dir/10_grt_congestion.rpt"
-}
+
+route_without_overflow 10_grt
 save_stage 10_grt_unrepaired
 
 # ----------------------------------------------------------------------------
@@ -107,12 +112,16 @@ foreach corner {slow fast} {
   }
 }
 
-global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -verbose -setup_margin $grt_setup_margin
 repair_timing -hold -verbose -hold_margin $grt_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $pd_dir/10_grt_congestion_repair.rpt
+
+# The incremental route after repair stopped on congestion (GRT-0232), so
+# the repaired design is routed again in full, and the few nets that this
+# puts over the antenna ratio get diodes.
+route_without_overflow 10_grt_repaired
+repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_antennas -report_file $pd_dir/10_grt_antenna.rpt
 connect_supplies
 check_placement -verbose

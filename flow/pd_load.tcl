@@ -150,6 +150,17 @@ proc with_kit_cells_free { script } {
   }
 }
 
+# Region of a clock gate, from its instance name
+proc region_of_gate { name } {
+  if { [regexp {^g_bank\\?\[(\d+)\\?\]\.} $name -> bank] } {
+    return bank$bank
+  }
+  if { [regexp {^u_gate_([a-z]+)\.} $name -> unit] } {
+    return $unit
+  }
+  error "clock gate $name names no region"
+}
+
 proc connect_supplies {} {
   with_kit_cells_free { global_connect }
 }

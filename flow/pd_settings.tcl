@@ -81,7 +81,7 @@ set signal_layers      {Metal2 Metal5}
 
 set clock_layers         {Metal4 Metal5}
 set root_row_offset      7.56
-set cts_root_buffer      sg13g2_buf_16
+set cts_root_buffer      sg13g2_buf_8
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
@@ -89,5 +89,13 @@ set cts_buffer_distance  250
 set cts_setup_margin     0.0
 set cts_hold_margin      0.05
 set cts_hold_buffer_percent 30
-set cts_balance_tolerance 0.06
-set cts_region_tolerance  0.15
+set cts_balance_tolerance 0.25
+
+# Trunk: buffers of one cell every 1100 um at most, taps north of the
+# catchment line fed from the hub at the core's centre
+set trunk_buffer         sg13g2_buf_16
+set trunk_spacing        1100.0
+set trunk_foot_offset    30.0
+set hub_catchment        200.0
+set enable_buffer        sg13g2_buf_2
+set cts_chain_tolerance  0.08

@@ -9,8 +9,10 @@
 set route_adjustments           {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10}
 set route_congestion_iterations 50
 
+# Hold is repaired with a margin above the 0.113 ns that extraction took
+# from the shift paths after a repair to zero (run S1)
 set grt_setup_margin            0.0
-set grt_hold_margin             0.03
+set grt_hold_margin             0.12
 
 set antenna_iterations          5
 set antenna_ratio_margin        30
@@ -18,3 +20,8 @@ set antenna_ratio_margin        30
 # Fill cells only, no decap, so that no cell is added after the route
 set fill_cells                  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iterations        64
+
+# The ECO on the routed layout repairs on extracted parasitics, so its hold
+# margin covers only the rerouting of the changed nets
+set eco_setup_margin            0.0
+set eco_hold_margin             0.03

@@ -85,3 +85,20 @@ scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "each reset pin is asynchronous and is sampled by the two-stage synchroniser of its own domain"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# make views writes these from the final layout and copies them into views/
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"

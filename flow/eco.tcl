@@ -1,0 +1,118 @@
+# ============================================================================
+# eco.tcl
+# Antenna, timing and electrical repair on the routed layout
+# ============================================================================
+
+source [file join [file dirname [info script]] pd_load.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+
+load_stage 11_route
+set ::clock_tree_built 1
+read_sdc $sdc_file
+free_scan_enable
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+
+proc extract_both_corners {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::pd_dir/12_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::pd_dir/12_eco.spef
+  }
+}
+extract_both_corners
+
+proc timing_summary { title } {
+  puts $title
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      puts "Worst $delay slack, $corner corner"
+      report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+timing_summary "Timing of the routed layout, before the ECO"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Fill comes out for the diodes and legalisation and goes back once the
+# changed nets are routed again. Only new and resized cells may move, so
+# every other placed cell is locked around legalisation.
+remove_fillers
+set masters [dict create]
+foreach inst [[top_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_ratio_margin
+
+global_route -start_incremental
+with_kit_cells_free {
+  repair_design -verbose
+}
+repair_timing -setup -verbose -setup_margin $eco_setup_margin -skip_buffering
+repair_timing -hold -verbose -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+
+set changed {}
+set locked {}
+foreach inst [[top_block] getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO cells new or resized: [llength $changed]"
+
+# The router keeps the old wires of a net whose pins moved, so those are
+# taken out and the nets routed again
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "Nets routed again: $rerouted"
+global_route -end_incremental -congestion_report_file $pd_dir/12_eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Route the changed nets
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+connect_supplies
+detailed_route \
+  -droute_end_iter $route_end_iterations \
+  -output_drc      $pd_dir/12_eco_drc.rpt \
+  -verbose 1
+set violations [check_antennas -report_file $pd_dir/12_eco_antenna.rpt]
+puts "Antenna violations after the ECO: $violations"
+check_placement -verbose
+
+extract_both_corners
+timing_summary "Timing of the routed layout, after the ECO"
+
+save_stage 12_eco
