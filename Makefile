@@ -224,6 +224,14 @@ bench xcheck:
 endif
 
 # ============================================================================
+# Formal proofs
+# ============================================================================
+
+# Equivalence at the ports of the mutants that the sign-off's mutation check
+# leaves alive, and the fault run that must fail
+include tests/formal/formal.mk
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -316,7 +324,7 @@ image-final: final
 
 # The project's own checks, beside the signoff command
 OWN_CHECKS := check clock clock-final top-metal top-metal-fault scan-shift scan-shift-fault xcheck xcheck-fault \
-              views-check views-fault
+              views-check views-fault formal formal-fault
 
 .PHONY: signoff
 signoff: views

@@ -228,53 +228,117 @@ Survivor 12 (``irc_clock_mux.sv`` line 13, the scan clock input of the cfg
 root stuck at 1) is now caught by ``test=scan``, whose first read in scan
 mode gets no response.
 
-The other three survivors change nothing that a port can show, by the
-reasoning below. The sign-off's own proof left them undecided, and no other
-formal proof was run, so they stay listed as survivors. Two of them rest on
-the capture register of the bank slice, which is loaded at every clock edge
-of the slice. It is read only when a read's data has just arrived, either
-pushed into the read queue while ``capture_valid`` is set or taken by the
-window bypass, which happens after the header's read of word 4 has been
-captured. A stale value in it is therefore overwritten before any use.
+The other three survivors are proved equivalent to the original RTL at the
+ports by formal proofs of the project's own, which ``make -f
+tests/formal/formal.mk formal`` runs with SymbiYosys. The sign-off does not
+read them, so it still lists the three, and its bars are met without them.
+Each mutant is made by a sed script in ``tests/formal`` from a copy of one
+RTL file in ``build/formal``. It runs beside the original RTL in a miter
+that starts in reset and asserts in every cycle that the outputs agree.
+Every proof is unbounded, by PDR (``abc pdr``) or by k-induction on
+``smtbmc z3``, and a cover run of each miter reaches the cases in question,
+so that no proof holds only because its constraints shut them out. The
+proofs and their times in one run of the target on the working tree are
+given in the following table.
 
-- ``irc_sweep_weights.sv`` line 55, ``capture_slot`` never reset. The
-  register is loaded at every integrator clock edge, in the same statement
-  as ``capture_valid``, which is reset. It addresses ``place_weights`` only
-  while ``capture_valid`` is set, and it passes on to ``total_slot`` and the
-  reciprocal stages, where every use is qualified by the valid bit that
-  travels with it. The first edge after a reset overwrites the old value
-  while ``capture_valid`` is still low, so the old value is never used.
-- ``irc_bank.sv`` line 300, ``sram_read`` never reset. The register keeps,
-  through a core reset, the value that it had at the reset edge. A stale 1
-  causes one read of word 0 after the release, because the address register
-  is reset, and the word is captured and pushed into the read queue. After a
-  core reset every bank is invalid, so the slice is not counted, no read is
-  issued and the window does not move. The first header to reach the slice
-  clears the queue count and drops reads in flight, and it arrives at least
-  ten cycles after the port opens, when the stale read has long finished. A
-  read leaves the memory unchanged.
-- ``irc_writer.sv`` line 107, the enable term of bank 2 forced. The mutant
-  reaches only the enable of bank 2's clock gate, so it adds clock edges to
-  that slice and changes no data. The edges are added while the sweep at the
-  writer has bank 2 as its write bank, which lasts until the next header
-  reaches the writer, three cycles after it reaches the slice. Up to that
-  header the slice is not counted, so at an added edge no read, write or
-  window move is pending and every register holds its value. The exception
-  is the capture register, which samples the macro output again. That output
-  changes only on a read, and each read is followed by a capture, so the
-  sample is unchanged except after a core reset, when it replaces the reset
-  zero with data from before the reset. In the three cycles after the next
-  header, the gate is open anyway for the header and its read of word 4.
+=================== ================================ ============== ====== =====
+Task                Scope                            Method         Result Time
+=================== ================================ ============== ====== =====
+weights survivor_22 sweep weights and reciprocal     PDR            PASS   173 s
+bank survivor_108   bank clock gate and ``irc_bank`` k-induction, 4 PASS   66 s
+writer survivor_109 ``irc_writer``                   k-induction, 1 PASS   1 s
+bank survivor_109   bank clock gate and ``irc_bank`` k-induction, 4 PASS   28 s
+environment places  ``irc`` without register block   PDR            PASS   154 s
+environment window  ``irc`` without register block   PDR            PASS   207 s
+five cover runs     each miter                       BMC            PASS   39 s
+=================== ================================ ============== ====== =====
 
-The argument for line 107 was checked in a separate simulation of the twelve
-runs with the scan run, with a monitor bound into the design. The bench itself may not reach
-inside the design, so the monitor is not part of it. At bank 2 the mutant
-would add 16,129 clock edges, and no register would change at any of them.
-At bank 0, the write bank that the settings places name after a reset,
-10,885 of 41,550 added edges would change the capture register after a core
-reset, and no other register. Those twelve runs also passed on a copy of the RTL
-with this enable term forced at every bank. Neither check was repeated with
-the present runs.
+The number after k-induction is its depth in cycles. The whole target took
+674 s, one task at a time. PDR times vary from run to run: in two earlier
+runs of the target, the three PDR tasks took 260 s and 78 s, 165 s and
+321 s, and 65 s and 80 s.
+
+Clock gates are kept. Yosys turns each gated clock into a clock enable
+(``formalff -declockgate``), so that one step is one cycle of the root
+clock, and a run fails if a latch is left over. The gate cell is modelled by
+its function in the kit, a latch that is open while the clock is low
+followed by an AND. The bank macro holds its output between reads, as the
+kit model does, and its output starts equal in both slices. Its array is
+left out: a read returns any word, the same in both slices for the same
+address in the same cycle. That covers every content of an array that both
+slices write alike, and the miter asserts that they do. A register that a
+mutant leaves without reset starts at any value.
+
+Survivor 22 (``capture_slot`` never reset) is proved on ``irc_sweep_weights``
+and ``irc_reciprocal`` as ``irc_integ`` wires them. The stale slot reaches
+``total_slot``, an output of ``irc_sweep_weights`` that differs from the
+original while ``total_valid`` is low, and then the slots of the reciprocal
+stages. The rest of ``irc_integ`` reads the two modules only through
+``place_weights``, ``place_reciprocal`` and the two busy bits, and these are
+compared. All inputs and the gate enable are free, so this proof needs no
+constraint.
+
+Survivor 108 (``sram_read`` never reset) is proved on one slice, the bank
+clock gate and ``irc_bank`` as in ``g_bank``, under the constraints below.
+The cover run shows the stale read of word 0 after a reset reaching the
+read queue of the mutant. The next header clears the queue, and its read of
+word 4 is captured before the window can take that word.
+
+Survivor 109 needs two proofs. The writer proof shows that the mutant
+differs only in ``write_next`` of bank 2, only by added ones, and only while
+the slot at the writer names bank 2 as its write bank. The slice proof then
+gives the second slice extra gate enables wherever the last constraint below
+allows them. Without that constraint the induction does not close, because
+an extra edge in a counted sweep can let the mutant issue a read one cycle
+before the original does.
+
+The slice proofs rest on the constraints in the following table. The first
+follows from the structure of the core, and the environment check proves
+the others on ``irc`` itself.
+
++------------------------------------------------+------------------------------------------------+-------------+
+| Constraint on the slice inputs                 | Reason in the RTL                              | Proved by   |
++================================================+================================================+=============+
+| They change only after a rising edge of the    | Every core register is clocked on the rising   | one-clock   |
+| root clock, and the slice reset is the core    | edge of ``core_root`` or of a gated branch,    | model       |
+| reset                                          | and ``core_rst`` is the ``in_reset`` register  |             |
+|                                                | of ``irc_reset_sync``                          |             |
++------------------------------------------------+------------------------------------------------+-------------+
+| In reset, ``emit_next``, ``emit_header_next``, | They come from registers of ``irc_lookahead``  | environment |
+| ``emit_valid``, ``write_next`` and the slice's | and ``irc_writer`` that ``core_rst`` clears    | places      |
+| ``write_valid`` are low                        |                                                |             |
++------------------------------------------------+------------------------------------------------+-------------+
+| An emitted beat follows ``emit_next``, a       | ``emit_next`` is what ``emit_valid`` loads     | environment |
+| header ``emit_header_next`` and a write of the | next, as ``write_next`` is for                 | places      |
+| slice its ``write_next``, one cycle earlier    | ``write_valid``, and the corr gate stays open  |             |
+|                                                | while either is pending                        |             |
++------------------------------------------------+------------------------------------------------+-------------+
+| An extra enable of bank b comes only where the | A sweep never counts its own write bank, the   | environment |
+| slot at the writer names b as write bank, and  | writer's slot follows the slices by three      | window      |
+| then b was not counted at the last header, or  | cycles, and a settings place is not reloaded   |             |
+| that header is at most two cycles old          | while a sweep still uses it                    |             |
++------------------------------------------------+------------------------------------------------+-------------+
+
+The environment check runs ``irc`` in function, with ``scan_mode`` low and
+every other port free. The register block is removed, so its settings are
+free in every cycle, and the macros return any data. The places task proves
+the second and third constraints together with lemmas on the settings
+places: places are handed out in rotation, each is held until the header
+after its own has left the integrator, and every header and beat on its way
+to the slices carries the place of its sweep. The window task assumes these
+lemmas, which the places task has proved on the same model, and proves the
+last constraint.
+
+``make -f tests/formal/formal.mk formal-fault`` runs the slice proof on a
+mutant whose header loads the return flags with 10 in place of 11, so that
+lane 0 of a bank that is not counted reads as quiet and the gating changes.
+The proof fails in its base case at step 3, where the return flags differ,
+and the target, which took 2 s, passes only on such a failure.
+
+The constraints are proved in function only, since the environment check
+holds ``scan_mode`` low. ``scan_en`` is free in every run. The proofs are of
+the RTL at ``NUM_BANKS`` = 6. They supersede the earlier simulation check
+of line 107 with a monitor bound into the design.
 
 6 Gate-level runs
 =================
