@@ -70,17 +70,22 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # A route that overflows is saved for diagnosis and stops the stage, since
 # detailed routing starts only from a route without overflow.
-proc route_without_overflow { name } {
-  set report $::pd_dir/${name}_congestion.rpt
-  file delete -force $report
-  global_route -congestion_iterations $::route_congestion_iterations -allow_congestion -verbose \
-    -congestion_report_file $report
+proc overflow_in { report } {
   set overflow 0
   if { [file exists $report] } {
     set channel [open $report]
     set overflow [regexp -all -line {^violation} [read $channel]]
     close $channel
   }
+  return $overflow
+}
+
+proc route_without_overflow { name } {
+  set report $::pd_dir/${name}_congestion.rpt
+  file delete -force $report
+  global_route -congestion_iterations $::route_congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $report
+  set overflow [overflow_in $report]
   if { $overflow } {
     save_stage ${name}_overflow
     error "global route left $overflow congested places, see $report"
@@ -112,15 +117,23 @@ foreach corner {slow fast} {
   }
 }
 
+# Repair runs inside an incremental route: outside one, every repaired net
+# was routed again by the maze router before its parasitics were read, and
+# repair_design had not passed 40,000 of 63,000 nets after 25 minutes. The
+# incremental route stopped once on congestion (GRT-0232), so congestion is
+# allowed there, and a route that overflows is routed again in full. The few
+# nets that either puts over the antenna ratio get diodes.
+set report $pd_dir/10_grt_incremental_congestion.rpt
+file delete -force $report
+global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -verbose -setup_margin $grt_setup_margin
 repair_timing -hold -verbose -hold_margin $grt_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 detailed_placement
-
-# The incremental route after repair stopped on congestion (GRT-0232), so
-# the repaired design is routed again in full, and the few nets that this
-# puts over the antenna ratio get diodes.
-route_without_overflow 10_grt_repaired
+global_route -end_incremental -allow_congestion -congestion_report_file $report
+if { [overflow_in $report] } {
+  route_without_overflow 10_grt_repaired
+}
 repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_antennas -report_file $pd_dir/10_grt_antenna.rpt
 connect_supplies
