@@ -117,16 +117,16 @@ foreach corner {slow fast} {
   }
 }
 
-# Repair runs inside an incremental route: outside one, every repaired net
-# was routed again by the maze router before its parasitics were read, and
-# repair_design had not passed 40,000 of 63,000 nets after 25 minutes. The
-# incremental route stopped once on congestion (GRT-0232), so congestion is
-# allowed there, and a route that overflows is routed again in full. The few
-# nets that either puts over the antenna ratio get diodes.
+# Timing repair runs inside an incremental route, which stopped once on
+# congestion (GRT-0232), so congestion is allowed there and a route that
+# overflows is routed again in full. The few nets that either puts over the
+# antenna ratio get diodes. Slew, capacitance and fanout are left to the
+# placement's repair and to the ECO stage: here repair_design split a
+# high-fanout net with the maze router rerouting it at every step, and
+# stalled at 40,000 of 63,000 nets for 15 to 25 minutes (run G3).
 set report $pd_dir/10_grt_incremental_congestion.rpt
 file delete -force $report
 global_route -start_incremental
-repair_design -verbose
 repair_timing -setup -verbose -setup_margin $grt_setup_margin
 repair_timing -hold -verbose -hold_margin $grt_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 detailed_placement
