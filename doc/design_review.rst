@@ -66,3 +66,39 @@ not count against the budget. What remains is the skew of the ``vi_ready``
 register against the mean, the clock-to-output and the wire to the west edge.
 At placement (runs record P3) the output has 1.533 ns of setup slack at the
 slow corner, which is left for that skew once the tree is built.
+
+3 Review of the ring floorplan and the trunk
+============================================
+
+The ring floorplan and the clock trunk changed after the plan was reviewed,
+so they were reviewed again against the requirements, the plan's sections 7
+to 10, the run records and the flow scripts. The cases are given in the
+following table. Figures marked C3 and S1 are from the tree that the tree
+builder balanced; C4 is the scripted trunk.
+
+==== ======== ============================================ ============================================ ====================================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ====================================
+T1   High     Level balancing matched the correlator, 0.77 A scripted trunk with the same number of     ``make clock`` (run C4): corr
+              mm from the root, to bank branches 1.2 to    buffer stages to every tap and no level      2.122-2.307 ns against banks
+              1.4 ns deep, so it arrived latest (mean      balancing; the tree builder makes only the   2.087-2.464 ns
+              2.94 ns in C3), and plan section 9.4 bounded leaf trees (plan, section 8.3)
+              none of the built tree
+T2   High     The domain mean (2.70 ns in C3) was the      No delay cells in the clock network and no   ``make clock`` (run C4): core
+              balance target, and the cfg root and enable  padding of one domain to the other; enable   2.011-2.464 ns, cfg 1.381-1.675 ns
+              registers were padded to it with             registers and SRAM clock pins reach their
+              sg13g2_dlygate4sd3_1, whose delay moves      region's mean by sg13g2_buf_2 chains
+              0.54 to 0.85 ns with load
+T3   High     The tree was accepted on placement           Trunk stages of one buf_16 each, whose delay Final layout: ``make clock-final``
+              parasitics with 19 ps to spare, and          depends little on wire; the budget keeps     (run S2)
+              extraction added 0.4 to 0.6 ns (S1)          0.24 ns under the limit (plan, section 8.5)
+T4   Medium   Units are not held to the floorplan: taps    Fences were tried and left placement 2.7 to  Open: runs P5 to P7; the taps
+              follow placement, and vin, cfg and slices    15 ns short of setup, so the taps follow     follow placement (plan, section
+              of banks 2 and 4 pile up at x 600 to 725 um  the placement and the trunk reaches them     8.4)
+T5   Medium   Hold from ungated port registers into gated  Hold repaired at global route with a 0.12 ns Sign-off ``slack`` (run S2)
+              vin registers (35 paths, -0.113 ns) was lost margin, and an ECO stage on the routed
+              at extraction after a repair to zero margin  layout repairs on extracted parasitics
+==== ======== ============================================ ============================================ ====================================
+
+T1, T2 and T5 held as stated. T3 held for the old tree; the new trunk's
+extraction growth is measured on the final layout. T4 held and is not fixed.

@@ -338,10 +338,11 @@ Tap               The last buffer of a branch, at the tap, drives the gate, the 
 
 Every path from a root to a tap has the same number of buffers, spread
 evenly along its route and at most 1,100 um apart, so that the taps are
-balanced by stages of one cell. Wire delay over 1,100 um of Metal4 or Metal5
-is under 10 ps, so a stage costs about 0.11 ns at the slow corner whatever
-its length. A tap whose leaves still arrive more than 0.25 ns before the
-domain's latest region gets one more buffer at the tap. No delay cells are
+balanced by stages of one cell. A stage costs 0.10 to 0.27 ns at the slow
+corner, the 730 um of the spine the most (run C4). A tap whose leaves still
+arrive more than 0.25 ns before the domain's latest region gets one more
+buffer at the tap, which brought the ungated branches up to the gated
+regions. No delay cells are
 used anywhere in the clock network, and the two domains are not padded to
 each other's insertion, since the paths between them are timed with both
 latencies.
@@ -357,30 +358,53 @@ follow the placement and the fences are not used. The gate and its enable
 register stand at the tap. The ungated registers form three branches: the
 video input port, holding and credit registers and the core's reset
 registers on ``core_clk``, and the AXI and reset registers on ``cfg_clk``.
-The taps of the run of record are given in section 8.6.
+The taps of run C4 are given in the following table.
+
+========== ======== ============= ======
+Domain     Tap      Position (um) Branch
+========== ======== ============= ======
+core_clk   bank 0   470, 1236     Hub
+core_clk   bank 1   1778, 1212    Hub
+core_clk   bank 2   595, 439      Foot
+core_clk   bank 3   1849, 550     Foot
+core_clk   bank 4   721, 289      Foot
+core_clk   bank 5   1601, 303     Foot
+core_clk   corr     1089, 790     Hub
+core_clk   integ    1111, 862     Hub
+core_clk   vin      627, 807      Hub
+core_clk   vout     1293, 1197    Hub
+core_clk   ports    420, 897      Hub
+core_clk   resets   436, 903      Hub
+cfg_clk    cfg      669, 692      Hub
+cfg_clk    axi      563, 682      Hub
+========== ======== ============= ======
 
 8.5 Delay budget
 ----------------
 
-The budget of the farthest sink of ``core_clk`` (a bank 0 or bank 1 leaf) at
-the slow corner is given in the following table. The stage delays were
-measured on placement parasitics after the tree was built, so the figures
-are estimates until the extracted layout is measured.
+The budget of the latest sink of ``core_clk``, a register of bank 2's slice,
+at the slow corner is given in the following table. The stage delays were
+measured on placement parasitics after the tree was built (run C4), so the
+figures are estimates until the extracted layout is measured.
 
-========================== ========== =======================================
+========================== ========== ==========================================
 Stage                      Delay (ns) Note
-========================== ========== =======================================
-Clock pin to multiplexer   BUDGET_MUX
-Foot and trunk             BUDGET_TRUNK
-Gate                       BUDGET_GATE
-Leaf tree                  BUDGET_LEAF
-Total                      BUDGET_TOTAL Against the limit of 2.7 ns
-========================== ========== =======================================
+========================== ========== ==========================================
+Clock pin to multiplexer   0.23       sg13g2_mux2_2 at the pins
+Foot and trunk             0.60       Foot and three sg13g2_buf_16 stages
+Gate                       0.63       sg13g2_slgcp_1 into the leaf tree's root
+Leaf tree                  1.01       Four levels for 757 sinks
+Total                      2.46       Limit 2.7 ns
+========================== ========== ==========================================
+
+Bank 2's registers lie partly along its macro and partly in the south band,
+so its leaf tree is the widest and its gate drives the slowest edge (0.7 ns
+of slew). The other regions end between 2.23 and 2.31 ns.
 
 Extraction added 0.4 to 0.6 ns to the earlier tree, whose delay cells and
 long unbuffered branches depended on wire load. The trunk's stages depend
-little on it, so the budget keeps a margin of 0.3 ns under the limit for
-extraction and rerouting. The tree is routed on Metal4 and Metal5 with the
+little on it, and the budget keeps 0.24 ns under the limit for extraction
+and rerouting. The tree is routed on Metal4 and Metal5 with the
 default rule. A double-width rule on the trunk nets made the router drop the
 rule net by net under congestion (run G1) and stop the incremental route of
 the repair step with GRT-0229 (run G2), so it is not used.

@@ -27,9 +27,16 @@ R1    Global route 6         48,521       n/a       n/a       n/a        26,119 
 G2    Global route 6         48,521       -1.434    -10.1     +0.002     0        n/a   877,925
 D1    Detail route 6         48,521       n/a       n/a       n/a        0        0     877,925
 S1    Sign-off     6         48,521       -6.582    -5,799    -0.113     0        0          877,925
+P5    Placement    6         48,521       n/a       n/a       n/a        n/a      n/a   877,925
+P6    Placement    6         48,521       -2.726    -233.3    -0.673     n/a      n/a   877,925
+P7    Placement    6         48,521       -15.093   -13,883   n/a        n/a      n/a   877,925
+C4    Clock tree   6         48,521       +0.004    0.000     +0.046     n/a      n/a   877,925
+G3    Global route 6         48,521       -0.878    n/a       -0.073     0        n/a   877,925
 ===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
+P6 gives the best of its three variants; P5 stopped in the placer. G3 gives
+the timing after antenna repair and before timing repair.
 The hold column of S1 is the worst of every mode and corner. The cell area
 column gives the synthesised area; repair and the tree add to it
 (2,182,303 um2 of cells and macros after C1, 2,208,802 um2 in the final
@@ -49,4 +56,9 @@ layout).
 - ``global-route-2.rst``: R1 and G2, global routing on the ring
 - ``detail-route.rst``: D1, the first detailed route
 - ``signoff-1.rst``: F1 and S1, the final layout and the first whole sign-off
-- ``signoff.csv``: the main figures of S1, written by ``signoff run --record``
+- ``placement-fences.rst``: P5 to P7, unit fences in placement, dropped
+- ``clock-trunk.rst``: C4, the scripted clock trunk
+- ``global-route-3.rst``: G3, the global route of the scripted trunk, before
+  timing repair, and a first trial of the ECO stage
+- ``signoff.csv``: the main figures of the last recorded sign-off run,
+  written by ``signoff run --record``

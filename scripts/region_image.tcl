@@ -42,7 +42,7 @@ foreach inst [[top_block] getInsts] {
   if { [$master isBlock] } {
     set kind macro
     set region -
-  } elseif { [string match *trunk* [$inst getName]] || [string match *_ungated_* [$inst getName]] } {
+  } elseif { [regexp {^(core_clk|cfg_clk)_} [$inst getName]] } {
     set kind trunk
     set region -
   } elseif { [$master getName] eq "sg13g2_slgcp_1" } {
@@ -62,7 +62,7 @@ foreach inst [[top_block] getInsts] {
 # Trunk wiring: each net driven by a trunk buffer or a root multiplexer
 foreach inst [[top_block] getInsts] {
   set name [$inst getName]
-  if { ![string match *trunk* $name] && ![string match *clock_mux* $name] } {
+  if { ![regexp {^(core_clk|cfg_clk)_} $name] && ![string match *clock_mux* $name] } {
     continue
   }
   set output [expr { [$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm A0] }]

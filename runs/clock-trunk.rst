@@ -1,0 +1,48 @@
+=====================================================
+C4: Scripted Clock Trunk
+=====================================================
+
+The clock stage was rebuilt to the trunk plan (plan, section 8). Each
+domain's trunk is now a scripted chain of sg13g2_buf_16 buffers from the
+root multiplexer through a foot buffer and a spine to the hub, with the
+same number of stages (three for ``core_clk``, two for ``cfg_clk``) on every
+path from a root to a tap. The tree builder makes only the leaf trees below
+the eleven gates and the three ungated branches (``-clk_nets``), without
+level balancing. Early taps get one more trunk buffer at a time, the enable
+registers and the SRAM clock pins get chains of sg13g2_buf_2 to their
+region's mean leaf arrival, and no delay cell is used. The run was made by
+``make cts`` on the placement of P4 (rebuilt identically), at eight threads.
+
+The measurement of ``make clock`` on placement parasitics is given in the
+following table against C3, the tree that the tree builder balanced and
+padded with delay cells.
+
+============================ ================== ==================
+Figure (slow corner)         C3                 C4
+============================ ================== ==================
+core_clk insertion           2.466-2.998 ns     2.011-2.464 ns
+core_clk skew                0.532 ns           0.453 ns
+cfg_clk insertion            2.691-2.901 ns     1.381-1.675 ns
+cfg_clk skew                 0.210 ns           0.294 ns
+Registers behind gates       97.8%              97.8%
+Setup after repair           +0.008 ns          +0.004 ns
+Hold after repair (fast)     +0.058 ns          +0.046 ns
+============================ ================== ==================
+
+At the fast corner ``core_clk`` arrives at 0.888 to 1.074 ns (skew 0.185 ns)
+and ``cfg_clk`` at 0.619 to 0.735 ns. The latest sink is a register of bank
+2's slice, whose registers lie partly along the macro and partly in the
+south band, so its gate drives a wide leaf tree with 0.7 ns of slew.
+
+A first trunk with a stage every 300 um had seven stages and reached the
+taps at 1.2 to 1.4 ns, and the leaves at 2.28 to 2.65 ns means, so the
+spacing went to 1,100 um. The first enable chains were measured before
+legalisation spread their buffers, and bank 2's ended at 2.734 ns, so every
+round of chain buffers is now legalised before it is measured. The SRAM
+clock pins arrived 0.5 ns before their slice's registers on the tree
+builder's separate macro branch, which broke the skew limit (1.142 ns)
+until they got chains too.
+
+``cfg_clk`` is no longer padded to ``core_clk``: its leaves arrive about
+0.7 ns earlier, and the paths between the domains are timed with both
+latencies (hold after repair +0.287 ns on ``cfg_clk`` at the slow corner).

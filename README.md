@@ -8,46 +8,62 @@ It is written in SystemVerilog and implemented flat in IHP SG13G2 at 118 MHz
 (8.47 ns) with six RM_IHPSG13_1P_512x64_c2_bm_bist macros and a regionally
 gated clock.
 
-![Routed design](runs/irc_routed.png)
+![Placed design](runs/irc_placed.png)
 
-The picture shows the routed design of run D1 (Metal5 uppermost): the six
-macros in a ring along the core edges with their pins toward the centre,
-the bank slices along the macros' pin edges, and the correlator and
-integrator in the centre.
+The picture shows the placed design of run C4: the six macros (green) in a
+ring along the core edges with their pins toward the centre, the registers
+of each clock region in their own colour, and the clock trunk in red from
+the root multiplexers on the south edge up the spine to the hub and out to
+the taps. `runs/irc_routed.png` shows the routed design of run D1.
 
 ## Status
 
-Each figure names the run that made it; the records are in `runs/`.
+Each figure names the run that made it; the records are in `runs/`. C4 was
+made by the scripts of commit 326ae55 and G3 by those of the commits after
+it; the figures of S1 and D1 belong to the layout of the earlier tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per sweep | 1,025 | 1,025 | bench `test=workload` |
 | Latency, input to output beat | at most 20 | 19 | bench `test=workload` |
 | Logic cells (planned size) | about 31,000 | 48,521 at 6 banks | P4, signoff `size` |
+| Die area (goal) | at most 3,430,000 um2 | 3,428,568 um2 (2190.89 x 1564.92 um) | P4 |
 | Utilisation at floorplan | 53% | 53.1% | P4 |
-| Die aspect | 1.4 | 1.400 (2190.89 x 1564.92 um) | P4 |
+| Die aspect | 1.4 | 1.400 | P4 |
 | Scan chains | 8, about equal | 7 x 1,150-1,152 (core) + 1 x 468 (cfg) | P4 |
-| Insertion delay, slow corner | at most 2.7 ns | 2.466-2.998 ns core_clk, 2.691-2.901 ns cfg_clk (placement parasitics) | C3 |
-| Skew per domain | within 0.6 ns | 0.532 ns core_clk, 0.210 ns cfg_clk | C3 |
-| Registers behind regional gates | at least 85% | 97.8% | C3 |
-| Global route overflow | none | 0 | G2 |
-| Setup and hold, global-route estimate | no violation | setup -1.434 ns slow after antenna repair (-0.023 ns before), hold +0.002 ns | G2 |
-| Detailed route violations | none | 0 | D1 |
-| Antenna violations | none | 6 nets | S1 |
-| Setup with extracted parasitics | no violation | -6.582 ns slow, -1.513 ns typical, +1.398 ns fast | S1 |
-| Hold with extracted parasitics | no violation | -0.113 ns slow, -0.097 ns fast (35 shift paths) | S1 |
-| Insertion and skew, final layout | 2.7 ns, 0.6 ns | 2.880-3.610 ns, 0.730 ns core_clk (slow) | S1 |
+| Insertion delay, slow corner | at most 2.7 ns | 2.011-2.464 ns core_clk, 1.381-1.675 ns cfg_clk (placement parasitics) | C4 |
+| Skew per domain, slow corner | within 0.6 ns | 0.453 ns core_clk, 0.294 ns cfg_clk | C4 |
+| Insertion and skew, fast corner | 2.7 ns, 0.6 ns | 0.888-1.074 ns, 0.185 ns core_clk | C4 |
+| Registers behind regional gates | at least 85% | 97.8% | C4 |
+| Setup and hold after the tree | no violation | setup +0.004 ns slow, hold +0.046 ns fast (placement parasitics) | C4 |
+| Global route overflow | none | 0 | G3 |
+| Antennas after global route | none | 0 after 789 diodes and 205 jumpers | G3 |
+| Setup and hold, global-route estimate | no violation | setup -0.878 ns slow, hold -0.073 ns fast, before timing repair | G3 |
+| Detailed route violations | none | 0 (layout of the earlier tree) | D1 |
+| Antenna violations, final layout | none | 6 nets (layout of the earlier tree) | S1 |
+| Setup with extracted parasitics | no violation | -6.582 ns slow, -1.513 ns typical, +1.398 ns fast (layout of the earlier tree) | S1 |
+| Hold with extracted parasitics | no violation | -0.113 ns slow, -0.097 ns fast, 35 shift paths (layout of the earlier tree) | S1 |
+| Insertion and skew, final layout | 2.7 ns, 0.6 ns | 2.880-3.610 ns, 0.730 ns core_clk (slow, layout of the earlier tree) | S1 |
 | Static IR drop | 3% per rail | 0.04% VDD, 0.03% VSS at 106.7 mW | S1 |
 | DRC and LVS | clean | clean (density not checked, SRAM inside not checked) | S1 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: antenna, electrical and slack miss | S1 |
 
-The block is not signed off. It has been taken to a routed GDS and through
-the first whole sign-off run (record S1). The misses are antennas on six
-nets, slew and capacitance on nets that the global route's antenna repair
-rerouted after timing repair, the setup misses that follow from them, hold
-on 35 shift paths by up to 0.113 ns, and the clock insertion target of
-2.7 ns; `signoff/pending` lists each with its figure. The flow has been
-changed for all but the last, and the changes have not been run yet.
+The block is not signed off. The last whole sign-off run (S1) judged the
+layout of the earlier clock tree, which the tree builder balanced and padded
+with delay cells, and failed on antennas, slew and capacitance, setup and
+hold, and the clock insertion target; `signoff/pending` lists each with its
+figure. The clock stage has since been rebuilt as a scripted trunk (C4),
+which meets 2.7 ns and 0.6 ns at both corners on placement parasitics, and
+the global route of that tree has no overflow and no antenna left (G3). Its
+timing repair, detailed route, ECO stage and a new whole sign-off run have
+not been run to their end. Placement fences for the units were tried and
+dropped (P5 to P7), so the clock taps follow the placement.
+
+The hand-off views in `views/`, the pin map and the integration notes were
+made from the final layout of S1 and are rebuilt by `make views` and `make
+pin-map` from the next final layout. The three mutants that the sign-off's
+mutation check leaves alive are proved equivalent at the ports by `make
+formal`, which the sign-off itself does not read.
 
 What is closed: the RTL passes its twelve testbench runs against the
 reference model, with coverage above 90% of lines and branches and the
@@ -91,9 +107,12 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make synth` | ORFS synthesis, `build/synth/` |
-| `make floorplan`, `make place`, `make cts`, `make route`, `make final` | project stages in `flow/`, databases in `build/pd/` |
+| `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | project stages in `flow/`, databases in `build/pd/`; `eco` repairs antennas, slew and timing on the routed layout with extracted parasitics |
 | `make gds` | `build/pd/final.gds`, streamed with the kit's cell and SRAM layouts |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC |
+| `make views` | hand-off views in `build/views/`: GDS, LEF abstract, Liberty (slow, typical, fast), netlist with and without physical cells, SPEF per corner and SDC per mode; the text views are copied into `views/`, where sign-off compares them |
+| `make views-check`, `make views-fault` | each view read back by the tool that uses it, and its fault run |
+| `make image` | `runs/irc_placed.png`, regions in colour with the trunk drawn |
+| `make pin-map` | `doc/pin_map.rst` from the final layout |
 | `make bench` | every testbench run, as signoff builds it |
 | `make xcheck`, `make xcheck-fault` | four-state Icarus simulation of the reset on the synthesised netlist, and its fault run |
 | `make clock`, `make clock-final` | insertion, skew and gated share per region, on the tree and on the final layout |
