@@ -244,10 +244,15 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
 # Insertion, skew and gated share of each region, one corner a session, on
-# the clock-tree database and on the final layout
+# the clock-tree database and on the final layout. On placement parasitics
+# the insertion limit keeps back the 0.4 ns that extraction added to the
+# earlier tree (run S1), until the final layout measures the trunk's own.
+CLOCK_TREE_LIMIT := 2.3
+
 clock: cts
 	for corner in slow fast; do \
-	  IRC_CLOCK_DB=$(IRC_PD)/9_cts.odb IRC_CLOCK_CORNER=$$corner $(OPENROAD) scripts/measure_clock.tcl || exit 1; \
+	  IRC_CLOCK_DB=$(IRC_PD)/9_cts.odb IRC_CLOCK_CORNER=$$corner IRC_LIMIT_INSERTION=$(CLOCK_TREE_LIMIT) \
+	    $(OPENROAD) scripts/measure_clock.tcl || exit 1; \
 	done
 
 clock-final: final

@@ -467,8 +467,8 @@ width and spacing, buffered every 600 um at the slow corner, over the 2.39 mm
 from the clock pins to the farthest bank gate of the eight-bank outline. The
 estimate is 0.83 ns at the gate input, 1.05 ns at its output and 1.96 ns at the
 far end of the macro through three leaf levels of fanout 8, against the limit
-of 2.7 ns (runs record P3). The six-bank outline is smaller, so the figure is
-an upper estimate.
+of 2.7 ns (runs record P3). The built trunk has more stages below each gate
+than this estimate assumed, and section 8.5 gives its measured budget.
 
 10 Power
 ========

@@ -46,3 +46,9 @@ until they got chains too.
 ``cfg_clk`` is no longer padded to ``core_clk``: its leaves arrive about
 0.7 ns earlier, and the paths between the domains are timed with both
 latencies (hold after repair +0.287 ns on ``cfg_clk`` at the slow corner).
+
+``make clock`` now holds the tree to 2.3 ns on placement parasitics, keeping
+back the 0.4 ns that extraction added to the earlier tree in S1. Against that
+limit C4 fails in four regions (bank 2 up to 2.464 ns, corr 2.307 ns, vout
+2.303 ns and the ungated branch 2.378 ns), which stays listed until the
+final layout measures how much extraction adds to this trunk.

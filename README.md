@@ -31,7 +31,7 @@ it; the figures of S1 and D1 belong to the layout of the earlier tree.
 | Utilisation at floorplan | 53% | 53.1% | P4 |
 | Die aspect | 1.4 | 1.400 | P4 |
 | Scan chains | 8, about equal | 7 x 1,150-1,152 (core) + 1 x 468 (cfg) | P4 |
-| Insertion delay, slow corner | at most 2.7 ns | 2.011-2.464 ns core_clk, 1.381-1.675 ns cfg_clk (placement parasitics) | C4 |
+| Insertion delay, slow corner | at most 2.7 ns (2.3 ns on placement parasitics) | 2.011-2.464 ns core_clk, 1.381-1.675 ns cfg_clk (placement parasitics): within 2.7, over 2.3 in four regions | C4 |
 | Skew per domain, slow corner | within 0.6 ns | 0.453 ns core_clk, 0.294 ns cfg_clk | C4 |
 | Insertion and skew, fast corner | 2.7 ns, 0.6 ns | 0.888-1.074 ns, 0.185 ns core_clk | C4 |
 | Registers behind regional gates | at least 85% | 97.8% | C4 |
