@@ -463,56 +463,11 @@ dict for {name pin} $chain_pins {
 }
 
 puts "Timing after the tree, before repair"
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    puts "Worst $delay slack, $corner corner"
-    report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3
-  }
-}
+report_corner_slacks
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-
-# repair_timing can string a dozen or more rebuffer cells in series on one
-# path (21 on u_integ.weighted_sum[41] in the first run) and then fail on it.
-# Such chains are removed by name, since remove_buffers with an empty list
-# would strip every buffer and the clock tree with them.
-proc rebuffer_chains { shortest } {
-  set next [dict create]
-  set has_previous [dict create]
-  foreach inst [[top_block] getInsts] {
-    if { ![string match rebuffer* [$inst getName]] } {
-      continue
-    }
-    set loads {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if { [llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]] } {
-      dict set next $inst [lindex $loads 0]
-      dict set has_previous [lindex $loads 0] 1
-    }
-  }
-  set names {}
-  dict for {inst unused} $next {
-    if { [dict exists $has_previous $inst] } {
-      continue
-    }
-    set chain [list $inst]
-    while { [dict exists $next [lindex $chain end]] } {
-      lappend chain [dict get $next [lindex $chain end]]
-    }
-    if { [llength $chain] >= $shortest } {
-      foreach member $chain {
-        lappend names [$member getName]
-      }
-    }
-  }
-  return $names
-}
 
 # Setup first, then hold at both corners with a small margin. The SRAM
 # inputs carry most of the hold repair, since their hold time at the slow
@@ -558,13 +513,7 @@ estimate_parasitics -placement
 set report $pd_dir/9_cts_timing.rpt
 set channel [open $report w]
 close $channel
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    puts "Worst $delay slack, $corner corner"
-    report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3
-    report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3 >> $report
-  }
-}
+report_corner_slacks $report
 foreach delay {max min} {
   report_worst_slack -$delay -digits 3
   report_tns -$delay -digits 3

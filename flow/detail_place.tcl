@@ -70,47 +70,9 @@ dict for {name master} $kit_cells {
 }
 detailed_placement
 
-# repair_timing can string a dozen or more rebuffer cells in series on one
-# path and then fail on it. Such chains are removed by name (remove_buffers
-# with an empty list would strip every buffer) and the paths are repaired
-# again by sizing alone.
-proc rebuffer_chains { shortest } {
-  set next [dict create]
-  set has_previous [dict create]
-  foreach inst [[top_block] getInsts] {
-    if { ![string match rebuffer* [$inst getName]] } {
-      continue
-    }
-    set loads {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if { [llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]] } {
-      dict set next $inst [lindex $loads 0]
-      dict set has_previous [lindex $loads 0] 1
-    }
-  }
-  set names {}
-  dict for {inst unused} $next {
-    if { [dict exists $has_previous $inst] } {
-      continue
-    }
-    set chain [list $inst]
-    while { [dict exists $next [lindex $chain end]] } {
-      lappend chain [dict get $next [lindex $chain end]]
-    }
-    if { [llength $chain] >= $shortest } {
-      foreach member $chain {
-        lappend names [$member getName]
-      }
-    }
-  }
-  return $names
-}
-
-# The quick placement of CI (IRC_QUICK=1) leaves timing repair out
+# Chains of rebuffer cells that repair strings on a path are removed, and
+# the paths are repaired again by sizing alone. The quick placement of CI
+# (IRC_QUICK=1) leaves timing repair out.
 if { ![env_or_default IRC_QUICK 0] } {
   estimate_parasitics -placement
   repair_timing -setup -verbose

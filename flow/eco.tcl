@@ -34,12 +34,7 @@ extract_both_corners
 
 proc timing_summary { title } {
   puts $title
-  foreach corner {slow fast} {
-    foreach delay {max min} {
-      puts "Worst $delay slack, $corner corner"
-      report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3
-    }
-  }
+  report_corner_slacks
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 timing_summary "Timing of the routed layout, before the ECO"

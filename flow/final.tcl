@@ -36,13 +36,7 @@ foreach corner {slow fast} {
 set report $pd_dir/final_timing.rpt
 set channel [open $report w]
 close $channel
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    puts "Worst $delay slack, $corner corner"
-    report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3
-    report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3 >> $report
-  }
-}
+report_corner_slacks $report
 foreach delay {max min} {
   report_tns -$delay -digits 3 >> $report
 }

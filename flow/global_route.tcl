@@ -110,12 +110,7 @@ connect_supplies
 
 estimate_parasitics -global_routing
 puts "Timing after global route, before repair"
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    puts "Worst $delay slack, $corner corner"
-    report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3
-  }
-}
+report_corner_slacks
 
 # Timing repair runs inside an incremental route, which stopped once on
 # congestion (GRT-0232), so congestion is allowed there and a route that
@@ -147,11 +142,7 @@ estimate_parasitics -global_routing
 set report $pd_dir/10_grt_timing.rpt
 set channel [open $report w]
 close $channel
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3 >> $report
-  }
-}
+report_corner_slacks $report
 report_tns -max -digits 3 >> $report
 report_tns -min -digits 3 >> $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -digits 3 >> $report

@@ -161,6 +161,61 @@ proc region_of_gate { name } {
   error "clock gate $name names no region"
 }
 
+# Worst slack of each path group at both corners, on the log and, where a
+# report is named, appended to it
+proc report_corner_slacks { {report ""} } {
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      puts "Worst $delay slack, $corner corner"
+      report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3
+      if { $report ne "" } {
+        report_checks -path_delay $delay -scenes $corner -format slack_only -digits 3 >> $report
+      }
+    }
+  }
+}
+
+# repair_timing can string a dozen or more rebuffer cells in series on one
+# path (21 on u_integ.weighted_sum[41] in the first run) and then fail on
+# it. This lists the cells of chains of at least the given length, so that
+# they are removed by name: remove_buffers with an empty list would strip
+# every buffer and the clock tree with them.
+proc rebuffer_chains { shortest } {
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [[top_block] getInsts] {
+    if { ![string match rebuffer* [$inst getName]] } {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if { [llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]] } {
+      dict set next $inst [lindex $loads 0]
+      dict set has_previous [lindex $loads 0] 1
+    }
+  }
+  set names {}
+  dict for {inst unused} $next {
+    if { [dict exists $has_previous $inst] } {
+      continue
+    }
+    set chain [list $inst]
+    while { [dict exists $next [lindex $chain end]] } {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if { [llength $chain] >= $shortest } {
+      foreach member $chain {
+        lappend names [$member getName]
+      }
+    }
+  }
+  return $names
+}
+
 proc connect_supplies {} {
   with_kit_cells_free { global_connect }
 }
