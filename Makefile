@@ -255,6 +255,25 @@ clock: cts
 	    $(OPENROAD) scripts/measure_clock.tcl || exit 1; \
 	done
 
+# Trunk report for the plan: every region at both corners in both modes,
+# written into doc/ with its source named. CLOCK_REPORT_DB picks another
+# database, read with placement parasitics where no SPEF is given.
+CLOCK_REPORT_DB   ?= $(IRC_PD)/final.odb
+CLOCK_REPORT_SPEF ?= $(IRC_PD)/final.spef
+CLOCK_REPORT_FROM ?= the final layout with extracted parasitics
+
+.PHONY: clock-report
+clock-report:
+	@rm -f build/clock_rows.csv && mkdir -p build
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    IRC_CLOCK_DB=$(CLOCK_REPORT_DB) IRC_CLOCK_SPEF=$(CLOCK_REPORT_SPEF) IRC_CLOCK_CORNER=$$corner \
+	    IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_CLOCK_TABLE=build/clock_rows.csv \
+	      $(OPENROAD) scripts/measure_clock.tcl > /dev/null 2>&1; \
+	  done; \
+	done
+	python3 scripts/clock_report.py build/clock_rows.csv "$(CLOCK_REPORT_FROM)" doc/clock_report.rst
+
 clock-final: final
 	for corner in slow fast; do \
 	  IRC_CLOCK_DB=$(IRC_PD)/final.odb IRC_CLOCK_SPEF=$(IRC_PD)/final.spef IRC_CLOCK_CORNER=$$corner \

@@ -418,6 +418,40 @@ foreach domain [dict keys $root_of] {
   }
 }
 
+# In shift mode scan_clk drives both trees as one clock, so the cfg_clk
+# tree, which reaches fewer and nearer registers, gets buffers at its foot
+# until the two trees together keep within the skew limit. This is the
+# least padding that the shift mode needs, not a balance to the other
+# domain's mean.
+proc latest_mean { domain } {
+  return [tcl::mathfunc::max {*}[dict values [tap_means $domain]]]
+}
+proc earliest_mean { domain } {
+  return [tcl::mathfunc::min {*}[dict values [tap_means $domain]]]
+}
+set cfg_foot [[top_block] findNet cfg_clk_trunk_foot_out]
+for { set step 0 } { $step < 12 } { incr step } {
+  set gap [expr { [latest_mean core_clk] - [earliest_mean cfg_clk] }]
+  puts [format "Shift-mode spread of the tap means %6.3f ns" $gap]
+  if { $gap <= $cts_shift_spread } {
+    break
+  }
+  set loads {}
+  foreach iterm [$cfg_foot getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  lassign [center_of [[$cfg_foot getFirstOutput] getInst]] x y
+  set cfg_foot [new_buffer cfg_clk_trunk_shift_$step $trunk_buffer $x [expr { $y + 10.0 }] $cfg_foot]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $cfg_foot
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Each enable register leaves its tap net for a chain of small buffers that
 # brings it to its region's mean leaf arrival, so that it stays within the
 # domain's skew and launches the enable after the leaves' edge. The tree

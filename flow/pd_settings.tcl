@@ -99,3 +99,6 @@ set trunk_foot_offset    30.0
 set hub_catchment        200.0
 set enable_buffer        sg13g2_buf_2
 set cts_chain_tolerance  0.08
+
+# Spread of the tap means of both trees together, for scan_clk in shift mode
+set cts_shift_spread     0.30

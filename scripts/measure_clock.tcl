@@ -122,6 +122,18 @@ puts ""
 puts [format "%-10s %-16s %9s %6s %9s %9s %9s %7s  %s" \
   domain region registers srams "min (ns)" "max (ns)" "mean (ns)" spread result]
 
+# With IRC_CLOCK_TABLE set, every row is also appended there for the trunk
+# report, with the mode (IRC_CLOCK_MODE) and corner
+set table [env_or_default IRC_CLOCK_TABLE ""]
+set mode  [env_or_default IRC_CLOCK_MODE func]
+proc table_row { fields } {
+  if { $::table ne "" } {
+    set channel [open $::table a]
+    puts $channel [join [concat [list $::mode $::corner] $fields] ,]
+    close $channel
+  }
+}
+
 set gated 0
 set registers 0
 foreach domain [lsort -unique [lmap sink $sinks { lindex $sink 0 }]] {
@@ -134,8 +146,11 @@ foreach domain [lsort -unique [lmap sink $sinks { lindex $sink 0 }]] {
     set low  [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
     set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    set result [verdict [expr { $high <= $limit_insertion }]]
     puts [format "%-10s %-16s %9d %6d %9.3f %9.3f %9.3f %7.3f  %s" $domain $region $count $srams \
-      $low $high $mean [expr { $high - $low }] [verdict [expr { $high <= $limit_insertion }]]]
+      $low $high $mean [expr { $high - $low }] $result]
+    table_row [list $domain $region $count $srams [format %.3f $low] [format %.3f $high] \
+      [format %.3f $mean] [format %.3f [expr { $high - $low }]] $result]
     incr registers $count
     if { $region ni {ungated port floating} } {
       incr gated $count
@@ -146,8 +161,11 @@ foreach domain [lsort -unique [lmap sink $sinks { lindex $sink 0 }]] {
   set high [tcl::mathfunc::max {*}$arrivals]
   set late  [lindex [lsort -real -index 3 $domain_sinks] end]
   set early [lindex [lsort -real -index 3 $domain_sinks] 0]
+  set result [verdict [expr { $high - $low <= $limit_skew }]]
   puts [format "%-10s %-16s %9s %6s %9.3f %9.3f %9s %7.3f  skew %s" $domain "(domain)" "" "" \
-    $low $high "" [expr { $high - $low }] [verdict [expr { $high - $low <= $limit_skew }]]]
+    $low $high "" [expr { $high - $low }] $result]
+  table_row [list $domain (domain) "" "" [format %.3f $low] [format %.3f $high] "" \
+    [format %.3f [expr { $high - $low }]] "skew $result"]
   puts "           earliest [lindex $early 4] ([lindex $early 1]), latest [lindex $late 4] ([lindex $late 1])"
 }
 
@@ -164,9 +182,12 @@ foreach sink $late_sinks {
 }
 
 set share [expr { double($gated) / $registers }]
+set result [verdict [expr { $share >= $limit_gated }]]
 puts ""
 puts [format "Registers behind regional gates: %d of %d (%.1f%%)  %s" $gated $registers \
-  [expr { 100.0 * $share }] [verdict [expr { $share >= $limit_gated }]]]
+  [expr { 100.0 * $share }] $result]
+table_row [list (gated) "" $gated $registers "" "" "" "" [format "%.1f%% %s" [expr { 100.0 * $share }] $result]]
+table_row [list (end) "" "" "" "" "" "" "" ""]
 
 if { $failures > 0 } {
   puts "Clock tree: $failures check(s) failed"
