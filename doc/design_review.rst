@@ -84,11 +84,11 @@ T1   High     Level balancing matched the correlator, 0.77 A scripted trunk with
               1.4 ns deep, so it arrived latest (mean      balancing; the tree builder makes only the   2.087-2.464 ns
               2.94 ns in C3), and plan section 9.4 bounded leaf trees (plan, section 8.3)
               none of the built tree
-T2   High     The domain mean (2.70 ns in C3) was the      No delay cells in the clock network and no   ``make clock`` (run C4): core
-              balance target, and the cfg root and enable  padding of one domain to the other; enable   2.011-2.464 ns, cfg 1.381-1.675 ns
-              registers were padded to it with             registers and SRAM clock pins reach their
-              sg13g2_dlygate4sd3_1, whose delay moves      region's mean by sg13g2_buf_2 chains
-              0.54 to 0.85 ns with load
+T2   High     The domain mean (2.70 ns in C3) was the      No delay cells in the clock network; enable  ``make clock`` (runs C4, C5): core
+              balance target, and the cfg root and enable  registers and SRAM clock pins reach their    2.011-2.464 ns, cfg 2.162-2.370 ns
+              registers were padded to it with             region's mean by sg13g2_buf_2 chains; the
+              sg13g2_dlygate4sd3_1, whose delay moves      cfg tree gets buffer stages only as far as
+              0.54 to 0.85 ns with load                    scan_clk's skew in shift mode needs
 T3   High     The tree was accepted on placement           Trunk stages of one buf_16 each, whose delay Final layout: ``make clock-final``
               parasitics with 19 ps to spare, and          depends little on wire; the budget keeps     (run S2)
               extraction added 0.4 to 0.6 ns (S1)          0.24 ns under the limit (plan, section 8.5)

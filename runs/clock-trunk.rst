@@ -1,5 +1,5 @@
 =====================================================
-C4: Scripted Clock Trunk
+C4 and C5: Scripted Clock Trunk
 =====================================================
 
 The clock stage was rebuilt to the trunk plan (plan, section 8). Each
@@ -52,3 +52,28 @@ back the 0.4 ns that extraction added to the earlier tree in S1. Against that
 limit C4 fails in four regions (bank 2 up to 2.464 ns, corr 2.307 ns, vout
 2.303 ns and the ungated branch 2.378 ns), which stays listed until the
 final layout measures how much extraction adds to this trunk.
+
+C5: shift mode
+==============
+
+In shift mode ``scan_clk`` drives both trees as one clock, and with
+``cfg_clk`` 1 ns early its skew was 1.083 ns at the slow corner (C4, measured
+by ``make clock-report``). C5 adds buffers at the foot of the ``cfg_clk``
+tree until the tap means of both trees lie within 0.3 ns, which took eight
+sg13g2_buf_16 stages. It was run by hand with the committed ``flow/cts.tcl``
+on the same placement, in a folder of its own at four threads. Its figures
+are given in the following table; the ``core_clk`` tree is unchanged.
+
+============================ ================== ==================
+Figure                       C4                 C5
+============================ ================== ==================
+cfg_clk insertion, slow      1.381-1.675 ns     2.162-2.370 ns
+scan_clk insertion, slow     1.491-2.573 ns     2.120-2.573 ns
+scan_clk skew, slow          1.083 ns           0.453 ns
+scan_clk skew, fast          0.455 ns           0.185 ns
+Setup after repair (slow)    +0.004 ns          +0.004 ns
+Hold after repair (fast)     +0.046 ns          +0.048 ns
+============================ ================== ==================
+
+The tables of every region in both modes are generated into the plan
+(section 8.6) by ``make clock-report``.

@@ -19,8 +19,9 @@ the taps. `runs/irc_routed.png` shows the routed design of run D1.
 ## Status
 
 Each figure names the run that made it; the records are in `runs/`. C4 was
-made by the scripts of commit 326ae55 and G3 by those of the commits after
-it; the figures of S1 and D1 belong to the layout of the earlier tree.
+made by the scripts of commit 326ae55, G3 by those of the commits after it
+and C5 by those of commit 9da14cb; the figures of S1 and D1 belong to the
+layout of the earlier tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,11 +32,11 @@ it; the figures of S1 and D1 belong to the layout of the earlier tree.
 | Utilisation at floorplan | 53% | 53.1% | P4 |
 | Die aspect | 1.4 | 1.400 | P4 |
 | Scan chains | 8, about equal | 7 x 1,150-1,152 (core) + 1 x 468 (cfg) | P4 |
-| Insertion delay, slow corner | at most 2.7 ns (2.3 ns on placement parasitics) | 2.011-2.464 ns core_clk, 1.381-1.675 ns cfg_clk (placement parasitics): within 2.7, over 2.3 in four regions | C4 |
-| Skew per domain, slow corner | within 0.6 ns | 0.453 ns core_clk, 0.294 ns cfg_clk | C4 |
-| Insertion and skew, fast corner | 2.7 ns, 0.6 ns | 0.888-1.074 ns, 0.185 ns core_clk | C4 |
-| Registers behind regional gates | at least 85% | 97.8% | C4 |
-| Setup and hold after the tree | no violation | setup +0.004 ns slow, hold +0.046 ns fast (placement parasitics) | C4 |
+| Insertion delay, slow corner | at most 2.7 ns (2.3 ns on placement parasitics) | 2.011-2.464 ns core_clk, 2.162-2.370 ns cfg_clk, 2.120-2.573 ns scan_clk (placement parasitics): within 2.7, over 2.3 in five regions | C5 |
+| Skew per domain, slow corner | within 0.6 ns | 0.453 ns core_clk, 0.207 ns cfg_clk, 0.453 ns scan_clk | C5 |
+| Insertion and skew, fast corner | 2.7 ns, 0.6 ns | 0.888-1.074 ns and 0.185 ns core_clk, 0.936-1.122 ns and 0.185 ns scan_clk | C5 |
+| Registers behind regional gates | at least 85% | 97.8% | C5 |
+| Setup and hold after the tree | no violation | setup +0.004 ns slow, hold +0.048 ns fast (placement parasitics) | C5 |
 | Global route overflow | none | 0 | G3 |
 | Antennas after global route | none | 0 after 789 diodes and 205 jumpers | G3 |
 | Setup and hold, global-route estimate | no violation | setup -0.878 ns slow, hold -0.073 ns fast, before timing repair | G3 |
@@ -52,9 +53,10 @@ The block is not signed off. The last whole sign-off run (S1) judged the
 layout of the earlier clock tree, which the tree builder balanced and padded
 with delay cells, and failed on antennas, slew and capacitance, setup and
 hold, and the clock insertion target; `signoff/pending` lists each with its
-figure. The clock stage has since been rebuilt as a scripted trunk (C4),
-which meets 2.7 ns and 0.6 ns at both corners on placement parasitics, and
-the global route of that tree has no overflow and no antenna left (G3). Its
+figure. The clock stage has since been rebuilt as a scripted trunk (C4 and
+C5), which meets 2.7 ns and 0.6 ns at both corners in both modes on
+placement parasitics, and the global route of the C4 tree has no overflow
+and no antenna left (G3). Its
 timing repair, detailed route, ECO stage and a new whole sign-off run have
 not been run to their end. Placement fences for the units were tried and
 dropped (P5 to P7), so the clock taps follow the placement.
