@@ -10,7 +10,7 @@ gated clock.
 
 ![Placed design](runs/irc_placed.png)
 
-The picture shows the placed design of run C4: the six macros (green) in a
+The picture shows the placed design of run C5: the six macros (green) in a
 ring along the core edges with their pins toward the centre, the registers
 of each clock region in their own colour, and the clock trunk in red from
 the root multiplexers on the south edge up the spine to the hub and out to
