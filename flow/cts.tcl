@@ -322,6 +322,40 @@ estimate_parasitics -placement
 # Balance
 # ----------------------------------------------------------------------------
 
+# The tree builder leaves the root buffer of a leaf tree driving up to 16
+# loads (run G4), over the Liberty fanout limit of 8 that sign-off also
+# holds clocks to. Such loads are split into groups of 8, each behind a
+# buffer of its own, before the taps are balanced.
+foreach inst [[top_block] getInsts] {
+  if { ![regexp {^(clkbuf|delaybuf)} [$inst getName]] } {
+    continue
+  }
+  set net [$inst findITerm X]
+  if { [$net getNet] eq "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$net getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] <= $cts_cluster_size } {
+    continue
+  }
+  set base [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  for { set first 0 } { $first < [llength $loads] } { incr first $cts_cluster_size } {
+    set group [lrange $loads $first [expr { $first + $cts_cluster_size - 1 }]]
+    lassign [center_of [[lindex $group 0] getInst]] x y
+    set pins [lmap iterm $group { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name ${base}_split_$first -net_name ${base}_split_$first
+  }
+  puts "Split [llength $loads] loads of [$inst getName]"
+}
+estimate_parasitics -placement
+
+
 proc arrival { pin } {
   return [get_property $pin arrival_max_rise]
 }

@@ -1,5 +1,5 @@
 =====================================================
-G3: Global Route of the Scripted Trunk
+G3 and G4: Global Route of the Scripted Trunk
 =====================================================
 
 ``make route`` was run on the clock tree of C4 at eight threads, with the
@@ -31,7 +31,8 @@ showed ``makeFanoutRepeater`` splitting a net while the maze router routed
 the dirty nets again before each parasitic estimate. The stage now repairs
 only timing after the global route, and slew, capacitance and fanout are
 left to the placement's repair and to the ECO stage on the routed layout.
-That version was started at the end of the session and is not recorded.
+A first start of that version stopped on STA-0341 when its script was
+edited while it ran.
 
 The ECO stage was tried once on the routed database of S1 at four threads,
 as a test of the script. Extraction, antenna, slew, setup and hold repair
@@ -40,3 +41,32 @@ route ran. Its detailed route logged DRT-1010 (non-orthogonal wire) on 31
 pin-access wires at the SRAM pin edges and the die edge and had completed
 10% of its first round after 22 minutes, so it was stopped. The ECO stage
 has therefore not been run to its end.
+
+G4: the route of C5 with timing repair only
+===========================================
+
+The stage as committed in 9da14cb was run by hand on the tree of C5, in a
+folder of its own at eight threads, up to the saved global route. The
+figures are given in the following table.
+
+=============================== ============================================
+Figure                          G4
+=============================== ============================================
+Overflow                        0, first route (10 minutes) and after repair
+Wire length                     9,801,943 um
+Antenna repair                  486 nets, none after nine rounds: 811 diodes
+                                and 179 jumpers; ``check_antennas`` 0
+Setup before and after repair   -0.816 ns, then -0.132 ns slow (TNS
+                                -1.775 ns); 222 buffers, 96 cells resized
+Hold after repair               +0.288 ns slow, +0.120 ns fast (215 hold
+                                buffers, margin 0.12 ns)
+Fanout, slew, capacitance       249, 73 and 18 pins over the limits
+=============================== ============================================
+
+The worst setup path left is inside the integrator's reciprocal, from
+``from_remainder[25]`` to ``from_remainder[38]`` through 27 cells with a
+chain of four rebuffer cells. The fanout misses include the root buffers
+of five leaf trees (``clkbuf_0_*``, 16 loads against 8): the split of such
+loads into groups of eight, which the earlier ``cts.tcl`` had, was lost in
+the rewrite and is restored. Slew, capacitance and fanout on signal nets are
+left to the ECO stage. Detailed routing was not started in this session.

@@ -33,6 +33,7 @@ P7    Placement    6         48,521       -15.093   -13,883   n/a        n/a    
 C4    Clock tree   6         48,521       +0.004    0.000     +0.046     n/a      n/a   877,925
 G3    Global route 6         48,521       -0.878    n/a       -0.073     0        n/a   877,925
 C5    Clock tree   6         48,521       +0.004    0.000     +0.048     n/a      n/a   877,925
+G4    Global route 6         48,521       -0.132    -1.775    +0.120     0        n/a   877,925
 ===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -59,7 +60,7 @@ layout).
 - ``signoff-1.rst``: F1 and S1, the final layout and the first whole sign-off
 - ``placement-fences.rst``: P5 to P7, unit fences in placement, dropped
 - ``clock-trunk.rst``: C4 and C5, the scripted clock trunk
-- ``global-route-3.rst``: G3, the global route of the scripted trunk, before
-  timing repair, and a first trial of the ECO stage
+- ``global-route-3.rst``: G3 and G4, the global route of the scripted trunk,
+  and a first trial of the ECO stage
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``
