@@ -19,8 +19,8 @@ the taps. `runs/irc_routed.png` shows the routed design of run D1.
 ## Status
 
 Each figure names the run that made it; the records are in `runs/`. C4 was
-made by the scripts of commit 326ae55, G3 by those of the commits after it
-and C5 by those of commit 9da14cb; the figures of S1 and D1 belong to the
+made by the scripts of commit 326ae55, G3 by those of the commits after it,
+and C5 and G4 by those of commit 9da14cb; the figures of S1 and D1 belong to the
 layout of the earlier tree.
 
 | Target | Limit | Measured | Run |
@@ -37,9 +37,10 @@ layout of the earlier tree.
 | Insertion and skew, fast corner | 2.7 ns, 0.6 ns | 0.888-1.074 ns and 0.185 ns core_clk, 0.936-1.122 ns and 0.185 ns scan_clk | C5 |
 | Registers behind regional gates | at least 85% | 97.8% | C5 |
 | Setup and hold after the tree | no violation | setup +0.004 ns slow, hold +0.048 ns fast (placement parasitics) | C5 |
-| Global route overflow | none | 0 | G3 |
-| Antennas after global route | none | 0 after 789 diodes and 205 jumpers | G3 |
-| Setup and hold, global-route estimate | no violation | setup -0.878 ns slow, hold -0.073 ns fast, before timing repair | G3 |
+| Global route overflow | none | 0 | G4 |
+| Antennas after global route | none | 0 after 811 diodes and 179 jumpers | G4 |
+| Setup and hold, global-route estimate | no violation | setup -0.132 ns slow (TNS -1.775 ns), hold +0.120 ns fast, after repair | G4 |
+| Fanout, slew, capacitance, global-route estimate | none over the limits | 249, 73 and 18 pins over (left to the ECO stage; clock root buffers fixed in the script since) | G4 |
 | Detailed route violations | none | 0 (layout of the earlier tree) | D1 |
 | Antenna violations, final layout | none | 6 nets (layout of the earlier tree) | S1 |
 | Setup with extracted parasitics | no violation | -6.582 ns slow, -1.513 ns typical, +1.398 ns fast (layout of the earlier tree) | S1 |
@@ -55,11 +56,11 @@ with delay cells, and failed on antennas, slew and capacitance, setup and
 hold, and the clock insertion target; `signoff/pending` lists each with its
 figure. The clock stage has since been rebuilt as a scripted trunk (C4 and
 C5), which meets 2.7 ns and 0.6 ns at both corners in both modes on
-placement parasitics, and the global route of the C4 tree has no overflow
-and no antenna left (G3). Its
-timing repair, detailed route, ECO stage and a new whole sign-off run have
-not been run to their end. Placement fences for the units were tried and
-dropped (P5 to P7), so the clock taps follow the placement.
+placement parasitics. The global route of the C5 tree has no overflow and
+no antenna left, and misses setup by 0.132 ns after repair (G4). Its
+detailed route, ECO stage and a new whole sign-off run have not been run.
+Placement fences for the units were tried and dropped (P5 to P7), so the
+clock taps follow the placement.
 
 The hand-off views in `views/`, the pin map and the integration notes were
 made from the final layout of S1 and are rebuilt by `make views` and `make
