@@ -1,5 +1,5 @@
 =====================================================
-C4 and C5: Scripted Clock Trunk
+C4 to C6: Scripted Clock Trunk
 =====================================================
 
 The clock stage was rebuilt to the trunk plan (plan, section 8). Each
@@ -77,3 +77,15 @@ Hold after repair (fast)     +0.046 ns          +0.048 ns
 
 The tables of every region in both modes are generated into the plan
 (section 8.6) by ``make clock-report``.
+
+C6: fanout of the leaf-tree roots
+=================================
+
+G4 found the root buffers of the leaf trees driving 16 loads, over the fanout
+limit of 8. C6 restores the split of such loads into groups of eight behind
+a buffer each (three trees: ``cfg_gclk``, the ports branch and the AXI
+branch), and was run like C5 at eight threads. It measured ``cfg_clk`` at
+2.139 to 2.393 ns (skew 0.254 ns), ``core_clk`` unchanged, ``scan_clk`` at
+2.120 to 2.573 ns (0.453 ns), setup +0.004 ns and hold +0.048 ns after
+repair, and no pin over the fanout, slew or capacitance limits on placement
+parasitics. The tables in the plan (section 8.6) are those of C6.

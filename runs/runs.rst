@@ -34,6 +34,7 @@ C4    Clock tree   6         48,521       +0.004    0.000     +0.046     n/a    
 G3    Global route 6         48,521       -0.878    n/a       -0.073     0        n/a   877,925
 C5    Clock tree   6         48,521       +0.004    0.000     +0.048     n/a      n/a   877,925
 G4    Global route 6         48,521       -0.132    -1.775    +0.120     0        n/a   877,925
+C6    Clock tree   6         48,521       +0.004    0.000     +0.048     n/a      n/a   877,925
 ===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -59,7 +60,7 @@ layout).
 - ``detail-route.rst``: D1, the first detailed route
 - ``signoff-1.rst``: F1 and S1, the final layout and the first whole sign-off
 - ``placement-fences.rst``: P5 to P7, unit fences in placement, dropped
-- ``clock-trunk.rst``: C4 and C5, the scripted clock trunk
+- ``clock-trunk.rst``: C4 to C6, the scripted clock trunk
 - ``global-route-3.rst``: G3 and G4, the global route of the scripted trunk,
   and a first trial of the ECO stage
 - ``signoff.csv``: the main figures of the last recorded sign-off run,

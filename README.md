@@ -20,7 +20,7 @@ the taps. `runs/irc_routed.png` shows the routed design of run D1.
 
 Each figure names the run that made it; the records are in `runs/`. C4 was
 made by the scripts of commit 326ae55, G3 by those of the commits after it,
-and C5 and G4 by those of commit 9da14cb; the figures of S1 and D1 belong to the
+C5 and G4 by those of commit 9da14cb and C6 by those of commit 09ae387; the figures of S1 and D1 belong to the
 layout of the earlier tree.
 
 | Target | Limit | Measured | Run |
@@ -32,11 +32,11 @@ layout of the earlier tree.
 | Utilisation at floorplan | 53% | 53.1% | P4 |
 | Die aspect | 1.4 | 1.400 | P4 |
 | Scan chains | 8, about equal | 7 x 1,150-1,152 (core) + 1 x 468 (cfg) | P4 |
-| Insertion delay, slow corner | at most 2.7 ns (2.3 ns on placement parasitics) | 2.011-2.464 ns core_clk, 2.162-2.370 ns cfg_clk, 2.120-2.573 ns scan_clk (placement parasitics): within 2.7, over 2.3 in five regions | C5 |
-| Skew per domain, slow corner | within 0.6 ns | 0.453 ns core_clk, 0.207 ns cfg_clk, 0.453 ns scan_clk | C5 |
-| Insertion and skew, fast corner | 2.7 ns, 0.6 ns | 0.888-1.074 ns and 0.185 ns core_clk, 0.936-1.122 ns and 0.185 ns scan_clk | C5 |
-| Registers behind regional gates | at least 85% | 97.8% | C5 |
-| Setup and hold after the tree | no violation | setup +0.004 ns slow, hold +0.048 ns fast (placement parasitics) | C5 |
+| Insertion delay, slow corner | at most 2.7 ns (2.3 ns on placement parasitics) | 2.011-2.464 ns core_clk, 2.139-2.393 ns cfg_clk, 2.120-2.573 ns scan_clk (placement parasitics): within 2.7, over 2.3 in several regions | C6 |
+| Skew per domain, slow corner | within 0.6 ns | 0.453 ns core_clk, 0.254 ns cfg_clk, 0.453 ns scan_clk | C6 |
+| Insertion and skew, fast corner | 2.7 ns, 0.6 ns | 0.888-1.074 ns and 0.185 ns core_clk, 0.936-1.122 ns and 0.185 ns scan_clk | C6 |
+| Registers behind regional gates | at least 85% | 97.8% | C6 |
+| Setup and hold after the tree | no violation | setup +0.004 ns slow, hold +0.048 ns fast (placement parasitics) | C6 |
 | Global route overflow | none | 0 | G4 |
 | Antennas after global route | none | 0 after 811 diodes and 179 jumpers | G4 |
 | Setup and hold, global-route estimate | no violation | setup -0.132 ns slow (TNS -1.775 ns), hold +0.120 ns fast, after repair | G4 |
@@ -54,8 +54,8 @@ The block is not signed off. The last whole sign-off run (S1) judged the
 layout of the earlier clock tree, which the tree builder balanced and padded
 with delay cells, and failed on antennas, slew and capacitance, setup and
 hold, and the clock insertion target; `signoff/pending` lists each with its
-figure. The clock stage has since been rebuilt as a scripted trunk (C4 and
-C5), which meets 2.7 ns and 0.6 ns at both corners in both modes on
+figure. The clock stage has since been rebuilt as a scripted trunk (C4 to
+C6), which meets 2.7 ns and 0.6 ns at both corners in both modes on
 placement parasitics. The global route of the C5 tree has no overflow and
 no antenna left, and misses setup by 0.132 ns after repair (G4). Its
 detailed route, ECO stage and a new whole sign-off run have not been run.
