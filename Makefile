@@ -10,6 +10,10 @@ SHELL       := /bin/bash
 
 THREADS := 8
 
+# Detailed routing, most of the flow's time, runs on more threads. Each
+# stage repeats exactly at its fixed count.
+ROUTE_THREADS := 14
+
 # Yosys's ABC can stall on a long temporary path
 export TMPDIR := /tmp
 
@@ -29,6 +33,7 @@ export IRC_SDC       := constraints/irc_func.sdc
 export IRC_SHIFT_SDC := constraints/irc_shift.sdc
 export IRC_PD        := build/pd
 export IRC_THREADS   := $(THREADS)
+export IRC_ROUTE_THREADS := $(ROUTE_THREADS)
 
 # CI places without timing repair
 export IRC_QUICK ?= 0

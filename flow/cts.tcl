@@ -314,8 +314,7 @@ detailed_placement
 # The port budgets are taken from the mean arrival of the built tree, so the
 # SDC is read again now that the tree exists.
 set ::clock_tree_built 1
-read_sdc $sdc_file
-free_scan_enable
+read_flow_constraints
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -545,7 +544,7 @@ save_stage 9_cts_tree
 # repair_design stops on a scan enable net that reaches a gate's SCE pin
 # while the gate is marked do-not-touch (RSZ-3006)
 with_kit_cells_free {
-  repair_design -verbose
+  repair_design_with_margins
 }
 repair_timing -setup -verbose -setup_margin $cts_setup_margin
 set chained [rebuffer_chains 3]

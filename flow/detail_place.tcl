@@ -60,7 +60,7 @@ foreach inst [[top_block] getInsts] {
   }
 }
 with_kit_cells_free {
-  repair_design -verbose -buffer_gain 4.0
+  repair_design_with_margins -buffer_gain 4.0
 }
 dict for {name master} $kit_cells {
   set inst [[top_block] findInst $name]

@@ -7,9 +7,12 @@ source [file join [file dirname [info script]] pd_load.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 
 load_stage 10_grt
+
+# Detailed routing takes most of the flow's time and scales with threads,
+# so it has a thread count of its own, as fixed as the others
+set_thread_count [env_or_default IRC_ROUTE_THREADS [env_or_default IRC_THREADS 4]]
 set ::clock_tree_built 1
-read_sdc $sdc_file
-free_scan_enable
+read_flow_constraints
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -7,9 +7,9 @@ source [file join [file dirname [info script]] pd_load.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 
 load_stage 11_route
+set_thread_count [env_or_default IRC_ROUTE_THREADS [env_or_default IRC_THREADS 4]]
 set ::clock_tree_built 1
-read_sdc $sdc_file
-free_scan_enable
+read_flow_constraints
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -37,7 +37,30 @@ proc timing_summary { title } {
   report_corner_slacks
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# The ECO judges by the sign-off's limits: no negative slack at either
+# corner, no slew, capacitance or fanout over the limits, no antenna
+proc misses {} {
+  set found [dict create \
+    setup     [expr { [worst_slack_of max] < 0 }] \
+    hold      [expr { [worst_slack_of min] < 0 }] \
+    slew      [limit_violations max_slew] \
+    capacitance [limit_violations max_capacitance] \
+    fanout    [limit_violations max_fanout] \
+    antenna   [check_antennas]]
+  puts "Misses on the routed layout: $found"
+  return $found
+}
 timing_summary "Timing of the routed layout, before the ECO"
+
+# A layout with nothing to repair is passed on unchanged, since each ECO
+# costs a detailed route of its changed nets
+set before [misses]
+if { [lsort -unique [dict values $before]] eq {0} } {
+  puts "Nothing to repair: the routed layout is passed on unchanged"
+  save_stage 12_eco
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -51,30 +74,38 @@ set masters [dict create]
 foreach inst [[top_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_ratio_margin
+
+# Legalises the new and resized cells with every other cell locked, and
+# returns them
+proc legalise_changed {} {
+  set changed {}
+  set locked {}
+  foreach inst [[top_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::masters $name] || [dict get $::masters $name] ne [[$inst getMaster] getName] } {
+      lappend changed $inst
+    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $changed
+}
+
+repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
 
 global_route -start_incremental
+puts "Buffers for nets over the fanout limit: [split_over_fanout $liberty_max_fanout $split_fanout $fanout_buffer]"
 with_kit_cells_free {
   repair_design -verbose
 }
 repair_timing -setup -verbose -setup_margin $eco_setup_margin -skip_buffering
 repair_timing -hold -verbose -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-
-set changed {}
-set locked {}
-foreach inst [[top_block] getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
-    lappend changed $inst
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set changed [legalise_changed]
 puts "ECO cells new or resized: [llength $changed]"
 
 # The router keeps the old wires of a net whose pins moved, so those are

@@ -8,8 +8,7 @@ source [file join [file dirname [info script]] route_settings.tcl]
 
 load_stage 9_cts
 set ::clock_tree_built 1
-read_sdc $sdc_file
-free_scan_enable
+read_flow_constraints
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -21,7 +20,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # The SRAM abstract has no antenna values, so check_antennas cannot see the
 # nets across its edge. Each SRAM input gets an antenna cell at its pin,
 # and each gate that an SRAM output drives gets one beside it.
-set antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
+set antenna_master [[ord::get_db] findMaster $antenna_cell]
 set antenna_count 0
 proc add_antenna { net x y } {
   set name antenna_sram_$::antenna_count
@@ -101,7 +100,7 @@ save_stage 10_grt_unrepaired
 
 # Diodes go in ahead of timing repair, since the nets that they reroute
 # reached 4.4 ns of slew when repaired last (run G2)
-repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 connect_supplies
 
 # ----------------------------------------------------------------------------
@@ -113,25 +112,51 @@ puts "Timing after global route, before repair"
 report_corner_slacks
 
 # Timing repair runs inside an incremental route, which stopped once on
-# congestion (GRT-0232), so congestion is allowed there and a route that
-# overflows is routed again in full. The few nets that either puts over the
-# antenna ratio get diodes. Slew, capacitance and fanout are left to the
-# placement's repair and to the ECO stage: here repair_design split a
-# high-fanout net with the maze router rerouting it at every step, and
-# stalled at 40,000 of 63,000 nets for 15 to 25 minutes (run G3).
-set report $pd_dir/10_grt_incremental_congestion.rpt
-file delete -force $report
-global_route -start_incremental
-repair_timing -setup -verbose -setup_margin $grt_setup_margin
-repair_timing -hold -verbose -hold_margin $grt_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report
-if { [overflow_in $report] } {
-  route_without_overflow 10_grt_repaired
+# congestion (GRT-0232), so congestion is allowed there. A route that ends
+# congested is routed again in full: the incremental route wrote no
+# congestion report in run G7 and left the estimate without routes
+# (EST-0005), so that is taken as congestion too. repair_design is not run
+# here: it split a high-fanout net with the maze router rerouting it at
+# every step, and stalled at 40,000 of 63,000 nets for 15 to 25 minutes
+# (run G3). Slew and capacitance are held by the margins of the placement's
+# repair instead, and fanout by splitting the nets that the antenna diodes
+# take over the limit.
+proc repair_in_incremental_route { script } {
+  set report $::pd_dir/10_grt_incremental_congestion.rpt
+  file delete -force $report
+  global_route -start_incremental
+  uplevel 1 $script
+  connect_supplies
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if { [overflow_in $report] || [catch { estimate_parasitics -global_routing } message] } {
+    puts "The incremental route ended congested, so the design is routed again"
+    route_without_overflow 10_grt_repaired
+  }
+  repair_antennas $::antenna_cell -iterations $::antenna_iterations -ratio_margin $::antenna_ratio_margin
+  connect_supplies
+  estimate_parasitics -global_routing
 }
-repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+
+repair_in_incremental_route {
+  puts "Buffers for nets over the fanout limit: [split_over_fanout $liberty_max_fanout $split_fanout $fanout_buffer]"
+  repair_timing -setup -verbose -setup_margin $grt_setup_margin
+  repair_timing -hold -verbose -hold_margin $grt_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+}
+
+# The last antenna repair can take a net over the Liberty limit again
+for { set round 1 } { $round <= $fanout_rounds } { incr round } {
+  set over [limit_violations max_fanout]
+  puts "Pins over the fanout limit of $liberty_max_fanout, round $round: $over"
+  if { $over == 0 } {
+    break
+  }
+  repair_in_incremental_route {
+    puts "Buffers for nets over the fanout limit: [split_over_fanout $liberty_max_fanout $split_fanout $fanout_buffer]"
+    repair_timing -setup -verbose -setup_margin $grt_setup_margin -skip_buffering
+  }
+}
 check_antennas -report_file $pd_dir/10_grt_antenna.rpt
-connect_supplies
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -65,8 +65,7 @@ proc load_stage { name } {
   read_libraries
   read_db $::pd_dir/$name.odb
   if { [file exists $::sdc_file] } {
-    read_sdc $::sdc_file
-    free_scan_enable
+    read_flow_constraints
   } else {
     error "no SDC at $::sdc_file"
   }
@@ -81,6 +80,18 @@ proc free_scan_enable {} {
   unset_case_analysis $port
   set_input_delay {*}[at_mean_arrival core_clk] -max 3.4 $port
   set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $port
+}
+
+# The SDC as the flow uses it, with the scan enable free
+proc read_flow_constraints {} {
+  read_sdc $::sdc_file
+  free_scan_enable
+}
+
+# Repair of slew, capacitance, fanout and wire length with the flow's margins
+proc repair_design_with_margins { args } {
+  repair_design -verbose -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin \
+    -max_wire_length $::repair_max_wire {*}$args
 }
 
 proc save_stage { name } {
@@ -214,6 +225,114 @@ proc rebuffer_chains { shortest } {
     }
   }
   return $names
+}
+
+# Pins over a limit (max_slew, max_capacitance or max_fanout) at any corner
+proc limit_violations { check } {
+  sta::redirect_string_begin
+  report_check_types -$check -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all -line {\(VIOLATED\)$} $text]
+}
+
+# Worst slack of a delay type (max or min) over both corners
+proc worst_slack_of { delay } {
+  sta::redirect_string_begin
+  report_worst_slack -$delay -digits 3
+  set text [sta::redirect_string_end]
+  if { ![regexp {worst slack[^-0-9]*(-?[0-9.]+)} $text -> slack] } {
+    error "no worst slack in: $text"
+  }
+  return $slack
+}
+
+# Nets whose loads, antenna diodes counted, exceed the threshold are split
+# down to the limit: the loads farthest from the driver move behind a
+# buffer placed at their centre, each diode together with the gate nearest
+# to it, which it was placed to protect. Pins of do-not-touch cells (the
+# kit's clock gates and multiplexers) stay. The buffers go in through the
+# resizer, so that the parasitics estimate of an incremental route follows
+# them; a split made on the database directly stopped the timing repair
+# after it with EST-0104 (run G5). Returns the number of buffers added.
+proc split_over_fanout { threshold limit buffer } {
+  set added 0
+  foreach net [[top_block] getNets] {
+    if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] } {
+      continue
+    }
+    set driver ""
+    set gates {}
+    set diodes {}
+    set fixed {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        if { [[$iterm getInst] isDoNotTouch] } {
+          lappend fixed $iterm
+        } elseif { [[[$iterm getInst] getMaster] getName] eq $::antenna_cell } {
+          lappend diodes $iterm
+        } else {
+          lappend gates $iterm
+        }
+      }
+    }
+    set remaining [expr { [llength $gates] + [llength $diodes] + [llength $fixed] + [llength [$net getBTerms]] }]
+    if { $driver eq "" || [llength $gates] == 0 || $remaining <= $threshold } {
+      continue
+    }
+    set units [dict create]
+    foreach gate $gates {
+      dict set units $gate [list $gate]
+    }
+    foreach diode $diodes {
+      lassign [[$diode getInst] getLocation] dx dy
+      set nearest ""
+      foreach gate $gates {
+        lassign [[$gate getInst] getLocation] gx gy
+        set distance [expr { abs($gx - $dx) + abs($gy - $dy) }]
+        if { $nearest eq "" || $distance < $shortest } {
+          set nearest $gate
+          set shortest $distance
+        }
+      }
+      dict lappend units $nearest $diode
+    }
+    lassign [[$driver getInst] getLocation] sx sy
+    set order {}
+    foreach gate $gates {
+      lassign [[$gate getInst] getLocation] gx gy
+      lappend order [list $gate [expr { abs($gx - $sx) + abs($gy - $sy) }]]
+    }
+    set order [lsort -real -decreasing -index 1 $order]
+    while { $remaining > $limit && [llength $order] > 0 } {
+      set group {}
+      while { [llength $order] > 0 } {
+        set unit [dict get $units [lindex $order 0 0]]
+        if { [llength $group] > 0 && ([llength $group] + [llength $unit] > $limit ||
+                                      $remaining - [llength $group] + 1 <= $limit) } {
+          break
+        }
+        lappend group {*}$unit
+        set order [lrange $order 1 end]
+      }
+      set pins {}
+      set xs 0
+      set ys 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr xs $x
+        incr ys $y
+        lappend pins {*}[get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set centre [list [microns [expr { $xs / [llength $group] }]] [microns [expr { $ys / [llength $group] }]]]
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location $centre \
+        -buffer_name fanout_split -net_name fanout_split_net
+      set remaining [expr { $remaining - [llength $group] + 1 }]
+      incr added
+    }
+  }
+  return $added
 }
 
 proc connect_supplies {} {

@@ -75,6 +75,23 @@ set scan_flop_map      {
 set place_density      0.62
 set signal_layers      {Metal2 Metal5}
 
+# Repair before routing keeps room for what routing adds. Routed nets ran
+# longer than placement estimated, and gain-buffered control nets spanned
+# 1,700 x 1,100 um with a buf_4 (slew up to 4.9 ns against 2.51 ns in run
+# G4), hence the slew and capacitance margins and the wire length limit.
+# Antenna diodes join the nets as loads: in G4 a net of 8 loads took up to
+# 10 diodes, over the Liberty fanout limit of 8. Holding every net to 6
+# loads at placement raised the placed wire length by 16% and left the
+# global route congested after 40 rounds (run P8), so only the nets that
+# the diodes take over 8 are split after the global route, down to 6.
+set repair_slew_margin 20
+set repair_cap_margin  20
+set repair_max_wire    1000
+set split_fanout       6
+set liberty_max_fanout 8
+set antenna_cell       sg13g2_antennanp
+set fanout_buffer      sg13g2_buf_4
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

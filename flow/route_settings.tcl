@@ -17,6 +17,9 @@ set grt_hold_margin             0.12
 set antenna_iterations          5
 set antenna_ratio_margin        30
 
+# Rounds of splitting nets that antenna diodes take over the fanout limit
+set fanout_rounds               3
+
 # Fill cells only, no decap, so that no cell is added after the route
 set fill_cells                  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iterations        64
