@@ -62,6 +62,51 @@ dict for {domain mux} $root_of {
   place_at $inst [expr { $pin_x - $width / 2 }] [expr { $core_lly + $root_row_offset }]
 }
 
+# Placement repair treats the scan clock as a signal and buffered its net
+# toward where global placement had left the multiplexers. With the
+# multiplexers now beside the pins such repeaters only lengthen the path (a
+# buf_8 at 732, 318 um added 0.5 ns to scan_clk in run C8), so every buffer
+# between the port buffer and the multiplexers is taken out (remove_buffers
+# refuses them, RSZ-0097), its loads joined to its input net, with the
+# do-not-touch mark of the multiplexers lifted.
+set port_buffers {}
+foreach iterm [[[[top_block] findBTerm scan_clk] getNet] getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend port_buffers [$iterm getInst]
+  }
+}
+set repeaters {}
+set frontier $port_buffers
+while { [llength $frontier] > 0 } {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [[output_net $inst] getITerms] {
+      set load [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]] } {
+        lappend repeaters [$load getName]
+        lappend next $load
+      }
+    }
+  }
+  set frontier $next
+}
+with_kit_cells_free {
+  foreach name $repeaters {
+    set inst   [[top_block] findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [output_net $inst]
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+puts "Repeaters taken out of the scan clock: [llength $repeaters]"
+
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------

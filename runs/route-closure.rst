@@ -60,3 +60,89 @@ P9d     none of them                       9,400      6,175,788
 The fanout limit of 6 alone added 16% of wire length; the margins added
 none and the wire length limit 4.6%. The flow keeps the margins and the
 wire length limit, and splits only the nets that the diodes take over 8.
+
+3 Placement and tree of record
+==============================
+
+P10 is the placement with the margins and the wire length limit, made by
+``make`` at eight threads: 10,962 buffers from the repair, 6,461,011 um of
+legalised wire length, setup +0.011 ns at the slow corner. C8 is its clock
+tree (``flow/cts.tcl`` as for C6): setup +0.007 ns, hold +0.048 ns on
+placement parasitics. The tree's figures on placement parasitics, from
+``scripts/measure_clock.tcl``, are given in the following table.
+
+============ ==================== ==================== ==================
+Domain       Slow insertion (ns)  Fast insertion (ns)  Skew slow/fast (ns)
+============ ==================== ==================== ==================
+core_clk     2.011-2.464          0.890-1.075          0.453 / 0.186
+cfg_clk      2.139-2.393          0.952-1.066          0.254 / 0.114
+============ ==================== ==================== ==================
+
+Gated share 97.8% (8,335 of 8,521 registers). Bank 2 is again the latest
+region (2.306-2.464 ns), over the tree stage's own limit of 2.3 ns, as are
+the correlator, vout, cfg and the ungated branches by less.
+
+G7 was the global route of C8. The first route had no overflow after 18
+minutes 49 seconds (Metal2 59.4%, Metal3 63.7%, Metal4 54.5%, Metal5 49.9%
+of the resources, 9,903,168 um of wire), and its antenna repair inserted
+472 diodes in three rounds. The split then added 60 buffers in an
+incremental route of its own, whose end logged congestion (GRT-0115) but
+wrote no congestion report, so no full route followed; the parasitics
+estimate after it stopped the stage with EST-0005 (no routes). The split
+now inserts its buffers through the resizer (``insert_buffer``), in the
+same incremental route as the timing repair, and a route that leaves the
+estimate without routes is routed again in full.
+
+G8 repeated the route of G7 (17 minutes 11 seconds, the same 472 diodes)
+with the split through the resizer in the incremental route of the timing
+repair. With routed parasitics, every inserted buffer had the router route
+its nets again and resolve the congestion around them (a stack sample showed
+``updateDirtyRoutes`` in ``mazeRouteMSMD`` and ``getCongestionNets`` below
+``insert_buffer``), and the split had not finished after six minutes, so
+the run was stopped. The split now runs on placement estimates, and the
+router takes the split nets in one batch when the routed estimate is read
+back for the timing repair (G9).
+
+G9 ran the stage with the split on placement estimates. The first route was
+that of G7 and G8 again (32 congestion rounds, 16 minutes 51 seconds, no
+overflow, 9,903,168 um of wire) and the antenna repair the same. The split
+of 60 buffers and the batch route of its nets took about five minutes.
+The timing repair then started from -0.801 ns (TNS -170.7 ns, 198
+endpoints, the integrator's reciprocal worst) and had not completed its
+first ten moves after 20 minutes; stack samples showed every move waiting
+on ``updateDirtyRoutes`` in the maze router. G4 made 170 moves in about
+ten minutes on a route that needed 27 congestion rounds. The run was
+stopped, and no detailed route was made in this session.
+
+4 What the next run changes
+===========================
+
+The timing repair after the global route is only as fast as the router's
+incremental updates, which grew slow once the placement's repair added
+1,562 buffers and 4.6% of wire length and the first route needed 32
+congestion rounds. Two experiments were started from the same placement
+to separate the causes:
+
+- E9: the clock-tree stage repairs setup with a 0.5 ns margin and hold
+  with 0.15 ns on placement parasitics, so that the global route starts
+  nearer to closure and its repair makes fewer moves.
+- E10: the tree of C8 with lighter reservations on the lower layers
+  (0.30 on Metal2 and 0.20 on Metal3 in place of 0.40 and 0.30), so that
+  the router has more room for incremental updates.
+
+5 The scan clock's detour in C8
+===============================
+
+The trunk report of C8 in shift mode gave scan_clk 2.630-3.082 ns at the
+slow corner, 0.51 ns later in every region than C6. The placement repair's
+wire length limit treats the scan clock, which the functional SDC does not
+define, as a signal, and had put an ``sg13g2_buf_8`` repeater on its net at
+(732, 318) um, toward where global placement had left the root
+multiplexers. The clock stage then moved the multiplexers beside the pins
+at (1,090, 19) um, so the scan clock ran from its pin to the repeater and
+back. ``flow/cts.tcl`` now takes every buffer between the scan clock's port
+buffer and the multiplexers out once the multiplexers are placed. Applied to
+the database of C8 by a copy of that code, it gave scan_clk 2.121-2.573 ns
+(skew 0.453 ns) at the slow corner in shift mode, the figures of C6. C8's
+functional clocks do not pass through the scan clock's net and are
+unaffected. The committed trunk report (plan section 8.6) remains that of C6.

@@ -35,11 +35,26 @@ G3    Global route 6         48,521       -0.878    n/a       -0.073     0      
 C5    Clock tree   6         48,521       +0.004    0.000     +0.048     n/a      n/a   877,925
 G4    Global route 6         48,521       -0.132    -1.775    +0.120     0        n/a   877,925
 C6    Clock tree   6         48,521       +0.004    0.000     +0.048     n/a      n/a   877,925
+G5    Global route 6         48,521       n/a       n/a       n/a        0        n/a   877,925
+P8    Placement    6         48,521       n/a       n/a       n/a        n/a      n/a   877,925
+C7    Clock tree   6         48,521       +0.018    0.000     +0.046     n/a      n/a   877,925
+G6    Global route 6         48,521       n/a       n/a       n/a        n/a      n/a   877,925
+P9    Placement    6         48,521       n/a       n/a       n/a        n/a      n/a   877,925
+P10   Placement    6         48,521       +0.011    0.000     -0.672     n/a      n/a   877,925
+C8    Clock tree   6         48,521       +0.007    0.000     +0.048     n/a      n/a   877,925
+G7    Global route 6         48,521       -0.801    -170.7    -0.169     0        n/a   877,925
+G8    Global route 6         48,521       -0.801    -170.7    -0.169     0        n/a   877,925
+G9    Global route 6         48,521       -0.801    -170.7    -0.169     0        n/a   877,925
 ===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
 P6 gives the best of its three variants; P5 stopped in the placer. G3 gives
 the timing after antenna repair and before timing repair.
+G5 stopped on EST-0104 in its timing repair, G6 was stopped in its 41st
+congestion round, P9 gives only wire lengths (four repair variants without
+timing repair), and G7 and G8 give the timing of their first route before
+repair; G7 stopped on EST-0005, G8 was stopped in its fanout split and G9
+in its timing repair.
 The hold column of S1 is the worst of every mode and corner. The cell area
 column gives the synthesised area; repair and the tree add to it
 (2,182,303 um2 of cells and macros after C1, 2,208,802 um2 in the final
@@ -63,5 +78,7 @@ layout).
 - ``clock-trunk.rst``: C4 to C6, the scripted clock trunk
 - ``global-route-3.rst``: G3 and G4, the global route of the scripted trunk,
   and a first trial of the ECO stage
+- ``route-closure.rst``: G5 to G9, P8 to P10, C7 and C8, the cause of G4's
+  electrical misses and the repair held to the route
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``
