@@ -138,8 +138,19 @@ proc repair_in_incremental_route { script } {
   estimate_parasitics -global_routing
 }
 
+# With routed parasitics each inserted buffer has the router route its
+# nets again and resolve the congestion around them, and a split of 60
+# buffers had not finished after six minutes (run G8). The split
+# therefore runs on placement estimates, and the router takes its nets in
+# one batch when the routed estimate is read back for the timing repair.
+proc split_in_batch {} {
+  estimate_parasitics -placement
+  puts "Buffers for nets over the fanout limit: [split_over_fanout $::liberty_max_fanout $::split_fanout $::fanout_buffer]"
+  estimate_parasitics -global_routing
+}
+
 repair_in_incremental_route {
-  puts "Buffers for nets over the fanout limit: [split_over_fanout $liberty_max_fanout $split_fanout $fanout_buffer]"
+  split_in_batch
   repair_timing -setup -verbose -setup_margin $grt_setup_margin
   repair_timing -hold -verbose -hold_margin $grt_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 }
@@ -152,7 +163,7 @@ for { set round 1 } { $round <= $fanout_rounds } { incr round } {
     break
   }
   repair_in_incremental_route {
-    puts "Buffers for nets over the fanout limit: [split_over_fanout $liberty_max_fanout $split_fanout $fanout_buffer]"
+    split_in_batch
     repair_timing -setup -verbose -setup_margin $grt_setup_margin -skip_buffering
   }
 }
