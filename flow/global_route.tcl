@@ -115,7 +115,8 @@ report_corner_slacks
 # congestion (GRT-0232), so congestion is allowed there. A route that ends
 # congested is routed again in full: the incremental route wrote no
 # congestion report in run G7 and left the estimate without routes
-# (EST-0005), so that is taken as congestion too. repair_design is not run
+# (EST-0005), so a route that the router no longer holds counts as
+# congested too. repair_design is not run
 # here: it split a high-fanout net with the maze router rerouting it at
 # every step, and stalled at 40,000 of 63,000 nets for 15 to 25 minutes
 # (run G3). Slew and capacitance are held by the margins of the placement's
@@ -129,7 +130,7 @@ proc repair_in_incremental_route { script } {
   connect_supplies
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $report
-  if { [overflow_in $report] || [catch { estimate_parasitics -global_routing } message] } {
+  if { [overflow_in $report] || ![grt::have_routes] } {
     puts "The incremental route ended congested, so the design is routed again"
     route_without_overflow 10_grt_repaired
   }
@@ -140,17 +141,28 @@ proc repair_in_incremental_route { script } {
 
 # With routed parasitics each inserted buffer has the router route its
 # nets again and resolve the congestion around them, and a split of 60
-# buffers had not finished after six minutes (run G8). The split
-# therefore runs on placement estimates, and the router takes its nets in
-# one batch when the routed estimate is read back for the timing repair.
-proc split_in_batch {} {
+# buffers had not finished after six minutes (run G8). Routed in the same
+# incremental route as the split, the timing repair then waited on the
+# router after every move (runs G9 and E10), since the split's nets had
+# left congestion that each update tried to resolve. The split therefore
+# runs on placement estimates, and the design is routed again in full
+# after it, so that the timing repair starts from a route without overflow.
+proc split_and_route {} {
   estimate_parasitics -placement
-  puts "Buffers for nets over the fanout limit: [split_over_fanout $::liberty_max_fanout $::split_fanout $::fanout_buffer]"
+  set added [split_over_fanout $::liberty_max_fanout $::split_fanout $::fanout_buffer]
+  puts "Buffers for nets over the fanout limit: $added"
+  if { $added > 0 } {
+    connect_supplies
+    detailed_placement
+    route_without_overflow 10_grt_split
+    repair_antennas $::antenna_cell -iterations $::antenna_iterations -ratio_margin $::antenna_ratio_margin
+    connect_supplies
+  }
   estimate_parasitics -global_routing
 }
 
+split_and_route
 repair_in_incremental_route {
-  split_in_batch
   repair_timing -setup -verbose -setup_margin $grt_setup_margin
   repair_timing -hold -verbose -hold_margin $grt_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 }
@@ -162,8 +174,8 @@ for { set round 1 } { $round <= $fanout_rounds } { incr round } {
   if { $over == 0 } {
     break
   }
+  split_and_route
   repair_in_incremental_route {
-    split_in_batch
     repair_timing -setup -verbose -setup_margin $grt_setup_margin -skip_buffering
   }
 }

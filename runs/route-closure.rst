@@ -114,21 +114,34 @@ on ``updateDirtyRoutes`` in the maze router. G4 made 170 moves in about
 ten minutes on a route that needed 27 congestion rounds. The run was
 stopped, and no detailed route was made in this session.
 
-4 What the next run changes
-===========================
+4 Experiments on the global route's repair
+==========================================
 
 The timing repair after the global route is only as fast as the router's
-incremental updates, which grew slow once the placement's repair added
-1,562 buffers and 4.6% of wire length and the first route needed 32
-congestion rounds. Two experiments were started from the same placement
-to separate the causes:
+incremental updates. Experiments in folders of their own, from the
+databases of P10 and C8, were run to separate the causes; their figures
+are given below as far as they ran in this session.
 
-- E9: the clock-tree stage repairs setup with a 0.5 ns margin and hold
-  with 0.15 ns on placement parasitics, so that the global route starts
-  nearer to closure and its repair makes fewer moves.
-- E10: the tree of C8 with lighter reservations on the lower layers
-  (0.30 on Metal2 and 0.20 on Metal3 in place of 0.40 and 0.30), so that
-  the router has more room for incremental updates.
+- E9: the clock-tree stage repairs setup with a 0.5 ns margin and hold with
+  0.15 ns on placement parasitics, so that the global route starts nearer
+  to closure. The tree's repair reached +0.379 ns setup and +0.138 ns hold
+  (against +0.007 and +0.048 ns in C8).
+- E10: the tree of C8 with lighter reservations on the lower layers (0.30
+  on Metal2 and 0.20 on Metal3 in place of 0.40 and 0.30). The first route
+  needed 18 congestion rounds and 5 minutes 54 seconds (G9: 32 rounds,
+  16 minutes 51 seconds), the antenna repair 639 diodes, and the split 65
+  buffers. Its timing repair, in the same incremental route as the split,
+  started from -0.880 ns (193 endpoints) and again had not completed ten
+  moves after nine minutes, so it was stopped. The reservations set how
+  long each route takes, but not the repair's slowness.
+- E11: the placement repair with the margins and without the wire length
+  limit (9,486 buffers, 6,116,600 um of legalised wire length, setup
+  +0.011 ns), its tree (setup +0.004 ns, hold +0.048 ns) and global route.
+- E12: as E10, with the split in a step of its own followed by a full
+  route, so that the timing repair starts from a route without overflow.
+  In G7, the end of the split's incremental route had logged congestion
+  (GRT-0115), and a router that has to resolve congestion after every
+  move is what the stack samples of G8 and G9 showed.
 
 5 The scan clock's detour in C8
 ===============================

@@ -20,8 +20,10 @@ the taps. `runs/irc_routed.png` shows the routed design of run D1.
 
 Each figure names the run that made it; the records are in `runs/`. C4 was
 made by the scripts of commit 326ae55, G3 by those of the commits after it,
-C5 and G4 by those of commit 9da14cb and C6 by those of commit 09ae387; the figures of S1 and D1 belong to the
-layout of the earlier tree.
+C5 and G4 by those of commit 9da14cb, C6 by those of commit 09ae387, and
+C8 and G9 by those of commit e3b5a7b with the global route's split changed
+as in commit c14655a; the figures of S1 and D1 belong to the layout of the
+earlier tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,6 +43,8 @@ layout of the earlier tree.
 | Antennas after global route | none | 0 after 811 diodes and 179 jumpers | G4 |
 | Setup and hold, global-route estimate | no violation | setup -0.132 ns slow (TNS -1.775 ns), hold +0.120 ns fast, after repair | G4 |
 | Fanout, slew, capacitance, global-route estimate | none over the limits | 249, 73 and 18 pins over (left to the ECO stage; clock root buffers fixed in the script since) | G4 |
+| Setup and hold after the tree, present placement | no violation | setup +0.007 ns slow, hold +0.048 ns fast (placement parasitics) | C8 |
+| Global route of the present placement | no overflow, repair to closure | no overflow in 32 rounds, 472 diodes, setup -0.801 ns slow before repair; the timing repair did not finish (stopped) | G9 |
 | Detailed route violations | none | 0 (layout of the earlier tree) | D1 |
 | Antenna violations, final layout | none | 6 nets (layout of the earlier tree) | S1 |
 | Setup with extracted parasitics | no violation | -6.582 ns slow, -1.513 ns typical, +1.398 ns fast (layout of the earlier tree) | S1 |
@@ -57,10 +61,16 @@ hold, and the clock insertion target; `signoff/pending` lists each with its
 figure. The clock stage has since been rebuilt as a scripted trunk (C4 to
 C6), which meets 2.7 ns and 0.6 ns at both corners in both modes on
 placement parasitics. The global route of the C5 tree has no overflow and
-no antenna left, and misses setup by 0.132 ns after repair (G4). Its
-detailed route, ECO stage and a new whole sign-off run have not been run.
-Placement fences for the units were tried and dropped (P5 to P7), so the
-clock taps follow the placement.
+no antenna left, and misses setup by 0.132 ns after repair (G4). G4's
+fanout misses came from antenna diodes added to nets that already had 8
+loads, and its worst slew from a control net spanning most of the die; the
+placement's repair now keeps slew and capacitance margins and a wire length
+limit, and the global route splits the nets that diodes take over the
+limit (record `runs/route-closure.rst`). On that placement (P10, C8) the
+global route's timing repair waited on the router after every move and was
+stopped (G9), so no detailed route, ECO stage or whole sign-off run has been
+made on the scripted trunk. Placement fences for the units were tried and
+dropped (P5 to P7), so the clock taps follow the placement.
 
 The hand-off views in `views/`, the pin map and the integration notes were
 made from the final layout of S1 and are rebuilt by `make views` and `make
