@@ -92,7 +92,7 @@ synth-report: synth
 FLOORPLAN_SCRIPTS := floorplan macro_place pin_place scan_replace power_grid
 PLACE_SCRIPTS     := global_place scan_stitch detail_place
 CTS_SCRIPTS       := cts
-ROUTE_SCRIPTS     := global_route detail_route
+ROUTE_SCRIPTS     := global_route global_route_repair detail_route
 ECO_SCRIPTS       := eco
 FINAL_SCRIPTS     := final
 

@@ -335,6 +335,38 @@ proc split_over_fanout { threshold limit buffer } {
   return $added
 }
 
+# Routing layers and the reservations of route_settings.tcl
+proc set_route_layers {} {
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+# A route that overflows is saved for diagnosis and stops the stage, since
+# detailed routing starts only from a route without overflow.
+proc overflow_in { report } {
+  set overflow 0
+  if { [file exists $report] } {
+    set channel [open $report]
+    set overflow [regexp -all -line {^violation} [read $channel]]
+    close $channel
+  }
+  return $overflow
+}
+
+proc route_without_overflow { name } {
+  set report $::pd_dir/${name}_congestion.rpt
+  file delete -force $report
+  global_route -congestion_iterations $::route_congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $report
+  set overflow [overflow_in $report]
+  if { $overflow } {
+    save_stage ${name}_overflow
+    error "global route left $overflow congested places, see $report"
+  }
+}
+
 proc connect_supplies {} {
   with_kit_cells_free { global_connect }
 }

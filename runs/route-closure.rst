@@ -125,7 +125,12 @@ are given below as far as they ran in this session.
 - E9: the clock-tree stage repairs setup with a 0.5 ns margin and hold with
   0.15 ns on placement parasitics, so that the global route starts nearer
   to closure. The tree's repair reached +0.379 ns setup and +0.138 ns hold
-  (against +0.007 and +0.048 ns in C8).
+  (against +0.007 and +0.048 ns in C8). Its first route needed 34 rounds and
+  20 minutes 15 seconds, and before repair it read -0.338 ns setup at the
+  slow corner (109 endpoints, against -0.801 ns and 198 in G9), hold
+  +0.038 ns slow and -0.253 ns fast (cfg_clk). Its repair, in one
+  incremental route with the split, made no ten moves in 15 minutes and
+  was stopped.
 - E10: the tree of C8 with lighter reservations on the lower layers (0.30
   on Metal2 and 0.20 on Metal3 in place of 0.40 and 0.30). The first route
   needed 18 congestion rounds and 5 minutes 54 seconds (G9: 32 rounds,
@@ -136,12 +141,36 @@ are given below as far as they ran in this session.
   long each route takes, but not the repair's slowness.
 - E11: the placement repair with the margins and without the wire length
   limit (9,486 buffers, 6,116,600 um of legalised wire length, setup
-  +0.011 ns), its tree (setup +0.004 ns, hold +0.048 ns) and global route.
+  +0.011 ns), its tree (setup +0.004 ns, hold +0.048 ns) and global route:
+  27 rounds and 11 minutes 16 seconds, 835 diodes in the first two antenna
+  rounds (472 in all for G9). Stopped during the antenna repair.
 - E12: as E10, with the split in a step of its own followed by a full
   route, so that the timing repair starts from a route without overflow.
   In G7, the end of the split's incremental route had logged congestion
   (GRT-0115), and a router that has to resolve congestion after every
-  move is what the stack samples of G8 and G9 showed.
+  move is what the stack samples of G8 and G9 showed. The first route took
+  5 minutes 26 seconds; the split added 65 buffers and the full route after
+  it 5 minutes 9 seconds, and 254 diodes went in. The timing repair then
+  stopped at once on EST-0104 (inconsistent parasitics state), as in G5.
+- V1 and V3, two short runs with the reservations of E10 to find what
+  EST-0104 follows. V1 switched the estimate to placement parasitics and
+  back after the first route and its antenna repair, with no split, and
+  ran one pass of timing repair in an incremental route: 193 moves in one
+  to two minutes, from -0.880 to -0.750 ns, with no error. V3 split on the
+  database directly, outside any incremental route and with no placement
+  estimate, routed in full again (5 minutes 24 seconds, 261 diodes) and
+  stopped on EST-0104 at the start of the timing repair, as E12 did. A
+  timing repair after a second full route in the same session is what
+  fails, whichever way the split is made.
+
+The route stage therefore has two sessions. ``flow/global_route.tcl`` makes
+the first route, repairs antennas, splits the nets that the diodes take
+over the fanout limit on placement estimates and saves ``10_grt_split``.
+``flow/global_route_repair.tcl`` loads it, routes it in full (its only full
+route before the repair), repairs antennas, repairs setup and hold in one
+incremental route and repairs antennas again. Nets that the last diodes take
+over the limit are left to the ECO stage. V4 ran the two scripts with the
+reservations of E10 on the tree of C8; its figures follow.
 
 5 The scan clock's detour in C8
 ===============================

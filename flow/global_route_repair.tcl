@@ -1,0 +1,86 @@
+# ============================================================================
+# global_route_repair.tcl
+# Global route of the split design, antenna and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] pd_load.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+
+load_stage 10_grt_split
+set ::clock_tree_built 1
+read_flow_constraints
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Global route and antennas
+# ----------------------------------------------------------------------------
+
+set_route_layers
+route_without_overflow 10_grt
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+connect_supplies
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+puts "Timing after global route, before repair"
+report_corner_slacks
+
+# Timing repair runs inside an incremental route, which stopped once on
+# congestion (GRT-0232), so congestion is allowed there. A route that ends
+# congested is routed again in full: the incremental route wrote no
+# congestion report in run G7 and left the estimate without routes
+# (EST-0005), so a route that the router no longer holds counts as
+# congested too. repair_design is not run
+# here: it split a high-fanout net with the maze router rerouting it at
+# every step, and stalled at 40,000 of 63,000 nets for 15 to 25 minutes
+# (run G3). Slew and capacitance are held by the margins of the placement's
+# repair instead, and fanout by splitting the nets that the antenna diodes
+# take over the limit.
+proc repair_in_incremental_route { script } {
+  set report $::pd_dir/10_grt_incremental_congestion.rpt
+  file delete -force $report
+  global_route -start_incremental
+  uplevel 1 $script
+  connect_supplies
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if { [overflow_in $report] || ![grt::have_routes] } {
+    puts "The incremental route ended congested, so the design is routed again"
+    route_without_overflow 10_grt_repaired
+  }
+  repair_antennas $::antenna_cell -iterations $::antenna_iterations -ratio_margin $::antenna_ratio_margin
+  connect_supplies
+  estimate_parasitics -global_routing
+}
+
+repair_in_incremental_route {
+  repair_timing -setup -verbose -setup_margin $grt_setup_margin
+  repair_timing -hold -verbose -hold_margin $grt_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+}
+
+# Diodes of the last antenna repair can take a few nets over the fanout
+# limit again; the ECO stage splits them on the routed layout.
+puts "Pins over the fanout limit of $liberty_max_fanout after the repair: [limit_violations max_fanout]"
+check_antennas -report_file $pd_dir/10_grt_antenna.rpt
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set report $pd_dir/10_grt_timing.rpt
+set channel [open $report w]
+close $channel
+report_corner_slacks $report
+report_tns -max -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -digits 3 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+save_stage 10_grt
