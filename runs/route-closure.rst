@@ -107,7 +107,7 @@ G9 ran the stage with the split on placement estimates. The first route was
 that of G7 and G8 again (32 congestion rounds, 16 minutes 51 seconds, no
 overflow, 9,903,168 um of wire) and the antenna repair the same. The split
 of 60 buffers and the batch route of its nets took about five minutes.
-The timing repair then started from -0.801 ns (TNS -170.7 ns, 198
+The timing repair then started from -0.801 ns (198
 endpoints, the integrator's reciprocal worst) and had not completed its
 first ten moves after 20 minutes; stack samples showed every move waiting
 on ``updateDirtyRoutes`` in the maze router. G4 made 170 moves in about
@@ -170,7 +170,36 @@ over the fanout limit on placement estimates and saves ``10_grt_split``.
 route before the repair), repairs antennas, repairs setup and hold in one
 incremental route and repairs antennas again. Nets that the last diodes take
 over the limit are left to the ECO stage. V4 ran the two scripts with the
-reservations of E10 on the tree of C8; its figures follow.
+reservations of E10 on the tree of C8, at eight threads. Its figures are
+given in the following table.
+
+=============================== ============================================
+Figure                          V4
+=============================== ============================================
+First route                     no overflow, 5 minutes 4 seconds; 639
+                                diodes; 65 split buffers
+Route of the split design       no overflow, 5 minutes 5 seconds; 266
+                                diodes
+Setup, slow corner              -0.880 ns before repair, -0.075 ns after
+                                (TNS -1.154 ns, 10 endpoints; 203 buffers,
+                                89 cells resized, 32 buffers removed)
+Hold after repair               +0.149 ns slow, +0.088 ns fast
+Antennas                        0 after the last repair
+Fanout                          29 pins over 8, on nets that the diodes of
+                                the second route took over the limit
+Slew and capacitance            SRAM input pins of banks 2 and 3 over their
+                                0.38 ns limit (up to 1.50 ns on
+                                ``A_BIST_DIN[42]``), a few gate pins just
+                                over 2.51 ns, one SRAM output over its
+                                capacitance limit
+Stage time                      about 20 minutes for both sessions
+=============================== ============================================
+
+The repair after the session's only full route ran, so the structure is
+kept. The split does not hold the fanout: the second route's antenna repair
+put new diodes on other nets. The SRAM pin slews of the upright banks come
+from the routed nets being longer than placement estimated, past the 20%
+margin.
 
 5 The scan clock's detour in C8
 ===============================

@@ -42,9 +42,12 @@ G6    Global route 6         48,521       n/a       n/a       n/a        n/a    
 P9    Placement    6         48,521       n/a       n/a       n/a        n/a      n/a   877,925
 P10   Placement    6         48,521       +0.011    0.000     -0.672     n/a      n/a   877,925
 C8    Clock tree   6         48,521       +0.007    0.000     +0.048     n/a      n/a   877,925
-G7    Global route 6         48,521       -0.801    -170.7    -0.169     0        n/a   877,925
-G8    Global route 6         48,521       -0.801    -170.7    -0.169     0        n/a   877,925
-G9    Global route 6         48,521       -0.801    -170.7    -0.169     0        n/a   877,925
+G7    Global route 6         48,521       -0.801    n/a       -0.169     0        n/a   877,925
+G8    Global route 6         48,521       -0.801    n/a       -0.169     0        n/a   877,925
+G9    Global route 6         48,521       -0.801    n/a       -0.169     0        n/a   877,925
+E9    Global route 6         48,521       -0.338    n/a       -0.253     0        n/a   877,925
+E10   Global route 6         48,521       -0.880    n/a       n/a        0        n/a   877,925
+V4    Global route 6         48,521       -0.075    -1.154    +0.088     0        n/a   877,925
 ===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -54,7 +57,10 @@ G5 stopped on EST-0104 in its timing repair, G6 was stopped in its 41st
 congestion round, P9 gives only wire lengths (four repair variants without
 timing repair), and G7 and G8 give the timing of their first route before
 repair; G7 stopped on EST-0005, G8 was stopped in its fanout split and G9
-in its timing repair.
+in its timing repair. E9 and E10 give the timing before repair (E9 with the
+tree's setup margin of 0.5 ns, E10 with lighter reservations; both were
+stopped in their repair); V4 is the two-session route stage with the
+reservations of E10, after repair.
 The hold column of S1 is the worst of every mode and corner. The cell area
 column gives the synthesised area; repair and the tree add to it
 (2,182,303 um2 of cells and macros after C1, 2,208,802 um2 in the final
@@ -78,7 +84,8 @@ layout).
 - ``clock-trunk.rst``: C4 to C6, the scripted clock trunk
 - ``global-route-3.rst``: G3 and G4, the global route of the scripted trunk,
   and a first trial of the ECO stage
-- ``route-closure.rst``: G5 to G9, P8 to P10, C7 and C8, the cause of G4's
-  electrical misses and the repair held to the route
+- ``route-closure.rst``: G5 to G9, P8 to P10, C7, C8, E9 to E12, V1, V3 and
+  V4, the cause of G4's electrical misses and the route stage in two
+  sessions
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

@@ -22,7 +22,8 @@ Each figure names the run that made it; the records are in `runs/`. C4 was
 made by the scripts of commit 326ae55, G3 by those of the commits after it,
 C5 and G4 by those of commit 9da14cb, C6 by those of commit 09ae387, and
 C8 and G9 by those of commit e3b5a7b with the global route's split changed
-as in commit c14655a; the figures of S1 and D1 belong to the layout of the
+as in commit c14655a, V4 by those of commit bc45da3 with the reservations of
+run E10; the figures of S1 and D1 belong to the layout of the
 earlier tree.
 
 | Target | Limit | Measured | Run |
@@ -45,6 +46,7 @@ earlier tree.
 | Fanout, slew, capacitance, global-route estimate | none over the limits | 249, 73 and 18 pins over (left to the ECO stage; clock root buffers fixed in the script since) | G4 |
 | Setup and hold after the tree, present placement | no violation | setup +0.007 ns slow, hold +0.048 ns fast (placement parasitics) | C8 |
 | Global route of the present placement | no overflow, repair to closure | no overflow in 32 rounds, 472 diodes, setup -0.801 ns slow before repair; the timing repair did not finish (stopped) | G9 |
+| Global route in two sessions, lighter reservations | no violation | no overflow; setup -0.075 ns slow (TNS -1.154 ns), hold +0.088 ns fast after repair; 29 fanout pins over (new diodes), SRAM input slews of banks 2 and 3 over 0.38 ns | V4 |
 | Detailed route violations | none | 0 (layout of the earlier tree) | D1 |
 | Antenna violations, final layout | none | 6 nets (layout of the earlier tree) | S1 |
 | Setup with extracted parasitics | no violation | -6.582 ns slow, -1.513 ns typical, +1.398 ns fast (layout of the earlier tree) | S1 |
@@ -68,8 +70,10 @@ placement's repair now keeps slew and capacitance margins and a wire length
 limit, and the global route splits the nets that diodes take over the
 limit (record `runs/route-closure.rst`). On that placement (P10, C8) the
 global route's timing repair waited on the router after every move and was
-stopped (G9), so no detailed route, ECO stage or whole sign-off run has been
-made on the scripted trunk. Placement fences for the units were tried and
+stopped (G9); the route stage now runs in two sessions, and with lighter
+reservations it repaired to -0.075 ns in about 20 minutes (V4), leaving
+fanout and SRAM pin slews over the limits. No detailed route, ECO stage or
+whole sign-off run has been made on the scripted trunk. Placement fences for the units were tried and
 dropped (P5 to P7), so the clock taps follow the placement.
 
 The hand-off views in `views/`, the pin map and the integration notes were
