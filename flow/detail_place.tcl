@@ -68,6 +68,38 @@ dict for {name master} $kit_cells {
     error "repair changed the kit cell $name"
   }
 }
+
+# Tie cells: repair_tie_fanout gave each load a tie cell of its own at the
+# floorplan, but global placement spreads them. In V4 a tie cell of bank 2
+# sat 300 um from the SRAM's A_BIST_DIN[42], whose slew reached 1.50 ns
+# against the SRAM's 0.38 ns. Each tie cell goes back beside its load and
+# the legaliser finds it a site there.
+set tie_moved 0
+foreach inst [[top_block] getInsts] {
+  if { [[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi} } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads $load
+      }
+    }
+    if { [llength $loads] != 1 } {
+      continue
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    if { $found } {
+      $inst setLocation $x $y
+      incr tie_moved
+    }
+  }
+}
+puts "Tie cells moved beside their loads: $tie_moved"
 detailed_placement
 
 # Chains of rebuffer cells that repair strings on a path are removed, and

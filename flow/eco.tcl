@@ -46,7 +46,7 @@ proc misses {} {
     hold      [expr { [worst_slack_of min] < 0 }] \
     slew      [limit_violations max_slew] \
     capacitance [limit_violations max_capacitance] \
-    fanout    [limit_violations max_fanout] \
+    fanout    [fanout_over $liberty_max_fanout] \
     antenna   [check_antennas]]
   puts "Misses on the routed layout: $found"
   return $found
@@ -96,15 +96,97 @@ proc legalise_changed {} {
   return $changed
 }
 
+# ----------------------------------------------------------------------------
+# Sizing for slew and capacitance
+# ----------------------------------------------------------------------------
+
+# repair_design is not used here: it counts the antenna diodes as loads
+# (default_fanout_load 1) and at the global route split 87 such nets behind
+# sg13g2_buf_1 cells, one of which then drove bank 3's A_WEN at 2.57 ns
+# against 0.60 ns (run G10). The drivers of the pins over a limit are sized
+# up instead, within their family, on the routed parasitics.
+set size_library sg13g2_stdcell_slow_1p08V_125C
+
+# Pins over the slew or capacitance limit at any corner, by name
+proc over_limit_pins {} {
+  set names {}
+  foreach check {max_slew max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name] } {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# The next drive strength of a master's family (sg13g2_buf_1 to
+# sg13g2_buf_2), or "" at the largest
+proc next_drive { master } {
+  if { ![regexp {^(.*_)(\d+)$} $master -> base size] } {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells ${::size_library}/${base}*] {
+    set name [get_name $cell]
+    if { [regexp "^[string map {. \\.} $base](\\d+)\$" $name -> other] && $other > $size &&
+         ($best eq "" || $other < $best_size) && ![get_property $cell dont_use] } {
+      set best $cell
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+# Drivers of the pins over the slew or capacitance limit are sized up one
+# step a round, until no pin is over or no driver can grow
+proc size_up_over_limits { rounds } {
+  set resized 0
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set drivers [dict create]
+    foreach name [over_limit_pins] {
+      set pin [get_pins $name]
+      if { [get_property $pin direction] ne "output" } {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      if { [llength $pin] != 1 } {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      dict set drivers [get_full_name $inst] $inst
+    }
+    set grown 0
+    dict for {name inst} $drivers {
+      set db_inst [sta::sta_to_db_inst $inst]
+      if { [$db_inst isDoNotTouch] || [[$db_inst getMaster] getType] ne "CORE" } {
+        continue
+      }
+      set larger [next_drive [[$db_inst getMaster] getName]]
+      if { $larger ne "" } {
+        replace_cell $inst $larger
+        incr grown
+      }
+    }
+    puts "Round [expr { $round + 1 }] of sizing up: [dict size $drivers] drivers over a limit, $grown sized up"
+    incr resized $grown
+    if { $grown == 0 } {
+      break
+    }
+  }
+  return $resized
+}
+
 repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
 
 global_route -start_incremental
 puts "Buffers for nets over the fanout limit: [split_over_fanout $liberty_max_fanout $split_fanout $fanout_buffer]"
-with_kit_cells_free {
-  repair_design -verbose
-}
+puts "Drivers sized up for slew and capacitance: [size_up_over_limits 4]"
 repair_timing -setup -verbose -setup_margin $eco_setup_margin -skip_buffering
 repair_timing -hold -verbose -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+puts "Drivers sized up after the hold repair: [size_up_over_limits 2]"
 set changed [legalise_changed]
 puts "ECO cells new or resized: [llength $changed]"
 

@@ -75,7 +75,9 @@ connect_supplies
 # ----------------------------------------------------------------------------
 
 # The diodes join their nets as loads (default_fanout_load 1) and take some
-# over the Liberty fanout limit of 8. Those nets are split here, on
+# over the Liberty fanout limit of 8 as report_check_types counts it; the
+# sign-off's electrical check leaves antenna diodes out of the count, and
+# so does the split now. A net over 8 gate loads is split here, on
 # placement estimates, since with routed parasitics every inserted buffer
 # had the router route its nets again and resolve the congestion around
 # them (a split of 60 buffers unfinished after six minutes, run G8). The

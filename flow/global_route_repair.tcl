@@ -34,12 +34,14 @@ report_corner_slacks
 # congested is routed again in full: the incremental route wrote no
 # congestion report in run G7 and left the estimate without routes
 # (EST-0005), so a route that the router no longer holds counts as
-# congested too. repair_design is not run
-# here: it split a high-fanout net with the maze router rerouting it at
-# every step, and stalled at 40,000 of 63,000 nets for 15 to 25 minutes
-# (run G3). Slew and capacitance are held by the margins of the placement's
-# repair instead, and fanout by splitting the nets that the antenna diodes
-# take over the limit.
+# congested too. repair_design runs last, with the placement's margins:
+# hold buffers (sg13g2_dlygate4sd3_1) drove the long wires to bank 3's
+# A_DIN pins to 0.97 ns against 0.595 ns in V4. Before the placement kept
+# its margins, repair_design here split a high-fanout net with the maze
+# router rerouting it at every step and stalled at 40,000 of 63,000 nets
+# for 15 to 25 minutes (run G3); V4 left 10 pins over the slew limit and
+# one over the capacitance limit. The scan enable tree ends on the clock
+# gates' SCE pins, which repair reaches only with the kit cells free.
 proc repair_in_incremental_route { script } {
   set report $::pd_dir/10_grt_incremental_congestion.rpt
   file delete -force $report
@@ -60,11 +62,14 @@ proc repair_in_incremental_route { script } {
 repair_in_incremental_route {
   repair_timing -setup -verbose -setup_margin $grt_setup_margin
   repair_timing -hold -verbose -hold_margin $grt_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  with_kit_cells_free {
+    repair_design_with_margins
+  }
 }
 
-# Diodes of the last antenna repair can take a few nets over the fanout
-# limit again; the ECO stage splits them on the routed layout.
-puts "Pins over the fanout limit of $liberty_max_fanout after the repair: [limit_violations max_fanout]"
+puts "Pins over the slew limit after the repair: [limit_violations max_slew]"
+puts "Pins over the capacitance limit after the repair: [limit_violations max_capacitance]"
+puts "Pins over the fanout limit of $liberty_max_fanout after the repair, antenna diodes aside: [fanout_over $liberty_max_fanout]"
 check_antennas -report_file $pd_dir/10_grt_antenna.rpt
 check_placement -verbose
 

@@ -235,6 +235,33 @@ proc limit_violations { check } {
   return [regexp -all -line {\(VIOLATED\)$} $text]
 }
 
+# Driver pins with more loads than the limit. Antenna diodes are left out
+# of the count, as the sign-off's electrical check leaves them out; the
+# Liberty count of report_check_types includes them (default_fanout_load 1).
+proc fanout_over { limit } {
+  set over 0
+  foreach net [[top_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set drivers 0
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        incr drivers
+        incr loads -1
+      } elseif { [$iterm isInputSignal] &&
+                 [[[$iterm getInst] getMaster] getName] ne $::antenna_cell } {
+        incr loads
+      }
+    }
+    if { $drivers > 0 && $loads > $limit } {
+      incr over $drivers
+    }
+  }
+  return $over
+}
+
 # Worst slack of a delay type (max or min) over both corners
 proc worst_slack_of { delay } {
   sta::redirect_string_begin
@@ -246,7 +273,7 @@ proc worst_slack_of { delay } {
   return $slack
 }
 
-# Nets whose loads, antenna diodes counted, exceed the threshold are split
+# Nets whose loads, antenna diodes aside, exceed the threshold are split
 # down to the limit: the loads farthest from the driver move behind a
 # buffer placed at their centre, each diode together with the gate nearest
 # to it, which it was placed to protect. Pins of do-not-touch cells (the
@@ -277,7 +304,7 @@ proc split_over_fanout { threshold limit buffer } {
         }
       }
     }
-    set remaining [expr { [llength $gates] + [llength $diodes] + [llength $fixed] + [llength [$net getBTerms]] }]
+    set remaining [expr { [llength $gates] + [llength $fixed] + [llength [$net getBTerms]] }]
     if { $driver eq "" || [llength $gates] == 0 || $remaining <= $threshold } {
       continue
     }
@@ -307,13 +334,14 @@ proc split_over_fanout { threshold limit buffer } {
     set order [lsort -real -decreasing -index 1 $order]
     while { $remaining > $limit && [llength $order] > 0 } {
       set group {}
+      set moved 0
       while { [llength $order] > 0 } {
         set unit [dict get $units [lindex $order 0 0]]
-        if { [llength $group] > 0 && ([llength $group] + [llength $unit] > $limit ||
-                                      $remaining - [llength $group] + 1 <= $limit) } {
+        if { $moved > 0 && ($moved + 1 > $limit || $remaining - $moved + 1 <= $limit) } {
           break
         }
         lappend group {*}$unit
+        incr moved
         set order [lrange $order 1 end]
       }
       set pins {}
@@ -328,7 +356,7 @@ proc split_over_fanout { threshold limit buffer } {
       set centre [list [microns [expr { $xs / [llength $group] }]] [microns [expr { $ys / [llength $group] }]]]
       insert_buffer -buffer_cell $buffer -load_pins $pins -location $centre \
         -buffer_name fanout_split -net_name fanout_split_net
-      set remaining [expr { $remaining - [llength $group] + 1 }]
+      set remaining [expr { $remaining - $moved + 1 }]
       incr added
     }
   }

@@ -103,8 +103,12 @@ set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  250
-set cts_setup_margin     0.0
-set cts_hold_margin      0.05
+# Setup and hold are repaired with margins on placement parasitics, so
+# that the global route starts nearer closure: with 0.5 and 0.15 ns the
+# route read -0.338 ns before its repair, against -0.801 ns with 0.0 and
+# 0.05 ns (runs E9 and G9)
+set cts_setup_margin     0.5
+set cts_hold_margin      0.15
 set cts_hold_buffer_percent 30
 set cts_balance_tolerance 0.25
 

@@ -4,9 +4,11 @@
 # ============================================================================
 
 # Share of each layer held back from global routing. With 0.65 on Metal2 and
-# 0.5 on Metal3 the centre of the core overflowed by 26,119 (run R1); these
-# values left 49 after ten rounds and one after thirty (run G2).
-set route_adjustments           {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10}
+# 0.5 on Metal3 the centre of the core overflowed by 26,119 (run R1); 0.40
+# and 0.30 left 49 after ten rounds and one after thirty (run G2), and the
+# present placement routed in 32 rounds and 16 minutes 51 seconds (G9);
+# 0.30 and 0.20 routed it in 18 rounds and 5 minutes 54 seconds (E10, V4).
+set route_adjustments           {Metal2 0.30 Metal3 0.20 Metal4 0.10 Metal5 0.10}
 set route_congestion_iterations 50
 
 # Hold is repaired with a margin above the 0.113 ns that extraction took
@@ -16,9 +18,6 @@ set grt_hold_margin             0.12
 
 set antenna_iterations          5
 set antenna_ratio_margin        30
-
-# Rounds of splitting nets that antenna diodes take over the fanout limit
-set fanout_rounds               3
 
 # Fill cells only, no decap, so that no cell is added after the route
 set fill_cells                  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
