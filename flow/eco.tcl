@@ -46,7 +46,7 @@ proc misses {} {
     hold      [expr { [worst_slack_of min] < 0 }] \
     slew      [limit_violations max_slew] \
     capacitance [limit_violations max_capacitance] \
-    fanout    [fanout_over $liberty_max_fanout] \
+    fanout    [fanout_over $::liberty_max_fanout] \
     antenna   [check_antennas]]
   puts "Misses on the routed layout: $found"
   return $found
@@ -212,10 +212,28 @@ global_route -end_incremental -congestion_report_file $pd_dir/12_eco_congestion.
 
 filler_placement $fill_cells
 connect_supplies
-detailed_route \
-  -droute_end_iter $route_end_iterations \
-  -output_drc      $pd_dir/12_eco_drc.rpt \
-  -verbose 1
+proc route_eco {} {
+  detailed_route \
+    -droute_end_iter $::route_end_iterations \
+    -output_drc      $::pd_dir/12_eco_drc.rpt \
+    -verbose 1
+}
+
+# An ECO's detailed route on a routed block can stop with DRT-1231 (a pin
+# without an access point) on nets that were not touched. The layout is
+# then routed again on its guides with every signal wire taken out.
+if { [catch { route_eco } message] } {
+  puts "The ECO's detailed route stopped: $message"
+  set taken 0
+  foreach net [[top_block] getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  puts "Every signal wire taken out ($taken nets), routed again on the guides"
+  route_eco
+}
 set violations [check_antennas -report_file $pd_dir/12_eco_antenna.rpt]
 puts "Antenna violations after the ECO: $violations"
 check_placement -verbose
