@@ -219,21 +219,49 @@ proc route_eco {} {
     -verbose 1
 }
 
-# An ECO's detailed route on a routed block can stop with DRT-1231 (a pin
-# without an access point) on nets that were not touched. The layout is
-# then routed again on its guides with every signal wire taken out.
-if { [catch { route_eco } message] } {
-  puts "The ECO's detailed route stopped: $message"
-  set taken 0
+# The ECO's detailed route on D2 stopped on DRT-1010 (non-orthogonal wire)
+# on 43 nets at SRAM pins and ports, whose wires in 11_route decode as
+# orthogonal, so this session made them (run X1). Nets whose wire holds a
+# segment that is neither horizontal nor vertical are routed again.
+proc non_orthogonal_nets {} {
+  set found {}
+  set decoder [odb::dbWireDecoder]
   foreach net [[top_block] getNets] {
-    if { [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr taken
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    $decoder begin $wire
+    set last ""
+    while { 1 } {
+      set op [$decoder next]
+      if { $op == $odb::dbWireDecoder_END_DECODE } {
+        break
+      }
+      if { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+        lassign [$decoder getPoint] x y
+        if { $last ne "" && $x != [lindex $last 0] && $y != [lindex $last 1] } {
+          lappend found $net
+          break
+        }
+        set last [list $x $y]
+      } elseif { $op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                             $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE] } {
+        set last ""
+      }
     }
   }
-  puts "Every signal wire taken out ($taken nets), routed again on the guides"
-  route_eco
+  return $found
 }
+set skewed [non_orthogonal_nets]
+foreach net $skewed {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "Nets with a non-orthogonal wire, routed again: [llength $skewed]"
+
+# A route that stops (DRT-1010, or DRT-1231 for a pin without access)
+# stops the stage: routing every net again took 2 h 57 min in D2
+route_eco
 set violations [check_antennas -report_file $pd_dir/12_eco_antenna.rpt]
 puts "Antenna violations after the ECO: $violations"
 check_placement -verbose

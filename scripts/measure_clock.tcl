@@ -40,6 +40,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layers $clock_layers
 if { $spef ne "" } {
   read_spef $spef
+  set rc_from "the SPEF [file tail $spef]"
 } else {
   estimate_parasitics -$rc_from
 }
