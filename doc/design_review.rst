@@ -90,15 +90,19 @@ T2   High     The domain mean (2.70 ns in C3) was the      No delay cells in the
               sg13g2_dlygate4sd3_1, whose delay moves      cfg tree gets buffer stages only as far as
               0.54 to 0.85 ns with load                    scan_clk's skew in shift mode needs
 T3   High     The tree was accepted on placement           Trunk stages of one buf_16 each, whose delay Final layout: ``make clock-final``
-              parasitics with 19 ps to spare, and          depends little on wire; the budget keeps     (run S2)
-              extraction added 0.4 to 0.6 ns (S1)          0.24 ns under the limit (plan, section 8.5)
+              parasitics with 19 ps to spare, and          depends little on wire; the budget keeps     Open: 0.23 to 0.63 ns added on
+              extraction added 0.4 to 0.6 ns (S1)          0.24 ns under the limit (plan, section 8.5)  the routed D2
 T4   Medium   Units are not held to the floorplan: taps    Fences were tried and left placement 2.7 to  Open: runs P5 to P7; the taps
               follow placement, and vin, cfg and slices    15 ns short of setup, so the taps follow     follow placement (plan, section
               of banks 2 and 4 pile up at x 600 to 725 um  the placement and the trunk reaches them     8.4)
-T5   Medium   Hold from ungated port registers into gated  Hold repaired at global route with a 0.12 ns Sign-off ``slack`` (run S2)
-              vin registers (35 paths, -0.113 ns) was lost margin, and an ECO stage on the routed
-              at extraction after a repair to zero margin  layout repairs on extracted parasitics
+T5   Medium   Hold from ungated port registers into gated  Hold repaired at global route with a 0.12 ns Sign-off ``slack``; on the routed D2
+              vin registers (35 paths, -0.113 ns) was lost margin, and an ECO stage on the routed      hold +0.191 ns slow, +0.001 ns
+              at extraction after a repair to zero margin  layout repairs on extracted parasitics       fast (func, extracted)
 ==== ======== ============================================ ============================================ ====================================
 
-T1, T2 and T5 held as stated. T3 held for the old tree; the new trunk's
-extraction growth is measured on the final layout. T4 held and is not fixed.
+T1, T2 and T5 held as stated. T3 held for the old tree and holds for the
+scripted trunk too: on the detailed route D2 with extracted parasitics the
+slowest sink of each region was 0.23 to 0.63 ns later than on placement
+parasitics (C9), banks 2 and 4 reached 2.919 and 2.856 ns and the core_clk
+skew 0.647 ns at the slow corner (record ``runs/closure-run.rst``, section
+5), so T3 is still open. T4 held and is not fixed.

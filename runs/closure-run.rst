@@ -181,3 +181,23 @@ tree did (0.4 to 0.6 ns in S1). Banks 2 and 4 are over 2.7 ns (2.919 and
 2.856 ns) and the core_clk skew over 0.6 ns at the slow corner; the fast
 corner passes. These are figures of D2, before the ECO, on the nominal
 extraction rules for both corners.
+
+6 The ECO stage on D2 (X1)
+==========================
+
+``make eco``, with the ECO script of commit d4bca52, ran on D2. It measured
+the misses of section 5, inserted 118 diodes in one antenna round, sized up
+16 drivers for slew and capacitance in four rounds (12, 4, 2 and 2 drivers
+over a limit), repaired setup by sizing alone from -2.437 to -1.047 ns (78
+cells sized up, 58 pin swaps; the rest needs buffers), inserted 4 hold
+buffers (+0.043 ns), and legalised and routed again the 152 nets of its 200
+new or resized cells. Its detailed route logged DRT-1010 (non-orthogonal
+wire) on 43 nets at the SRAM pin rows (y 202.55 and 1362.37 um) and at the
+die edge, and then stopped. The wires of those nets in 11_route decode as
+orthogonal, so the ECO session made them; the cause was not found. The
+script then took out every signal wire, as it was written to do on such a
+stop, and began routing the whole layout again; as that would take about as
+long as D2, the run was stopped by hand. The stage now routes again only the
+nets whose wires hold a non-orthogonal segment, and a detailed route that
+stops again stops the stage. That version has not been run to its detailed
+route.

@@ -10,21 +10,22 @@ gated clock.
 
 ![Placed design](runs/irc_placed.png)
 
-The picture shows the placed design of run C5: the six macros (green) in a
+The picture shows the placed design of run C9: the six macros (green) in a
 ring along the core edges with their pins toward the centre, the registers
 of each clock region in their own colour, and the clock trunk in red from
 the root multiplexers on the south edge up the spine to the hub and out to
-the taps. `runs/irc_routed.png` shows the routed design of run D1.
+the taps. `runs/irc_routed.png` shows the routed design of run D1, made on
+the earlier tree.
 
 ## Status
 
-Each figure names the run that made it; the records are in `runs/`. C4 was
-made by the scripts of commit 326ae55, G3 by those of the commits after it,
-C5 and G4 by those of commit 9da14cb, C6 by those of commit 09ae387, and
-C8 and G9 by those of commit e3b5a7b with the global route's split changed
-as in commit c14655a, V4 by those of commit bc45da3 with the reservations of
-run E10; the figures of S1 and D1 belong to the layout of the
-earlier tree.
+Each figure names the run that made it; the records are in `runs/`. P11,
+C9, G10 and D2 were made by `make route` with the flow scripts of commit
+f0c8149 (the route stage's second and third scripts started by hand with
+the Makefile's command after a fix to the second, which that commit
+holds); X1 by the ECO script of commit d4bca52. The routed figures of D2
+come from OpenRCX with the platform's nominal rules, read for both corners.
+The figures of S1 belong to the layout of an earlier clock tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,46 +36,39 @@ earlier tree.
 | Utilisation at floorplan | 53% | 53.1% | P4 |
 | Die aspect | 1.4 | 1.400 | P4 |
 | Scan chains | 8, about equal | 7 x 1,150-1,152 (core) + 1 x 468 (cfg) | P4 |
-| Insertion delay, slow corner | at most 2.7 ns (2.3 ns on placement parasitics) | 2.011-2.464 ns core_clk, 2.139-2.393 ns cfg_clk, 2.120-2.573 ns scan_clk (placement parasitics): within 2.7, over 2.3 in several regions | C6 |
-| Skew per domain, slow corner | within 0.6 ns | 0.453 ns core_clk, 0.254 ns cfg_clk, 0.453 ns scan_clk | C6 |
-| Insertion and skew, fast corner | 2.7 ns, 0.6 ns | 0.888-1.074 ns and 0.185 ns core_clk, 0.936-1.122 ns and 0.185 ns scan_clk | C6 |
-| Registers behind regional gates | at least 85% | 97.8% | C6 |
-| Setup and hold after the tree | no violation | setup +0.004 ns slow, hold +0.048 ns fast (placement parasitics) | C6 |
-| Global route overflow | none | 0 | G4 |
-| Antennas after global route | none | 0 after 811 diodes and 179 jumpers | G4 |
-| Setup and hold, global-route estimate | no violation | setup -0.132 ns slow (TNS -1.775 ns), hold +0.120 ns fast, after repair | G4 |
-| Fanout, slew, capacitance, global-route estimate | none over the limits | 249, 73 and 18 pins over (left to the ECO stage; clock root buffers fixed in the script since) | G4 |
-| Setup and hold after the tree, present placement | no violation | setup +0.007 ns slow, hold +0.048 ns fast (placement parasitics) | C8 |
-| Global route of the present placement | no overflow, repair to closure | no overflow in 32 rounds, 472 diodes, setup -0.801 ns slow before repair; the timing repair did not finish (stopped) | G9 |
-| Global route in two sessions, lighter reservations | no violation | no overflow; setup -0.075 ns slow (TNS -1.154 ns), hold +0.088 ns fast after repair; 29 fanout pins over (new diodes), SRAM input slews of banks 2 and 3 over 0.38 ns | V4 |
-| Detailed route violations | none | 0 (layout of the earlier tree) | D1 |
-| Antenna violations, final layout | none | 6 nets (layout of the earlier tree) | S1 |
-| Setup with extracted parasitics | no violation | -6.582 ns slow, -1.513 ns typical, +1.398 ns fast (layout of the earlier tree) | S1 |
-| Hold with extracted parasitics | no violation | -0.113 ns slow, -0.097 ns fast, 35 shift paths (layout of the earlier tree) | S1 |
-| Insertion and skew, final layout | 2.7 ns, 0.6 ns | 2.880-3.610 ns, 0.730 ns core_clk (slow, layout of the earlier tree) | S1 |
+| Registers behind regional gates | at least 85% | 97.8% | C9 |
+| Insertion delay, slow corner, tree stage | at most 2.7 ns (2.3 ns on placement parasitics) | 2.011-2.464 ns core_clk, 2.139-2.393 ns cfg_clk (placement parasitics): over 2.3 ns in banks 2, corr, vout, cfg and the ungated branch | C9 |
+| Insertion delay, slow corner, routed | at most 2.7 ns | 2.271-2.919 ns core_clk (banks 2 and 4 over), 2.300-2.685 ns cfg_clk, extracted | D2 |
+| Skew per domain, slow corner, routed | within 0.6 ns | 0.647 ns core_clk (over), 0.385 ns cfg_clk | D2 |
+| Insertion and skew, fast corner, routed | 2.7 ns, 0.6 ns | 1.018-1.332 ns and 0.313 ns core_clk, 1.054-1.254 ns and 0.200 ns cfg_clk | D2 |
+| Setup and hold after the tree | no violation | setup +0.379 ns slow, hold +0.138 ns fast (placement parasitics, repaired with 0.5 and 0.15 ns margins) | C9 |
+| Global route | no overflow, repair to closure | no overflow; setup -0.135 ns slow, hold +0.121 ns fast; 7 slew and 4 capacitance pins over | G10 |
+| Detailed route violations | none | 0 after 2 h 57 min | D2 |
+| Setup with extracted parasitics | no violation | -2.437 ns slow (347 endpoints), cfg_clk -0.340 ns, +2.034 ns fast; -1.047 ns estimated after the ECO's sizing | D2, X1 |
+| Hold with extracted parasitics | no violation | +0.191 ns slow, +0.001 ns fast (func) | D2 |
+| Slew, capacitance, fanout, routed | none over the limits | 34, 8 and 0 pins over (fanout with antenna diodes aside) | D2 |
+| Antennas, routed | none | 81 nets over the ratio | D2 |
 | Static IR drop | 3% per rail | 0.04% VDD, 0.03% VSS at 106.7 mW | S1 |
 | DRC and LVS | clean | clean (density not checked, SRAM inside not checked) | S1 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: antenna, electrical and slack miss | S1 |
 
-The block is not signed off. The last whole sign-off run (S1) judged the
-layout of the earlier clock tree, which the tree builder balanced and padded
-with delay cells, and failed on antennas, slew and capacitance, setup and
-hold, and the clock insertion target; `signoff/pending` lists each with its
-figure. The clock stage has since been rebuilt as a scripted trunk (C4 to
-C6), which meets 2.7 ns and 0.6 ns at both corners in both modes on
-placement parasitics. The global route of the C5 tree has no overflow and
-no antenna left, and misses setup by 0.132 ns after repair (G4). G4's
-fanout misses came from antenna diodes added to nets that already had 8
-loads, and its worst slew from a control net spanning most of the die; the
-placement's repair now keeps slew and capacitance margins and a wire length
-limit, and the global route splits the nets that diodes take over the
-limit (record `runs/route-closure.rst`). On that placement (P10, C8) the
-global route's timing repair waited on the router after every move and was
-stopped (G9); the route stage now runs in two sessions, and with lighter
-reservations it repaired to -0.075 ns in about 20 minutes (V4), leaving
-fanout and SRAM pin slews over the limits. No detailed route, ECO stage or
-whole sign-off run has been made on the scripted trunk. Placement fences for the units were tried and
-dropped (P5 to P7), so the clock taps follow the placement.
+The block is not signed off. The last whole sign-off run from `make` (S1)
+judged the layout of an earlier clock tree and failed on antennas, slew and
+capacitance, setup and hold, and the clock insertion target;
+`signoff/pending` lists each with its figure. The scripted trunk (C4 to C9)
+now has a clean detailed route (D2), on which the clock grows 0.23 to
+0.63 ns on extraction and misses 2.7 ns in banks 2 and 4 and the 0.6 ns
+skew at the slow corner. Setup misses by 2.437 ns there, through
+sg13g2_buf_1 fanout buffers that the global route's `repair_design` put on
+nets that antenna diodes had taken over 8 loads (record
+`runs/closure-run.rst`); the ECO stage (X1) cut the estimate to -1.047 ns
+by sizing and stopped in its detailed route (DRT-1010). The global route's
+`repair_design` is still in the committed flow, and the next route needs
+it out or made to count fanout with antenna diodes aside, as the sign-off
+does. The lighter reservations of the committed route settings made the
+detailed route take 2 h 57 min, against 1 h 09 min for D1 on heavier ones.
+Placement fences for the units were tried and dropped (P5 to P7), so the
+clock taps follow the placement.
 
 The hand-off views in `views/`, the pin map and the integration notes were
 made from the final layout of S1 and are rebuilt by `make views` and `make
