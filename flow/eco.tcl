@@ -220,9 +220,10 @@ proc route_eco {} {
 }
 
 # The ECO's detailed route on D2 stopped on DRT-1010 (non-orthogonal wire)
-# on 43 nets at SRAM pins and ports, whose wires in 11_route decode as
-# orthogonal, so this session made them (run X1). Nets whose wire holds a
-# segment that is neither horizontal nor vertical are routed again.
+# on 43 nets at SRAM pins and ports (run X1). Their wires decode as
+# orthogonal both in 11_route and at this point of the stage, so the
+# router makes them as it reads the layout; this check routes again any
+# net whose wire does hold such a segment, and found none on X1.
 proc non_orthogonal_nets {} {
   set found {}
   set decoder [odb::dbWireDecoder]

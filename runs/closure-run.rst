@@ -193,11 +193,13 @@ cells sized up, 58 pin swaps; the rest needs buffers), inserted 4 hold
 buffers (+0.043 ns), and legalised and routed again the 152 nets of its 200
 new or resized cells. Its detailed route logged DRT-1010 (non-orthogonal
 wire) on 43 nets at the SRAM pin rows (y 202.55 and 1362.37 um) and at the
-die edge, and then stopped. The wires of those nets in 11_route decode as
-orthogonal, so the ECO session made them; the cause was not found. The
-script then took out every signal wire, as it was written to do on such a
-stop, and began routing the whole layout again; as that would take about as
-long as D2, the run was stopped by hand. The stage now routes again only the
-nets whose wires hold a non-orthogonal segment, and a detailed route that
-stops again stops the stage. That version has not been run to its detailed
-route.
+die edge, and then stopped. The wires of those nets decode as orthogonal in
+11_route and again at the point where the stage starts its detailed route (a
+second trial of the stage up to that point, with a decoder of every wire,
+found none), so the router makes them as it reads the routed layout; the
+cause was not found further. The script then took out every signal wire, as
+it was written to do on such a stop, and began routing the whole layout
+again; as that would take about as long as D2, the run was stopped by hand.
+The stage now routes again any net whose wire holds a non-orthogonal segment
+(none on X1), and a detailed route that stops stops the stage, so an ECO on
+D2 would stop again there: the ECO's detailed route is open.
