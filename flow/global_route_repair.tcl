@@ -34,23 +34,24 @@ report_corner_slacks
 # congested is routed again in full: the incremental route wrote no
 # congestion report in run G7 and left the estimate without routes
 # (EST-0005), so a route that the router no longer holds counts as
-# congested too. repair_design runs last, with the placement's margins:
-# hold buffers (sg13g2_dlygate4sd3_1) drove the long wires to bank 3's
-# A_DIN pins to 0.97 ns against 0.595 ns in V4. Before the placement kept
-# its margins, repair_design here split a high-fanout net with the maze
-# router rerouting it at every step and stalled at 40,000 of 63,000 nets
-# for 15 to 25 minutes (run G3); V4 left 10 pins over the slew limit and
-# one over the capacitance limit. The scan enable tree ends on the clock
-# gates' SCE pins, which repair reaches only with the kit cells free.
+# congested too. repair_design is not run here: it counts antenna diodes
+# as loads, and in G10 it put sg13g2_buf_1 cells on 87 nets that diodes had
+# taken over 8 loads, which made the routed layout's worst setup paths
+# (-2.437 ns, D2) and slews (up to 5.9 ns). Slew and capacitance are left
+# to the placement's margins and the ECO stage's sizing.
 proc repair_in_incremental_route { script } {
-  set report $::pd_dir/10_grt_incremental_congestion.rpt
-  file delete -force $report
+  # The router writes the incremental route's congestion to the report
+  # file of the session's full route and not to the one given here (run
+  # E14, where that report held the congestion of GRT-0115 and this one
+  # was never written), so both are read
+  set reports [list $::pd_dir/10_grt_incremental_congestion.rpt $::pd_dir/10_grt_congestion.rpt]
+  file delete -force {*}$reports
   global_route -start_incremental
   uplevel 1 $script
   connect_supplies
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  if { [overflow_in $report] || ![grt::have_routes] } {
+  global_route -end_incremental -allow_congestion -congestion_report_file [lindex $reports 0]
+  if { [overflow_in [lindex $reports 0]] || [overflow_in [lindex $reports 1]] || ![grt::have_routes] } {
     puts "The incremental route ended congested, so the design is routed again"
     route_without_overflow 10_grt_repaired
   }
@@ -62,9 +63,6 @@ proc repair_in_incremental_route { script } {
 repair_in_incremental_route {
   repair_timing -setup -verbose -setup_margin $grt_setup_margin
   repair_timing -hold -verbose -hold_margin $grt_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-  with_kit_cells_free {
-    repair_design_with_margins
-  }
 }
 
 puts "Pins over the slew limit after the repair: [limit_violations max_slew]"

@@ -82,10 +82,15 @@ proc free_scan_enable {} {
   set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $port
 }
 
-# The SDC as the flow uses it, with the scan enable free
+# The SDC as the flow uses it, with the scan enable free. The video inputs
+# also get the shift mode's early budget (0.0 ns against 0.8 ns in func),
+# since the flow repairs hold in one session: on D2 the sign-off found
+# three shift-mode hold misses from vi_data into the port registers
+# (-0.009 ns at the fast corner, run S2).
 proc read_flow_constraints {} {
   read_sdc $::sdc_file
   free_scan_enable
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {vi_valid vi_header vi_data[*]}]
 }
 
 # Repair of slew, capacitance, fanout and wire length with the flow's margins

@@ -7,8 +7,10 @@
 # 0.5 on Metal3 the centre of the core overflowed by 26,119 (run R1); 0.40
 # and 0.30 left 49 after ten rounds and one after thirty (run G2), and the
 # present placement routed in 32 rounds and 16 minutes 51 seconds (G9);
-# 0.30 and 0.20 routed it in 18 rounds and 5 minutes 54 seconds (E10, V4).
-set route_adjustments           {Metal2 0.30 Metal3 0.20 Metal4 0.10 Metal5 0.10}
+# 0.30 and 0.20 routed it in 18 rounds and 5 minutes 54 seconds (E10, V4),
+# but its detailed route took 2 h 57 min (D2) against 1 h 09 min for D1
+# on 0.40 and 0.30, so the heavier reservations stand (E14).
+set route_adjustments           {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10}
 set route_congestion_iterations 50
 
 # Hold is repaired with a margin above the 0.113 ns that extraction took

@@ -203,3 +203,43 @@ again; as that would take about as long as D2, the run was stopped by hand.
 The stage now routes again any net whose wire holds a non-orthogonal segment
 (none on X1), and a detailed route that stops stops the stage, so an ECO on
 D2 would stop again there: the ECO's detailed route is open.
+
+7 The global route without ``repair_design`` (E14)
+==================================================
+
+E14 ran the route stage's two global-route sessions from C9 in a folder of
+its own, with the former reservations (0.40 on Metal2, 0.30 on Metal3)
+and without the ``repair_design`` of G10, while the sign-off run of
+section 8 ran. Its figures are given in the following table.
+
+=============================== ==============================================
+Figure                          E14
+=============================== ==============================================
+First route                     no overflow after 22 rounds, 9,533,498 um
+Antenna repair, first route     165 jumpers, 572 diodes in three rounds
+Fanout split                    0 nets
+Second route                    no overflow after 26 rounds, 9,529,300 um;
+                                118 jumpers and 278 diodes
+Setup before repair             -0.364 ns slow (128 endpoints)
+Setup repair                    97 buffers, 32 cells sized up, 125 pin swaps:
+                                -0.012 ns (one endpoint, the integrator's
+                                reciprocal)
+Hold repair (margin 0.12 ns)    23 buffers, +0.121 ns
+=============================== ==============================================
+
+The end of the repair's incremental route logged GRT-0115 (routing
+finished with congestion), but the stage's check found no congestion and
+did not route again: the router had written the congestion into the report
+file of the session's full route (10_grt_congestion.rpt) and not into the
+file named for the incremental route, which was never written. The antenna
+repair that followed left the router without routes, and the parasitics
+estimate then stopped on EST-0005, as in G7. The stage now reads both
+report files. With that fix, the same second session was started again
+from E14's split design as E14b; its result is not in this record.
+
+The committed flow now runs the global route stage as E14 did (0.40 and
+0.30 reservations, no ``repair_design``), with the congestion fix, and
+gives the video inputs the shift mode's early input budget of 0.0 ns in
+the flow's constraints (section 8). None of these changes has been run
+through a detailed route.
+
