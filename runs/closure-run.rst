@@ -7,8 +7,9 @@ P11 to D2: The Route Stage Run to Its End
 
 This record covers the runs made with the flow scripts of commit f0c8149
 (``make route``, eight threads, detailed route on fourteen), from the
-floorplan to the detailed route, and one experiment in a folder of its own
-(E13). The changes of that commit, each with the run that called for it,
+floorplan to the detailed route, two experiments in folders of their own
+(E13, E14), a first ECO on the routed layout (X1) and a sign-off of that
+layout (S2). The changes of that commit, each with the run that called for it,
 are given in the following table.
 
 =============================== ==============================================
@@ -242,4 +243,67 @@ The committed flow now runs the global route stage as E14 did (0.40 and
 gives the video inputs the shift mode's early input budget of 0.0 ns in
 the flow's constraints (section 8). None of these changes has been run
 through a detailed route.
+
+8 Sign-off on D2 (S2)
+=====================
+
+To see every check on the scripted trunk's first routed layout, D2 was
+taken to a final layout by hand, with the ECO left out: ``flow/final.tcl``
+on a copy of 11_route saved as 12_eco, and the Makefile's GDS commands, in
+a folder of their own; ``signoff run signoff/irc.toml -D pd=FOLDER`` then
+judged it (twelve cores, 54 minutes, 50 of them in DRC). This layout was not made by ``make``,
+and no view was built for it. The checks are given in the following table.
+
+=========== ======== =====================================================
+Check       Result   Figure
+=========== ======== =====================================================
+lock        pass
+rebuilt     error    no views built for this layout
+design      pass
+bench       pass     17 items
+coverage    pass
+mutants     pass
+gatesim     pass     24 items
+size        pass
+equiv       pass     compared with ``scan_en`` = 0
+rtl         pass
+structure   pass
+crossings   pass
+placement   pass
+macros      pass
+grid        pass
+routing     pass
+antenna     open     81 nets, worst ratio 300.87 against 200 (Metal4)
+power       pass     105.92 mW on the workload run
+ir          pass
+drc         pass     density not checked, the SRAM not checked inside
+lvs         pass     the SRAM compared as a black box
+corners     pass
+parasitics  pass
+slack       open     setup -3.171 ns slow (1,240 of 17,498 endpoints);
+                     hold -0.009 ns fast in shift (3 endpoints)
+clocks      pass
+electrical  open     41 slew and 12 capacitance pins over at the slow
+                     corner, worst 5.938 ns and 542 fF
+sdc         pass
+constrained pass
+exceptions  pass
+goals       pass     1,025 cycles per sweep, latency 19
+record      fail     cell area, excepted endpoints, setup slack and wire
+                     length differ from the record of S1
+=========== ======== =====================================================
+
+The verdict was SIGNOFF FAIL (rebuilt and record failed; antenna, slack
+and electrical open on the rows of ``signoff/pending``). The worst setup
+path at the slow corner runs from ``emit_header`` to bank 0's
+``read_address[6]``, through the fanout buffers of section 5; the
+sign-off's extraction reads it 0.73 ns worse than the flow's nominal one.
+Typical and fast setup pass. The three hold misses are shift-mode paths
+from ``vi_data`` into ``u_vin.port_data`` at the fast corner, whose early
+input budget is 0.0 ns in shift against 0.8 ns in func; the flow's
+constraints now carry the shift budget for those inputs. The worst slews
+are those of section 5 (the integrator's ``divisor[3]`` input behind an
+sg13g2_nand3b_1, the A_WEN pins of banks 2 and 3, the reset tree's
+buf_1 fanout buffers). DRC, LVS, routing, IR drop and the sign-off's clock
+checks pass on this layout.
 

@@ -54,6 +54,8 @@ G10   Global route 6         48,521       -0.135    n/a       +0.121     0      
 E13   Global route 6         48,521       -0.364    n/a       n/a        0        n/a   877,925
 D2    Detail route 6         48,521       -2.437    -254.2    +0.001     0        0     877,925
 X1    ECO          6         48,521       -1.047    n/a       +0.043     0        n/a   877,925
+E14   Global route 6         48,521       -0.012    n/a       +0.121     0        n/a   877,925
+S2    Sign-off     6         48,521       -3.171    -666.8    -0.009     0        0     877,925
 ===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -69,7 +71,9 @@ stopped in their repair); V4 is the two-session route stage with the
 reservations of E10, after repair. E13 gives the timing before repair (it
 stopped on GRT-0232 in its repair). D2 gives the routed layout with
 extracted parasitics before the ECO, and X1 the ECO's timing estimate
-after its repair; X1 was stopped in its detailed route.
+after its repair; X1 was stopped in its detailed route. E14 gives the
+timing after its repair (it stopped on EST-0005 afterwards). S2 is the
+sign-off of D2 taken to a final layout by hand, without the ECO.
 The hold column of S1 is the worst of every mode and corner. The cell area
 column gives the synthesised area; repair and the tree add to it
 (2,182,303 um2 of cells and macros after C1, 2,208,802 um2 in the final
@@ -96,8 +100,9 @@ layout).
 - ``route-closure.rst``: G5 to G9, P8 to P10, C7, C8, E9 to E12, V1, V3 and
   V4, the cause of G4's electrical misses and the route stage in two
   sessions
-- ``closure-run.rst``: P11, C9, G10, E13, D2 and X1, the route stage of
-  commit f0c8149 run to a clean detailed route, its extracted timing and
-  clock, and a first ECO on it
+- ``closure-run.rst``: P11, C9, G10, E13, D2, X1, E14 and S2, the route
+  stage of commit f0c8149 run to a clean detailed route, its extracted
+  timing and clock, a first ECO on it, the global route without
+  ``repair_design`` and a sign-off of the routed layout
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

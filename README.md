@@ -51,8 +51,11 @@ The figures of S1 belong to the layout of an earlier clock tree.
 | Static IR drop | 3% per rail | 0.04% VDD, 0.03% VSS at 106.7 mW | S1 |
 | DRC and LVS | clean | clean (density not checked, SRAM inside not checked) | S1 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: antenna, electrical and slack miss | S1 |
+| Sign-off of the routed trunk layout, ECO left out (by hand) | SIGNOFF PASS | SIGNOFF FAIL: antenna 81 nets, setup -3.171 ns slow, hold -0.009 ns fast in shift, 41 slew and 12 capacitance pins over; DRC, LVS, routing, IR drop and clocks pass | S2 |
 
-The block is not signed off. The last whole sign-off run from `make` (S1)
+The block is not signed off. S2 judged the routed layout D2 of the scripted
+trunk, taken to a final layout by hand without the ECO stage, and failed as
+the table says. The last whole sign-off run from `make` (S1)
 judged the layout of an earlier clock tree and failed on antennas, slew and
 capacitance, setup and hold, and the clock insertion target;
 `signoff/pending` lists each with its figure. The scripted trunk (C4 to C9)
@@ -62,11 +65,14 @@ skew at the slow corner. Setup misses by 2.437 ns there, through
 sg13g2_buf_1 fanout buffers that the global route's `repair_design` put on
 nets that antenna diodes had taken over 8 loads (record
 `runs/closure-run.rst`); the ECO stage (X1) cut the estimate to -1.047 ns
-by sizing and stopped in its detailed route (DRT-1010). The global route's
-`repair_design` is still in the committed flow, and the next route needs
-it out or made to count fanout with antenna diodes aside, as the sign-off
-does. The lighter reservations of the committed route settings made the
-detailed route take 2 h 57 min, against 1 h 09 min for D1 on heavier ones.
+by sizing and stopped in its detailed route (DRT-1010). The lighter
+reservations of that flow made the detailed route take 2 h 57 min, against
+1 h 09 min for D1 on heavier ones. The committed flow (commit 1298580) has
+since taken `repair_design` out of the global route stage, gone back to the
+heavier reservations and read the incremental route's congestion from the
+right report (E14, judged at the global route: -0.012 ns setup and
++0.121 ns hold after repair), and gives the video inputs the shift mode's
+early budget; no detailed route has been made with it.
 Placement fences for the units were tried and dropped (P5 to P7), so the
 clock taps follow the placement.
 
