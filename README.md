@@ -14,8 +14,9 @@ The picture shows the placed design of run C9: the six macros (green) in a
 ring along the core edges with their pins toward the centre, the registers
 of each clock region in their own colour, and the clock trunk in red from
 the root multiplexers on the south edge up the spine to the hub and out to
-the taps. `runs/irc_routed.png` shows the routed design of run D1, made on
-the earlier tree.
+the taps. `runs/irc_routed.png` shows the routed design of run D2 (the
+scripted trunk), drawn by `flow/layout_image.tcl` from the final layout of
+S2.
 
 ## Status
 
