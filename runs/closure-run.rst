@@ -235,14 +235,20 @@ file of the session's full route (10_grt_congestion.rpt) and not into the
 file named for the incremental route, which was never written. The antenna
 repair that followed left the router without routes, and the parasitics
 estimate then stopped on EST-0005, as in G7. The stage now reads both
-report files. With that fix, the same second session was started again
-from E14's split design as E14b; its result is not in this record.
+report files. With that fix, the same second session was run again from
+E14's split design as E14b (with the video inputs' shift budget of section
+8 in the constraints, so hold started from -0.088 ns at the fast corner).
+Its check found the congestion and routed the repaired design again in
+full, which left 3 congested places after 50 rounds, and the stage
+stopped there.
 
-The committed flow now runs the global route stage as E14 did (0.40 and
-0.30 reservations, no ``repair_design``), with the congestion fix, and
-gives the video inputs the shift mode's early input budget of 0.0 ns in
-the flow's constraints (section 8). None of these changes has been run
-through a detailed route.
+The committed flow now runs the global route stage without
+``repair_design``, with the congestion fix, on the lighter reservations of
+G10 (0.30 and 0.20), since the heavier ones did not route the repaired
+design (E14b); it gives the video inputs the shift mode's early input
+budget of 0.0 ns in the flow's constraints (section 8). None of these
+changes has been run through a detailed route, and on the lighter
+reservations the detailed route is expected to take as long as D2.
 
 8 Sign-off on D2 (S2)
 =====================

@@ -72,7 +72,9 @@ reservations of E10, after repair. E13 gives the timing before repair (it
 stopped on GRT-0232 in its repair). D2 gives the routed layout with
 extracted parasitics before the ECO, and X1 the ECO's timing estimate
 after its repair; X1 was stopped in its detailed route. E14 gives the
-timing after its repair (it stopped on EST-0005 afterwards). S2 is the
+timing after its repair (it stopped on EST-0005 afterwards; E14b, its
+second session again with the congestion fix, stopped with 3 congested
+places after a full route of the repaired design). S2 is the
 sign-off of D2 taken to a final layout by hand, without the ECO.
 The hold column of S1 is the worst of every mode and corner. The cell area
 column gives the synthesised area; repair and the tree add to it

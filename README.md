@@ -68,12 +68,13 @@ nets that antenna diodes had taken over 8 loads (record
 `runs/closure-run.rst`); the ECO stage (X1) cut the estimate to -1.047 ns
 by sizing and stopped in its detailed route (DRT-1010). The lighter
 reservations of that flow made the detailed route take 2 h 57 min, against
-1 h 09 min for D1 on heavier ones. The committed flow (commit 1298580) has
-since taken `repair_design` out of the global route stage, gone back to the
-heavier reservations and read the incremental route's congestion from the
-right report (E14, judged at the global route: -0.012 ns setup and
-+0.121 ns hold after repair), and gives the video inputs the shift mode's
-early budget; no detailed route has been made with it.
+1 h 09 min for D1 on heavier ones. The committed flow has since taken
+`repair_design` out of the global route stage and reads the incremental
+route's congestion from the right report (E14, on the heavier reservations:
+-0.012 ns setup and +0.121 ns hold after repair), and gives the video
+inputs the shift mode's early budget. The heavier reservations did not
+route the repaired design again without overflow (E14b), so the lighter
+ones stay, and no detailed route has been made with these changes.
 Placement fences for the units were tried and dropped (P5 to P7), so the
 clock taps follow the placement.
 
