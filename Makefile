@@ -93,7 +93,6 @@ FLOORPLAN_SCRIPTS := floorplan macro_place pin_place scan_replace power_grid
 PLACE_SCRIPTS     := global_place scan_stitch detail_place
 CTS_SCRIPTS       := cts
 ROUTE_SCRIPTS     := global_route global_route_repair detail_route
-ECO_SCRIPTS       := eco
 FINAL_SCRIPTS     := final
 
 PD_COMMON := flow/pd_load.tcl flow/pd_settings.tcl $(IRC_SDC) $(IRC_SHIFT_SDC)
@@ -118,9 +117,14 @@ endef
 $(eval $(call pd_stage,floorplan,synth,$(FLOORPLAN_SCRIPTS)))
 $(eval $(call pd_stage,place,floorplan,$(PLACE_SCRIPTS)))
 $(eval $(call pd_stage,cts,place,$(CTS_SCRIPTS)))
-$(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS),flow/route_settings.tcl))
-$(eval $(call pd_stage,eco,route,$(ECO_SCRIPTS),flow/route_settings.tcl))
-$(eval $(call pd_stage,final,eco,$(FINAL_SCRIPTS)))
+# The ECO (flow/eco.tcl) runs inside the detailed route's session, which
+# sources it: on a database read back in a session of its own its detailed
+# route stopped on DRT-1010 (run X1)
+$(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS),flow/route_settings.tcl flow/eco.tcl))
+$(eval $(call pd_stage,final,route,$(FINAL_SCRIPTS)))
+
+.PHONY: eco
+eco: route
 
 # ============================================================================
 # GDS

@@ -312,7 +312,27 @@ with_kit_cells_free {
     [$gate findITerm CLK] connect $net
     set register [[[[$gate findITerm GATE] getNet] getFirstOutput] getInst]
     [$register findITerm CLK] connect $net
-    lappend leaf_nets [[$gate findITerm GCLK] getNet]
+
+    # The gate cell (sg13g2_slgcp_1, the kit's only size) is weak: driving
+    # its leaf tree's root buffers over 100 to 200 um it took 0.63 ns with a
+    # 0.70 ns slew on placement parasitics and 0.81 ns with a 0.96 ns slew
+    # extracted (bank 2, runs C9 and D2). A buffer abutting the gate drives
+    # the leaf tree instead.
+    set gclk_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gclk_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    lassign [center_of $gate] gate_x gate_y
+    set drive_net [new_buffer [regsub -all {[^A-Za-z0-9]+} $region _]_gate_drive $gate_drive_buffer \
+                     [expr { $gate_x + 8.0 }] $gate_y $gclk_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $drive_net
+    }
+    lappend leaf_nets $drive_net
   }
   dict for {key iterms} $ungated {
     lassign [split $key :] domain region

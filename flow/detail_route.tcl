@@ -29,12 +29,45 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route \
-  -droute_end_iter      $route_end_iterations \
-  -output_drc           $pd_dir/11_route_drc.rpt \
-  -verbose 1
 
-set violations [check_antennas -report_file $pd_dir/11_route_antenna.rpt]
+# Every detailed route of the session: the first, the one after the antenna
+# repair and the ECO's (eco.tcl), each of which routes only changed nets
+proc route_in_detail { drc_report } {
+  detailed_route \
+    -droute_end_iter $::route_end_iterations \
+    -output_drc      $drc_report \
+    -verbose 1
+}
+route_in_detail $pd_dir/11_route_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The detailed route leaves nets over the antenna ratio that the global
+# route's repair did not foresee (81 on D2). They are repaired here, in the
+# route's own session: the ECO stage's detailed route on the reloaded
+# database stopped on DRT-1010 (run X1). The fill makes way for the diodes
+# and goes back in after the route of the changed nets.
+save_stage 11_route_first
+set violations [check_antennas -report_file $pd_dir/11_route_first_antenna.rpt]
 puts "Antenna violations after the route: $violations"
+if { $violations > 0 } {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
+  connect_supplies
+  route_in_detail $pd_dir/11_route_drc.rpt
+  filler_placement $fill_cells
+  connect_supplies
+}
+set violations [check_antennas -report_file $pd_dir/11_route_antenna.rpt]
+puts "Antenna violations after repair: $violations"
 check_placement -verbose
 save_stage 11_route
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+set ::routed_in_session 1
+source [file join [file dirname [info script]] eco.tcl]

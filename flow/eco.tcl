@@ -3,13 +3,15 @@
 # Antenna, timing and electrical repair on the routed layout
 # ============================================================================
 
-source [file join [file dirname [info script]] pd_load.tcl]
-source [file join [file dirname [info script]] route_settings.tcl]
-
-load_stage 11_route
-set_thread_count [env_or_default IRC_ROUTE_THREADS [env_or_default IRC_THREADS 4]]
-set ::clock_tree_built 1
-read_flow_constraints
+# Sourced by detail_route.tcl at its end, in the detailed route's own
+# session, on the routed design that it saved as 11_route. On a database
+# read back in a session of its own, the ECO's detailed route stopped on
+# DRT-1010 (non-orthogonal wire) on 43 nets at SRAM pins and ports that it
+# had not changed (run X1); in the route's session the router keeps its
+# own view of the routed nets and routes only the changed ones.
+if { ![info exists ::routed_in_session] } {
+  error "eco.tcl runs inside the detailed route's session (detail_route.tcl)"
+}
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -184,7 +186,9 @@ repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
 global_route -start_incremental
 puts "Buffers for nets over the fanout limit: [split_over_fanout $liberty_max_fanout $split_fanout $fanout_buffer]"
 puts "Drivers sized up for slew and capacitance: [size_up_over_limits 4]"
-repair_timing -setup -verbose -setup_margin $eco_setup_margin -skip_buffering
+# Sizing alone took D2's worst setup from -2.437 to -1.047 ns (run X1), so
+# the setup repair may buffer too
+repair_timing -setup -verbose -setup_margin $eco_setup_margin
 repair_timing -hold -verbose -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 puts "Drivers sized up after the hold repair: [size_up_over_limits 2]"
 set changed [legalise_changed]
@@ -210,59 +214,15 @@ global_route -end_incremental -congestion_report_file $pd_dir/12_eco_congestion.
 # Route the changed nets
 # ----------------------------------------------------------------------------
 
+# A route that stops (DRT-1231 for a pin without access, say) stops the
+# stage: routing every net again took 2 h 57 min in D2
+route_in_detail $pd_dir/12_eco_drc.rpt
+
+# Fill goes back once the changed nets are routed: refilled ahead of the
+# route, every fill cell was new to the router, which then checked the
+# whole die again (16,515 violations at its start, run D1)
 filler_placement $fill_cells
 connect_supplies
-proc route_eco {} {
-  detailed_route \
-    -droute_end_iter $::route_end_iterations \
-    -output_drc      $::pd_dir/12_eco_drc.rpt \
-    -verbose 1
-}
-
-# The ECO's detailed route on D2 stopped on DRT-1010 (non-orthogonal wire)
-# on 43 nets at SRAM pins and ports (run X1). Their wires decode as
-# orthogonal both in 11_route and at this point of the stage, so the
-# router makes them as it reads the layout; this check routes again any
-# net whose wire does hold such a segment, and found none on X1.
-proc non_orthogonal_nets {} {
-  set found {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [[top_block] getNets] {
-    set wire [$net getWire]
-    if { $wire eq "NULL" } {
-      continue
-    }
-    $decoder begin $wire
-    set last ""
-    while { 1 } {
-      set op [$decoder next]
-      if { $op == $odb::dbWireDecoder_END_DECODE } {
-        break
-      }
-      if { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
-        lassign [$decoder getPoint] x y
-        if { $last ne "" && $x != [lindex $last 0] && $y != [lindex $last 1] } {
-          lappend found $net
-          break
-        }
-        set last [list $x $y]
-      } elseif { $op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-                             $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE] } {
-        set last ""
-      }
-    }
-  }
-  return $found
-}
-set skewed [non_orthogonal_nets]
-foreach net $skewed {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "Nets with a non-orthogonal wire, routed again: [llength $skewed]"
-
-# A route that stops (DRT-1010, or DRT-1231 for a pin without access)
-# stops the stage: routing every net again took 2 h 57 min in D2
-route_eco
 set violations [check_antennas -report_file $pd_dir/12_eco_antenna.rpt]
 puts "Antenna violations after the ECO: $violations"
 check_placement -verbose

@@ -40,18 +40,15 @@ report_corner_slacks
 # (-2.437 ns, D2) and slews (up to 5.9 ns). Slew and capacitance are left
 # to the placement's margins and the ECO stage's sizing.
 proc repair_in_incremental_route { script } {
-  # The router writes the incremental route's congestion to the report
-  # file of the session's full route and not to the one given here (run
-  # E14, where that report held the congestion of GRT-0115 and this one
-  # was never written), so both are read
-  set reports [list $::pd_dir/10_grt_incremental_congestion.rpt $::pd_dir/10_grt_congestion.rpt]
-  file delete -force {*}$reports
   global_route -start_incremental
   uplevel 1 $script
   connect_supplies
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file [lindex $reports 0]
-  if { [overflow_in [lindex $reports 0]] || [overflow_in [lindex $reports 1]] || ![grt::have_routes] } {
+  set log [logged_route {
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::pd_dir/10_grt_incremental_congestion.rpt
+  }]
+  if { [route_overflow $log 0] || ![grt::have_routes] } {
     puts "The incremental route ended congested, so the design is routed again"
     route_without_overflow 10_grt_repaired
   }

@@ -377,26 +377,51 @@ proc set_route_layers {} {
 }
 
 # A route that overflows is saved for diagnosis and stops the stage, since
-# detailed routing starts only from a route without overflow.
-proc overflow_in { report } {
-  set overflow 0
-  if { [file exists $report] } {
-    set channel [open $report]
-    set overflow [regexp -all -line {^violation} [read $channel]]
-    close $channel
+# detailed routing starts only from a route without overflow. The router's
+# own log decides: its congestion warning (GRT-0115) and the total overflow
+# of its final congestion table. Its congestion report file does not: after
+# a full route that ended without overflow, the file held the three places
+# of the session's earlier incremental route (run E14b).
+proc logged_route { script } {
+  utl::teeStringBegin
+  set failed [catch { uplevel 1 $script } message options]
+  set log [utl::teeStringEnd]
+  if { $failed } {
+    return -options $options $message
   }
-  return $overflow
+  return $log
+}
+
+# Overflow of a route from its log: 1 on the congestion warning, else the
+# total of the final congestion table. A full route whose table is missing
+# or unreadable is an error, not a route without overflow.
+proc route_overflow { log full } {
+  if { [string match {*GRT-0115*} $log] } {
+    return 1
+  }
+  set totals [regexp -all -inline -line \
+    {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log]
+  if { [llength $totals] == 0 } {
+    if { $full } {
+      error "global route log has no final congestion table"
+    }
+    return 0
+  }
+  return [lindex $totals end]
 }
 
 proc route_without_overflow { name } {
   set report $::pd_dir/${name}_congestion.rpt
   file delete -force $report
-  global_route -congestion_iterations $::route_congestion_iterations -allow_congestion -verbose \
-    -congestion_report_file $report
-  set overflow [overflow_in $report]
+  set log [logged_route {
+    global_route -congestion_iterations $::route_congestion_iterations -allow_congestion -verbose \
+      -congestion_report_file $report
+  }]
+  set overflow [route_overflow $log 1]
+  puts "Global route $name: total overflow $overflow"
   if { $overflow } {
     save_stage ${name}_overflow
-    error "global route left $overflow congested places, see $report"
+    error "global route left an overflow of $overflow, see $report"
   }
 }
 

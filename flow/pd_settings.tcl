@@ -119,6 +119,8 @@ set trunk_spacing        1100.0
 set trunk_foot_offset    30.0
 set hub_catchment        200.0
 set enable_buffer        sg13g2_buf_2
+# Drives each gate's leaf tree from beside the gate (sg13g2_slgcp_1 is weak)
+set gate_drive_buffer    sg13g2_buf_16
 set cts_chain_tolerance  0.08
 
 # Spread of the tap means of both trees together, for scan_clk in shift mode

@@ -8,12 +8,12 @@
 # and 0.30 left 49 after ten rounds and one after thirty (run G2), and the
 # present placement routed in 32 rounds and 16 minutes 51 seconds (G9);
 # 0.30 and 0.20 routed it in 18 rounds and 5 minutes 54 seconds (E10, V4),
-# but its detailed route took 2 h 57 min (D2) against 1 h 09 min for D1
-# on 0.40 and 0.30. With 0.40 and 0.30 the repaired design did not route
-# again without overflow (3 places left after 50 rounds, run E14b), so the
-# lighter reservations stand until the detailed route's time is mended
-# otherwise.
-set route_adjustments           {Metal2 0.30 Metal3 0.20 Metal4 0.10 Metal5 0.10}
+# but its detailed route took 2 h 57 min (D2) against 1 h 09 min for D1 on
+# 0.40 and 0.30. The repaired design did route again on 0.40 and 0.30
+# without overflow (E14b: total overflow 0 after 26 extra rounds; the
+# stage's stop there came from a stale congestion report file, which the
+# stage no longer reads), so the heavier reservations stand.
+set route_adjustments           {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10}
 set route_congestion_iterations 50
 
 # Hold is repaired with a margin above the 0.113 ns that extraction took
