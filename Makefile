@@ -118,9 +118,9 @@ $(eval $(call pd_stage,floorplan,synth,$(FLOORPLAN_SCRIPTS)))
 $(eval $(call pd_stage,place,floorplan,$(PLACE_SCRIPTS)))
 $(eval $(call pd_stage,cts,place,$(CTS_SCRIPTS)))
 # The ECO (flow/eco.tcl) runs inside the detailed route's session, which
-# sources it: on a database read back in a session of its own its detailed
-# route stopped on DRT-1010 (run X1)
-$(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS),flow/route_settings.tcl flow/eco.tcl))
+# sources it, and extracts saved databases in sessions of their own
+# (flow/extract.tcl): see those scripts for the runs behind it
+$(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS),flow/route_settings.tcl flow/eco.tcl flow/extract.tcl))
 $(eval $(call pd_stage,final,route,$(FINAL_SCRIPTS)))
 
 .PHONY: eco
@@ -283,11 +283,17 @@ clock-report:
 	done
 	python3 scripts/clock_report.py build/clock_rows.csv "$(CLOCK_REPORT_FROM)" doc/clock_report.rst
 
+# Both modes, since scan_clk drives both trees in shift mode
 clock-final: final
-	for corner in slow fast; do \
-	  IRC_CLOCK_DB=$(IRC_PD)/final.odb IRC_CLOCK_SPEF=$(IRC_PD)/final.spef IRC_CLOCK_CORNER=$$corner \
-	    $(OPENROAD) scripts/measure_clock.tcl || exit 1; \
-	done
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    IRC_CLOCK_DB=$(IRC_PD)/final.odb IRC_CLOCK_SPEF=$(IRC_PD)/final.spef IRC_CLOCK_CORNER=$$corner \
+	    IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc \
+	      $(OPENROAD) scripts/measure_clock.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # Nothing on TopMetal2, which carries the chip's grid. The fault run must
 # fail on a layout with one TopMetal2 box.

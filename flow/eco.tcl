@@ -23,16 +23,23 @@ foreach {layer adjustment} $route_adjustments {
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-
-proc extract_both_corners {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::pd_dir/12_eco.spef
+# The routed layout is extracted from its saved database in a session of its
+# own (extract.tcl), since OpenRCX drops the router's patches from the wires
+# that it reads: run S3's layout, extracted in this session, had 19,047
+# Min_Area shapes. Placement estimates go in first, so that the repair has
+# a model for the nets that it changes (with none, EST-0027, it took the
+# changed nets as ideal and read +0.001 ns where the layout had -0.328 ns,
+# S3).
+proc extract_saved { name } {
+  set ::env(IRC_EXTRACT_STAGE) $name
+  exec openroad -no_init -exit -threads [env_or_default IRC_THREADS 4] \
+    [file join $::flow_dir extract.tcl] >@ stdout 2>@ stderr
+  estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $::pd_dir/12_eco.spef
+    read_spef -corner $corner $::pd_dir/${name}_$corner.spef
   }
 }
-extract_both_corners
+extract_saved 11_route
 
 proc timing_summary { title } {
   puts $title
@@ -181,11 +188,51 @@ proc size_up_over_limits { rounds } {
   return $resized
 }
 
+# Drivers over a limit that cannot grow within their family (sg13g2_mux4_1,
+# a register, a hold delay cell) get a buffer beside them that takes over
+# their loads: S3 left 41 pins over the slew limit behind such drivers on
+# long wires, and an SRAM's data output (A_DOUT) over its 64 fF limit gets
+# one beside its pin. Clock nets and do-not-touch drivers are left alone.
+proc buffer_weak_drivers { buffer } {
+  set added 0
+  set seen [dict create]
+  foreach name [over_limit_pins] {
+    set pin [get_pins $name]
+    if { [get_property $pin direction] ne "output" } {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if { [dict exists $seen [get_full_name $net]] } {
+      continue
+    }
+    dict set seen [get_full_name $net] 1
+    set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [$db_inst isDoNotTouch] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ||
+         ([$db_inst isCore] && [next_drive [[$db_inst getMaster] getName]] ne "") } {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set spot [list [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+                   [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+    with_kit_cells_free {
+      insert_buffer -buffer_cell $buffer -load_pins $loads -location $spot \
+        -buffer_name eco_drive_$added -net_name eco_drive_$added
+    }
+    incr added
+  }
+  return $added
+}
+
 repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
 
 global_route -start_incremental
 puts "Buffers for nets over the fanout limit: [split_over_fanout $liberty_max_fanout $split_fanout $fanout_buffer]"
 puts "Drivers sized up for slew and capacitance: [size_up_over_limits 4]"
+puts "Buffers beside drivers that cannot grow: [buffer_weak_drivers $eco_drive_buffer]"
 # Sizing alone took D2's worst setup from -2.437 to -1.047 ns (run X1), so
 # the setup repair may buffer too
 repair_timing -setup -verbose -setup_margin $eco_setup_margin
@@ -226,8 +273,7 @@ connect_supplies
 set violations [check_antennas -report_file $pd_dir/12_eco_antenna.rpt]
 puts "Antenna violations after the ECO: $violations"
 check_placement -verbose
-
-extract_both_corners
-timing_summary "Timing of the routed layout, after the ECO"
-
 save_stage 12_eco
+
+extract_saved 12_eco
+timing_summary "Timing of the routed layout, after the ECO"

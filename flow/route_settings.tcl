@@ -32,3 +32,6 @@ set route_end_iterations        64
 # margin covers only the rerouting of the changed nets
 set eco_setup_margin            0.0
 set eco_hold_margin             0.03
+
+# Drives the loads of a weak driver that cannot be sized up
+set eco_drive_buffer            sg13g2_buf_8
