@@ -26,15 +26,15 @@ foreach {layer adjustment} $route_adjustments {
 # The routed layout is extracted from its saved database in a session of its
 # own (extract.tcl), since OpenRCX drops the router's patches from the wires
 # that it reads: run S3's layout, extracted in this session, had 19,047
-# Min_Area shapes. Placement estimates go in first, so that the repair has
-# a model for the nets that it changes (with none, EST-0027, it took the
-# changed nets as ideal and read +0.001 ns where the layout had -0.328 ns,
-# S3).
+# Min_Area shapes. The repair has no model for the nets that it changes
+# (EST-0027), so it takes them as ideal: it read +0.001 ns where S3's layout
+# had -0.328 ns. Placement estimates under the SPEF would give it one, but
+# inside the incremental route they stopped the first inserted buffer with
+# EST-0104 (run X2).
 proc extract_saved { name } {
   set ::env(IRC_EXTRACT_STAGE) $name
   exec openroad -no_init -exit -threads [env_or_default IRC_THREADS 4] \
     [file join $::flow_dir extract.tcl] >@ stdout 2>@ stderr
-  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::pd_dir/${name}_$corner.spef
   }
