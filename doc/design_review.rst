@@ -89,20 +89,24 @@ T2   High     The domain mean (2.70 ns in C3) was the      No delay cells in the
               registers were padded to it with             region's mean by sg13g2_buf_2 chains; the
               sg13g2_dlygate4sd3_1, whose delay moves      cfg tree gets buffer stages only as far as
               0.54 to 0.85 ns with load                    scan_clk's skew in shift mode needs
-T3   High     The tree was accepted on placement           Trunk stages of one buf_16 each, whose delay Final layout: ``make clock-final``
-              parasitics with 19 ps to spare, and          depends little on wire; the budget keeps     Open: 0.23 to 0.63 ns added on
-              extraction added 0.4 to 0.6 ns (S1)          0.24 ns under the limit (plan, section 8.5)  the routed D2
+T3   High     The tree was accepted on placement           Trunk stages of one buf_16 each; each gate   ``make clock-final`` (run S3): core
+              parasitics with 19 ps to spare, and          drives its leaf tree through an abutting     2.080-2.619 ns, skew 0.539 ns
+              extraction added 0.4 to 0.6 ns (S1)          buf_16 (plan, section 8.5)                   (func, slow); open in shift:
+                                                                                                        scan_clk up to 2.780 ns
 T4   Medium   Units are not held to the floorplan: taps    Fences were tried and left placement 2.7 to  Open: runs P5 to P7; the taps
               follow placement, and vin, cfg and slices    15 ns short of setup, so the taps follow     follow placement (plan, section
               of banks 2 and 4 pile up at x 600 to 725 um  the placement and the trunk reaches them     8.4)
-T5   Medium   Hold from ungated port registers into gated  Hold repaired at global route with a 0.12 ns Sign-off ``slack``; on the routed D2
-              vin registers (35 paths, -0.113 ns) was lost margin, and an ECO stage on the routed      hold +0.191 ns slow, +0.001 ns
-              at extraction after a repair to zero margin  layout repairs on extracted parasitics       fast (func, extracted)
+T5   Medium   Hold from ungated port registers into gated  Hold repaired at global route with a 0.12 ns Sign-off ``slack`` (run S3): hold
+              vin registers (35 paths, -0.113 ns) was lost margin, and an ECO on the routed layout     met in both modes at every corner
+              at extraction after a repair to zero margin  repairs on extracted parasitics
 ==== ======== ============================================ ============================================ ====================================
 
-T1, T2 and T5 held as stated. T3 held for the old tree and holds for the
-scripted trunk too: on the detailed route D2 with extracted parasitics the
-slowest sink of each region was 0.23 to 0.63 ns later than on placement
-parasitics (C9), banks 2 and 4 reached 2.919 and 2.856 ns and the core_clk
-skew 0.647 ns at the slow corner (record ``runs/closure-run.rst``, section
-5), so T3 is still open. T4 held and is not fixed.
+T1, T2 and T5 held as stated. T3 held for the old tree and for the scripted
+trunk before the gate buffers: on D2 the slowest sink of each region was
+0.23 to 0.63 ns later extracted than on placement parasitics, most of it in
+the gate stage (plan, section 8.5). With a buffer beside each gate (C10),
+the final layout of S3 meets 2.7 ns and 0.6 ns in the functional mode at
+both corners (core_clk 2.080-2.619 ns, skew 0.539 ns, slow), while
+scan_clk in shift mode, about 0.11 ns later than core_clk in every
+region, reaches 2.780 ns in four regions, so T3 stays open for the shift mode. T4 held and
+is not fixed.

@@ -18,10 +18,13 @@ Rejector*, and the ports, beat formats, registers and resets in *Mayon IRC
 Ports and Registers*. These notes give what the chip must provide at the
 boundary and what it receives.
 
-The layout described here is the final layout of run F1, which the sign-off
-run S1 judged with the verdict SIGNOFF FAIL. Its open misses (antennas, slew and
-capacitance, setup and hold, clock insertion) stand in the sign-off pending
-list, so every figure below belongs to a block that is not signed off.
+The layout described here is the final layout that ``make`` built with the
+flow of commit e33fa90, which the sign-off run S3 judged with the verdict
+SIGNOFF FAIL. Its misses (setup at the slow corner, slew and capacitance
+behind weak drivers, two antenna nets, minimum-area shapes that the flow's
+extraction took from the router, and scan_clk's insertion in shift mode)
+stand in the sign-off pending list, so every figure below belongs to a block
+that is not signed off.
 
 2 Pins
 ======
@@ -74,16 +77,21 @@ both clocks from one root with matched delay. The slack that these paths keep
 on the final layout was not reported on its own.
 
 Inside the block both domains are balanced to the later of their mean
-register arrivals. The measured insertion delay of ``core_clk`` on the final
-layout is given in the following table. The figures for ``cfg_clk`` on the
-final layout were not recorded.
+register arrivals. The measured insertion delay on the final layout of run
+S3 (``make clock-final``, extracted with the nominal rules) is given in the
+following table; the figures per region are in the plan, section 8.6.
 
-====== ======== ================== ========= =================================
-Run    Corner   Insertion (ns)     Skew (ns) Note
-====== ======== ================== ========= =================================
-S1     slow     2.880 to 3.610     0.730     Over the limits of 2.7 and 0.6 ns
-S1     fast     1.319 to 1.654     0.335     Within the limits
-====== ======== ================== ========= =================================
+========== ======== ================== ========= ================================
+Clock      Corner   Insertion (ns)     Skew (ns) Note
+========== ======== ================== ========= ================================
+core_clk   slow     2.080 to 2.619     0.539     Within the limits of 2.7, 0.6 ns
+core_clk   fast     0.957 to 1.321     0.364     Within the limits
+cfg_clk    slow     2.334 to 2.671     0.337     Within the limits
+cfg_clk    fast     1.146 to 1.332     0.186     Within the limits
+scan_clk   slow     2.190 to 2.780     0.590     Shift mode; over 2.7 ns in four
+                                                 regions
+scan_clk   fast     1.005 to 1.380     0.375     Shift mode; within the limits
+========== ======== ================== ========= ================================
 
 3.3 Port budgets
 ----------------
@@ -110,8 +118,8 @@ Ports              Clock     Input delay   Output delay Far end
 In scan shift every signal port is timed on ``scan_clk`` with 0 to 16 ns each
 way, which leaves the tester 40% of the period on each side. The reset pins are
 asynchronous (section 4), and ``scan_mode`` and ``scan_en`` are constant in
-each mode (section 7.1). In run S1 the worst setup path in the functional mode
-(-6.582 ns at the slow corner) was internal, and the slack at the ports was not
+each mode (section 7.1). In run S3 the worst setup path in the functional mode
+(-0.949 ns at the slow corner) was internal, and the slack at the ports was not
 reported on its own.
 
 4 Resets
@@ -166,7 +174,7 @@ block's static drop limit is 3% of the supply on each rail. The chip grid's
 own drop adds to it, so the chip must hold its share within what remains of
 its budget.
 
-The figures of run S1 are given in the following table. They were computed on
+The figures of run S3 are given in the following table. They were computed on
 the final layout with extracted parasitics, in the functional mode at the
 typical corner (1.20 V, 25 C), with the activity of the testbench's workload
 run (``test=workload``, 14 sweeps back to back at full rate with targets,
@@ -175,12 +183,12 @@ noise and gated interference, 127 us at 8.47 ns).
 ========================== ================= ===========
 Figure                     Value             Run
 ========================== ================= ===========
-Power                      106.7 mW          S1
-Power of the clock network 39.5 mW           S1
-Power of the six SRAMs     6.5 mW            S1
-Leakage                    0.02 mW           S1
-Static IR drop, VDD        0.039% (0.46 mV)  S1
-Static IR drop, VSS        0.033% (0.40 mV)  S1
+Power                      105.72 mW         S3
+Power of the clock network 37.50 mW          S3
+Power of the six SRAMs     6.49 mW           S3
+Leakage                    0.02 mW           S3
+Static IR drop, VDD        0.04% (0.50 mV)   S3
+Static IR drop, VSS        0.04% (0.52 mV)   S3
 ========================== ================= ===========
 
 The workload has no idle interval, so the power is that of a burst. The power
@@ -207,9 +215,9 @@ every beat sent at full rate against 19 cycles.
 ============================ =========== =========================================
 Figure                       Value       Run
 ============================ =========== =========================================
-Latency, RTL                 19 cycles   S1 (``test=workload``)
-Cycles per sweep, RTL        1,025       S1 (``test=workload``)
-Every testbench run, final   pass        S1 (netlist simulation without delays)
+Latency, RTL                 19 cycles   S3 (``test=workload``)
+Cycles per sweep, RTL        1,025       S3 (``test=workload``)
+Every testbench run, final   pass        S3 (netlist simulation without delays)
 netlist
 ============================ =========== =========================================
 
@@ -269,10 +277,10 @@ A full load takes 1,152 cycles of ``scan_clk`` (46.08 us). The SRAMs are not
 scanned. They are clocked during shift and their enables are scan flip-flops,
 so their contents are lost after a shift.
 
-In run S1 a shift simulation on the final netlist passed through all eight
-chains (8,521 flip-flops). In the same run the shift mode met setup with
-7.124 ns of slack at the slow corner, and missed hold by up to 0.113 ns on 35
-paths into the scan data pins (SCD), which stand open in the pending list.
+In run S3 a shift simulation on the final netlist (``make scan-shift``)
+passed through all eight chains (8,521 flip-flops). In the same run the
+shift mode met setup with 7.432 ns of slack at the slow corner and hold with
+0.051 ns at the fast corner.
 
 8 SRAM test pins
 ================

@@ -12,51 +12,55 @@ ideal, so hold figures there only show what hold repair must do. Area is the
 standard-cell area of the netlist after synthesis buffers are removed, and
 the die is sized from it at 53% utilisation.
 
-===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
-Run   Stage        NUM_BANKS Logic cells  WNS (ns)  TNS (ns)  Hold (ns)  Overflow DRC   Cell area (um2)
-===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
-P1    Placement    8         86,528       -0.028    -0.11     -0.67      n/a      n/a   1,234,995
-P2    Placement    8         59,778       -0.023    -0.023    -0.675     n/a      n/a   1,064,118
-P3    Placement    6         48,686       -0.020    -0.037    -0.675     n/a      n/a   873,423
-C1    Clock tree   6         48,686       +0.007    0.000     +0.045     n/a      n/a   873,423
-G1    Global route 6         48,686       -1.161    -66.8     +0.015     39,981   n/a   873,423
-C2    Clock tree   6         48,686       -0.288    -0.454    +0.035     n/a      n/a   873,423
-P4    Placement    6         48,521       +0.011    0.000     -0.672     n/a      n/a   877,925
-C3    Clock tree   6         48,521       +0.008    0.000     +0.058     n/a      n/a   877,925
-R1    Global route 6         48,521       n/a       n/a       n/a        26,119   n/a   877,925
-G2    Global route 6         48,521       -1.434    -10.1     +0.002     0        n/a   877,925
-D1    Detail route 6         48,521       n/a       n/a       n/a        0        0     877,925
-S1    Sign-off     6         48,521       -6.582    -5,799    -0.113     0        0          877,925
-P5    Placement    6         48,521       n/a       n/a       n/a        n/a      n/a   877,925
-P6    Placement    6         48,521       -2.726    -233.3    -0.673     n/a      n/a   877,925
-P7    Placement    6         48,521       -15.093   -13,883   n/a        n/a      n/a   877,925
-C4    Clock tree   6         48,521       +0.004    0.000     +0.046     n/a      n/a   877,925
-G3    Global route 6         48,521       -0.878    n/a       -0.073     0        n/a   877,925
-C5    Clock tree   6         48,521       +0.004    0.000     +0.048     n/a      n/a   877,925
-G4    Global route 6         48,521       -0.132    -1.775    +0.120     0        n/a   877,925
-C6    Clock tree   6         48,521       +0.004    0.000     +0.048     n/a      n/a   877,925
-G5    Global route 6         48,521       n/a       n/a       n/a        0        n/a   877,925
-P8    Placement    6         48,521       n/a       n/a       n/a        n/a      n/a   877,925
-C7    Clock tree   6         48,521       +0.018    0.000     +0.046     n/a      n/a   877,925
-G6    Global route 6         48,521       n/a       n/a       n/a        n/a      n/a   877,925
-P9    Placement    6         48,521       n/a       n/a       n/a        n/a      n/a   877,925
-P10   Placement    6         48,521       +0.011    0.000     -0.672     n/a      n/a   877,925
-C8    Clock tree   6         48,521       +0.007    0.000     +0.048     n/a      n/a   877,925
-G7    Global route 6         48,521       -0.801    n/a       -0.169     0        n/a   877,925
-G8    Global route 6         48,521       -0.801    n/a       -0.169     0        n/a   877,925
-G9    Global route 6         48,521       -0.801    n/a       -0.169     0        n/a   877,925
-E9    Global route 6         48,521       -0.338    n/a       -0.253     0        n/a   877,925
-E10   Global route 6         48,521       -0.880    n/a       n/a        0        n/a   877,925
-V4    Global route 6         48,521       -0.075    -1.154    +0.088     0        n/a   877,925
-P11   Placement    6         48,521       +0.011    0.000     -0.672     n/a      n/a   877,925
-C9    Clock tree   6         48,521       +0.379    0.000     +0.138     n/a      n/a   877,925
-G10   Global route 6         48,521       -0.135    n/a       +0.121     0        n/a   877,925
-E13   Global route 6         48,521       -0.364    n/a       n/a        0        n/a   877,925
-D2    Detail route 6         48,521       -2.437    -254.2    +0.001     0        0     877,925
-X1    ECO          6         48,521       -1.047    n/a       +0.043     0        n/a   877,925
-E14   Global route 6         48,521       -0.012    n/a       +0.121     0        n/a   877,925
-S2    Sign-off     6         48,521       -3.171    -666.8    -0.009     0        0     877,925
-===== ============ ========= ============ ========= ========= ========== ======== ===== ==================
+===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
+Run   Stage        NUM_BANKS Logic cells  WNS (ns)  TNS (ns)  Hold (ns)  Overflow DRC    Cell area (um2)
+===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
+P1    Placement    8         86,528       -0.028    -0.11     -0.67      n/a      n/a    1,234,995
+P2    Placement    8         59,778       -0.023    -0.023    -0.675     n/a      n/a    1,064,118
+P3    Placement    6         48,686       -0.020    -0.037    -0.675     n/a      n/a    873,423
+C1    Clock tree   6         48,686       +0.007    0.000     +0.045     n/a      n/a    873,423
+G1    Global route 6         48,686       -1.161    -66.8     +0.015     39,981   n/a    873,423
+C2    Clock tree   6         48,686       -0.288    -0.454    +0.035     n/a      n/a    873,423
+P4    Placement    6         48,521       +0.011    0.000     -0.672     n/a      n/a    877,925
+C3    Clock tree   6         48,521       +0.008    0.000     +0.058     n/a      n/a    877,925
+R1    Global route 6         48,521       n/a       n/a       n/a        26,119   n/a    877,925
+G2    Global route 6         48,521       -1.434    -10.1     +0.002     0        n/a    877,925
+D1    Detail route 6         48,521       n/a       n/a       n/a        0        0      877,925
+S1    Sign-off     6         48,521       -6.582    -5,799    -0.113     0        0           877,925
+P5    Placement    6         48,521       n/a       n/a       n/a        n/a      n/a    877,925
+P6    Placement    6         48,521       -2.726    -233.3    -0.673     n/a      n/a    877,925
+P7    Placement    6         48,521       -15.093   -13,883   n/a        n/a      n/a    877,925
+C4    Clock tree   6         48,521       +0.004    0.000     +0.046     n/a      n/a    877,925
+G3    Global route 6         48,521       -0.878    n/a       -0.073     0        n/a    877,925
+C5    Clock tree   6         48,521       +0.004    0.000     +0.048     n/a      n/a    877,925
+G4    Global route 6         48,521       -0.132    -1.775    +0.120     0        n/a    877,925
+C6    Clock tree   6         48,521       +0.004    0.000     +0.048     n/a      n/a    877,925
+G5    Global route 6         48,521       n/a       n/a       n/a        0        n/a    877,925
+P8    Placement    6         48,521       n/a       n/a       n/a        n/a      n/a    877,925
+C7    Clock tree   6         48,521       +0.018    0.000     +0.046     n/a      n/a    877,925
+G6    Global route 6         48,521       n/a       n/a       n/a        n/a      n/a    877,925
+P9    Placement    6         48,521       n/a       n/a       n/a        n/a      n/a    877,925
+P10   Placement    6         48,521       +0.011    0.000     -0.672     n/a      n/a    877,925
+C8    Clock tree   6         48,521       +0.007    0.000     +0.048     n/a      n/a    877,925
+G7    Global route 6         48,521       -0.801    n/a       -0.169     0        n/a    877,925
+G8    Global route 6         48,521       -0.801    n/a       -0.169     0        n/a    877,925
+G9    Global route 6         48,521       -0.801    n/a       -0.169     0        n/a    877,925
+E9    Global route 6         48,521       -0.338    n/a       -0.253     0        n/a    877,925
+E10   Global route 6         48,521       -0.880    n/a       n/a        0        n/a    877,925
+V4    Global route 6         48,521       -0.075    -1.154    +0.088     0        n/a    877,925
+P11   Placement    6         48,521       +0.011    0.000     -0.672     n/a      n/a    877,925
+C9    Clock tree   6         48,521       +0.379    0.000     +0.138     n/a      n/a    877,925
+G10   Global route 6         48,521       -0.135    n/a       +0.121     0        n/a    877,925
+E13   Global route 6         48,521       -0.364    n/a       n/a        0        n/a    877,925
+D2    Detail route 6         48,521       -2.437    -254.2    +0.001     0        0      877,925
+X1    ECO          6         48,521       -1.047    n/a       +0.043     0        n/a    877,925
+E14   Global route 6         48,521       -0.012    n/a       +0.121     0        n/a    877,925
+S2    Sign-off     6         48,521       -3.171    -666.8    -0.009     0        0      877,925
+C10   Clock tree   6         48,521       +0.393    0.000     +0.140     n/a      n/a    877,925
+G11   Global route 6         48,521       -0.216    -1.256    +0.007     0        n/a    877,925
+D3    Detail route 6         48,521       -0.328    n/a       +0.049     0        0      877,925
+S3    Sign-off     6         48,521       -0.949    -323.2    +0.051     0        82,537 877,925
+===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
 P6 gives the best of its three variants; P5 stopped in the placer. G3 gives
@@ -106,5 +110,9 @@ layout).
   stage of commit f0c8149 run to a clean detailed route, its extracted
   timing and clock, a first ECO on it, the global route without
   ``repair_design`` and a sign-off of the routed layout
+- ``gate-buffer-run.rst``: C10, G11, D3 and S3, the clock gates' buffers,
+  the heavier reservations, the antenna repair and ECO in the route's
+  session, and the first whole sign-off of a layout that ``make`` built
+  from the scripted trunk
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

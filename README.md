@@ -10,23 +10,23 @@ gated clock.
 
 ![Placed design](runs/irc_placed.png)
 
-The picture shows the placed design of run C9: the six macros (green) in a
+The picture shows the placed design of run C10: the six macros (green) in a
 ring along the core edges with their pins toward the centre, the registers
 of each clock region in their own colour, and the clock trunk in red from
 the root multiplexers on the south edge up the spine to the hub and out to
-the taps. `runs/irc_routed.png` shows the routed design of run D2 (the
-scripted trunk), drawn by `flow/layout_image.tcl` from the final layout of
-S2.
+the taps. `runs/irc_routed.png` shows the final layout of run S3, drawn by
+`flow/layout_image.tcl`.
 
 ## Status
 
-Each figure names the run that made it; the records are in `runs/`. P11,
-C9, G10 and D2 were made by `make route` with the flow scripts of commit
-f0c8149 (the route stage's second and third scripts started by hand with
-the Makefile's command after a fix to the second, which that commit
-holds); X1 by the ECO script of commit d4bca52. The routed figures of D2
-come from OpenRCX with the platform's nominal rules, read for both corners.
-The figures of S1 belong to the layout of an earlier clock tree.
+Each figure names the run that made it; the records are in `runs/`. P12,
+C10, G11, D3 and the final layout judged in S3 were made by `make` with the
+flow scripts of commit e33fa90 (C10 run by hand with the committed script
+and copied into the build). S3 is `signoff run signoff/irc.toml --record`
+and the project's own checks of `make signoff`, run side by side by hand on
+that layout. The routed figures of D3 come from the ECO's OpenRCX
+extraction with the platform's nominal rules; S3's from the sign-off, which
+reads the slow corner with 1.12 times the capacitance.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,52 +37,52 @@ The figures of S1 belong to the layout of an earlier clock tree.
 | Utilisation at floorplan | 53% | 53.1% | P4 |
 | Die aspect | 1.4 | 1.400 | P4 |
 | Scan chains | 8, about equal | 7 x 1,150-1,152 (core) + 1 x 468 (cfg) | P4 |
-| Registers behind regional gates | at least 85% | 97.8% | C9 |
-| Insertion delay, slow corner, tree stage | at most 2.7 ns (2.3 ns on placement parasitics) | 2.011-2.464 ns core_clk, 2.139-2.393 ns cfg_clk (placement parasitics): over 2.3 ns in banks 2, corr, vout, cfg and the ungated branch | C9 |
-| Insertion delay, slow corner, routed | at most 2.7 ns | 2.271-2.919 ns core_clk (banks 2 and 4 over), 2.300-2.685 ns cfg_clk, extracted | D2 |
-| Skew per domain, slow corner, routed | within 0.6 ns | 0.647 ns core_clk (over), 0.385 ns cfg_clk | D2 |
-| Insertion and skew, fast corner, routed | 2.7 ns, 0.6 ns | 1.018-1.332 ns and 0.313 ns core_clk, 1.054-1.254 ns and 0.200 ns cfg_clk | D2 |
-| Setup and hold after the tree | no violation | setup +0.379 ns slow, hold +0.138 ns fast (placement parasitics, repaired with 0.5 and 0.15 ns margins) | C9 |
-| Global route | no overflow, repair to closure | no overflow; setup -0.135 ns slow, hold +0.121 ns fast; 7 slew and 4 capacitance pins over | G10 |
-| Detailed route violations | none | 0 after 2 h 57 min | D2 |
-| Setup with extracted parasitics | no violation | -2.437 ns slow (347 endpoints), cfg_clk -0.340 ns, +2.034 ns fast; -1.047 ns estimated after the ECO's sizing | D2, X1 |
-| Hold with extracted parasitics | no violation | +0.191 ns slow, +0.001 ns fast (func) | D2 |
-| Slew, capacitance, fanout, routed | none over the limits | 34, 8 and 0 pins over (fanout with antenna diodes aside) | D2 |
-| Antennas, routed | none | 81 nets over the ratio | D2 |
-| Static IR drop | 3% per rail | 0.04% VDD, 0.03% VSS at 106.7 mW | S1 |
-| DRC and LVS | clean | clean (density not checked, SRAM inside not checked) | S1 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: antenna, electrical and slack miss | S1 |
-| Sign-off of the routed trunk layout, ECO left out (by hand) | SIGNOFF PASS | SIGNOFF FAIL: antenna 81 nets, setup -3.171 ns slow, hold -0.009 ns fast in shift, 41 slew and 12 capacitance pins over; DRC, LVS, routing, IR drop and clocks pass | S2 |
+| Registers behind regional gates | at least 85% | 97.8% | C10, S3 |
+| Insertion delay, slow corner, tree stage | at most 2.7 ns (2.3 ns on placement parasitics) | 1.862-2.311 ns core_clk, 1.944-2.176 ns cfg_clk (placement parasitics): 0.011 ns over 2.3 ns at the integrator's enable register and the ungated branch | C10 |
+| Insertion delay, slow corner, final layout | at most 2.7 ns | func: 2.080-2.619 ns core_clk, 2.334-2.671 ns cfg_clk; shift: scan_clk 2.190-2.780 ns, over in cfg, banks 0 and 1 and the integrator (extracted, nominal rules) | S3 (`make clock-final`) |
+| Skew per domain, slow corner, final layout | within 0.6 ns | 0.539 ns core_clk, 0.337 ns cfg_clk, 0.590 ns scan_clk | S3 |
+| Insertion and skew, fast corner, final layout | 2.7 ns, 0.6 ns | 0.957-1.321 ns and 0.364 ns core_clk, 1.146-1.332 ns and 0.186 ns cfg_clk, 1.005-1.380 ns and 0.375 ns scan_clk | S3 |
+| Setup and hold after the tree | no violation | setup +0.393 ns slow, hold +0.140 ns fast (placement parasitics, repaired with 0.5 and 0.15 ns margins) | C10 |
+| Global route | no overflow, repair to closure | no overflow; setup -0.216 ns slow, hold +0.007 ns fast; 11 slew and 3 capacitance pins over | G11 |
+| Detailed route violations | none | 0 after 1 h 04 min, and after the antenna and ECO routes | D3 |
+| Setup with extracted parasitics | no violation | -0.949 ns slow in func (1,074 endpoints, TNS -323.2 ns); -0.328 ns on the ECO's nominal extraction | S3, D3 |
+| Hold with extracted parasitics | no violation | met in both modes at every corner | S3 |
+| Slew, capacitance, fanout, final layout | none over the limits | 41 and 10 pins over at the slow corner, 0 over fanout (antenna diodes aside) | S3 |
+| Antennas, final layout | none | 2 nets over the ratio (worst 266.93 against 200) | S3 |
+| Routing rules (router's checker) | clean | 19,047 Min_Area shapes on Metal2 to Metal4, 16 spacing, 1 NS_Metal: the in-session extraction dropped the router's patches | S3 |
+| Static IR drop | 3% per rail | 0.043% (0.52 mV) at 105.72 mW (workload, typical corner) | S3 |
+| DRC and LVS | clean | LVS clean; DRC 82,528 minimum-area shapes on Metal2 to Metal4 (the dropped patches), 7 Metal2 spacing and 2 width errors; density not checked, SRAM inside not checked | S3 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: routing and drc fail; antenna, slack and electrical open; 25 checks pass | S3 |
 
-The block is not signed off. S2 judged the routed layout D2 of the scripted
-trunk, taken to a final layout by hand without the ECO stage, and failed as
-the table says. The last whole sign-off run from `make` (S1)
-judged the layout of an earlier clock tree and failed on antennas, slew and
-capacitance, setup and hold, and the clock insertion target;
-`signoff/pending` lists each with its figure. The scripted trunk (C4 to C9)
-now has a clean detailed route (D2), on which the clock grows 0.23 to
-0.63 ns on extraction and misses 2.7 ns in banks 2 and 4 and the 0.6 ns
-skew at the slow corner. Setup misses by 2.437 ns there, through
-sg13g2_buf_1 fanout buffers that the global route's `repair_design` put on
-nets that antenna diodes had taken over 8 loads (record
-`runs/closure-run.rst`); the ECO stage (X1) cut the estimate to -1.047 ns
-by sizing and stopped in its detailed route (DRT-1010). The lighter
-reservations of that flow made the detailed route take 2 h 57 min, against
-1 h 09 min for D1 on heavier ones. The committed flow has since taken
-`repair_design` out of the global route stage and reads the incremental
-route's congestion from the right report (E14, on the heavier reservations:
--0.012 ns setup and +0.121 ns hold after repair), and gives the video
-inputs the shift mode's early budget. The heavier reservations did not
-route the repaired design again without overflow (E14b), so the lighter
-ones stay, and no detailed route has been made with these changes.
+The block is not signed off. S3 is the first whole sign-off of a layout
+that `make` built from the scripted trunk: its clock tree meets the
+insertion and skew limits in the functional mode at both corners for the
+first time, hold is met in both modes, and the detailed route took 1 h 04
+min; it fails on setup (-0.949 ns at the slow corner), slew and
+capacitance behind weak drivers on long wires, two antenna nets, the
+router's rule check, and scan_clk's insertion in shift mode (up to
+0.080 ns over). `signoff/pending` lists each with its figure, and the
+record `runs/gate-buffer-run.rst` gives the runs.
+
+Three of these misses come from the ECO of commit e33fa90, which
+extracted the layout in the route's own session: OpenRCX dropped the
+router's patches (the Min_Area shapes), the repair saw its changed nets
+without parasitics, and the extraction used nominal capacitance where the
+sign-off uses 1.12 times it. The ECO of the present commit extracts saved
+databases in a session of their own at the sign-off's scales, gives the
+repair placement estimates for changed nets, and puts a buffer beside each
+driver over a limit that cannot be sized up; on S3's layout, in a scratch
+session, those buffers cleared every pin over a limit and took setup from
+-0.328 to -0.115 ns (nominal rules). The route stage has not been run with
+it.
+
 Placement fences for the units were tried and dropped (P5 to P7), so the
 clock taps follow the placement.
 
-The hand-off views in `views/`, the pin map and the integration notes were
-made from the final layout of S1 and are rebuilt by `make views` and `make
-pin-map` from the next final layout. The three mutants that the sign-off's
-mutation check leaves alive are proved equivalent at the ports by `make
-formal`, which the sign-off itself does not read.
+The hand-off views in `views/` and the pin map are those of S3's final
+layout (`make views`, `make pin-map`). The three mutants that the
+sign-off's mutation check leaves alive are proved equivalent at the ports
+by `make formal`, which the sign-off itself does not read.
 
 What is closed: the RTL passes its twelve testbench runs against the
 reference model, with coverage above 90% of lines and branches and the
