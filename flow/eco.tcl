@@ -132,6 +132,21 @@ proc over_limit_pins {} {
   return [lsort -unique $names]
 }
 
+# The output pins that drive the pins over a limit, each once
+proc over_limit_drivers {} {
+  set drivers [dict create]
+  foreach name [over_limit_pins] {
+    set pin [get_pins $name]
+    if { [get_property $pin direction] ne "output" } {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if { [llength $pin] == 1 } {
+      dict set drivers [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $drivers]
+}
+
 # The next drive strength of a master's family (sg13g2_buf_1 to
 # sg13g2_buf_2), or "" at the largest
 proc next_drive { master } {
@@ -156,14 +171,7 @@ proc size_up_over_limits { rounds } {
   set resized 0
   for { set round 0 } { $round < $rounds } { incr round } {
     set drivers [dict create]
-    foreach name [over_limit_pins] {
-      set pin [get_pins $name]
-      if { [get_property $pin direction] ne "output" } {
-        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      }
-      if { [llength $pin] != 1 } {
-        continue
-      }
+    foreach pin [over_limit_drivers] {
       set inst [get_cells -of_objects $pin]
       dict set drivers [get_full_name $inst] $inst
     }
@@ -195,20 +203,8 @@ proc size_up_over_limits { rounds } {
 # one beside its pin. Clock nets and do-not-touch drivers are left alone.
 proc buffer_weak_drivers { buffer } {
   set added 0
-  set seen [dict create]
-  foreach name [over_limit_pins] {
-    set pin [get_pins $name]
-    if { [get_property $pin direction] ne "output" } {
-      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    }
-    if { [llength $pin] != 1 } {
-      continue
-    }
+  foreach pin [over_limit_drivers] {
     set net [get_nets -of_objects $pin]
-    if { [dict exists $seen [get_full_name $net]] } {
-      continue
-    }
-    dict set seen [get_full_name $net] 1
     set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if { [$db_inst isDoNotTouch] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ||
          ([$db_inst isCore] && [next_drive [[$db_inst getMaster] getName]] ne "") } {
