@@ -275,4 +275,12 @@ estimates under the SPEF, the first inserted buffer stopped it with
 EST-0104 inside the incremental route, so the estimates were taken out
 again (commit c449a33); the second attempt, X2b, got past the buffers
 (20 drivers sized up, 30 buffers) into the setup repair of 1,224 endpoints.
-X2B_RESULT
+The setup repair resized 57 cells and inserted no buffer (RSZ-0075,
+makeBufferedNet failed), ending at -0.247 ns with its changed nets taken
+as ideal; hold +0.051 ns after 1 hold buffer; 96 cells new or resized and
+157 nets to route again. Its detailed route read the reloaded layout
+without DRT-1010, which X1's had stopped on after an extraction in the
+same session, so X1's stop is taken to come from that extraction and not
+from the reload. It started from 34,475 violations (6,481 for D3's ECO in
+the route's session) and was still in its second round, after 35
+minutes, when the session ended; no result of X2 is recorded beyond this.

@@ -60,6 +60,7 @@ C10   Clock tree   6         48,521       +0.393    0.000     +0.140     n/a    
 G11   Global route 6         48,521       -0.216    -1.256    +0.007     0        n/a    877,925
 D3    Detail route 6         48,521       -0.328    n/a       +0.049     0        0      877,925
 S3    Sign-off     6         48,521       -0.949    -323.2    +0.051     0        82,537 877,925
+X2    ECO          6         48,521       -0.247    n/a       +0.051     n/a      n/a    877,925
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
