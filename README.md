@@ -69,12 +69,13 @@ extracted the layout in the route's own session: OpenRCX dropped the
 router's patches (the Min_Area shapes), the repair saw its changed nets
 without parasitics, and the extraction used nominal capacitance where the
 sign-off uses 1.12 times it. The ECO of the present commit extracts saved
-databases in a session of their own at the sign-off's scales, gives the
-repair placement estimates for changed nets, and puts a buffer beside each
-driver over a limit that cannot be sized up; on S3's layout, in a scratch
-session, those buffers cleared every pin over a limit and took setup from
--0.328 to -0.115 ns (nominal rules). The route stage has not been run with
-it.
+databases in a session of their own at the sign-off's scales and puts a
+buffer beside each driver over a limit that cannot be sized up; on S3's
+layout, in a scratch session, those buffers cleared every pin over a limit
+and took setup from -0.328 to -0.115 ns (nominal rules). Its repair still
+takes the nets that it changes as ideal: placement estimates under the
+SPEF stopped the first buffer inside the incremental route with EST-0104
+(X2). The route stage has not been run with this ECO.
 
 Placement fences for the units were tried and dropped (P5 to P7), so the
 clock taps follow the placement.
