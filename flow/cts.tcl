@@ -66,17 +66,19 @@ dict for {domain mux} $root_of {
 # toward where global placement had left the multiplexers. With the
 # multiplexers now beside the pins such repeaters only lengthen the path (a
 # buf_8 at 732, 318 um added 0.5 ns to scan_clk in run C8), so every buffer
-# between the port buffer and the multiplexers is taken out (remove_buffers
-# refuses them, RSZ-0097), its loads joined to its input net, with the
-# do-not-touch mark of the multiplexers lifted.
-set port_buffers {}
+# from the port to the multiplexers is taken out (remove_buffers refuses
+# them, RSZ-0097), its loads joined to its input net, with the do-not-touch
+# mark of the multiplexers lifted. The port buffer goes too: the pin lies
+# beside both multiplexers, and the buffer put scan_clk 0.11 ns behind
+# core_clk in every region (2.780 ns in shift mode on S3's final layout).
+set repeaters {}
+set frontier {}
 foreach iterm [[[[top_block] findBTerm scan_clk] getNet] getITerms] {
-  if { [$iterm isInputSignal] } {
-    lappend port_buffers [$iterm getInst]
+  if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+    lappend repeaters [[$iterm getInst] getName]
+    lappend frontier [$iterm getInst]
   }
 }
-set repeaters {}
-set frontier $port_buffers
 while { [llength $frontier] > 0 } {
   set next {}
   foreach inst $frontier {
@@ -105,7 +107,7 @@ with_kit_cells_free {
     odb::dbNet_destroy $output
   }
 }
-puts "Repeaters taken out of the scan clock: [llength $repeaters]"
+puts "Buffers taken out of the scan clock: [llength $repeaters]"
 
 # ----------------------------------------------------------------------------
 # Taps
