@@ -108,5 +108,8 @@ the gate stage (plan, section 8.5). With a buffer beside each gate (C10),
 the final layout of S3 meets 2.7 ns and 0.6 ns in the functional mode at
 both corners (core_clk 2.080-2.619 ns, skew 0.539 ns, slow), while
 scan_clk in shift mode, about 0.11 ns later than core_clk in every
-region, reaches 2.780 ns in four regions, so T3 stays open for the shift mode. T4 held and
+region through the buffer on its port, reaches 2.780 ns in four regions, so
+T3 stays open for the shift mode. The tree stage now takes that buffer out
+(E16: 0.099 ns less on placement parasitics), not yet measured on a final
+layout. T4 held and
 is not fixed.

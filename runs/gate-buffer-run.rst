@@ -284,3 +284,15 @@ same session, so X1's stop is taken to come from that extraction and not
 from the reload. It started from 34,475 violations (6,481 for D3's ECO in
 the route's session) and was still in its second round, after 35
 minutes, when the session ended; no result of X2 is recorded beyond this.
+
+In shift mode the scan clock reached the root multiplexers through the port
+buffer that placement put on its pin (an sg13g2_buf_8 by then), 0.11 ns
+after ``core_clk`` in every region; the multiplexers stand beside the pin.
+The tree stage now takes that buffer out with the repeaters after it
+(commit 92116ed). E16 ran the committed tree stage on P12 by hand in a
+folder of its own and was copied into the build as the tree stage's result
+(its stamp refreshed): scan_clk 1.872-2.322 ns at the slow corner on
+placement parasitics (C10: 1.971-2.421 ns), skew 0.450 ns, and the
+functional mode, setup (+0.393 ns) and hold (+0.140 ns) as in C10. On S3's
+extraction growth this would put scan_clk near 2.68 ns, an estimate until a
+final layout is measured.

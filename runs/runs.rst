@@ -61,6 +61,7 @@ G11   Global route 6         48,521       -0.216    -1.256    +0.007     0      
 D3    Detail route 6         48,521       -0.328    n/a       +0.049     0        0      877,925
 S3    Sign-off     6         48,521       -0.949    -323.2    +0.051     0        82,537 877,925
 X2    ECO          6         48,521       -0.247    n/a       +0.051     n/a      n/a    877,925
+E16   Clock tree   6         48,521       +0.393    0.000     +0.140     n/a      n/a    877,925
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -111,7 +112,7 @@ layout).
   stage of commit f0c8149 run to a clean detailed route, its extracted
   timing and clock, a first ECO on it, the global route without
   ``repair_design`` and a sign-off of the routed layout
-- ``gate-buffer-run.rst``: C10, G11, D3 and S3, the clock gates' buffers,
+- ``gate-buffer-run.rst``: C10, G11, D3, S3, X2 and E16, the clock gates' buffers,
   the heavier reservations, the antenna repair and ECO in the route's
   session, and the first whole sign-off of a layout that ``make`` built
   from the scripted trunk

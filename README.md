@@ -75,7 +75,10 @@ layout, in a scratch session, those buffers cleared every pin over a limit
 and took setup from -0.328 to -0.115 ns (nominal rules). Its repair still
 takes the nets that it changes as ideal: placement estimates under the
 SPEF stopped the first buffer inside the incremental route with EST-0104
-(X2). The route stage has not been run with this ECO.
+(X2). The route stage has not been run with this ECO. The tree stage
+now takes out the buffer on the scan_clk pin, which put scan_clk 0.11 ns
+behind core_clk in every region (E16: scan_clk 0.099 ns earlier on
+placement parasitics); the build holds E16 as its tree.
 
 Placement fences for the units were tried and dropped (P5 to P7), so the
 clock taps follow the placement.
