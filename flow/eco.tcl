@@ -4,14 +4,20 @@
 # ============================================================================
 
 # Sourced by detail_route.tcl at its end, in the detailed route's own
-# session, on the routed design that it saved as 11_route. On a database
-# read back in a session of its own, the ECO's detailed route stopped on
-# DRT-1010 (non-orthogonal wire) on 43 nets at SRAM pins and ports that it
-# had not changed (run X1); in the route's session the router keeps its
-# own view of the routed nets and routes only the changed ones.
-if { ![info exists ::routed_in_session] } {
-  error "eco.tcl runs inside the detailed route's session (detail_route.tcl)"
+# session, on the routed design that it saved as 11_route (run D3), and
+# again by eco_round.tcl, in a session of its own, on that ECO's result
+# (::eco_input and ::eco_output name the databases read and written). X1's
+# ECO route on a reloaded database stopped on DRT-1010 (non-orthogonal
+# wire) after OpenRCX had run in its session; X2, on a reloaded database
+# with the extraction in a session of its own, read the layout without it.
+if { ![info exists ::routed_in_session] && ![info exists ::eco_input] } {
+  error "eco.tcl is sourced by detail_route.tcl or eco_round.tcl"
 }
+set eco_input  [expr { [info exists ::eco_input]  ? $::eco_input  : "11_route" }]
+set eco_output [expr { [info exists ::eco_output] ? $::eco_output : "12_eco" }]
+
+# Rounds of antenna repair after the ECO's detailed route
+set eco_antenna_rounds 3
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -39,7 +45,7 @@ proc extract_saved { name } {
     read_spef -corner $corner $::pd_dir/${name}_$corner.spef
   }
 }
-extract_saved 11_route
+extract_saved $eco_input
 
 proc timing_summary { title } {
   puts $title
@@ -67,7 +73,7 @@ timing_summary "Timing of the routed layout, before the ECO"
 set before [misses]
 if { [lsort -unique [dict values $before]] eq {0} } {
   puts "Nothing to repair: the routed layout is passed on unchanged"
-  save_stage 12_eco
+  save_stage $eco_output
   exit
 }
 
@@ -251,7 +257,7 @@ foreach inst $changed {
   }
 }
 puts "Nets routed again: $rerouted"
-global_route -end_incremental -congestion_report_file $pd_dir/12_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $pd_dir/${eco_output}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Route the changed nets
@@ -259,17 +265,31 @@ global_route -end_incremental -congestion_report_file $pd_dir/12_eco_congestion.
 
 # A route that stops (DRT-1231 for a pin without access, say) stops the
 # stage: routing every net again took 2 h 57 min in D2
-route_in_detail $pd_dir/12_eco_drc.rpt
+route_in_detail $pd_dir/${eco_output}_drc.rpt
+
+# Rerouted long nets can break the antenna rule again (S3 ended with 2
+# such nets after one round): diodes and a route of their nets, up to
+# eco_antenna_rounds times, before the fill goes back
+for { set round 0 } { $round < $eco_antenna_rounds } { incr round } {
+  set violations [check_antennas]
+  puts "Antenna violations after the ECO's route, round [expr { $round + 1 }]: $violations"
+  if { $violations == 0 } {
+    break
+  }
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
+  connect_supplies
+  route_in_detail $pd_dir/${eco_output}_drc.rpt
+}
 
 # Fill goes back once the changed nets are routed: refilled ahead of the
 # route, every fill cell was new to the router, which then checked the
 # whole die again (16,515 violations at its start, run D1)
 filler_placement $fill_cells
 connect_supplies
-set violations [check_antennas -report_file $pd_dir/12_eco_antenna.rpt]
+set violations [check_antennas -report_file $pd_dir/${eco_output}_antenna.rpt]
 puts "Antenna violations after the ECO: $violations"
 check_placement -verbose
-save_stage 12_eco
+save_stage $eco_output
 
-extract_saved 12_eco
+extract_saved $eco_output
 timing_summary "Timing of the routed layout, after the ECO"
