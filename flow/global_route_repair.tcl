@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] pd_load.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 
 load_stage 10_grt_split
-scale_corner_layer_rc
 set ::clock_tree_built 1
 read_flow_constraints
 

@@ -35,26 +35,3 @@ set eco_hold_margin             0.03
 
 # Drives the loads of a weak driver that cannot be sized up
 set eco_drive_buffer            sg13g2_buf_8
-
-# The sign-off reads the slow corner with 1.12 times the nominal wire
-# capacitance and the fast corner with 0.88 times it. Run S3 ended the global
-# route's repair at -0.216 ns on the platform's layer values and signed off
-# at -0.949 ns, so the repair's estimates scale each corner's layer
-# capacitance alike (resistance unchanged), from the platform's values.
-set corner_cap_scale {slow 1.12 fast 0.88}
-
-proc scale_corner_layer_rc {} {
-  set channel [open $::platform/setRC.tcl]
-  set text [read $channel]
-  close $channel
-  set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text]
-  if { [llength $layers] == 0 } {
-    error "no layer values read from $::platform/setRC.tcl"
-  }
-  dict for {corner scale} $::corner_cap_scale {
-    foreach {line layer res cap} $layers {
-      set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
-    }
-    puts "Layer capacitance of corner $corner times $scale for [expr {[llength $layers] / 4}] layers"
-  }
-}
