@@ -58,19 +58,54 @@ module irc_reciprocal #(
     end
   end
 
+  // The upper two bits of a stage come from one radix-4 step, whose three
+  // trial differences are formed side by side, so a stage holds two
+  // subtractions in series. 4r - 3d is one carry-save level over 4r + 2, ~d
+  // and ~2d ahead of its adder.
   always_comb begin
     for (int k = 0; k < STAGES; k++) begin
+      logic [14:0] scaled;
+      logic [14:0] single;
+      logic [14:0] double;
+      logic [14:0] triple_sum;
+      logic [14:0] triple_carry;
+      logic [14:0] less_one;
+      logic [14:0] less_two;
+      logic [14:0] less_three;
       logic [11:0] remainder;
       logic [12:0] trial;
-      remainder = from_remainder[k];
-      for (int step = 2; step >= 0; step--) begin
-        trial                  = {remainder, 1'b0};
-        quotient_bits[k][step] = (trial >= {1'b0, from_divisor[k]});
-        if (quotient_bits[k][step]) begin
-          remainder = 12'(trial - {1'b0, from_divisor[k]});
-        end else begin
-          remainder = trial[11:0];
-        end
+
+      // Radix-4 step, bits 2 and 1
+      scaled       = {1'b0, from_remainder[k], 2'b00};
+      single       = 15'(from_divisor[k]);
+      double       = 15'({from_divisor[k], 1'b0});
+      triple_sum   = (scaled | 15'd2) ^ ~single ^ ~double;
+      triple_carry = ((scaled | 15'd2) & ~single | (scaled | 15'd2) & ~double | ~single & ~double) << 1;
+      less_one     = scaled - single;
+      less_two     = scaled - double;
+      less_three   = triple_sum + triple_carry;
+
+      if (!less_three[14]) begin
+        quotient_bits[k][2:1] = 2'd3;
+        remainder             = less_three[11:0];
+      end else if (!less_two[14]) begin
+        quotient_bits[k][2:1] = 2'd2;
+        remainder             = less_two[11:0];
+      end else if (!less_one[14]) begin
+        quotient_bits[k][2:1] = 2'd1;
+        remainder             = less_one[11:0];
+      end else begin
+        quotient_bits[k][2:1] = 2'd0;
+        remainder             = scaled[11:0];
+      end
+
+      // Radix-2 step, bit 0
+      trial               = {remainder, 1'b0};
+      quotient_bits[k][0] = (trial >= {1'b0, from_divisor[k]});
+      if (quotient_bits[k][0]) begin
+        remainder = 12'(trial - {1'b0, from_divisor[k]});
+      end else begin
+        remainder = trial[11:0];
       end
       next_remainder[k] = remainder;
     end
