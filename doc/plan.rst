@@ -160,10 +160,11 @@ Cycle  Unit        Stage
 10     corr, bank  Live realignment; bank window cells and return flags
 11     corr        Transport from the bank slices to the centre
 12     corr        Count of banks without a return, gating decision
-13     integ       Products of weights and amplitudes, reduced to three
+13     integ       Products of weights and amplitudes, reduced to four
                    carry-save rows
-14     integ       Sum ``S``
-15     integ       Product ``S`` * ``R``, reduced to three carry-save rows
+14     integ       Sum ``S`` in two carry-save rows, ``R`` taken from its place
+15     integ       Product ``S`` * ``R``, one row for each bit pair of ``S``,
+                   reduced to three carry-save rows
 16     integ       Last carry-save level, carry out of the low 20 bits
 17     integ       Addition of the upper 16 bits, normalised value
 18     vout        Transport east, output buffer write
@@ -180,15 +181,18 @@ later.
 The sequencer takes a header in cycle 3. At that edge it updates the ages and
 loads the committed set. The weights, the weight sum and the reciprocal follow
 in a pipeline that completes ``R`` 10 cycles later. The reciprocal is a
-restoring division with three quotient bits in each of eight stages. At full
-rate data beat 0 of the same sweep reads ``R`` at least two cycles after it is
-complete.
+restoring division with three quotient bits in each of eight stages, the
+upper two from one radix-4 step. At full rate data beat 0 of the same sweep
+reads ``R`` at least one cycle after it is complete. The weights are read
+from their place while the sweep's header is in cycle 13 and held in a
+register for the data beats that follow.
 
 Settings of up to four sweeps are held at once in settings places. A place
-stays in use until the header of the following sweep has passed the last stage
-that reads settings. ``vi_ready`` is held low whenever a further header could
-find no free place, counting the headers in the port and holding registers and
-one possible acceptance in each of the current and the next cycle. At full
+stays in use until the header of the following sweep has passed cycle 15, one
+stage after the last read of settings. ``vi_ready`` is held low whenever a
+further header could find no free place, counting the headers in the port and
+holding registers and one possible acceptance in each of the current and the
+next cycle. At full
 rate two places are in use, so this happens only with sweeps shorter than the
 pipeline.
 

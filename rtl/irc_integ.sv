@@ -50,7 +50,9 @@ module irc_integ #(
   localparam int MAX_LEVELS   = 12;
 
   // S is below 4095 * 2805 < 2^24 and S * R below 4095 * 2^24 < 2^36, so
-  // both sums are formed modulo those powers of two without error.
+  // both sums are formed modulo those powers of two without error. Every row
+  // is a share of its sum and never negative, so no row reaches 2^24 and the
+  // two rows of S add up to S itself, without a carry out of bit 23.
   localparam logic [35:0] SUM_MASK   = 36'h0_00FF_FFFF;
   localparam logic [35:0] SCALE_MASK = 36'hF_FFFF_FFFF;
 
@@ -125,7 +127,7 @@ module irc_integ #(
   endfunction
 
   // Rows kept at each register, chosen to balance the four stages
-  localparam int PRODUCT_LEVELS = levels_to(PRODUCT_ROWS, 3);
+  localparam int PRODUCT_LEVELS = levels_to(PRODUCT_ROWS, 4);
   localparam int PRODUCT_KEPT   = rows_after(PRODUCT_ROWS, PRODUCT_LEVELS);
   localparam int SUM_LEVELS     = levels_to(PRODUCT_KEPT, 2);
   localparam int SCALE_LEVELS   = levels_to(SCALE_ROWS, 3);
@@ -144,6 +146,9 @@ module irc_integ #(
   logic                              weights_busy;
   logic                              reciprocal_busy;
 
+  // Weights of the place at in_slot
+  logic [TERMS-1:0][7:0]             slot_weights;
+
   // Stage 1, partial products in carry-save form
   logic                              product_valid;
   logic                              product_header;
@@ -152,13 +157,13 @@ module irc_integ #(
   logic [1:0]                        product_flag;
   logic [1:0][PRODUCT_KEPT-1:0][23:0] product_rows;
 
-  // Stage 2, weighted sum S
+  // Stage 2, weighted sum S in two rows, and R of its place
   logic                              sum_stage_valid;
   logic                              sum_stage_header;
   logic [22:0]                       sum_stage_header_data;
-  logic [1:0]                        sum_stage_slot;
   logic [1:0]                        sum_stage_flag;
-  logic [1:0][23:0]                  weighted_sum;
+  logic [1:0][1:0][23:0]             weighted_sum;
+  logic [24:0]                       sum_stage_reciprocal;
 
   // Stage 3, S * R in carry-save form
   logic                              scale_valid;
@@ -222,6 +227,18 @@ module irc_integ #(
   // Stage 1, products
   // --------------------------------------------------------------------------
 
+  // The weights follow in_slot one cycle late, which keeps the slot
+  // multiplexer out of the products. The slot changes only with a header
+  // beat, whose products are never output, so every data beat meets the
+  // weights of its own place.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_weights <= '0;
+    end else begin
+      slot_weights <= place_weights[in_slot];
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       row_set_t rows;
@@ -236,7 +253,7 @@ module irc_integ #(
         end else begin
           amplitude = in_bank[24*(t-1) + 12*lane +: 12];
         end
-        weight = place_weights[in_slot][t];
+        weight = slot_weights[t];
         for (int j = 0; j < 8; j++) begin
           if (weight[j]) begin
             rows[8*t+j] = 36'(amplitude) << j;
@@ -286,23 +303,27 @@ module irc_integ #(
     end
   end
 
+  // R is taken from its place on the edge into this stage, which keeps the
+  // place multiplexer out of stage 3. At full rate R is complete one cycle
+  // before data beat 0 of its sweep is read here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_stage_valid       <= 1'b0;
       sum_stage_header      <= 1'b0;
       sum_stage_header_data <= '0;
-      sum_stage_slot        <= '0;
       sum_stage_flag        <= '0;
       weighted_sum          <= '0;
+      sum_stage_reciprocal  <= '0;
     end else begin
       sum_stage_valid       <= product_valid;
       sum_stage_header      <= product_header;
       sum_stage_header_data <= product_header_data;
-      sum_stage_slot        <= product_slot;
       sum_stage_flag        <= product_flag;
       for (int lane = 0; lane < 2; lane++) begin
-        weighted_sum[lane] <= 24'(sum_next[lane][0] + sum_next[lane][1]);
+        weighted_sum[lane][0] <= sum_next[lane][0][23:0];
+        weighted_sum[lane][1] <= sum_next[lane][1][23:0];
       end
+      sum_stage_reciprocal  <= place_reciprocal[product_slot];
     end
   end
 
@@ -310,19 +331,22 @@ module irc_integ #(
   // Stage 3, scaling by the reciprocal
   // --------------------------------------------------------------------------
 
-  // The last read of the settings places, so a header leaving this stage
-  // frees the place of the sweep before it
+  // S stays in two rows A and B. Bit j of both gives the digit A[j] + B[j]
+  // of 0, 1 or 2, so row j is 0, R << j or R << (j + 1), and S * R needs no
+  // more rows than a binary S would.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      row_set_t    rows;
-      logic [24:0] reciprocal;
-      reciprocal = place_reciprocal[sum_stage_slot];
+      row_set_t rows;
       for (int i = 0; i < MAX_ROWS; i++) begin
         rows[i] = '0;
       end
       for (int j = 0; j < SCALE_ROWS; j++) begin
-        if (weighted_sum[lane][j]) begin
-          rows[j] = 36'(reciprocal) << j;
+        logic [1:0] digit;
+        digit = {1'b0, weighted_sum[lane][0][j]} + {1'b0, weighted_sum[lane][1][j]};
+        if (digit[1]) begin
+          rows[j] = 36'(sum_stage_reciprocal) << (j + 1);
+        end else if (digit[0]) begin
+          rows[j] = 36'(sum_stage_reciprocal) << j;
         end
       end
       scale_next[lane] = reduce(rows, SCALE_ROWS, SCALE_LEVELS, SCALE_MASK);
@@ -349,6 +373,8 @@ module irc_integ #(
     end
   end
 
+  // A header leaving stage 3 frees the place of the sweep before it, one
+  // cycle after that place was last read
   assign header_done = scale_header;
 
   // --------------------------------------------------------------------------
