@@ -7,7 +7,11 @@ B1: Testbench, Coverage and Mutants
 
 The testbench was run on the RTL at ``NUM_BANKS`` = 6. Every run is compared
 beat by beat with the reference model, and the registers are read back
-against it. The sign-off allows twelve runs, so the new run ``test=meets``
+against it. In ``make bench`` two assertions bound into ``irc_integ`` also
+check at each data beat that the slot and weights of its settings place are
+unchanged at stage 1 (``weights_settled``), as is its reciprocal at the
+stage 2 read (``reciprocal_settled``).
+The sign-off allows twelve runs, so the new run ``test=meets``
 took the place of the second random run, and ``test=random`` now makes two
 passes, the first from seed 1 as before and the second from seed 2, with no
 reset between them. The runs are listed in the following table, with the

@@ -16,8 +16,12 @@ design_list    = $(shell python3 -c "import json; print(' '.join(json.load(open(
 RTL_FILES     := $(call design_list,['files'])
 BENCH_FILES   := $(call design_list,['bench']['files'])
 
+# Assertions bound inside irc_integ. Sign-off also runs its bench on netlists
+# and allows it no reference inside the design, so design.json omits them.
+BENCH_CHECKS  := tb/irc_tb_integ_checks.sv
+
 # -----------------------------------------------------------------------------
-# bench: every run of design.json, built and judged as sign-off does
+# bench: every run of design.json, judged as sign-off does, with assertions
 # -----------------------------------------------------------------------------
 
 BENCH_DIR     := build/tb/bench
@@ -29,10 +33,10 @@ BENCH_FLAGS   := --cc --main --exe --timing --timescale 1ns/1ps --prefix Vbench 
 
 .PHONY: bench xcheck xcheck-fault
 
-$(BENCH_DIR)/obj/bench: $(RTL_FILES) $(BENCH_FILES) tb/irc_tb_cells.sv design.json
+$(BENCH_DIR)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) tb/irc_tb_cells.sv design.json
 	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
 	verilator $(BENCH_FLAGS) --top-module irc_tb --Mdir $(BENCH_DIR)/obj \
-	  tb/irc_tb_cells.sv $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  tb/irc_tb_cells.sv $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1)
 	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(BENCH_DIR)/compile.log 2>&1 \
 	  || (grep -m 20 'error' $(BENCH_DIR)/compile.log; exit 1)

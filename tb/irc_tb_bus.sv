@@ -56,4 +56,10 @@ interface irc_tb_bus;
   event        clocks_stopped;
   event        scan_stepped;
 
+  // Counts of the integrator checks, which only the bench target of bench.mk
+  // builds into the design
+  bit          integ_checks_bound       = 1'b0;
+  longint      weight_beats_checked     = 0;
+  longint      reciprocal_beats_checked = 0;
+
 endinterface

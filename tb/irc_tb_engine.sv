@@ -1624,6 +1624,10 @@ package irc_tb_engine_pkg;
       $display("irc_tb: %0d beats accepted, %0d output beats compared, %0d core edges", accepted_beats, compared_beats,
                cycle);
       $display("irc_tb: %0d cycles with a beat refused, longest output stall %0d cycles", refused_cycles, longest_stall);
+      if (bus.integ_checks_bound) begin
+        $display("irc_tb: %0d data beats checked at the integrator's weights, %0d at its reciprocal",
+                 bus.weight_beats_checked, bus.reciprocal_beats_checked);
+      end
       if (error_count > 0) begin
         $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
       end else begin
