@@ -362,7 +362,7 @@ image-final: final
 # ============================================================================
 
 # The project's own checks, beside the signoff command
-OWN_CHECKS := check clock clock-final top-metal top-metal-fault scan-shift scan-shift-fault xcheck xcheck-fault \
+OWN_CHECKS := bench check clock clock-final top-metal top-metal-fault scan-shift scan-shift-fault xcheck xcheck-fault \
               views-check views-fault formal formal-fault
 
 .PHONY: signoff
@@ -384,6 +384,7 @@ CI_SIGNOFF := lock,design,bench,coverage,mutants
 .PHONY: ci
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
+	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory place early check IRC_QUICK=1
 
 # ============================================================================
