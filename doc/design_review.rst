@@ -113,3 +113,38 @@ T3 stays open for the shift mode. The tree stage now takes that buffer out
 (E16: 0.099 ns less on placement parasitics), not yet measured on a final
 layout. T4 held and
 is not fixed.
+4 Integrator stages after freeze
+================================
+
+The final layout of S3 put the integrator's weighted sum (stage 2, one
+carry-save level and a 24-bit addition) at -0.267 ns on nominal
+extraction, while stage 3 had +1.105 ns and stage 4 +6.867 ns to spare,
+and the global route's repair of G12 stuck at -0.545 ns on that stage. The
+stages were therefore rebalanced at the same 19-cycle latency (plan,
+section 4). ``S`` stays in two carry-save rows, ``S`` * ``R`` takes one
+row for each bit pair of those rows, the weights and ``R`` are read from
+their place one stage earlier, and each reciprocal stage forms its upper
+two quotient bits in one radix-4 step. The change relies on the two cases
+in the following table, each held by an assertion that ``make bench``
+binds into the integrator.
+
+==== ======== ============================================ ============================================ ====================================
+ID   Severity Case                                         Check                                        Covered by
+==== ======== ============================================ ============================================ ====================================
+I1   High     The weights are registered one cycle after   ``in_slot`` changes only on a header beat,   ``weights_settled`` in every run of
+              ``in_slot``, so a slot change on a data beat and the weights of a place do not change    ``make bench``; fails on a copy whose
+              would weight that beat with another place    from its sweep's header to the next header   slot changes on data beat 0
+I2   High     ``R`` is read one stage earlier, so a        No reciprocal stage writes a place from the  ``reciprocal_settled`` in every run
+              reciprocal completed late would scale the    cycle after its header reaches the read      of ``make bench``; fails on a copy
+              first beats with a partial value             until the next header does                   whose last stage writes two cycles
+                                                                                                        late
+==== ======== ============================================ ============================================ ====================================
+
+The rebalanced RTL gave the same outputs as the RTL before it in every
+cycle of a side-by-side simulation of about 2.9 million cycles over ten
+seeds with core resets, and the new reciprocal gives exactly 2^24/d for
+all 4,096 divisors. On the synthesized netlist (slow corner, ideal clocks
+and wires) the latest arrival at the weighted sum fell from 7.989 to 1.368
+ns, at the products from 6.774 to 5.574 ns and at the reciprocal's
+remainders from 8.895 to 7.069 ns, for 1,219 more logic cells. No layout
+of it has been made yet.

@@ -93,9 +93,14 @@ reference model, with coverage above 90% of lines and branches and the
 mutant bars met (`signoff run signoff/irc.toml --only
 lock,design,bench,coverage,mutants`).
 
-The RTL was frozen at commit 74bc59f, the last commit that changes `rtl/`.
-After freeze an RTL change needs a reason from a report, a review or a
-failing test. At freeze the synthesised
+The RTL was frozen at commit 74bc59f. After freeze an RTL change needs a
+reason from a report, a review or a failing test. One such change has been
+made: the integrator's stages were rebalanced at the same 19-cycle latency
+(merge commit dadb409), because the final layout of S3 left the weighted
+sum at -0.267 ns on nominal extraction while the two stages after it had
+1.1 and 6.9 ns to spare, and the global route's repair of G12 could not
+mend it (design review, section 4). No layout of the rebalanced RTL has
+been made yet. At freeze the synthesised
 netlist has 877,925 um2 of standard cells (48,521 logic cells, synthesis
 buffers removed) and 900,614 um2 of macros. At 53% utilisation with a die
 1.4 times as wide as it is tall this gives a core of 2170.56 x 1542.24 um
