@@ -52,10 +52,15 @@ foreach inst [[top_block] getInsts] {
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is sized for the target utilisation, then its height is rounded to
-# whole rows and its width to whole sites. The core's corner must lie on the
-# site grid counted from the die's origin, so the margins are rounded up to
-# it. The die keeps its aspect, and its east margin takes the rounding.
+# The outline was fixed at RTL freeze (commit 74bc59f), when a core sized
+# for the target utilisation gave this die, and the integrator's rebalance
+# after freeze kept it. The core's height is whole rows and its width whole
+# sites, with its corner on the site grid counted from the die's origin, so
+# the margins are rounded up to that grid and the east margin takes the
+# rest of the width.
+set die_width  2190.89
+set die_height 1564.92
+
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if { $site ne "NULL" } {
@@ -69,14 +74,9 @@ proc snap { value grid } {
   return [expr { round(round($value / $grid) * $grid * 1000.0) / 1000.0 }]
 }
 
-set core_target [expr { ($cell_area + $macro_area) / $utilisation }]
 set margin_y    [expr { ceil($core_margin / $row_height) * $row_height }]
 set margin_x    [expr { ceil($core_margin / $site_width) * $site_width }]
-set b           [expr { 2.0 * $margin_y * $die_aspect - 2.0 * $margin_x }]
-set core_height [expr { (-$b + sqrt($b * $b + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect) }]
-set core_height [snap $core_height $row_height]
-set die_height  [expr { $core_height + 2.0 * $margin_y }]
-set die_width   [expr { round($die_aspect * $die_height * 100.0) / 100.0 }]
+set core_height [snap [expr { $die_height - 2.0 * $margin_y }] $row_height]
 set core_width  [expr { floor(($die_width - 2.0 * $margin_x) / $site_width) * $site_width }]
 set core_width  [snap $core_width $site_width]
 
