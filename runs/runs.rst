@@ -62,6 +62,10 @@ D3    Detail route 6         48,521       -0.328    n/a       +0.049     0      
 S3    Sign-off     6         48,521       -0.949    -323.2    +0.051     0        82,537 877,925
 X2    ECO          6         48,521       -0.247    n/a       +0.051     n/a      n/a    877,925
 E16   Clock tree   6         48,521       +0.393    0.000     +0.140     n/a      n/a    877,925
+G12   Global route 6         48,521       -0.545    n/a       n/a        0        n/a    877,925
+G13   Global route 6         48,521       -0.216    -1.256    +0.007     0        n/a    877,925
+X3    ECO          6         48,521       -0.247    n/a       +0.051     n/a      n/a    877,925
+D4    Detail route 6         48,521       -1.125    n/a       -0.039     0        0      877,925
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -81,7 +85,11 @@ after its repair; X1 was stopped in its detailed route. E14 gives the
 timing after its repair (it stopped on EST-0005 afterwards; E14b, its
 second session again with the congestion fix, stopped with 3 congested
 places after a full route of the repaired design). S2 is the
-sign-off of D2 taken to a final layout by hand, without the ECO.
+sign-off of D2 taken to a final layout by hand, without the ECO. G12
+gives its repair's timing at 1.12 times the capacitance (it stopped on
+GRT-0229 after the repair), X3 the ECO's estimate on D3's reloaded route
+(stopped in its detailed route), and D4 the extracted timing of the
+routed layout before its ECO, at 1.12 and 0.88 times the capacitance.
 The hold column of S1 is the worst of every mode and corner. The cell area
 column gives the synthesised area; repair and the tree add to it
 (2,182,303 um2 of cells and macros after C1, 2,208,802 um2 in the final
@@ -116,5 +124,8 @@ layout).
   the heavier reservations, the antenna repair and ECO in the route's
   session, and the first whole sign-off of a layout that ``make`` built
   from the scripted trunk
+- ``integrator-run.rst``: G12, G13, D4 and X3, the route stage made again
+  with the ECO that extracts in a session of its own, and the rebalance of
+  the integrator's stages
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

@@ -68,17 +68,19 @@ Three of these misses come from the ECO of commit e33fa90, which
 extracted the layout in the route's own session: OpenRCX dropped the
 router's patches (the Min_Area shapes), the repair saw its changed nets
 without parasitics, and the extraction used nominal capacitance where the
-sign-off uses 1.12 times it. The ECO of the present commit extracts saved
-databases in a session of their own at the sign-off's scales and puts a
-buffer beside each driver over a limit that cannot be sized up; on S3's
-layout, in a scratch session, those buffers cleared every pin over a limit
-and took setup from -0.328 to -0.115 ns (nominal rules). Its repair still
-takes the nets that it changes as ideal: placement estimates under the
-SPEF stopped the first buffer inside the incremental route with EST-0104
-(X2). The route stage has not been run with this ECO. The tree stage
-now takes out the buffer on the scan_clk pin, which put scan_clk 0.11 ns
-behind core_clk in every region (E16: scan_clk 0.099 ns earlier on
-placement parasitics); the build holds E16 as its tree.
+sign-off uses 1.12 times it. The present ECO extracts saved databases
+in a session of their own at the sign-off's scales, puts a buffer beside
+each driver over a limit that cannot be sized up, and repairs antennas
+after its own route. The route stage was made again with it on the tree of
+E16 (G13, D4; record `runs/integrator-run.rst`): the detailed route and
+its antenna repair left no violation and no antenna net, and before the
+ECO the routed layout read -1.125 ns setup, 85 slew and 14 capacitance
+pins at the sign-off's capacitance. ECO_RESULT_PLACEHOLDER
+
+The worst setup paths that repair cannot reach are in the integrator's
+weighted sum and reciprocal. Their stages were rebalanced in the RTL at
+the same latency (see below); no layout of that RTL has been made, so the
+next `make` rebuilds every stage from synthesis.
 
 Placement fences for the units were tried and dropped (P5 to P7), so the
 clock taps follow the placement.
