@@ -164,7 +164,21 @@ registers), resized 61 cells for setup and added one hold buffer. Its
 repair read -0.098 ns on u_integ.weighted_sum[41] and +0.058 ns hold, with
 its changed nets taken as ideal. 95 cells were new or resized and 159 nets
 were routed again, and the detailed route of those nets started from
-14,089 violations.
+14,089 violations. It fell to 92 after 8 rounds and to 7 after 16, at
+about five to seven minutes a round, and was stopped in its 17th round
+when the session had to end, 1 h 40 min after it began. So the ECO's
+antenna rounds, its saved 12_eco and the timing after it were not
+reached, and no final layout, views or sign-off run were made from D4.
+
+8 What failed or was not checked
+================================
+
+G12 stopped on GRT-0229. D4's ECO route was stopped unfinished, so the
+classes that S3 failed (setup, slew, capacitance, antennas, the router's
+rules and the kit's DRC) were not judged again, and S3 stays the last
+whole sign-off. The rebalanced integrator has been synthesized,
+simulated and placed only in CI (without timing repair); its timing after
+placement, tree and route is not known.
 
 7 ECO on a reloaded route (X3)
 ==============================

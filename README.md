@@ -75,7 +75,9 @@ after its own route. The route stage was made again with it on the tree of
 E16 (G13, D4; record `runs/integrator-run.rst`): the detailed route and
 its antenna repair left no violation and no antenna net, and before the
 ECO the routed layout read -1.125 ns setup, 85 slew and 14 capacitance
-pins at the sign-off's capacitance. The ECO's own detailed route was still running when this was written, so no final layout of D4 has been judged.
+pins at the sign-off's capacitance. The ECO's route of its changed nets
+fell from 14,089 violations to 7 in 16 rounds and was stopped unfinished
+when the session ended, so no final layout of D4 has been judged.
 
 The worst setup paths that repair cannot reach are in the integrator's
 weighted sum and reciprocal. Their stages were rebalanced in the RTL at
