@@ -148,3 +148,33 @@ and wires) the latest arrival at the weighted sum fell from 7.989 to 1.368
 ns, at the products from 6.774 to 5.574 ns and at the reciprocal's
 remainders from 8.895 to 7.069 ns, for 1,219 more logic cells. No layout
 of it has been made yet.
+
+5 Bank copies of the broadcast registers
+========================================
+
+D4's routed layout, read with extracted parasitics at the slow corner,
+failed setup at 1,461 endpoints, and 1,399 of them started at three
+registers of the correlator that every bank slice reads: the writer's word
+address (865), ``emit_valid`` (340) and ``emit_header`` (194). One copy of
+each drove six slices up to 1.5 mm away through trees of up to eleven
+buffers, and the worst of these paths, ``emit_header`` into bank 5, missed
+by 1.125 ns. This is the path of S1's worst endpoint, a control register
+fanning out across the die. The RTL now gives each bank slice its own copy
+of the three registers, 55 flip-flops more, each kept through synthesis,
+which otherwise merges registers with the same inputs into one. The change
+relies on the case in the following table, held by an assertion that
+``make bench`` binds into the correlator.
+
+==== ======== ============================================ ============================================ ====================================
+ID   Severity Case                                         Check                                        Covered by
+==== ======== ============================================ ============================================ ====================================
+B1   High     A bank's copy that differs from the register ``emit_valid``, ``emit_header`` and the word ``copies_equal`` in every run of
+              that it copies would start, end or write a   address of every bank equal the look-ahead's ``make bench``; fails on a copy whose
+              sweep in that bank alone                     and bank 0's in every cycle                  bank 3 header copy loads every cycle
+==== ======== ============================================ ============================================ ====================================
+
+The faulted copy failed the assertion in seven of the twelve runs, while
+none of those runs failed on the ports: its header copy differs only in
+cycles without a beat, where the bank does not read it. The 55 flip-flops
+join the scan chains, which ``make scan-shift`` checks on the final
+netlist.

@@ -116,8 +116,8 @@ module irc #(
   // Correlator and bank slices
   logic                             emit_next;
   logic                             emit_header_next;
-  logic                             emit_valid;
-  logic                             emit_header;
+  logic [NUM_BANKS-1:0]             bank_emit_valid;
+  logic [NUM_BANKS-1:0]             bank_emit_header;
   logic [NUM_BANKS-1:0][2:0]        emit_bank_offset;
   logic [NUM_BANKS-1:0]             emit_bank_counted;
   logic [NUM_BANKS-1:0][23:0]       bank_amp;
@@ -127,7 +127,7 @@ module irc #(
   logic [NUM_BANKS-1:0]             write_next;
   logic                             write_valid;
   logic [NUM_BANKS-1:0]             write_select;
-  logic [8:0]                       write_address;
+  logic [NUM_BANKS-1:0][8:0]        write_address;
   logic [63:0]                      write_data;
 
   // Integrator
@@ -309,8 +309,8 @@ module irc #(
     .slot_counted          (slot_counted),
     .emit_next             (emit_next),
     .emit_header_next      (emit_header_next),
-    .emit_valid            (emit_valid),
-    .emit_header           (emit_header),
+    .bank_emit_valid       (bank_emit_valid),
+    .bank_emit_header      (bank_emit_header),
     .emit_bank_offset      (emit_bank_offset),
     .emit_bank_counted     (emit_bank_counted),
     .bank_amp              (bank_amp),
@@ -351,13 +351,13 @@ module irc #(
       .active_next      (bank_active_next[b]),
       .emit_next        (emit_next),
       .emit_header_next (emit_header_next),
-      .emit_valid       (emit_valid),
-      .emit_header      (emit_header),
+      .emit_valid       (bank_emit_valid[b]),
+      .emit_header      (bank_emit_header[b]),
       .emit_offset      (emit_bank_offset[b]),
       .emit_counted     (emit_bank_counted[b]),
       .write_next       (write_next[b]),
       .write_valid      (write_valid & write_select[b]),
-      .write_address    (write_address),
+      .write_address    (write_address[b]),
       .write_data       (write_data),
       .amp              (bank_amp[b]),
       .return_flag      (bank_return[b])

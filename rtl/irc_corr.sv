@@ -27,8 +27,8 @@ module irc_corr #(
 
   output logic                                emit_next,
   output logic                                emit_header_next,
-  output logic                                emit_valid,
-  output logic                                emit_header,
+  output logic [NUM_BANKS-1:0]                bank_emit_valid,
+  output logic [NUM_BANKS-1:0]                bank_emit_header,
   output logic [NUM_BANKS-1:0][2:0]           emit_bank_offset,
   output logic [NUM_BANKS-1:0]                emit_bank_counted,
 
@@ -38,7 +38,7 @@ module irc_corr #(
   output logic [NUM_BANKS-1:0]                write_next,
   output logic                                write_valid,
   output logic [NUM_BANKS-1:0]                write_select,
-  output logic [8:0]                          write_address,
+  output logic [NUM_BANKS-1:0][8:0]           write_address,
   output logic [63:0]                         write_data,
 
   output logic                                in_valid,
@@ -106,8 +106,8 @@ module irc_corr #(
     .busy              (lookahead_busy),
     .emit_next         (emit_next),
     .emit_header_next  (emit_header_next),
-    .emit_valid        (emit_valid),
-    .emit_header       (emit_header),
+    .bank_emit_valid   (bank_emit_valid),
+    .bank_emit_header  (bank_emit_header),
     .emit_bank_offset  (emit_bank_offset),
     .emit_bank_counted (emit_bank_counted),
     .align_valid       (align_valid),

@@ -23,8 +23,8 @@ module irc_lookahead #(
 
   output logic                                emit_next,
   output logic                                emit_header_next,
-  output logic                                emit_valid,
-  output logic                                emit_header,
+  output logic [NUM_BANKS-1:0]                bank_emit_valid,
+  output logic [NUM_BANKS-1:0]                bank_emit_header,
   output logic [NUM_BANKS-1:0][2:0]           emit_bank_offset,
   output logic [NUM_BANKS-1:0]                emit_bank_counted,
 
@@ -53,6 +53,8 @@ module irc_lookahead #(
   logic [4:1][1:0]   next_slot;
 
   // Output position
+  logic              emit_valid;
+  logic              emit_header;
   logic              emit_load;
   logic [23:0]       emit_data;
   logic [1:0]        emit_slot;
@@ -161,6 +163,27 @@ module irc_lookahead #(
       if (emit_load && position_header[1]) begin
         emit_bank_offset  <= slot_bank_offset[position_slot[1]];
         emit_bank_counted <= slot_counted[position_slot[1]];
+      end
+    end
+  end
+
+  // Each bank slice reads its own copy of emit_valid and emit_header, which
+  // the placer puts beside the slice. One pair of registers served all six
+  // slices across the die, through a tree of up to eleven buffers: -1.125 ns
+  // at the slow corner on the extracted layout of run D4 (runs, integrator
+  // run, section 9). The copies are kept, since synthesis would merge
+  // registers with the same inputs back into one.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_emit
+    (* keep *)
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_emit_valid[b]  <= 1'b0;
+        bank_emit_header[b] <= 1'b0;
+      end else begin
+        bank_emit_valid[b] <= emit_load;
+        if (emit_load) begin
+          bank_emit_header[b] <= position_header[1];
+        end
       end
     end
   end

@@ -22,7 +22,7 @@ module irc_writer #(
   output logic [NUM_BANKS-1:0]                write_next,
   output logic                                write_valid,
   output logic [NUM_BANKS-1:0]                write_select,
-  output logic [8:0]                          write_address,
+  output logic [NUM_BANKS-1:0][8:0]           write_address,
   output logic [63:0]                         write_data
 );
 
@@ -76,7 +76,6 @@ module irc_writer #(
       half_word     <= 32'd0;
       write_valid   <= 1'b0;
       write_select  <= '0;
-      write_address <= 9'd0;
       write_data    <= 64'd0;
     end else begin
       write_valid <= beat_data & beat_index[0];
@@ -92,11 +91,27 @@ module irc_writer #(
         half_word <= stored_cell;
       end
       if (beat_data && beat_index[0]) begin
-        write_address <= beat_index[9:1];
         write_data    <= {stored_cell, half_word};
         for (int b = 0; b < NUM_BANKS; b++) begin
           write_select[b] <= (bank == 4'(b));
         end
+      end
+    end
+  end
+
+  // Each bank slice reads its own copy of the word address, which the
+  // placer puts beside the slice. One register served all six slices across
+  // the die and set 865 of the 1,461 failing setup endpoints at the slow
+  // corner on the extracted layout of run D4 (runs, integrator run, section
+  // 9). The copies are kept, since synthesis would merge registers with the
+  // same inputs back into one.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_address
+    (* keep *)
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_address[b] <= 9'd0;
+      end else if (beat_data && beat_index[0]) begin
+        write_address[b] <= beat_index[9:1];
       end
     end
   end

@@ -1,15 +1,16 @@
-=====================================================
-G12 to S4: Route Stage Again and the Integrator's Stages
-=====================================================
+=========================================================
+G12 to X3: Route Stage Again and the Integrator's Stages
+=========================================================
 
 1 Scope
 =======
 
 This record covers the route stage made again by ``make`` on the tree of
 E16 with the ECO of commit 940f36f (eight threads, detailed route and ECO
-on fourteen), the sign-off of its final layout (S4), a global route that
-repaired at the sign-off's capacitance (G12, failed), and the rebalance of
-the integrator's stages that S3 and G12 called for. The changes, each with
+on fourteen) up to its ECO, which was stopped unfinished (D4, no sign-off
+was reached), a global route that repaired at the sign-off's capacitance
+(G12, failed), the rebalance of the integrator's stages that S3 and G12
+called for, and D4's failing paths by startpoint (section 9). The changes, each with
 the run that called for it, are given in the following table.
 
 =============================== ==============================================
@@ -50,7 +51,7 @@ with the reciprocal's remainder (-0.626 ns) in between.
 The incremental route then stopped on GRT-0229 with a usage of 65535, an
 underflowed count, after 50 minutes. The scaling was taken out again. The
 cause of the stuck repair is the integrator's logic, not the wires
-(section 6).
+(section 4).
 
 3 Global route (G13)
 ====================
@@ -65,7 +66,7 @@ no overflow. After the stage setup was -0.216 ns (TNS -1.256 ns, the
 integrator's weighted sum) and hold +0.007 ns, with 11 slew and 3
 capacitance pins over. The two sessions took 51 minutes.
 
-6 Integrator stages (RTL after freeze)
+4 Integrator stages (RTL after freeze)
 ======================================
 
 The worst setup slack at the data pins of each integrator stage on S3's
@@ -116,7 +117,7 @@ d87812c), so the floorplan script now keeps the outline fixed at freeze,
 2190.89 x 1564.92 um, at a utilisation of 0.5361. No layout of the
 rebalanced RTL has been made.
 
-4 Detailed route and antennas (D4)
+5 Detailed route and antennas (D4)
 ==================================
 
 The detailed route of G13 ran on fourteen threads while other runs shared
@@ -138,7 +139,7 @@ Round   Violations Round   Violations Round   Violations
 violations at the start, 0 after 9 rounds, 20 minutes), which left no
 antenna net, and 11_route was saved.
 
-5 ECO in the route's session (D4)
+6 ECO in the route's session (D4)
 =================================
 
 The ECO extracted the saved 11_route in a session of its own and read the
@@ -170,16 +171,6 @@ when the session had to end, 1 h 40 min after it began. So the ECO's
 antenna rounds, its saved 12_eco and the timing after it were not
 reached, and no final layout, views or sign-off run were made from D4.
 
-8 What failed or was not checked
-================================
-
-G12 stopped on GRT-0229. D4's ECO route was stopped unfinished, so the
-classes that S3 failed (setup, slew, capacitance, antennas, the router's
-rules and the kit's DRC) were not judged again, and S3 stays the last
-whole sign-off. The rebalanced integrator has been synthesized,
-simulated and placed only in CI (without timing repair); its timing after
-placement, tree and route is not known.
-
 7 ECO on a reloaded route (X3)
 ==============================
 
@@ -190,3 +181,57 @@ cells resized, -0.247 ns read with changed nets ideal), and its detailed
 route read the reloaded layout without DRT-1010. That route was stopped
 in its third round (10,441 violations) to give its threads to D4, so the
 antenna rounds were not reached there.
+
+8 What failed or was not checked
+================================
+
+G12 stopped on GRT-0229. D4's ECO route was stopped unfinished, so the
+classes that S3 failed (setup, slew, capacitance, antennas, the router's
+rules and the kit's DRC) were not judged again, and S3 stays the last
+whole sign-off. The rebalanced integrator has been synthesized,
+simulated and placed only in CI (without timing repair); its timing after
+placement, tree and route is not known.
+
+9 Failing paths of D4 by startpoint
+===================================
+
+D4's routed layout (11_route, before its ECO) was read again with its
+extracted parasitics (1.12 and 0.88 times the nominal capacitance) and
+the flow's constraints, and every setup endpoint with negative slack at
+the slow corner was reported with its startpoint (1,461 endpoints). They
+fall into the groups of the following table.
+
+=============================================== ========= ===============
+Startpoint                                      Endpoints Worst (ns)
+=============================================== ========= ===============
+Write address register, one for all six banks   865       -1.08
+(``g_bank[0].u_bank.write_address``, the
+writer's register named after bank 0's port)
+``emit_valid``, one for all six banks           340       -1.05
+``emit_header``, one for all six banks          194       -1.12
+``in_slot`` into the integrator's products      44        -0.93
+``u_vin.hold_data`` into ``bank_age``           6         -0.13
+Integrator stages (old RTL, before rebalance)   8         -0.74
+``axi_araddr`` into ``axi_rdata``               1         -0.59
+``scan_en``                                     1         -0.17
+=============================================== ========= ===============
+
+The first three are registers of the correlator that every bank slice
+reads. One copy each drove slices up to 1.5 mm away through trees of up
+to eleven buffers: on the worst path ``emit_header`` took 8.7 ns from
+clock to the bank 5 endpoint, in buf_4 and buf_2 stages of 0.4 to 0.6 pF
+and about 1 ns each. They are the path of S1's worst endpoint
+(``emit_header`` to bank 4's ``read_address``) that the closure plan asks
+to fix at its cause. The RTL now gives each bank slice its own copy of
+the word address, ``emit_valid`` and ``emit_header`` (55 more flip-flops),
+each marked to be kept, since flat synthesis merged registers with the
+same inputs into one.
+
+The cfg_clk path from ``axi_araddr[8]`` read +1.680 ns at the global
+route and -0.595 ns extracted: one sg13g2_a221oi_1 on a long wire went
+from 1.817 ns to 2.570 ns, with a slew of 3.151 ns against the Liberty
+limit of 2.51 ns, and slowed the next stage by 0.7 ns. On the 400 longest
+nets the extracted capacitance at the slow corner was 1.53 times the
+placement estimate (median; 1.63 in sum). The global route's repair now
+sizes up, or buffers, every driver over 0.7 times the Liberty slew limit
+before the timing repair.

@@ -10,7 +10,10 @@ beat by beat with the reference model, and the registers are read back
 against it. In ``make bench`` two assertions bound into ``irc_integ`` also
 check at each data beat that the slot and weights of its settings place are
 unchanged at stage 1 (``weights_settled``), as is its reciprocal at the
-stage 2 read (``reciprocal_settled``).
+stage 2 read (``reciprocal_settled``), and one bound into ``irc_corr``
+checks in every cycle that each bank slice's copies of ``emit_valid``,
+``emit_header`` and the word address equal the registers that they copy
+(``copies_equal``).
 The sign-off allows twelve runs, so the new run ``test=meets``
 took the place of the second random run, and ``test=random`` now makes two
 passes, the first from seed 1 as before and the second from seed 2, with no
@@ -227,6 +230,12 @@ follows::
         note: survivor 22 (all): rtl/irc_sweep_weights.sv:55: u_integ.u_weights.capture_slot is never reset
         note: survivor 108 (control): rtl/irc_bank.sv:300: g_bank[4].u_bank.sram_read is never reset
         note: survivor 109 (control): rtl/irc_writer.sv:107: 'beat_data & beat_index[0]' stuck at 1, in the logic of g_bank[2].u_bank.write_next
+
+With the bank slices' own copies of the broadcast registers (design
+review, section 5) the same three mutants survive the draw, now numbered
+23, 109 and 110 (``irc_writer.sv`` line 122), in a run of ``signoff run
+--only lock,design,bench,coverage,mutants`` on the working tree (186 s); the
+proofs below keep the earlier numbers in their names.
 
 Survivor 12 (``irc_clock_mux.sv`` line 13, the scan clock input of the cfg
 root stuck at 1) is now caught by ``test=scan``, whose first read in scan

@@ -16,9 +16,10 @@ design_list    = $(shell python3 -c "import json; print(' '.join(json.load(open(
 RTL_FILES     := $(call design_list,['files'])
 BENCH_FILES   := $(call design_list,['bench']['files'])
 
-# Assertions bound inside irc_integ. Sign-off also runs its bench on netlists
-# and allows it no reference inside the design, so design.json omits them.
-BENCH_CHECKS  := tb/irc_tb_integ_checks.sv
+# Assertions bound inside irc_integ and irc_corr. Sign-off also runs its
+# bench on netlists and allows it no reference inside the design, so
+# design.json omits them.
+BENCH_CHECKS  := tb/irc_tb_integ_checks.sv tb/irc_tb_copy_checks.sv
 
 # -----------------------------------------------------------------------------
 # bench: every run of design.json, judged as sign-off does, with assertions

@@ -127,7 +127,14 @@ module environment_check #(
   logic [1:0]           since_header;
   logic                 header_now;
 
-  assign header_now = u_irc.emit_valid & u_irc.emit_header;
+  // The look-ahead's own emit registers; each bank slice reads a copy of
+  // them, which the copies' assertion below holds equal
+  logic                 emit_valid;
+  logic                 emit_header;
+
+  assign emit_valid  = u_irc.u_corr.u_lookahead.emit_valid;
+  assign emit_header = u_irc.u_corr.u_lookahead.emit_header;
+  assign header_now  = emit_valid & emit_header;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -151,17 +158,32 @@ module environment_check #(
   end
 
   // --------------------------------------------------------------------------
+  // Each slice's copies of the broadcast registers
+  // --------------------------------------------------------------------------
+
+  // The constraints below are stated on the look-ahead's registers and the
+  // writer's bank 0 word address; every slice reads copies that equal them
+  always_comb begin
+    if (reset_seen) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        assert (u_irc.bank_emit_valid[b] == emit_valid && u_irc.bank_emit_header[b] == emit_header);
+        assert (u_irc.write_address[b] == u_irc.write_address[0]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Constraints of bank_miter, for every slice
   // --------------------------------------------------------------------------
 
   always_comb begin
     if (!rst_n) begin
-      assert (!u_irc.emit_next && !u_irc.emit_header_next && !u_irc.emit_valid);
+      assert (!u_irc.emit_next && !u_irc.emit_header_next && !emit_valid);
       assert (u_irc.write_next == '0 && write_valid == '0);
     end
 
     if (reset_seen && rst_n) begin
-      if (u_irc.emit_valid) begin
+      if (emit_valid) begin
         assert (emit_next_before);
       end
       if (header_now) begin

@@ -29,13 +29,13 @@ module writer_miter #(
   logic [NUM_BANKS-1:0] original_write_next;
   logic                 original_write_valid;
   logic [NUM_BANKS-1:0] original_write_select;
-  logic [8:0]           original_write_address;
+  logic [NUM_BANKS-1:0][8:0] original_write_address;
   logic [63:0]          original_write_data;
 
   logic [NUM_BANKS-1:0] mutant_write_next;
   logic                 mutant_write_valid;
   logic [NUM_BANKS-1:0] mutant_write_select;
-  logic [8:0]           mutant_write_address;
+  logic [NUM_BANKS-1:0][8:0] mutant_write_address;
   logic [63:0]          mutant_write_data;
 
   // --------------------------------------------------------------------------

@@ -127,9 +127,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/irc.toml --only lock,design,bench,coverage,mutants`,
-`make bench` (the same testbench runs with two assertions bound into the
-integrator, `weights_settled` and `reciprocal_settled`, which the sign-off's
-bench cannot hold because it reads no internal signal), synthesis, the flow through placement (without timing repair), `signoff run
+`make bench` (the same testbench runs with three assertions bound into the
+design, `weights_settled` and `reciprocal_settled` in the integrator and
+`copies_equal` in the correlator, which the sign-off's bench cannot hold
+because it reads no internal signal), synthesis, the flow through placement (without timing repair), `signoff run
 --early` on the placed database, which fails on an unconstrained endpoint or a
 constraint that matches nothing, and `scripts/check_floorplan.tcl`, which
 holds the placed design to the floorplan and scan targets. The flow itself
@@ -147,7 +148,7 @@ Other targets:
 | `make views-check`, `make views-fault` | each view read back by the tool that uses it, and its fault run |
 | `make image` | `runs/irc_placed.png`, regions in colour with the trunk drawn |
 | `make pin-map` | `doc/pin_map.rst` from the final layout |
-| `make bench` | every testbench run, as signoff builds it, with the integrator's two bound assertions |
+| `make bench` | every testbench run, as signoff builds it, with the three bound assertions (integrator and correlator) |
 | `make xcheck`, `make xcheck-fault` | four-state Icarus simulation of the reset on the synthesised netlist, and its fault run |
 | `make clock`, `make clock-final` | insertion, skew and gated share per region, on the tree and on the final layout |
 | `make scan-shift`, `make scan-shift-fault` | shift through every scan chain of the final netlist, and its fault run |
