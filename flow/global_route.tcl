@@ -71,6 +71,60 @@ repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $ant
 connect_supplies
 
 # ----------------------------------------------------------------------------
+# Weak drivers on long wires
+# ----------------------------------------------------------------------------
+
+# Drivers over grt_slew_limit_share (route_settings.tcl) times the Liberty
+# slew limit on the first route's parasitics are sized up within their
+# family. Those that cannot grow (an sg13g2_mux4_1, a register, an SRAM
+# output) get a buffer beside them that takes over their loads; it goes in
+# on placement estimates, since a buffer inserted on routed parasitics
+# stopped the repair stage with EST-0104, and the design is routed again in
+# full by global_route_repair.tcl. Clock nets and do-not-touch drivers are
+# left alone. The design limit of 1,000 ns afterwards leaves each pin its
+# Liberty limit again, as the sign-off reads it.
+proc drive_weak_wires { buffer } {
+  set channel [open [lindex [dict get $::corner_libs slow] 0]]
+  set header [read $channel 20000]
+  close $channel
+  if { ![regexp {default_max_transition\s*:\s*([0-9.]+)} $header -> liberty_limit] } {
+    error "no default_max_transition in the slow cell Liberty"
+  }
+  set limit [expr { $::grt_slew_limit_share * $liberty_limit }]
+  set_max_transition $limit [current_design]
+  estimate_parasitics -global_routing
+  puts "Pins over the slew limit of $limit ns on the first route: [limit_violations max_slew]"
+  puts "Drivers sized up: [size_up_over_limits 4]"
+  set weak {}
+  foreach pin [over_limit_drivers] {
+    set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [get_nets -of_objects $pin]
+    if { [$db_inst isDoNotTouch] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ||
+         ([$db_inst isCore] && [next_drive [[$db_inst getMaster] getName]] ne "") } {
+      continue
+    }
+    lappend weak [get_full_name $pin]
+  }
+  set_max_transition 1000 [current_design]
+  estimate_parasitics -placement
+  set added 0
+  foreach name $weak {
+    set pin [get_pins $name]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set spot [list [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+                   [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+    with_kit_cells_free {
+      insert_buffer -buffer_cell $buffer -load_pins $loads -location $spot \
+        -buffer_name grt_drive_$added -net_name grt_drive_$added
+    }
+    incr added
+  }
+  puts "Buffers beside drivers that cannot grow: $added"
+}
+drive_weak_wires $eco_drive_buffer
+
+# ----------------------------------------------------------------------------
 # Fanout split
 # ----------------------------------------------------------------------------
 

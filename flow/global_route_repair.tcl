@@ -37,8 +37,10 @@ report_corner_slacks
 # congested too. repair_design is not run here: it counts antenna diodes
 # as loads, and in G10 it put sg13g2_buf_1 cells on 87 nets that diodes had
 # taken over 8 loads, which made the routed layout's worst setup paths
-# (-2.437 ns, D2) and slews (up to 5.9 ns). Slew and capacitance are left
-# to the placement's margins and the ECO stage's sizing.
+# (-2.437 ns, D2) and slews (up to 5.9 ns). Slew is repaired by sizing and
+# buffering against a tighter limit after the first route
+# (global_route.tcl), since a buffer inserted inside the incremental route
+# stopped the stage with EST-0104.
 proc repair_in_incremental_route { script } {
   global_route -start_incremental
   uplevel 1 $script

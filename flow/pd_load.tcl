@@ -368,6 +368,126 @@ proc split_over_fanout { threshold limit buffer } {
   return $added
 }
 
+# ----------------------------------------------------------------------------
+# Sizing and buffering for slew and capacitance
+# ----------------------------------------------------------------------------
+
+# Used at the global route's repair and by the ECO on the routed layout.
+# repair_design is not used for this: it counts antenna diodes as loads
+# (default_fanout_load 1) and at the global route split 87 such nets behind
+# sg13g2_buf_1 cells, one of which then drove bank 3's A_WEN at 2.57 ns
+# against 0.60 ns (run G10). Drivers of the pins over a limit are sized up
+# within their family instead, and a driver that cannot grow gets a buffer
+# beside it that takes over its loads.
+set size_library sg13g2_stdcell_slow_1p08V_125C
+
+# Pins over the slew or capacitance limit at any corner, by name
+proc over_limit_pins {} {
+  set names {}
+  foreach check {max_slew max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name] } {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# The output pins that drive the pins over a limit, each once
+proc over_limit_drivers {} {
+  set drivers [dict create]
+  foreach name [over_limit_pins] {
+    set pin [get_pins $name]
+    if { [get_property $pin direction] ne "output" } {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if { [llength $pin] == 1 } {
+      dict set drivers [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $drivers]
+}
+
+# The next drive strength of a master's family (sg13g2_buf_1 to
+# sg13g2_buf_2), or "" at the largest
+proc next_drive { master } {
+  if { ![regexp {^(.*_)(\d+)$} $master -> base size] } {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells ${::size_library}/${base}*] {
+    set name [get_name $cell]
+    if { [regexp "^[string map {. \\.} $base](\\d+)\$" $name -> other] && $other > $size &&
+         ($best eq "" || $other < $best_size) && ![get_property $cell dont_use] } {
+      set best $cell
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+# Drivers of the pins over the slew or capacitance limit are sized up one
+# step a round, until no pin is over or no driver can grow
+proc size_up_over_limits { rounds } {
+  set resized 0
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set drivers [dict create]
+    foreach pin [over_limit_drivers] {
+      set inst [get_cells -of_objects $pin]
+      dict set drivers [get_full_name $inst] $inst
+    }
+    set grown 0
+    dict for {name inst} $drivers {
+      set db_inst [sta::sta_to_db_inst $inst]
+      if { [$db_inst isDoNotTouch] || [[$db_inst getMaster] getType] ne "CORE" } {
+        continue
+      }
+      set larger [next_drive [[$db_inst getMaster] getName]]
+      if { $larger ne "" } {
+        replace_cell $inst $larger
+        incr grown
+      }
+    }
+    puts "Round [expr { $round + 1 }] of sizing up: [dict size $drivers] drivers over a limit, $grown sized up"
+    incr resized $grown
+    if { $grown == 0 } {
+      break
+    }
+  }
+  return $resized
+}
+
+# Drivers over a limit that cannot grow within their family (sg13g2_mux4_1,
+# a register, a hold delay cell) get a buffer beside them that takes over
+# their loads: S3 left 41 pins over the slew limit behind such drivers on
+# long wires, and an SRAM's data output (A_DOUT) over its 64 fF limit gets
+# one beside its pin. Clock nets and do-not-touch drivers are left alone.
+proc buffer_weak_drivers { buffer { prefix eco_drive } } {
+  set added 0
+  foreach pin [over_limit_drivers] {
+    set net [get_nets -of_objects $pin]
+    set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [$db_inst isDoNotTouch] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ||
+         ([$db_inst isCore] && [next_drive [[$db_inst getMaster] getName]] ne "") } {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set spot [list [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+                   [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+    with_kit_cells_free {
+      insert_buffer -buffer_cell $buffer -load_pins $loads -location $spot \
+        -buffer_name ${prefix}_$added -net_name ${prefix}_$added
+    }
+    incr added
+  }
+  return $added
+}
+
 # Routing layers and the reservations of route_settings.tcl
 proc set_route_layers {} {
   foreach {layer adjustment} $::route_adjustments {

@@ -21,6 +21,17 @@ set route_congestion_iterations 50
 set grt_setup_margin            0.0
 set grt_hold_margin             0.12
 
+# Slew limit of the global route's electrical repair, as a share of the
+# Liberty limit. On D4's extracted layout (1.12 times the nominal
+# capacitance, as the sign-off reads the slow corner) the 400 longest nets
+# carried 1.53 times the capacitance that placement estimated (median), and
+# the worst cfg_clk path lost 2.3 ns between the global route (+1.680 ns)
+# and the extracted layout (-0.595 ns), nearly all of it in one
+# sg13g2_a221oi_1 on a long wire whose slew grew to 3.15 ns against the
+# Liberty limit of 2.51 ns. Drivers over 0.7 times the limit at the global
+# route are sized up or buffered before the detailed route.
+set grt_slew_limit_share        0.7
+
 set antenna_iterations          5
 set antenna_ratio_margin        30
 
