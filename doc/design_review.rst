@@ -89,14 +89,14 @@ T2   High     The domain mean (2.70 ns in C3) was the      No delay cells in the
               registers were padded to it with             region's mean by sg13g2_buf_2 chains; the
               sg13g2_dlygate4sd3_1, whose delay moves      cfg tree gets buffer stages only as far as
               0.54 to 0.85 ns with load                    scan_clk's skew in shift mode needs
-T3   High     The tree was accepted on placement           Trunk stages of one buf_16 each; each gate   ``make clock-final`` (run S3): core
-              parasitics with 19 ps to spare, and          drives its leaf tree through an abutting     2.080-2.619 ns, skew 0.539 ns
-              extraction added 0.4 to 0.6 ns (S1)          buf_16 (plan, section 8.5)                   (func, slow); open in shift:
-                                                                                                        scan_clk up to 2.780 ns
+T3   High     The tree was accepted on placement           Trunk stages of one buf_16 each; each gate   ``make clock-final`` (run S5): core
+              parasitics with 19 ps to spare, and          drives its leaf tree through an abutting     1.997-2.653 ns (func, slow);
+              extraction added 0.4 to 0.6 ns (S1)          buf_16 (plan, section 8.5)                   open: skew 0.656 ns, scan_clk up
+                                                                                                        to 2.777 ns in shift
 T4   Medium   Units are not held to the floorplan: taps    Fences were tried and left placement 2.7 to  Open: runs P5 to P7; the taps
               follow placement, and vin, cfg and slices    15 ns short of setup, so the taps follow     follow placement (plan, section
               of banks 2 and 4 pile up at x 600 to 725 um  the placement and the trunk reaches them     8.4)
-T5   Medium   Hold from ungated port registers into gated  Hold repaired at global route with a 0.12 ns Sign-off ``slack`` (run S3): hold
+T5   Medium   Hold from ungated port registers into gated  Hold repaired at global route with a 0.12 ns Sign-off ``slack`` (run S5): hold
               vin registers (35 paths, -0.113 ns) was lost margin, and an ECO on the routed layout     met in both modes at every corner
               at extraction after a repair to zero margin  repairs on extracted parasitics
 ==== ======== ============================================ ============================================ ====================================
@@ -105,14 +105,26 @@ T1, T2 and T5 held as stated. T3 held for the old tree and for the scripted
 trunk before the gate buffers: on D2 the slowest sink of each region was
 0.23 to 0.63 ns later extracted than on placement parasitics, most of it in
 the gate stage (plan, section 8.5). With a buffer beside each gate (C10),
-the final layout of S3 meets 2.7 ns and 0.6 ns in the functional mode at
+the final layout of S3 met 2.7 ns and 0.6 ns in the functional mode at
 both corners (core_clk 2.080-2.619 ns, skew 0.539 ns, slow), while
-scan_clk in shift mode, about 0.11 ns later than core_clk in every
-region through the buffer on its port, reaches 2.780 ns in four regions, so
-T3 stays open for the shift mode. The tree stage now takes that buffer out
-(E16: 0.099 ns less on placement parasitics), not yet measured on a final
-layout. T4 held and
-is not fixed.
+scan_clk in shift mode, about 0.11 ns later than core_clk through the
+buffer on its port, reached 2.780 ns. The tree stage took that buffer out
+(E16), but the sign-off's electrical check asks for a buffer on every
+digital port, and S4 failed on scan_clk alone, so a port buffer goes in
+again after the route (``make ports``). On the final layout of S5 the
+insertion delay meets 2.7 ns in func at the slow corner on nominal
+extraction (core_clk 1.997-2.653 ns), but the skew is 0.656 ns: the bank
+slices' copies of the broadcast registers (section 5) are clocked by the
+correlator's gate and placed beside the banks, so that region's leaf tree
+reaches across the die, while the gate enable registers of banks 4 and 5
+on the ungated branch arrive first. In shift mode scan_clk reaches
+2.777 ns at the copies beside bank 4. T3 therefore stays open in both
+modes at the slow corner; the fast corner meets both limits in both
+modes. The extraction rules also give about 1.56 times the capacitance of
+the platform's layer values that every stage before the route uses (run
+record "P13 to S5", section 5), which the tree stage's 2.3 ns limit only
+partly allows for. T4 held and is not fixed.
+
 4 Integrator stages after freeze
 ================================
 
@@ -177,4 +189,8 @@ The faulted copy failed the assertion in seven of the twelve runs, while
 none of those runs failed on the ports: its header copy differs only in
 cycles without a beat, where the bank does not read it. The 55 flip-flops
 join the scan chains, which ``make scan-shift`` checks on the final
-netlist.
+netlist. The copies stay in the correlator's clock region, so the
+correlator's leaf tree reaches the banks; on S5's final layout that set the
+skew of core_clk at the slow corner to 0.656 ns (section 3, T3). A gate of
+their own beside each bank, with the correlator's enable, would bring them
+back into the limit; it is not made.

@@ -19,12 +19,11 @@ Ports and Registers*. These notes give what the chip must provide at the
 boundary and what it receives.
 
 The layout described here is the final layout that ``make`` built with the
-flow of commit e33fa90, which the sign-off run S3 judged with the verdict
-SIGNOFF FAIL. Its misses (setup at the slow corner, slew and capacitance
-behind weak drivers, two antenna nets, minimum-area shapes that the flow's
-extraction took from the router, and scan_clk's insertion in shift mode)
-stand in the sign-off pending list, so every figure below belongs to a block
-that is not signed off.
+flow of commit 72dbd3a, which the sign-off run S5 judged with the verdict
+SIGNOFF PASS. The project's own clock check still finds the skew of
+core_clk and scan_clk at the slow corner over 0.6 ns and scan_clk's
+insertion in shift mode over 2.7 ns (section 3.2); the sign-off pending
+list gives it.
 
 2 Pins
 ======
@@ -78,19 +77,21 @@ on the final layout was not reported on its own.
 
 Inside the block both domains are balanced to the later of their mean
 register arrivals. The measured insertion delay on the final layout of run
-S3 (``make clock-final``, extracted with the nominal rules) is given in the
+S5 (``make clock-final``, extracted with the nominal rules) is given in the
 following table; the figures per region are in the plan, section 8.6.
 
 ========== ======== ================== ========= ================================
 Clock      Corner   Insertion (ns)     Skew (ns) Note
 ========== ======== ================== ========= ================================
-core_clk   slow     2.080 to 2.619     0.539     Within the limits of 2.7, 0.6 ns
-core_clk   fast     0.957 to 1.321     0.364     Within the limits
-cfg_clk    slow     2.334 to 2.671     0.337     Within the limits
-cfg_clk    fast     1.146 to 1.332     0.186     Within the limits
-scan_clk   slow     2.190 to 2.780     0.590     Shift mode; over 2.7 ns in four
-                                                 regions
-scan_clk   fast     1.005 to 1.380     0.375     Shift mode; within the limits
+core_clk   slow     1.997 to 2.653     0.656     Skew over 0.6 ns (2.025 to 2.745
+                                                 ns, 0.720 ns at 1.12 times the
+                                                 capacitance)
+core_clk   fast     0.887 to 1.284     0.398     Within the limits
+cfg_clk    slow     2.152 to 2.493     0.340     Within the limits of 2.7, 0.6 ns
+cfg_clk    fast     1.000 to 1.193     0.193     Within the limits
+scan_clk   slow     2.121 to 2.777     0.656     Shift mode; over 2.7 ns in the
+                                                 correlator region, skew over
+scan_clk   fast     0.942 to 1.340     0.398     Shift mode; within the limits
 ========== ======== ================== ========= ================================
 
 3.3 Port budgets
@@ -118,9 +119,10 @@ Ports              Clock     Input delay   Output delay Far end
 In scan shift every signal port is timed on ``scan_clk`` with 0 to 16 ns each
 way, which leaves the tester 40% of the period on each side. The reset pins are
 asynchronous (section 4), and ``scan_mode`` and ``scan_en`` are constant in
-each mode (section 7.1). In run S3 the worst setup path in the functional mode
-(-0.949 ns at the slow corner) was internal, and the slack at the ports was not
-reported on its own.
+each mode (section 7.1). In run S5 setup and hold were met in both modes at
+every corner; the worst setup path in the functional mode (+0.002 ns at the
+slow corner) was internal to bank 2, the worst output path (``vi_ready``) kept
+1.316 ns, and the slack at the other ports was not reported on its own.
 
 4 Resets
 ========
@@ -174,7 +176,7 @@ block's static drop limit is 3% of the supply on each rail. The chip grid's
 own drop adds to it, so the chip must hold its share within what remains of
 its budget.
 
-The figures of run S3 are given in the following table. They were computed on
+The figures of run S5 are given in the following table. They were computed on
 the final layout with extracted parasitics, in the functional mode at the
 typical corner (1.20 V, 25 C), with the activity of the testbench's workload
 run (``test=workload``, 14 sweeps back to back at full rate with targets,
@@ -183,12 +185,12 @@ noise and gated interference, 127 us at 8.47 ns).
 ========================== ================= ===========
 Figure                     Value             Run
 ========================== ================= ===========
-Power                      105.72 mW         S3
-Power of the clock network 37.50 mW          S3
-Power of the six SRAMs     6.49 mW           S3
-Leakage                    0.02 mW           S3
-Static IR drop, VDD        0.04% (0.50 mV)   S3
-Static IR drop, VSS        0.04% (0.52 mV)   S3
+Power                      109.38 mW         S5
+Power of the clock network 39.04 mW          S5
+Power of the six SRAMs     6.48 mW           S5
+Leakage                    0.02 mW           S5
+Static IR drop, VDD        0.03% (0.34 mV)   S5
+Static IR drop, VSS        0.03% (0.36 mV)   S5
 ========================== ================= ===========
 
 The workload has no idle interval, so the power is that of a burst. The power
@@ -215,9 +217,9 @@ every beat sent at full rate against 19 cycles.
 ============================ =========== =========================================
 Figure                       Value       Run
 ============================ =========== =========================================
-Latency, RTL                 19 cycles   S3 (``test=workload``)
-Cycles per sweep, RTL        1,025       S3 (``test=workload``)
-Every testbench run, final   pass        S3 (netlist simulation without delays)
+Latency, RTL                 19 cycles   S5 (``test=workload``)
+Cycles per sweep, RTL        1,025       S5 (``test=workload``)
+Every testbench run, final   pass        S5 (netlist simulation without delays)
 netlist
 ============================ =========== =========================================
 
@@ -258,29 +260,30 @@ Scan uses sg13g2_sdfrbp flip-flops in eight chains, each within one clock
 domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and every chain
 shifts on ``scan_clk`` at 25 MHz. In the functional mode ``scan_out`` follows
 the last flip-flop of its chain and must be ignored. The chains of the
-layout of run F1 are given in the following table.
+layout of run P13 (``build/pd/scan_chains.rpt``, written by the scan stitch
+of the placement stage) are given in the following table.
 
 ===== ============= ======== =======================
 Chain Ports         Domain   Flip-flops
 ===== ============= ======== =======================
-0     ``[0]``       core_clk 1,150
-1     ``[1]``       core_clk 1,152
-2     ``[2]``       cfg_clk  468
-3     ``[3]``       core_clk 1,150
-4     ``[4]``       core_clk 1,151
-5     ``[5]``       core_clk 1,150
-6     ``[6]``       core_clk 1,150
-7     ``[7]``       core_clk 1,150
+0     ``[0]``       core_clk 1,180
+1     ``[1]``       cfg_clk  468
+2     ``[2]``       core_clk 1,182
+3     ``[3]``       core_clk 1,180
+4     ``[4]``       core_clk 1,181
+5     ``[5]``       core_clk 1,180
+6     ``[6]``       core_clk 1,180
+7     ``[7]``       core_clk 1,180
 ===== ============= ======== =======================
 
-A full load takes 1,152 cycles of ``scan_clk`` (46.08 us). The SRAMs are not
+A full load takes 1,182 cycles of ``scan_clk`` (47.28 us). The SRAMs are not
 scanned. They are clocked during shift and their enables are scan flip-flops,
 so their contents are lost after a shift.
 
-In run S3 a shift simulation on the final netlist (``make scan-shift``)
-passed through all eight chains (8,521 flip-flops). In the same run the
-shift mode met setup with 7.432 ns of slack at the slow corner and hold with
-0.051 ns at the fast corner.
+On the final layout of run S5 a shift simulation on the final netlist
+(``make scan-shift``) passed through all eight chains (8,731 flip-flops).
+In the sign-off of that layout the shift mode met setup with 7.496 ns of
+slack at the slow corner and hold with 0.080 ns at the fast corner.
 
 8 SRAM test pins
 ================

@@ -66,6 +66,13 @@ G12   Global route 6         48,521       -0.545    n/a       n/a        0      
 G13   Global route 6         48,521       -0.216    -1.256    +0.007     0        n/a    877,925
 X3    ECO          6         48,521       -0.247    n/a       +0.051     n/a      n/a    877,925
 D4    Detail route 6         48,521       -1.125    n/a       -0.039     0        0      877,925
+X4    ECO          6         48,521       -1.125    n/a       -0.039     n/a      n/a    877,925
+P13   Placement    6         49,364       +0.158    0.000     -0.678     n/a      n/a    895,357
+C11   Clock tree   6         49,364       +0.402    0.000     +0.136     n/a      n/a    895,357
+G14   Global route 6         49,364       +0.146    0.000     +0.121     0        n/a    895,357
+D5    Detail route 6         49,364       -1.244    n/a       +0.080     0        0      895,357
+S4    Sign-off     6         49,364       +0.002    0.000     +0.080     0        0      895,357
+S5    Sign-off     6         49,364       +0.002    0.000     +0.080     0        0      895,357
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -90,6 +97,11 @@ gives its repair's timing at 1.12 times the capacitance (it stopped on
 GRT-0229 after the repair), X3 the ECO's estimate on D3's reloaded route
 (stopped in its detailed route), and D4 the extracted timing of the
 routed layout before its ECO, at 1.12 and 0.88 times the capacitance.
+X4 is the ECO trial on D4's saved route (stopped in its detailed route), and
+D5 the extracted timing of its routed layout before its ECO (after the ECO:
++0.002 ns setup). From P13 on, the synthesised area includes the bank
+slices' copies of the broadcast registers; the logic cell count is the
+floorplan's (49,364).
 The hold column of S1 is the worst of every mode and corner. The cell area
 column gives the synthesised area; repair and the tree add to it
 (2,182,303 um2 of cells and macros after C1, 2,208,802 um2 in the final
@@ -125,7 +137,10 @@ layout).
   session, and the first whole sign-off of a layout that ``make`` built
   from the scripted trunk
 - ``integrator-run.rst``: G12, G13, D4 and X3, the route stage made again
-  with the ECO that extracts in a session of its own, and the rebalance of
-  the integrator's stages
+  with the ECO that extracts in a session of its own, the rebalance of
+  the integrator's stages and D4's failing paths by startpoint
+- ``broadcast-run.rst``: P13, C11, G14, D5, X4, S4 and S5, the bank
+  slices' copies of the broadcast registers, the slew repair at the global
+  route, the port buffer stage and the sign-offs of the final layout
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``
