@@ -97,7 +97,7 @@ T4   Medium   Units are not held to the floorplan: taps    Fences were tried and
               follow placement, and vin, cfg and slices    15 ns short of setup, so the taps follow     follow placement (plan, section
               of banks 2 and 4 pile up at x 600 to 725 um  the placement and the trunk reaches them     8.4)
 T5   Medium   Hold from ungated port registers into gated  Hold repaired at global route with a 0.12 ns Sign-off ``slack`` (run S5): hold
-              vin registers (35 paths, -0.113 ns) was lost margin, and an ECO on the routed layout     met in both modes at every corner
+              vin registers (35 paths, -0.113 ns) was lost margin, and an ECO on the routed layout      met in both modes at every corner
               at extraction after a repair to zero margin  repairs on extracted parasitics
 ==== ======== ============================================ ============================================ ====================================
 
@@ -144,7 +144,7 @@ binds into the integrator.
 ID   Severity Case                                         Check                                        Covered by
 ==== ======== ============================================ ============================================ ====================================
 I1   High     The weights are registered one cycle after   ``in_slot`` changes only on a header beat,   ``weights_settled`` in every run of
-              ``in_slot``, so a slot change on a data beat and the weights of a place do not change    ``make bench``; fails on a copy whose
+              ``in_slot``, so a slot change on a data beat and the weights of a place do not change     ``make bench``; fails on a copy whose
               would weight that beat with another place    from its sweep's header to the next header   slot changes on data beat 0
 I2   High     ``R`` is read one stage earlier, so a        No reciprocal stage writes a place from the  ``reciprocal_settled`` in every run
               reciprocal completed late would scale the    cycle after its header reaches the read      of ``make bench``; fails on a copy

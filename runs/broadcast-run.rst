@@ -242,6 +242,14 @@ tree against repair at the tree stage) was not measured.
 10 What failed or was not checked
 =================================
 
+Read again on S5's final layout (nominal extraction, slow corner, func),
+the core_clk sinks span 1.997 to 2.653 ns, and 1.997 to 2.574 ns (0.577 ns)
+without the bank copies and the writer's ``write_select`` bits, which all
+sit beside the banks on the correlator's tree. A gate of their own beside
+each bank would thus bring the skew within 0.6 ns by a margin of only
+0.023 ns unless the gate enable registers of banks 4 and 5 (1.997 and
+2.050 ns) also arrive later.
+
 The project's ``clock-final`` check fails (section 8). The extraction
 against estimate gap of section 5 is not corrected in the flow. X4 was
 stopped unfinished. No ``make signoff`` from a clean checkout and no

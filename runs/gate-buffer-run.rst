@@ -1,6 +1,6 @@
-=====================================================
+====================================================================
 C10 to S3: Gate Buffers, Heavier Reservations and the In-Session ECO
-=====================================================
+====================================================================
 
 1 Scope
 =======

@@ -10,14 +10,14 @@ E16 with the ECO of commit 940f36f (eight threads, detailed route and ECO
 on fourteen) up to its ECO, which was stopped unfinished (D4, no sign-off
 was reached), a global route that repaired at the sign-off's capacitance
 (G12, failed), the rebalance of the integrator's stages that S3 and G12
-called for, and D4's failing paths by startpoint (section 9). The changes, each with
-the run that called for it, are given in the following table.
+called for, and D4's failing paths by startpoint (section 9). The changes,
+each with the run that called for it, are given in the following table.
 
 =============================== ==============================================
 Change                          Reason (run)
 =============================== ==============================================
 ECO extracts saved databases in OpenRCX in the route's session dropped the
-a session of its own, at 1.12  router's patches (19,047 Min_Area shapes in
+a session of its own, at 1.12   router's patches (19,047 Min_Area shapes in
 and 0.88 times the capacitance  S3); the sign-off reads 1.12 times the
                                 capacitance at the slow corner
 A buffer beside every driver    41 slew and 10 capacitance pins in S3 behind

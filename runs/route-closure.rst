@@ -1,6 +1,6 @@
-=====================================================
+===========================================================
 G5 to S2: Repair Held to the Route, and the Second Sign-off
-=====================================================
+===========================================================
 
 1 Cause of the electrical misses of G4
 ======================================
