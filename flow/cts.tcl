@@ -16,8 +16,8 @@ set_wire_rc -clock -layers $clock_layers
 # ----------------------------------------------------------------------------
 
 proc place_at { inst x y } {
-  $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
+  $inst setLocation [dbu $x] [dbu $y]
 }
 
 # The tree builder moves a root multiplexer or gate to the middle of its
@@ -33,6 +33,17 @@ proc center_of { inst } {
   set box [$inst getBBox]
   return [list [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
                [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+# Inputs on a cell's output net
+proc clock_loads { inst } {
+  set loads {}
+  foreach iterm [[output_net $inst] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
 
 proc output_net { inst } {
@@ -266,7 +277,7 @@ with_kit_cells_free {
     # Taps of the domain, north ones from the hub
     set domain_taps {}
     dict for {region gate} $gates {
-      if { [dict get $gate_domain $region] eq $domain } {
+      if { [dict get $gate_domain $region] eq $domain && [tap_of_region $region] eq $region } {
         lappend domain_taps $region
       }
     }
@@ -306,11 +317,12 @@ with_kit_cells_free {
   }
 
   # Each tap net drives its gate, its enable register and a buffer for the
-  # ungated registers there. The enable registers get a branch of their own
-  # once the leaf trees are built.
+  # ungated registers there; a bank slice's tap also drives the slice's copy
+  # gate, which stands among its registers. The enable registers get a
+  # branch of their own once the leaf trees are built.
   set leaf_nets {}
   dict for {region gate} $gates {
-    set net [dict get $tap_nets [dict get $gate_domain $region]:$region]
+    set net [dict get $tap_nets [dict get $gate_domain $region]:[tap_of_region $region]]
     [$gate findITerm CLK] connect $net
     set register [[[[$gate findITerm GATE] getNet] getFirstOutput] getInst]
     [$register findITerm CLK] connect $net
@@ -372,7 +384,53 @@ with_kit_cells_free {
     -apply_ndr                    none
 }
 report_cts
+
+# The tree builder puts each leaf tree's root buffer at the middle of the
+# tree, 100 to 300 um from the gate. With the gate and its enable register
+# moved beside the root buffer of its registers, the gate drives that
+# buffer over a few microns and the drive buffer leaves the path: one stage
+# less behind every gate (0.15 to 0.18 ns at the slow corner on S5's final
+# layout), while the tap net, driven by a trunk buffer, takes the distance.
+# The drive buffer stays, beside the gate, only for what else the tree
+# builder hung on it (an SRAM's own branch).
+set collapsed 0
+with_kit_cells_free {
+  dict for {region gate} $gates {
+    set drive     [[top_block] findInst [regsub -all {[^A-Za-z0-9]+} $region _]_gate_drive]
+    set drive_net [output_net $drive]
+    set root ""
+    foreach iterm [clock_loads $drive] {
+      set inst [$iterm getInst]
+      if { [string match sg13g2_buf* [[$inst getMaster] getName]] &&
+           ($root eq "" || [llength [clock_loads $inst]] > [llength [clock_loads $root]]) } {
+        set root $inst
+      }
+    }
+    if { $root eq "" } {
+      puts "Gate $region keeps its drive buffer: no root buffer below it"
+      continue
+    }
+    set gclk_net [[$gate findITerm GCLK] getNet]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $gclk_net
+    lassign [center_of $root] root_x root_y
+    set gate_width [microns [[$gate getMaster] getWidth]]
+    set gate_x     [expr { $root_x - $gate_width - 2.0 }]
+    place_at $gate $gate_x $root_y
+    set register [[[[$gate findITerm GATE] getNet] getFirstOutput] getInst]
+    place_at $register [expr { $gate_x - [microns [[$register getMaster] getWidth]] - 1.0 }] $root_y
+    if { [llength [clock_loads $drive]] == 0 } {
+      odb::dbInst_destroy $drive
+      odb::dbNet_destroy $drive_net
+    } else {
+      place_at $drive $gate_x [expr { $root_y + 3.78 }]
+    }
+    incr collapsed
+  }
+}
+puts "Gates beside their leaf tree's root buffer: $collapsed"
 detailed_placement
+fix_in_place [lmap {region gate} $gates { $gate getName }]
 
 # ----------------------------------------------------------------------------
 # Propagated clocks

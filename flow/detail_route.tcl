@@ -30,14 +30,6 @@ check_placement -verbose
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Every detailed route of the session: the first, the one after the antenna
-# repair and the ECO's (eco.tcl), each of which routes only changed nets
-proc route_in_detail { drc_report } {
-  detailed_route \
-    -droute_end_iter $::route_end_iterations \
-    -output_drc      $drc_report \
-    -verbose 1
-}
 route_in_detail $pd_dir/11_route_drc.rpt
 
 # ----------------------------------------------------------------------------

@@ -166,8 +166,12 @@ proc with_kit_cells_free { script } {
   }
 }
 
-# Region of a clock gate, from its instance name
+# Region of a clock gate, from its instance name. A bank slice's copy gate
+# clocks the correlator's registers that serve that slice alone.
 proc region_of_gate { name } {
+  if { [regexp {^g_bank\\?\[(\d+)\\?\]\.u_gate_copy\.} $name -> bank] } {
+    return bank${bank}_copy
+  }
   if { [regexp {^g_bank\\?\[(\d+)\\?\]\.} $name -> bank] } {
     return bank$bank
   }
@@ -175,6 +179,21 @@ proc region_of_gate { name } {
     return $unit
   }
   error "clock gate $name names no region"
+}
+
+# The tap that feeds a region's gate: a copy gate hangs on its slice's tap
+proc tap_of_region { region } {
+  return [regsub {_copy$} $region ""]
+}
+
+# Every detailed route of the flow: the first, the one after the antenna
+# repair, the ECO's and the port buffer's; after the first each routes only
+# the nets whose wires were taken out (route_settings.tcl sets the rounds)
+proc route_in_detail { drc_report } {
+  detailed_route \
+    -droute_end_iter $::route_end_iterations \
+    -output_drc      $drc_report \
+    -verbose 1
 }
 
 # Worst slack of each path group at both corners, on the log and, where a

@@ -110,7 +110,12 @@ set cts_buffer_distance  250
 set cts_setup_margin     0.5
 set cts_hold_margin      0.15
 set cts_hold_buffer_percent 30
-set cts_balance_tolerance 0.25
+# A tap whose leaves arrive this much before the latest tap's gets another
+# trunk stage (about 0.1 ns). With 0.25 ns the taps of banks 2, 4 and 5
+# stayed 0.22 to 0.23 ns early on placement parasitics (run C11), and the
+# final layout's skew reached 0.656 ns (S5); 0.12 ns gave 0.238 ns on the
+# same placement (run C12, the tree stage alone)
+set cts_balance_tolerance 0.12
 
 # Trunk: buffers of one cell every 1100 um at most, taps north of the
 # catchment line fed from the hub at the core's centre

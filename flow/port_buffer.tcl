@@ -85,10 +85,7 @@ global_route -end_incremental -congestion_report_file $pd_dir/13_ports_congestio
 # Route
 # ----------------------------------------------------------------------------
 
-detailed_route \
-  -droute_end_iter $route_end_iterations \
-  -output_drc      $pd_dir/13_ports_drc.rpt \
-  -verbose 1
+route_in_detail $pd_dir/13_ports_drc.rpt
 
 set violations [check_antennas]
 puts "Antenna violations after the route: $violations"

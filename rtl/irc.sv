@@ -123,6 +123,7 @@ module irc #(
   logic [NUM_BANKS-1:0][23:0]       bank_amp;
   logic [NUM_BANKS-1:0][1:0]        bank_return;
   logic [NUM_BANKS-1:0]             bank_gclk;
+  logic [NUM_BANKS-1:0]             copy_gclk;
   logic [NUM_BANKS-1:0]             bank_active_next;
   logic [NUM_BANKS-1:0]             write_next;
   logic                             write_valid;
@@ -292,6 +293,7 @@ module irc #(
     .NUM_BANKS (NUM_BANKS)
   ) u_corr (
     .gclk                  (corr_gclk),
+    .copy_gclk             (copy_gclk),
     .rst_n                 (core_rst),
     .active_next           (corr_active_next),
     .beat_valid_next       (beat_valid_next),
@@ -343,6 +345,18 @@ module irc #(
       .enable_next (bank_active_next[b]),
       .test_en     (scan_en),
       .gclk        (bank_gclk[b])
+    );
+
+    // The correlator's registers that serve this slice alone (its copies
+    // of the word address, the write select and the emit registers) sit
+    // beside the slice, so they take the correlator's enable through a gate
+    // of their own at the slice's tap instead of the correlator's leaf tree
+    irc_clock_gate u_gate_copy (
+      .clk         (core_root),
+      .rst_n       (core_rst),
+      .enable_next (corr_active_next),
+      .test_en     (scan_en),
+      .gclk        (copy_gclk[b])
     );
 
     irc_bank u_bank (

@@ -13,7 +13,10 @@ module irc_clock_gate (
 
   logic enable_q;
 
-  // Enable register on the ungated branch, placed beside the gate
+  // Enable register on the ungated branch, placed beside the gate. Gates
+  // with one enable each keep their own register, since synthesis would
+  // merge registers with the same inputs into one across the die.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b0;

@@ -7,6 +7,7 @@ module irc_corr #(
   parameter int NUM_BANKS = 6
 ) (
   input  logic                                gclk,
+  input  logic [NUM_BANKS-1:0]                copy_gclk,
   input  logic                                rst_n,
   output logic                                active_next,
 
@@ -94,6 +95,7 @@ module irc_corr #(
     .NUM_BANKS (NUM_BANKS)
   ) u_lookahead (
     .gclk              (gclk),
+    .copy_gclk         (copy_gclk),
     .rst_n             (rst_n),
     .beat_valid        (beat_valid),
     .beat_header       (beat_header),
@@ -210,6 +212,7 @@ module irc_corr #(
     .NUM_BANKS (NUM_BANKS)
   ) u_writer (
     .gclk             (gclk),
+    .copy_gclk        (copy_gclk),
     .rst_n            (rst_n),
     .beat_valid       (in_valid),
     .beat_header      (in_header),

@@ -7,6 +7,7 @@ module irc_lookahead #(
   parameter int NUM_BANKS = 6
 ) (
   input  logic                                gclk,
+  input  logic [NUM_BANKS-1:0]                copy_gclk,
   input  logic                                rst_n,
 
   input  logic                                beat_valid,
@@ -151,18 +152,12 @@ module irc_lookahead #(
       emit_header       <= 1'b0;
       emit_data         <= 24'd0;
       emit_slot         <= 2'd0;
-      emit_bank_offset  <= '0;
-      emit_bank_counted <= '0;
     end else begin
       emit_valid <= emit_load;
       if (emit_load) begin
         emit_header <= position_header[1];
         emit_data   <= position_data[1];
         emit_slot   <= position_slot[1];
-      end
-      if (emit_load && position_header[1]) begin
-        emit_bank_offset  <= slot_bank_offset[position_slot[1]];
-        emit_bank_counted <= slot_counted[position_slot[1]];
       end
     end
   end
@@ -172,17 +167,25 @@ module irc_lookahead #(
   // slices across the die, through a tree of up to eleven buffers: -1.125 ns
   // at the slow corner on the extracted layout of run D4 (runs, integrator
   // run, section 9). The copies are kept, since synthesis would merge
-  // registers with the same inputs back into one.
+  // registers with the same inputs back into one. They, and the slice's
+  // bank offset and counted flag, are clocked by the slice's copy gate,
+  // which has the correlator's enable.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_emit
     (* keep *)
-    always_ff @(posedge gclk or negedge rst_n) begin
+    always_ff @(posedge copy_gclk[b] or negedge rst_n) begin
       if (!rst_n) begin
-        bank_emit_valid[b]  <= 1'b0;
-        bank_emit_header[b] <= 1'b0;
+        bank_emit_valid[b]   <= 1'b0;
+        bank_emit_header[b]  <= 1'b0;
+        emit_bank_offset[b]  <= 3'd0;
+        emit_bank_counted[b] <= 1'b0;
       end else begin
         bank_emit_valid[b] <= emit_load;
         if (emit_load) begin
           bank_emit_header[b] <= position_header[1];
+        end
+        if (emit_load && position_header[1]) begin
+          emit_bank_offset[b]  <= slot_bank_offset[position_slot[1]][b];
+          emit_bank_counted[b] <= slot_counted[position_slot[1]][b];
         end
       end
     end

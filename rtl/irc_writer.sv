@@ -7,6 +7,7 @@ module irc_writer #(
   parameter int NUM_BANKS = 6
 ) (
   input  logic                                gclk,
+  input  logic [NUM_BANKS-1:0]                copy_gclk,
   input  logic                                rst_n,
 
   input  logic                                beat_valid,
@@ -75,7 +76,6 @@ module irc_writer #(
       flag_history  <= 8'd0;
       half_word     <= 32'd0;
       write_valid   <= 1'b0;
-      write_select  <= '0;
       write_data    <= 64'd0;
     end else begin
       write_valid <= beat_data & beat_index[0];
@@ -91,10 +91,7 @@ module irc_writer #(
         half_word <= stored_cell;
       end
       if (beat_data && beat_index[0]) begin
-        write_data    <= {stored_cell, half_word};
-        for (int b = 0; b < NUM_BANKS; b++) begin
-          write_select[b] <= (bank == 4'(b));
-        end
+        write_data <= {stored_cell, half_word};
       end
     end
   end
@@ -104,14 +101,17 @@ module irc_writer #(
   // the die and set 865 of the 1,461 failing setup endpoints at the slow
   // corner on the extracted layout of run D4 (runs, integrator run, section
   // 9). The copies are kept, since synthesis would merge registers with the
-  // same inputs back into one.
+  // same inputs back into one. The copy and the slice's write select are
+  // clocked by the slice's copy gate, which has the correlator's enable.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_address
     (* keep *)
-    always_ff @(posedge gclk or negedge rst_n) begin
+    always_ff @(posedge copy_gclk[b] or negedge rst_n) begin
       if (!rst_n) begin
         write_address[b] <= 9'd0;
+        write_select[b]  <= 1'b0;
       end else if (beat_data && beat_index[0]) begin
         write_address[b] <= beat_index[9:1];
+        write_select[b]  <= (bank == 4'(b));
       end
     end
   end

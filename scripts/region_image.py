@@ -16,6 +16,8 @@ COLOURS = {
     "vin": (255, 150, 0), "ports": (255, 220, 150), "vout": (160, 60, 255), "cfg": (255, 255, 255),
     "corr": (0, 150, 110), "integ": (170, 120, 60),
 }
+# The bank slices' copy gates clock correlator registers
+COLOURS.update({f"bank{bank}_copy": COLOURS["corr"] for bank in range(6)})
 MACRO = (50, 80, 50)
 CELL = (60, 60, 60)
 TRUNK = (255, 0, 0)
