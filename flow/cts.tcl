@@ -610,13 +610,60 @@ for { set step 0 } { $step < 12 } { incr step } {
   estimate_parasitics -placement
 }
 
-# Each enable register leaves its tap net for a chain of small buffers that
-# brings it to its region's mean leaf arrival, so that it stays within the
-# domain's skew and launches the enable after the leaves' edge. The tree
-# builder clocks each SRAM from its own short branch, 0.5 ns before the
-# registers of its slice, so the SRAM clock pin gets such a chain too.
-# Legalisation spreads a chain's buffers and lengthens it, so each round of
-# buffers is legalised before the chains are measured again.
+# A chain of small buffers in front of a clock pin brings it to a target
+# arrival, one buffer a round. Legalisation spreads a chain's buffers and
+# lengthens it, so each round of buffers is legalised before the chains are
+# measured again.
+proc grow_chains { pins targets spots } {
+  for { set step 0 } { $step < 24 } { incr step } {
+    set added 0
+    dict for {name pin} $pins {
+      if { [dict get $targets $name] - [arrival $pin] < $::cts_chain_tolerance } {
+        continue
+      }
+      with_kit_cells_free {
+        insert_buffer -buffer_cell $::enable_buffer -load_pins $pin -location [dict get $spots $name] \
+          -buffer_name ${name}_clock_$step -net_name ${name}_clock_$step
+      }
+      incr added
+    }
+    if { $added == 0 } {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  dict for {name pin} $pins {
+    puts [format "Chain %-17s %6.3f ns against %6.3f ns" $name [arrival $pin] [dict get $targets $name]]
+  }
+}
+
+# A copy gate's few registers hang on a leaf tree of one or two levels,
+# 0.6 ns ahead of its slice's registers on the same tap (run C14), so the
+# copy gate's clock pin gets a chain that brings its leaves to the mean of
+# the slice's leaves
+set chain_pins [dict create]
+set chain_targets [dict create]
+set chain_spots [dict create]
+dict for {region gate} $gates {
+  set tap_region [tap_of_region $region]
+  if { $tap_region eq $region } {
+    continue
+  }
+  set own   [mean_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]
+  set slice [mean_arrival [clock_sinks [[[dict get $gates $tap_region] findITerm GCLK] getNet]]]
+  set pin   [get_pins [$gate getName]/CLK]
+  dict set chain_pins    ${region}_gate $pin
+  dict set chain_targets ${region}_gate [expr { [arrival $pin] + $slice - $own }]
+  dict set chain_spots   ${region}_gate [center_of $gate]
+}
+grow_chains $chain_pins $chain_targets $chain_spots
+
+# Each enable register leaves its tap net for a chain that brings it to its
+# region's mean leaf arrival, so that it stays within the domain's skew and
+# launches the enable after the leaves' edge. The tree builder clocks each
+# SRAM from its own short branch, 0.5 ns before the registers of its slice,
+# so the SRAM clock pin gets such a chain too.
 set chain_pins [dict create]
 set chain_targets [dict create]
 set chain_spots [dict create]
@@ -632,27 +679,7 @@ dict for {bank sram} [sram_banks] {
   dict set chain_targets bank${bank}_sram [dict get $chain_targets bank${bank}_enable]
   dict set chain_spots   bank${bank}_sram [center_of [[[[$sram findITerm A_CLK] getNet] getFirstOutput] getInst]]
 }
-for { set step 0 } { $step < 24 } { incr step } {
-  set added 0
-  dict for {name pin} $chain_pins {
-    if { [dict get $chain_targets $name] - [arrival $pin] < $cts_chain_tolerance } {
-      continue
-    }
-    with_kit_cells_free {
-      insert_buffer -buffer_cell $enable_buffer -load_pins $pin -location [dict get $chain_spots $name] \
-        -buffer_name ${name}_clock_$step -net_name ${name}_clock_$step
-    }
-    incr added
-  }
-  if { $added == 0 } {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-dict for {name pin} $chain_pins {
-  puts [format "Chain %-12s %6.3f ns against leaves %6.3f ns" $name [arrival $pin] [dict get $chain_targets $name]]
-}
+grow_chains $chain_pins $chain_targets $chain_spots
 
 puts "Timing after the tree, before repair"
 report_corner_slacks
