@@ -42,3 +42,34 @@ bind irc_corr irc_tb_copy_checks #(
   .bank_emit_header (bank_emit_header),
   .write_address    (write_address)
 );
+
+// Each bank slice's copy gate has the correlator's enable, so that the
+// copies above load in the same cycles as the registers that they copy.
+// Its gated clock must pulse in exactly the cycles in which the
+// correlator's does: both are read 1 ns after each rising edge of the
+// root clock, when a gate that is open has its output high.
+module irc_tb_copy_gate_checks #(
+  parameter int NUM_BANKS = 6
+) (
+  input  logic                 clk,
+  input  logic                 corr_gclk,
+  input  logic [NUM_BANKS-1:0] copy_gclk
+);
+
+  always @(posedge clk) begin
+    #1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      copy_gates_equal: assert (copy_gclk[b] == corr_gclk)
+      else $error("bank %0d copy gate %0b, correlator gate %0b", b, copy_gclk[b], corr_gclk);
+    end
+  end
+
+endmodule
+
+bind irc irc_tb_copy_gate_checks #(
+  .NUM_BANKS (NUM_BANKS)
+) copy_gate_checks (
+  .clk       (core_root),
+  .corr_gclk (corr_gclk),
+  .copy_gclk (copy_gclk)
+);
