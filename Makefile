@@ -93,6 +93,7 @@ FLOORPLAN_SCRIPTS := floorplan macro_place pin_place scan_replace power_grid
 PLACE_SCRIPTS     := global_place scan_stitch detail_place
 CTS_SCRIPTS       := cts
 ROUTE_SCRIPTS     := global_route global_route_repair detail_route
+ECO_SCRIPTS       := eco_round
 PORT_SCRIPTS      := port_buffer
 FINAL_SCRIPTS     := final
 
@@ -122,13 +123,16 @@ $(eval $(call pd_stage,cts,place,$(CTS_SCRIPTS)))
 # sources it, and extracts saved databases in sessions of their own
 # (flow/extract.tcl): see those scripts for the runs behind it
 $(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS),flow/route_settings.tcl flow/eco.tcl flow/extract.tcl))
+# Hold delay cells on failing setup paths come out, and a second ECO round
+# repairs on the result's own extracted parasitics (see flow/eco_round.tcl)
+$(eval $(call pd_stage,eco_round,route,$(ECO_SCRIPTS),flow/route_settings.tcl flow/eco.tcl flow/extract.tcl))
 # The scan clock's port buffer goes in on the routed layout (see
 # flow/port_buffer.tcl)
-$(eval $(call pd_stage,ports,route,$(PORT_SCRIPTS),flow/route_settings.tcl))
+$(eval $(call pd_stage,ports,eco_round,$(PORT_SCRIPTS),flow/route_settings.tcl))
 $(eval $(call pd_stage,final,ports,$(FINAL_SCRIPTS)))
 
 .PHONY: eco
-eco: route
+eco: eco_round
 
 # ============================================================================
 # GDS

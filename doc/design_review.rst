@@ -183,14 +183,26 @@ ID   Severity Case                                         Check                
 B1   High     A bank's copy that differs from the register ``emit_valid``, ``emit_header`` and the word ``copies_equal`` in every run of
               that it copies would start, end or write a   address of every bank equal the look-ahead's ``make bench``; fails on a copy whose
               sweep in that bank alone                     and bank 0's in every cycle                  bank 3 header copy loads every cycle
+B2   High     A copy gate that opened in other cycles than Each slice's copy gate pulses in exactly the ``copy_gates_equal`` in every run of
+              the correlator's would load that slice's     cycles of the correlator's gate              ``make bench``; fails in all twelve
+              copies, write select, bank offset or counted                                              runs on a copy gate of bank 3 held
+              flag out of step                                                                          open
 ==== ======== ============================================ ============================================ ====================================
 
 The faulted copy failed the assertion in seven of the twelve runs, while
 none of those runs failed on the ports: its header copy differs only in
 cycles without a beat, where the bank does not read it. The 55 flip-flops
 join the scan chains, which ``make scan-shift`` checks on the final
-netlist. The copies stay in the correlator's clock region, so the
-correlator's leaf tree reaches the banks; on S5's final layout that set the
-skew of core_clk at the slow corner to 0.656 ns (section 3, T3). A gate of
-their own beside each bank, with the correlator's enable, would bring them
-back into the limit; it is not made.
+netlist. In the correlator's clock region the copies made its leaf tree
+reach the banks; on S5's final layout that set the skew of core_clk at the
+slow corner to 0.656 ns (section 3, T3). Each bank slice therefore has a
+copy gate of its own (``g_bank[b].u_gate_copy``, commit 73cd0d1) with the
+correlator's enable, which clocks that slice's copies and the other
+registers of the correlator that serve it alone: its write select, bank
+offset and counted flag (16 registers a slice). The copy gate hangs on the
+slice's tap. Its enable register is kept apart from the correlator's in
+synthesis, and B2 holds the two gates in step. The word address copies are
+held against bank 0's copy, which is itself behind a copy gate, so B1
+alone would not see all copy gates open in the wrong cycles; B2 does. The
+write select, bank offset and counted flag are held by B2 and by the
+bench's checks at the ports, not by an assertion of their own.

@@ -301,9 +301,18 @@ vin        West band end    Sequencer, sweep settings, transport
 corr       Hub              Look-ahead, realignment, correlator, sweep writer
 integ      Hub              Weights, reciprocal, products, adder tree, normalisation
 bank b     Half-channel     SRAM, capture, queues, window, head registers
+bank b     Half-channel     The correlator's registers that serve slice b alone: its
+copy                        copies of the word address and emit registers, its write
+                            select, bank offset and counted flag (16 registers)
 vout       East band end    Output buffer and output port registers
 cfg        South spine      Staging and committed registers, status read-back
 ========== ================ ============================================================
+
+A bank slice's copy gate has the correlator's enable, so its registers
+load in the same cycles as the correlator's own; it exists so that those
+registers, which the placer puts beside their slice, are clocked from the
+slice's tap and not through the correlator's leaf tree across the die (on
+S5's final layout they arrived last, at up to 2.653 ns).
 
 Registers that must see an arriving transfer stay ungated: the video input
 port and holding registers with the credit logic, the AXI channel registers,
@@ -313,7 +322,8 @@ the enable registers and the reset synchronisers.
 ----------------
 
 Each gate is an ``irc_clock_gate`` (sg13g2_slgcp_1, test enable on ``scan_en``)
-placed at its tap. Its enable comes from a register placed beside the gate,
+fed from its tap and placed beside the root buffer of its leaf tree
+(section 8.4). Its enable comes from a register placed beside the gate,
 clocked from the tap through a chain of sg13g2_buf_2 buffers that brings it to
 the mean arrival of the region's leaves, and computed one cycle ahead from
 registered state. The enable register changes about 0.4 ns after
@@ -344,9 +354,13 @@ Every path from a root to a tap has the same number of buffers, spread
 evenly along its route and at most 1,100 um apart, so that the taps are
 balanced by stages of one cell. A stage costs 0.10 to 0.27 ns at the slow
 corner, the 730 um of the spine the most (run C4). A tap whose leaves still
-arrive more than 0.25 ns before the domain's latest region gets one more
-buffer at the tap, which brought the ungated branches up to the gated
-regions. No delay cells are used anywhere in the clock network.
+arrive more than 0.12 ns before the domain's latest region gets one more
+buffer at the tap, one round at a time, which brings the ungated branches
+up to the gated regions and the taps of the near banks up to the far ones.
+With 0.25 ns the taps of banks 2, 4 and 5 stayed 0.22 to 0.23 ns early
+(run C11) and the final layout's skew reached 0.656 ns (S5); on the same
+placement 0.12 ns gave 0.238 ns (run C12, placement parasitics). No delay
+cells are used anywhere in the clock network.
 
 In shift mode ``scan_clk`` drives both trees as one clock. The ``cfg_clk``
 tree reaches fewer and nearer registers and arrived 1 ns before the
@@ -363,29 +377,36 @@ Each tap is the centre of the registers that it clocks, as placed: a gate's
 leaves, or the registers of an ungated branch. A tap fixed by the outline
 needs each unit's registers held to the floorplan, and fences held that way
 left placement 2.7 to 15 ns short of setup (runs P5 to P7), so the taps
-follow the placement and the fences are not used. The gate and its enable
-register stand at the tap. The ungated registers form three branches: the
+follow the placement and the fences are not used. The tree builder puts
+each leaf tree's root buffer at the middle of the tree, 100 to 300 um from
+the tap, and the gate and its enable register then move beside that root
+buffer: the gate drives it over a few microns, and the tap net, driven by
+a trunk buffer, carries the distance (section 8.5). A bank slice's copy
+gate hangs on its slice's tap net; its 16 registers need a leaf tree of
+one or two levels, about 0.6 ns shallower than the slice's, so its clock
+pin gets a chain of sg13g2_buf_2 buffers that brings its leaves to the
+mean of the slice's (run C14). The ungated registers form three branches: the
 video input port, holding and credit registers and the core's reset
 registers on ``core_clk``, and the AXI and reset registers on ``cfg_clk``.
-The taps of run C4 are given in the following table.
+The taps of run C15 (the tree of the release run) are given in the following table.
 
 ========== ======== ============= ======
 Domain     Tap      Position (um) Branch
 ========== ======== ============= ======
-core_clk   bank 0   470, 1236     Hub
-core_clk   bank 1   1778, 1212    Hub
-core_clk   bank 2   595, 439      Foot
-core_clk   bank 3   1849, 550     Foot
-core_clk   bank 4   721, 289      Foot
-core_clk   bank 5   1601, 303     Foot
-core_clk   corr     1089, 790     Hub
-core_clk   integ    1111, 862     Hub
-core_clk   vin      627, 807      Hub
-core_clk   vout     1293, 1197    Hub
-core_clk   ports    420, 897      Hub
-core_clk   resets   436, 903      Hub
-cfg_clk    cfg      669, 692      Hub
-cfg_clk    axi      563, 682      Hub
+core_clk   bank 0   468, 1242     Hub
+core_clk   bank 1   1742, 1232    Hub
+core_clk   bank 2   577, 425      Foot
+core_clk   bank 3   1852, 512     Foot
+core_clk   bank 4   775, 273      Foot
+core_clk   bank 5   1574, 309     Foot
+core_clk   corr     1126, 589     Hub
+core_clk   integ    1095, 895     Hub
+core_clk   vin      607, 649      Hub
+core_clk   vout     1280, 1200    Hub
+core_clk   ports    537, 675      Hub
+core_clk   resets   629, 960      Hub
+cfg_clk    cfg      560, 806      Hub
+cfg_clk    axi      532, 831      Hub
 ========== ======== ============= ======
 
 8.5 Delay budget

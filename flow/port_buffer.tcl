@@ -16,7 +16,7 @@
 source [file join [file dirname [info script]] pd_load.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 
-load_stage 12_eco
+load_stage 12_eco_2
 set_thread_count [env_or_default IRC_ROUTE_THREADS [env_or_default IRC_THREADS 4]]
 set ::clock_tree_built 1
 read_flow_constraints

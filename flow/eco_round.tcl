@@ -1,0 +1,131 @@
+# ============================================================================
+# eco_round.tcl
+# Hold delay cells out of failing setup paths, and a second ECO round
+# ============================================================================
+
+# The route stage's ECO (eco.tcl, in the detailed route's session) repairs
+# with its changed nets taken as ideal (EST-0027) and is judged only after
+# its route. On D6's layout it left setup at -0.188 ns at the slow corner
+# (1.12 times the capacitance): 36 of the 38 failing endpoints were reached
+# from the vo_ready port through one sg13g2_dlygate4sd3_1 (0.65 ns at the
+# slow corner) that the global route's hold repair had put on the port's
+# net, while the hold paths through it had 0.389 ns to spare at the fast
+# corner and 1.105 ns at the slow one. The timing repair does not take
+# such cells out. Here, on the route stage's own extracted parasitics,
+# every hold delay cell on a failing setup path whose hold paths keep
+# hold_keep ns at both corners without it is taken out and its nets routed
+# again (12_eco_hold). The result is then extracted in a session of its
+# own and repaired by eco.tcl once more (12_eco_2); a layout with nothing
+# left to repair passes through unchanged.
+
+source [file join [file dirname [info script]] pd_load.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+
+load_stage 12_eco
+set_thread_count [env_or_default IRC_ROUTE_THREADS [env_or_default IRC_THREADS 4]]
+set ::clock_tree_built 1
+read_flow_constraints
+set_route_layers
+foreach corner {slow fast} {
+  read_spef -corner $corner $pd_dir/12_eco_$corner.spef
+}
+
+# Hold slack that each hold path through a removed cell must keep at each
+# corner, above the ECO's own hold margin, for the change of the merged
+# net's wires
+set hold_keep 0.10
+
+# ----------------------------------------------------------------------------
+# Hold delay cells on failing setup paths
+# ----------------------------------------------------------------------------
+
+# Worst hold slack through a cell's output at one corner, and the cell's own
+# delay on that path
+proc hold_through { inst corner } {
+  set paths [find_timing_paths -path_delay min -through [get_pins $inst/X] -scenes $corner \
+               -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    return {}
+  }
+  set path [lindex $paths 0]
+  set at_a ""
+  set at_x ""
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if { $name eq "$inst/A" } {
+      set at_a [get_property $point arrival]
+    } elseif { $name eq "$inst/X" } {
+      set at_x [get_property $point arrival]
+    }
+  }
+  if { $at_a eq "" || $at_x eq "" } {
+    error "the hold path through $inst/X was not read"
+  }
+  return [list [get_property $path slack] [expr { $at_x - $at_a }]]
+}
+
+set removable {}
+foreach inst [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
+  set name [get_full_name $inst]
+  set setup [get_property [get_pins $name/X] slack_max]
+  if { $setup eq "" || $setup >= 0.0 } {
+    continue
+  }
+  set keeps 1
+  foreach corner {slow fast} {
+    set hold [hold_through $name $corner]
+    if { $hold eq "" } {
+      continue
+    }
+    lassign $hold slack delay
+    puts [format "%s: setup %.3f ns; at the %s corner hold %.3f ns through a delay of %.3f ns" \
+            $name $setup $corner $slack $delay]
+    if { $slack - $delay < $eco_hold_margin + $hold_keep } {
+      set keeps 0
+    }
+  }
+  if { $keeps } {
+    lappend removable $name
+  }
+}
+puts "Hold delay cells taken out of failing setup paths: [llength $removable]"
+
+# ----------------------------------------------------------------------------
+# Removal and route
+# ----------------------------------------------------------------------------
+
+if { [llength $removable] > 0 } {
+  global_route -start_incremental
+  foreach name $removable {
+    set inst   [[top_block] findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if { [$input getWire] ne "NULL" } {
+      odb::dbWire_destroy [$input getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $pd_dir/12_eco_hold_congestion.rpt
+  route_in_detail $pd_dir/12_eco_hold_drc.rpt
+  filler_placement $fill_cells
+  connect_supplies
+  check_placement -verbose
+}
+save_stage 12_eco_hold
+
+# ----------------------------------------------------------------------------
+# Second ECO round
+# ----------------------------------------------------------------------------
+
+# eco.tcl extracts 12_eco_hold in a session of its own and repairs what is
+# still over a limit
+set ::eco_input  12_eco_hold
+set ::eco_output 12_eco_2
+source [file join [file dirname [info script]] eco.tcl]
