@@ -15,8 +15,8 @@
 # every hold delay cell on a failing setup path whose hold paths keep
 # hold_keep ns at both corners without it is taken out and its nets routed
 # again (12_eco_hold). The result is then extracted in a session of its
-# own and repaired by eco.tcl once more (12_eco_2); a layout with nothing
-# left to repair passes through unchanged.
+# own and repaired by eco.tcl again (12_eco_2), in up to three rounds; a
+# layout with nothing left to repair passes through unchanged.
 
 source [file join [file dirname [info script]] pd_load.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
@@ -124,8 +124,19 @@ save_stage 12_eco_hold
 # Second ECO round
 # ----------------------------------------------------------------------------
 
-# eco.tcl extracts 12_eco_hold in a session of its own and repairs what is
-# still over a limit
+# eco.tcl extracts its input in a session of its own and repairs what is
+# still over a limit, then extracts its result; it ends the session once
+# nothing is left to repair. Its repair takes the changed nets as ideal and
+# read optimistic after the route: on D6 the route stage's ECO estimated
+# -0.069 ns and was measured at -0.188 ns, and this stage's first round
+# estimated +0.009 ns on two endpoints reached from u_vin.hold_data[0] and
+# was measured at -0.005 ns. Its rounds here therefore repair setup with a
+# margin of 0.05 ns, up to three rounds, each on the last one's result.
+set eco_setup_margin 0.05
 set ::eco_input  12_eco_hold
 set ::eco_output 12_eco_2
-source [file join [file dirname [info script]] eco.tcl]
+for { set round 1 } { $round <= 3 } { incr round } {
+  puts "ECO round $round of this stage on $::eco_input"
+  source [file join [file dirname [info script]] eco.tcl]
+  set ::eco_input 12_eco_2
+}
