@@ -91,11 +91,80 @@ foreach inst [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
 puts "Hold delay cells taken out of failing setup paths: [llength $removable]"
 
 # ----------------------------------------------------------------------------
+# Weak cells on the other failing setup paths
+# ----------------------------------------------------------------------------
+
+# The timing repair takes the nets of the cells that it changes as ideal
+# (EST-0027), so its estimate for a resized cell reads optimistic: on D6's
+# layout it took the two endpoints reached from u_vin.hold_data[0] to
+# +0.047 ns with one cell resized, and they measured -0.005 ns once routed
+# and extracted. Here each cell on a failing path that no removed hold
+# cell serves, whose output transition exceeds slow_transition ns, is
+# sized up one step, judged with the extracted parasitics of its nets,
+# which sizing keeps.
+set slow_transition 0.25
+set sized [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+  set points [get_property $path points]
+  set names [lmap point $points { get_full_name [get_property $point pin] }]
+  set served 0
+  foreach name $removable {
+    if { "$name/X" in $names } {
+      set served 1
+    }
+  }
+  if { $served } {
+    continue
+  }
+  foreach point $points {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" || [get_property $pin slew_max] < $slow_transition } {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set db_inst [sta::sta_to_db_inst $inst]
+    if { [$db_inst isDoNotTouch] || [[$db_inst getMaster] getType] ne "CORE" ||
+         [[$db_inst getMaster] isSequential] || [dict exists $sized [get_full_name $inst]] } {
+      continue
+    }
+    set larger [next_drive [[$db_inst getMaster] getName]]
+    if { $larger ne "" } {
+      dict set sized [get_full_name $inst] [$db_inst getMaster]
+      replace_cell $inst $larger
+    }
+  }
+}
+puts "Cells sized up on the other failing setup paths: [dict size $sized]"
+puts "Worst setup slack with the extracted parasitics kept: [format %.3f [worst_slack_of max]] ns"
+
+# ----------------------------------------------------------------------------
 # Removal and route
 # ----------------------------------------------------------------------------
 
-if { [llength $removable] > 0 } {
+if { [llength $removable] > 0 || [dict size $sized] > 0 } {
+  # Sized cells are legalised with every other cell locked, and their nets
+  # routed again
+  remove_fillers
+  set locked {}
+  foreach inst [[top_block] getInsts] {
+    if { ![dict exists $sized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_route -start_incremental
+  dict for {name master} $sized {
+    foreach iterm [[[top_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   foreach name $removable {
     set inst   [[top_block] findInst $name]
     set input  [[$inst findITerm A] getNet]
@@ -135,8 +204,9 @@ save_stage 12_eco_hold
 set eco_setup_margin 0.05
 set ::eco_input  12_eco_hold
 set ::eco_output 12_eco_2
-for { set round 1 } { $round <= 3 } { incr round } {
-  puts "ECO round $round of this stage on $::eco_input"
+# eco.tcl counts its antenna rounds in 'round', so this loop counts apart
+for { set ::eco_round_count 1 } { $::eco_round_count <= 3 } { incr ::eco_round_count } {
+  puts "ECO round $::eco_round_count of this stage on $::eco_input"
   source [file join [file dirname [info script]] eco.tcl]
   set ::eco_input 12_eco_2
 }
