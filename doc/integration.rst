@@ -260,23 +260,23 @@ Scan uses sg13g2_sdfrbp flip-flops in eight chains, each within one clock
 domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and every chain
 shifts on ``scan_clk`` at 25 MHz. In the functional mode ``scan_out`` follows
 the last flip-flop of its chain and must be ignored. The chains of the
-layout of run P13 (``build/pd/scan_chains.rpt``, written by the scan stitch
+layout of run P14 (``build/pd/scan_chains.rpt``, written by the scan stitch
 of the placement stage) are given in the following table.
 
 ===== ============= ======== =======================
 Chain Ports         Domain   Flip-flops
 ===== ============= ======== =======================
-0     ``[0]``       core_clk 1,180
-1     ``[1]``       cfg_clk  468
-2     ``[2]``       core_clk 1,182
-3     ``[3]``       core_clk 1,180
-4     ``[4]``       core_clk 1,181
-5     ``[5]``       core_clk 1,180
-6     ``[6]``       core_clk 1,180
-7     ``[7]``       core_clk 1,180
+0     ``[0]``       core_clk 1,181
+1     ``[1]``       core_clk 1,183
+2     ``[2]``       cfg_clk  468
+3     ``[3]``       core_clk 1,181
+4     ``[4]``       core_clk 1,182
+5     ``[5]``       core_clk 1,182
+6     ``[6]``       core_clk 1,181
+7     ``[7]``       core_clk 1,181
 ===== ============= ======== =======================
 
-A full load takes 1,182 cycles of ``scan_clk`` (47.28 us). The SRAMs are not
+A full load takes 1,183 cycles of ``scan_clk`` (47.32 us). The SRAMs are not
 scanned. They are clocked during shift and their enables are scan flip-flops,
 so their contents are lost after a shift.
 

@@ -99,3 +99,61 @@ buffers, and 144 more diodes (three rounds) left no antenna violation.
 After the repair setup was +0.252 ns and hold +0.064 ns at the fast
 corner, with two pins over the slew limit on the route's estimate. The
 route and repair stages took 17 minutes.
+
+5 Detailed route, antennas and ECO (D6)
+=======================================
+
+The detailed route took 59 min 36 s on fourteen threads, from 58,319
+violations to none. 30 nets broke the antenna rule; 46 diodes went in and
+the repair's route left two, which the ECO repaired. Extracted in a session
+of its own at 1.12 and 0.88 times the capacitance, the routed layout read
+-0.353 ns for setup at the slow corner (111 endpoints) and +0.020 ns for
+hold at the fast corner, with four pins over the slew limit (data inputs
+of the SRAMs of banks 2 and 3). The ECO sized up three drivers, put an
+sg13g2_buf_8 beside nine weak ones and resized others (22 cells) and
+routed 44 nets again. After it setup read -0.188 ns: 36 of the 38 failing
+endpoints were reached from ``vo_ready`` through one sg13g2_dlygate4sd3_1
+(``hold13740``, 0.65 ns at the slow corner) that the global route's hold
+repair had put on the port's net, and two from ``u_vin.hold_data[0]``
+through a chain of weak cells. The hold paths through ``hold13740`` had
+0.389 ns to spare at the fast corner and 1.105 ns at the slow one. One
+pin of bank 3's SRAM stayed over the slew limit (0.62 ns against 0.60 ns).
+
+The port buffer stage and the final stage ran on that result in the first
+pass of the release run (15:01 to 15:07); its final layout met
+``clock-final`` (section 7) but not setup, so no sign-off was run on it.
+
+6 ECO round stage (X5, X6 and the release run)
+==============================================
+
+``make eco`` (``flow/eco_round.tcl``) now runs after the route stage. It
+reads the route stage's ECO result with that stage's own SPEFs, takes out
+every hold delay cell on a failing setup path whose hold paths keep
+0.13 ns at both corners without it (0.03 ns of the ECO's margin and 0.10 ns
+for the rerouting of the merged net), routes the changed nets and then
+runs the ECO of ``flow/eco.tcl`` again, each round on the extracted result
+of the one before, until nothing is left to repair or three rounds have
+run. The trials and the stage in the release run are given in the
+following table (slow corner at 1.12 times the capacitance, fast corner
+at 0.88 times).
+
+======== ======================================== ============ ============
+Run      Stage                                    Setup (ns)   Hold (ns)
+======== ======================================== ============ ============
+X5       ``hold13740`` out, one ECO round         -0.005       +0.058
+X6       As X5, repair margin 0.05 ns             -0.005       +0.058
+Release  ``hold13740`` out, four cells sized up,  +0.063       +0.058
+         one ECO round, then nothing to repair
+======== ======================================== ============ ============
+
+In X5 and X6 the repair estimated +0.009 and +0.047 ns for the two
+endpoints reached from ``u_vin.hold_data[0]``, with its changed nets
+taken as ideal, and they measured -0.005 ns after the route both times;
+X6 was stopped in its second round, whose loop reused the counter of
+``eco.tcl``'s antenna rounds. The stage of the release run therefore also
+sizes up, by one step, every cell on a failing setup path that no removed
+hold cell serves whose output transition exceeds 0.25 ns, judged with the
+extracted parasitics of its nets, which sizing keeps: four cells. Its
+first ECO round put an sg13g2_buf_8 beside the two drivers over a slew or
+capacitance limit (an SRAM data input and output of bank 3) and routed two
+nets; its second found nothing to repair. The stage took 12 minutes.
