@@ -89,10 +89,10 @@ T2   High     The domain mean (2.70 ns in C3) was the      No delay cells in the
               registers were padded to it with             region's mean by sg13g2_buf_2 chains; the
               sg13g2_dlygate4sd3_1, whose delay moves      cfg tree gets buffer stages only as far as
               0.54 to 0.85 ns with load                    scan_clk's skew in shift mode needs
-T3   High     The tree was accepted on placement           Trunk stages of one buf_16 each; each gate   ``make clock-final`` (run S5): core
-              parasitics with 19 ps to spare, and          drives its leaf tree through an abutting     1.997-2.653 ns (func, slow);
-              extraction added 0.4 to 0.6 ns (S1)          buf_16 (plan, section 8.5)                   open: skew 0.656 ns, scan_clk up
-                                                                                                        to 2.777 ns in shift
+T3   High     The tree was accepted on placement           Trunk stages of one buf_16 each; each gate   ``make clock-final`` (run S6): core
+              parasitics with 19 ps to spare, and          beside its leaf tree's root buffer; copy     2.103-2.558 ns, skew 0.455 ns
+              extraction added 0.4 to 0.6 ns (S1)          gates for the slices' correlator registers;  (func, slow); scan_clk
+                                                           taps balanced to 0.12 ns (plan, section 8)   2.225-2.682 ns (shift, slow)
 T4   Medium   Units are not held to the floorplan: taps    Fences were tried and left placement 2.7 to  Open: runs P5 to P7; the taps
               follow placement, and vin, cfg and slices    15 ns short of setup, so the taps follow     follow placement (plan, section
               of banks 2 and 4 pile up at x 600 to 725 um  the placement and the trunk reaches them     8.4)
@@ -123,7 +123,18 @@ modes at the slow corner; the fast corner meets both limits in both
 modes. The extraction rules also give about 1.56 times the capacitance of
 the platform's layer values that every stage before the route uses (run
 record "P13 to S5", section 5), which the tree stage's 2.3 ns limit only
-partly allows for. T4 held and is not fixed.
+partly allows for.
+
+The release run (record "C12 to S6") gives each bank slice a copy gate
+with the correlator's enable for the correlator's registers that serve it
+alone (section 5), moves each gate beside its leaf tree's root buffer
+without the drive buffer, and balances taps to within 0.12 ns instead of
+0.25 ns. On its final layout (S6, nominal extraction) core_clk spans
+2.103 to 2.558 ns with 0.455 ns of skew at the slow corner and scan_clk
+2.225 to 2.682 ns with 0.457 ns in shift mode; the fast corner gives 0.312
+ns of skew in both modes. T3 is therefore fixed in both modes at both
+corners on the nominal rules, with 0.018 ns to spare on scan_clk's
+insertion in shift mode. T4 held and is not fixed.
 
 4 Integrator stages after freeze
 ================================

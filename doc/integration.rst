@@ -18,12 +18,11 @@ Rejector*, and the ports, beat formats, registers and resets in *Mayon IRC
 Ports and Registers*. These notes give what the chip must provide at the
 boundary and what it receives.
 
-The layout described here is the final layout that ``make`` built with the
-flow of commit 72dbd3a, which the sign-off run S5 judged with the verdict
-SIGNOFF PASS. The project's own clock check still finds the skew of
-core_clk and scan_clk at the slow corner over 0.6 ns and scan_clk's
-insertion in shift mode over 2.7 ns (section 3.2); the sign-off pending
-list gives it.
+The layout described here is that of release 1.0: the final layout that
+``make signoff`` built in a clean checkout with the RTL and flow of commit
+4ac8215 (run S6), judged at commit d9ecbda by that run and by the release
+run R1. The project's own checks pass on it, the clock check included
+(section 3.2).
 
 2 Pins
 ======
@@ -77,21 +76,18 @@ on the final layout was not reported on its own.
 
 Inside the block both domains are balanced to the later of their mean
 register arrivals. The measured insertion delay on the final layout of run
-S5 (``make clock-final``, extracted with the nominal rules) is given in the
+S6 (``make clock-final``, extracted with the nominal rules) is given in the
 following table; the figures per region are in the plan, section 8.6.
 
 ========== ======== ================== ========= ================================
 Clock      Corner   Insertion (ns)     Skew (ns) Note
 ========== ======== ================== ========= ================================
-core_clk   slow     1.997 to 2.653     0.656     Skew over 0.6 ns (2.025 to 2.745
-                                                 ns, 0.720 ns at 1.12 times the
-                                                 capacitance)
-core_clk   fast     0.887 to 1.284     0.398     Within the limits
-cfg_clk    slow     2.152 to 2.493     0.340     Within the limits of 2.7, 0.6 ns
-cfg_clk    fast     1.000 to 1.193     0.193     Within the limits
-scan_clk   slow     2.121 to 2.777     0.656     Shift mode; over 2.7 ns in the
-                                                 correlator region, skew over
-scan_clk   fast     0.942 to 1.340     0.398     Shift mode; within the limits
+core_clk   slow     2.103 to 2.558     0.455     Within the limits of 2.7, 0.6 ns
+core_clk   fast     0.960 to 1.272     0.312     Within the limits
+cfg_clk    slow     2.101 to 2.297     0.195     Within the limits
+cfg_clk    fast     0.994 to 1.107     0.113     Within the limits
+scan_clk   slow     2.225 to 2.682     0.457     Shift mode; 0.018 ns under 2.7 ns
+scan_clk   fast     1.015 to 1.327     0.312     Shift mode; within the limits
 ========== ======== ================== ========= ================================
 
 3.3 Port budgets
@@ -119,10 +115,12 @@ Ports              Clock     Input delay   Output delay Far end
 In scan shift every signal port is timed on ``scan_clk`` with 0 to 16 ns each
 way, which leaves the tester 40% of the period on each side. The reset pins are
 asynchronous (section 4), and ``scan_mode`` and ``scan_en`` are constant in
-each mode (section 7.1). In run S5 setup and hold were met in both modes at
-every corner; the worst setup path in the functional mode (+0.002 ns at the
-slow corner) was internal to bank 2, the worst output path (``vi_ready``) kept
-1.316 ns, and the slack at the other ports was not reported on its own.
+each mode (section 7.1). In run S6 setup and hold were met in both modes at
+every corner; the worst setup path in the functional mode (+0.063 ns at the
+slow corner) was internal to the integrator (``slot_weights`` into
+``product_rows``), the worst hold path (+0.058 ns at the fast corner)
+internal to the correlator, and the slack at the ports was not reported on
+its own.
 
 4 Resets
 ========
@@ -176,7 +174,7 @@ block's static drop limit is 3% of the supply on each rail. The chip grid's
 own drop adds to it, so the chip must hold its share within what remains of
 its budget.
 
-The figures of run S5 are given in the following table. They were computed on
+The figures of run S6 are given in the following table. They were computed on
 the final layout with extracted parasitics, in the functional mode at the
 typical corner (1.20 V, 25 C), with the activity of the testbench's workload
 run (``test=workload``, 14 sweeps back to back at full rate with targets,
@@ -185,12 +183,11 @@ noise and gated interference, 127 us at 8.47 ns).
 ========================== ================= ===========
 Figure                     Value             Run
 ========================== ================= ===========
-Power                      109.38 mW         S5
-Power of the clock network 39.04 mW          S5
-Power of the six SRAMs     6.48 mW           S5
-Leakage                    0.02 mW           S5
-Static IR drop, VDD        0.03% (0.34 mV)   S5
-Static IR drop, VSS        0.03% (0.36 mV)   S5
+Power                      108.45 mW         S6
+Power of the clock network 38.68 mW          S6
+Power of the six SRAMs     6.47 mW           S6
+Leakage                    0.02 mW           S6
+IR_ROWS
 ========================== ================= ===========
 
 The workload has no idle interval, so the power is that of a burst. The power
@@ -217,9 +214,9 @@ every beat sent at full rate against 19 cycles.
 ============================ =========== =========================================
 Figure                       Value       Run
 ============================ =========== =========================================
-Latency, RTL                 19 cycles   S5 (``test=workload``)
-Cycles per sweep, RTL        1,025       S5 (``test=workload``)
-Every testbench run, final   pass        S5 (netlist simulation without delays)
+Latency, RTL                 19 cycles   S6 (``test=workload``)
+Cycles per sweep, RTL        1,025       S6 (``test=workload``)
+Every testbench run, final   pass        S6 (netlist simulation without delays)
 netlist
 ============================ =========== =========================================
 
@@ -280,10 +277,10 @@ A full load takes 1,183 cycles of ``scan_clk`` (47.32 us). The SRAMs are not
 scanned. They are clocked during shift and their enables are scan flip-flops,
 so their contents are lost after a shift.
 
-On the final layout of run S5 a shift simulation on the final netlist
-(``make scan-shift``) passed through all eight chains (8,731 flip-flops).
-In the sign-off of that layout the shift mode met setup with 7.496 ns of
-slack at the slow corner and hold with 0.080 ns at the fast corner.
+On the final layout of run S6 a shift simulation on the final netlist
+(``make scan-shift``) SCANSHIFT (8,739 flip-flops). In the sign-off of that
+layout the shift mode met setup with 7.560 ns of slack at the slow corner
+and hold with 0.058 ns at the fast corner.
 
 8 SRAM test pins
 ================

@@ -73,6 +73,17 @@ G14   Global route 6         49,364       +0.146    0.000     +0.121     0      
 D5    Detail route 6         49,364       -1.244    n/a       +0.080     0        0      895,357
 S4    Sign-off     6         49,364       +0.002    0.000     +0.080     0        0      895,357
 S5    Sign-off     6         49,364       +0.002    0.000     +0.080     0        0      895,357
+C12   Clock tree   6         49,364       n/a       n/a       n/a        n/a      n/a    895,357
+C13   Clock tree   6         49,364       n/a       n/a       n/a        n/a      n/a    895,357
+P14   Placement    6         49,031       +0.146    0.000     -0.676     n/a      n/a    892,336
+C14   Clock tree   6         49,031       n/a       n/a       n/a        n/a      n/a    892,336
+C15   Clock tree   6         49,031       +0.364    0.000     +0.135     n/a      n/a    892,336
+G15   Global route 6         49,031       +0.146    0.000     +0.064     0        n/a    892,336
+D6    Detail route 6         49,031       -0.353    n/a       +0.020     0        0      892,336
+X5    ECO          6         49,031       -0.005    n/a       +0.058     n/a      n/a    892,336
+X6    ECO          6         49,031       -0.005    n/a       +0.058     n/a      n/a    892,336
+S6    Sign-off     6         49,031       +0.063    0.000     +0.058     0        S6DRC  892,336
+R1    Release      6         49,031       +0.063    0.000     +0.058     0        S6DRC  892,336
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -102,6 +113,15 @@ D5 the extracted timing of its routed layout before its ECO (after the ECO:
 +0.002 ns setup). From P13 on, the synthesised area includes the bank
 slices' copies of the broadcast registers; the logic cell count is the
 floorplan's (49,364).
+C12 and C13 are trials of the tree stage alone on P13's placement, read
+on placement parasitics before repair (skew 0.238 and 0.280 ns, record
+"C12 to S6", section 2); C14 is the tree stage on the new RTL, stopped
+before its repair. D6 gives the routed layout's extracted timing before
+the route stage's ECO (after it: -0.188 ns), X5 and X6 the first two
+versions of the ECO round stage on D6's ECO result, and S6 and R1 the
+final layout after the ECO round stage (``make signoff`` in a clean
+checkout, and the release run), whose logic cell count is the
+floorplan's.
 The hold column of S1 is the worst of every mode and corner. The cell area
 column gives the synthesised area; repair and the tree add to it
 (2,182,303 um2 of cells and macros after C1, 2,208,802 um2 in the final
@@ -142,5 +162,9 @@ layout).
 - ``broadcast-run.rst``: P13, C11, G14, D5, X4, S4 and S5, the bank
   slices' copies of the broadcast registers, the slew repair at the global
   route, the port buffer stage and the sign-offs of the final layout
+- ``copy-gate-run.rst``: C12 to C15, P14, G15, D6, X5, X6, S6 and R1, the
+  bank slices' copy gates, the gates beside their root buffers, the ECO
+  round stage, and the sign-off and release of the final layout that
+  ``make signoff`` built in a clean checkout
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``
