@@ -21,7 +21,7 @@ boundary and what it receives.
 The layout described here is that of release 1.0: the final layout that
 ``make signoff`` built in a clean checkout with the RTL and flow of commit
 4ac8215 (run S6), judged at commit d9ecbda by that run and by the release
-run R1. The project's own checks pass on it, the clock check included
+run S7. The project's own checks pass on it, the clock check included
 (section 3.2).
 
 2 Pins
@@ -187,7 +187,8 @@ Power                      108.45 mW         S6
 Power of the clock network 38.68 mW          S6
 Power of the six SRAMs     6.47 mW           S6
 Leakage                    0.02 mW           S6
-IR_ROWS
+Static IR drop, VDD        0.04% (0.50 mV)   S6
+Static IR drop, VSS        0.04% (0.47 mV)   S6
 ========================== ================= ===========
 
 The workload has no idle interval, so the power is that of a burst. The power
@@ -278,7 +279,7 @@ scanned. They are clocked during shift and their enables are scan flip-flops,
 so their contents are lost after a shift.
 
 On the final layout of run S6 a shift simulation on the final netlist
-(``make scan-shift``) SCANSHIFT (8,739 flip-flops). In the sign-off of that
+(``make scan-shift``) passed through all eight chains (8,739 flip-flops). In the sign-off of that
 layout the shift mode met setup with 7.560 ns of slack at the slow corner
 and hold with 0.058 ns at the fast corner.
 

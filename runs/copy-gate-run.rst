@@ -9,7 +9,7 @@ This record covers two trials of the tree stage alone on S5's placement
 (C12, C13), the flow made by ``make signoff`` in a clean checkout with an
 empty build folder (runs P14, C15, G15, D6 with its ECO, the port buffer
 stage and sign-off S6; eight threads, detailed route and ECO on fourteen),
-and the release run (R1) on S6's final layout. The changes, each with the
+and the release run (S7) on S6's final layout. The changes, each with the
 run that called for it, are given in the following table.
 
 =============================== ==============================================
@@ -184,10 +184,50 @@ arrive at 2.259 to 2.492 ns, within their slices' spread. 8,547 of the
 route stage's first pass (section 5) gave the same figures to the
 picosecond, since the ECO round changes no clock net.
 
-8 Sign-off and release (S6, R1)
+8 Sign-off and release (S6, S7)
 ===============================
 
-S6_TEXT
+``make signoff`` in the clean checkout (run S6) ran ``signoff run
+signoff/irc.toml`` on the final layout at commit d9ecbda, which adds to
+commit 4ac8215 only the views, ``runs/signoff.csv`` and documents: SIGNOFF
+PASS, 31 checks passed (lock, record and mutants among them), and frozen,
+levels and faults had nothing to judge; the kit's DRC deck took 2,044 s
+beside the release run. ``runs/signoff.csv`` had been written just before
+by ``signoff run --record --only bench,size,placement,routing,power,slack,
+constrained,exceptions`` on the same layout (all eight passed), since the
+release run compares its figures with the record and a release run may not
+write it. The release run (S7, ``signoff run signoff/irc.toml --release``
+in a second checkout of commit d9ecbda on the same build folder, six
+cores) gave SIGNOFF PASS with the same 31 checks and nothing open. The
+main figures are given in the following table.
+
+========================== ===================================================
+Figure                     S6 and S7
+========================== ===================================================
+Setup, func, slow corner   +0.063 ns (``slot_weights`` into ``product_rows``
+                           in the integrator)
+Setup, shift, slow corner  +7.560 ns
+Hold, fast corner          +0.058 ns in both modes (``bank_amp`` into
+                           ``in_bank`` in the correlator)
+Cell area                  1,358,586 um2 (67.5% of the core with the macros)
+Wire length                7,380,859 um, 666,487 vias
+Power (workload, typical)  108.45 mW, clock network 38.68 mW, SRAMs 6.47 mW
+Static IR drop             0.042% (0.50 mV) VDD, 0.039% (0.47 mV) VSS
+Sign-off's clock figures   latency 2.500 ns, skew 0.490 ns, slew 123 ps
+DRC                        590 rules of the kit's deck clean; the kit's extra
+                           rules not run (over 10,000 cells); density and
+                           the SRAMs' inside not checked
+LVS                        clean, 169,871 instances and 65,471 nets compared
+========================== ===================================================
+
+The project's checks in the same ``make signoff`` all passed, each fault
+run failing as it must: ``bench`` (twelve runs, with the three bound
+assertions and ``copy_gates_equal``), ``check`` (floorplan, scan chains
+1,181 to 1,183 and 468), ``clock`` on the tree (core_clk 1.887 to
+2.194 ns, cfg_clk 1.859 to 2.003 ns against 2.3 ns at the slow corner),
+``clock-final`` (section 7), ``top-metal``, ``scan-shift`` (all eight
+chains), ``xcheck``, ``views-check`` and ``formal`` (the three survivors'
+equivalence and the environment checks).
 
 9 Cell area by stage
 ====================

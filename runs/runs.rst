@@ -82,8 +82,8 @@ G15   Global route 6         49,031       +0.146    0.000     +0.064     0      
 D6    Detail route 6         49,031       -0.353    n/a       +0.020     0        0      892,336
 X5    ECO          6         49,031       -0.005    n/a       +0.058     n/a      n/a    892,336
 X6    ECO          6         49,031       -0.005    n/a       +0.058     n/a      n/a    892,336
-S6    Sign-off     6         49,031       +0.063    0.000     +0.058     0        S6DRC  892,336
-R1    Release      6         49,031       +0.063    0.000     +0.058     0        S6DRC  892,336
+S6    Sign-off     6         49,031       +0.063    0.000     +0.058     0        0      892,336
+S7    Release      6         49,031       +0.063    0.000     +0.058     0        0      892,336
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -118,7 +118,7 @@ on placement parasitics before repair (skew 0.238 and 0.280 ns, record
 "C12 to S6", section 2); C14 is the tree stage on the new RTL, stopped
 before its repair. D6 gives the routed layout's extracted timing before
 the route stage's ECO (after it: -0.188 ns), X5 and X6 the first two
-versions of the ECO round stage on D6's ECO result, and S6 and R1 the
+versions of the ECO round stage on D6's ECO result, and S6 and S7 the
 final layout after the ECO round stage (``make signoff`` in a clean
 checkout, and the release run), whose logic cell count is the
 floorplan's.
@@ -162,7 +162,7 @@ layout).
 - ``broadcast-run.rst``: P13, C11, G14, D5, X4, S4 and S5, the bank
   slices' copies of the broadcast registers, the slew repair at the global
   route, the port buffer stage and the sign-offs of the final layout
-- ``copy-gate-run.rst``: C12 to C15, P14, G15, D6, X5, X6, S6 and R1, the
+- ``copy-gate-run.rst``: C12 to C15, P14, G15, D6, X5, X6, S6 and S7, the
   bank slices' copy gates, the gates beside their root buffers, the ECO
   round stage, and the sign-off and release of the final layout that
   ``make signoff`` built in a clean checkout

@@ -25,8 +25,20 @@ commit 4ac8215 (runs P14, C15, G15, D6 with the route stage's ECO, the ECO
 round stage, the port buffer stage and the final stage; record
 `runs/copy-gate-run.rst`), and judged twice at commit d9ecbda: by that
 checkout's `make signoff` (run S6: `signoff run signoff/irc.toml` and every
-project check) and by `signoff run signoff/irc.toml --release` (run R1).
-RESULT_SENTENCE
+project check) and by `signoff run signoff/irc.toml --release` (run S7).
+Both gave SIGNOFF PASS (31 checks passed; frozen, levels and faults had
+nothing to judge; S7 with nothing open), and every project check of `make
+signoff` passed on the same layout and build: `bench`, `check`, `clock`,
+`clock-final`, `top-metal`, `scan-shift`, `xcheck`, `views-check`, `formal`
+and the fault run of each. `runs/signoff.csv` was written by `signoff run
+--record --only bench,size,placement,routing,power,slack,constrained,exceptions`
+on that layout just before, since a release run compares with the record
+and may not write it. The checkout was cloned at commit 73cd0d1 and
+fast-forwarded while its build ran: to 53efc8b after placement (a tree
+stage change), to the ECO round stage's commits after the route stage
+(7de0add to 4ac8215, each run from the route stage's saved result), and
+to d9ecbda before the sign-off; the build folder started empty, and each
+stage that ran was judged by the content stamps of its inputs.
 
 The sign-off reads the slow corner with 1.12 times and the fast corner
 with 0.88 times the capacitance of the kit's nominal extraction rules; the
@@ -51,14 +63,14 @@ project's clock checks read the nominal rules.
 | Detailed route violations | none | 0 after 60 min, and after the antenna and ECO routes | D6 |
 | Setup with extracted parasitics | no violation | +0.063 ns at the slow corner in func (+7.560 ns in shift) | S6 `slack` |
 | Hold with extracted parasitics | no violation | +0.058 ns at the fast corner, both modes | S6 `slack` |
-| Slew, capacitance, fanout, port buffers | none over the limits | ELECTRICAL | S6 `electrical` |
-| Antennas, final layout | none | ANTENNA | S6 `antenna` |
+| Slew, capacitance, fanout, port buffers | none over the limits | none | S6 `electrical` |
+| Antennas, final layout | none | none | S6 `antenna` |
 | Routing rules | clean | clean | S6 `routing` |
-| Static IR drop | 3% per rail | IR_FIGURES | S6 `ir` |
+| Static IR drop | 3% per rail | 0.042% (0.50 mV) VDD, 0.039% (0.47 mV) VSS | S6 `ir` |
 | Power (workload, typical corner) | reported | 108.45 mW (clock network 38.68 mW, SRAMs 6.47 mW) | S6 `power` |
-| DRC and LVS | clean | DRC_LVS | S6 |
-| Whole sign-off run | SIGNOFF PASS | S6_VERDICT | S6 |
-| Release run | SIGNOFF PASS, nothing open | R1_VERDICT | R1 |
+| DRC and LVS | clean | DRC clean (590 KLayout rules; the kit's extra rules not run, density not checked); LVS clean (169,871 instances; SRAM inside not checked) | S6 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 31 checks passed (lock, record and mutants among them), frozen, levels and faults N/A; every project check passed | S6 |
+| Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS: 31 checks passed, frozen, levels and faults N/A; nothing open | S7 |
 
 What changed for this release, each with the run that called for it
 (record `runs/copy-gate-run.rst`): each bank slice's registers of the
