@@ -310,7 +310,7 @@ top-metal: gds
 
 top-metal-fault:
 	@mkdir -p build/top_metal
-	$(PYTHON_EXE) tests/top_metal/make_cases.py build/top_metal
+	$(PYTHON_EXE) tests/cases/top_metal/make_cases.py build/top_metal
 	$(PYTHON_EXE) scripts/check_top_metal.py build/top_metal/clean.gds irc
 	! $(PYTHON_EXE) scripts/check_top_metal.py build/top_metal/top_metal.gds irc
 
@@ -335,9 +335,9 @@ scan-shift: $(NETLIST) $(SCAN_SOURCES)
 
 # The same check on a copy with one scan data pin tied low. This target
 # succeeds only when the check fails on that one chain.
-scan-shift-fault: $(NETLIST) $(SCAN_SOURCES) tests/scan/break_chain.sed
+scan-shift-fault: $(NETLIST) $(SCAN_SOURCES) tests/cases/scan/break_chain.sed
 	@rm -rf $(SCAN_DIR)/fault && mkdir -p $(SCAN_DIR)/fault
-	sed -f tests/scan/break_chain.sed $(NETLIST) > $(SCAN_DIR)/fault/netlist.v
+	sed -f tests/cases/scan/break_chain.sed $(NETLIST) > $(SCAN_DIR)/fault/netlist.v
 	@! cmp -s $(NETLIST) $(SCAN_DIR)/fault/netlist.v
 	python3 scripts/scan_shift.py $(SCAN_DIR)/fault/netlist.v $(SCAN_DIR)/fault $(SCAN_FLAGS) \
 	  > $(SCAN_DIR)/fault/scan_shift.log 2>&1 || true

@@ -245,8 +245,8 @@ The other three survivors are proved equivalent to the original RTL at the
 ports by formal proofs of the project's own, which ``make -f
 tests/formal/formal.mk formal`` runs with SymbiYosys. The sign-off does not
 read them, so it still lists the three, and its bars are met without them.
-Each mutant is made by a sed script in ``tests/formal`` from a copy of one
-RTL file in ``build/formal``. It runs beside the original RTL in a miter
+Each mutant is made by a sed script in ``tests/cases/formal`` from a copy
+of one RTL file in ``build/formal``. It runs beside the original RTL in a miter
 that starts in reset and asserts in every cycle that the outputs agree.
 Every proof is unbounded, by PDR (``abc pdr``) or by k-induction on
 ``smtbmc z3``, and a cover run of each miter reaches the cases in question,

@@ -91,10 +91,10 @@ xcheck: $(XCHECK_DESIGN) tests/xcheck/irc_xcheck_tb.sv
 # register is ever reset. This target succeeds only when the check fails.
 XCHECK_FAULT   := build/tb/xcheck_fault
 
-xcheck-fault: $(XCHECK_DESIGN) tests/xcheck/irc_xcheck_tb.sv tests/xcheck/break_reset.sed
+xcheck-fault: $(XCHECK_DESIGN) tests/xcheck/irc_xcheck_tb.sv tests/cases/xcheck/break_reset.sed
 	@rm -rf $(XCHECK_FAULT) && mkdir -p $(XCHECK_FAULT)/design
 	cp $(XCHECK_DESIGN) $(XCHECK_FAULT)/design/
-	sed -i -f tests/xcheck/break_reset.sed $(addprefix $(XCHECK_FAULT)/design/,$(notdir $(XCHECK_DESIGN)))
+	sed -i -f tests/cases/xcheck/break_reset.sed $(addprefix $(XCHECK_FAULT)/design/,$(notdir $(XCHECK_DESIGN)))
 	@cd $(XCHECK_FAULT)/design && ! cmp -s $(abspath $(firstword $(filter %/irc.sv %.v,$(XCHECK_DESIGN)))) \
 	  $(notdir $(firstword $(filter %/irc.sv %.v,$(XCHECK_DESIGN))))
 	iverilog $(XCHECK_FLAGS) -o $(XCHECK_FAULT)/xcheck.vvp $(KIT_CELLS) $(SRAM_MODELS) \

@@ -7,6 +7,7 @@
 # failed, undecided or timed-out proof stops the target.
 
 FORMAL_SOURCES := tests/formal
+FORMAL_CASES   := tests/cases/formal
 FORMAL_WORK    := build/formal
 FORMAL_SBY     := cd $(FORMAL_SOURCES) && sby -f --prefix ../../$(FORMAL_WORK)
 
@@ -24,24 +25,24 @@ FORMAL_MUTANT_108   := $(FORMAL_WORK)/survivor_108/irc_bank_mutant.sv
 FORMAL_MUTANT_109   := $(FORMAL_WORK)/survivor_109/irc_writer_mutant.sv
 FORMAL_MUTANT_FAULT := $(FORMAL_WORK)/fault/irc_bank_mutant.sv
 
-$(FORMAL_MUTANT_22): rtl/irc_sweep_weights.sv $(FORMAL_SOURCES)/survivor_22.sed
+$(FORMAL_MUTANT_22): rtl/irc_sweep_weights.sv $(FORMAL_CASES)/survivor_22.sed
 	mkdir -p $(@D)
-	sed -f $(FORMAL_SOURCES)/survivor_22.sed $< > $@
+	sed -f $(FORMAL_CASES)/survivor_22.sed $< > $@
 	test "$$(diff $< $@ | grep -c '^[<>]')" -eq 8 || (rm -f $@; false)
 
-$(FORMAL_MUTANT_108): rtl/irc_bank.sv $(FORMAL_SOURCES)/survivor_108.sed
+$(FORMAL_MUTANT_108): rtl/irc_bank.sv $(FORMAL_CASES)/survivor_108.sed
 	mkdir -p $(@D)
-	sed -f $(FORMAL_SOURCES)/survivor_108.sed $< > $@
+	sed -f $(FORMAL_CASES)/survivor_108.sed $< > $@
 	test "$$(diff $< $@ | grep -c '^[<>]')" -eq 8 || (rm -f $@; false)
 
-$(FORMAL_MUTANT_109): rtl/irc_writer.sv $(FORMAL_SOURCES)/survivor_109.sed
+$(FORMAL_MUTANT_109): rtl/irc_writer.sv $(FORMAL_CASES)/survivor_109.sed
 	mkdir -p $(@D)
-	sed -f $(FORMAL_SOURCES)/survivor_109.sed $< > $@
+	sed -f $(FORMAL_CASES)/survivor_109.sed $< > $@
 	test "$$(diff $< $@ | grep -c '^[<>]')" -eq 4 || (rm -f $@; false)
 
-$(FORMAL_MUTANT_FAULT): rtl/irc_bank.sv $(FORMAL_SOURCES)/fault_return_flag.sed
+$(FORMAL_MUTANT_FAULT): rtl/irc_bank.sv $(FORMAL_CASES)/fault_return_flag.sed
 	mkdir -p $(@D)
-	sed -f $(FORMAL_SOURCES)/fault_return_flag.sed $< > $@
+	sed -f $(FORMAL_CASES)/fault_return_flag.sed $< > $@
 	test "$$(diff $< $@ | grep -c '^[<>]')" -eq 4 || (rm -f $@; false)
 
 # ============================================================================

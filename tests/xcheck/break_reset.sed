@@ -1,3 +1,0 @@
-# Deliberate fault for the four-state check: the core reset pin no longer
-# reaches its synchroniser, so no core register is ever reset.
-s/(\s*core_rst_n\s*)/(1'b1)/
