@@ -90,7 +90,7 @@ synth-report: synth
 # ============================================================================
 
 FLOORPLAN_SCRIPTS := floorplan macro_place pin_place scan_replace power_grid
-PLACE_SCRIPTS     := global_place scan_stitch detail_place
+PLACE_SCRIPTS     := port_registers global_place scan_stitch detail_place
 CTS_SCRIPTS       := cts
 ROUTE_SCRIPTS     := global_route global_route_repair detail_route
 ECO_SCRIPTS       := eco_round
@@ -117,7 +117,7 @@ $(1): $(STAMPS)/$(1).done
 endef
 
 $(eval $(call pd_stage,floorplan,synth,$(FLOORPLAN_SCRIPTS)))
-$(eval $(call pd_stage,place,floorplan,$(PLACE_SCRIPTS)))
+$(eval $(call pd_stage,place,floorplan,$(PLACE_SCRIPTS),flow/port_groups.tcl))
 $(eval $(call pd_stage,cts,place,$(CTS_SCRIPTS)))
 # The ECO (flow/eco.tcl) runs inside the detailed route's session, which
 # sources it, and extracts saved databases in sessions of their own
@@ -276,27 +276,28 @@ clock: cts
 # written into doc/ with its source named. CLOCK_REPORT_DB picks another
 # database, read with placement parasitics where no SPEF is given.
 CLOCK_REPORT_DB   ?= $(IRC_PD)/final.odb
-CLOCK_REPORT_SPEF ?= $(IRC_PD)/final.spef
-CLOCK_REPORT_FROM ?= the final layout with extracted parasitics
+CLOCK_REPORT_SPEF ?= $(IRC_PD)/final_%.spef
+CLOCK_REPORT_FROM ?= the final layout with each corner's extracted parasitics
 
 .PHONY: clock-report
 clock-report:
 	@rm -f build/clock_rows.csv && mkdir -p build
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    IRC_CLOCK_DB=$(CLOCK_REPORT_DB) IRC_CLOCK_SPEF=$(CLOCK_REPORT_SPEF) IRC_CLOCK_CORNER=$$corner \
+	    IRC_CLOCK_DB=$(CLOCK_REPORT_DB) IRC_CLOCK_SPEF=$(subst %,$$corner,$(CLOCK_REPORT_SPEF)) IRC_CLOCK_CORNER=$$corner \
 	    IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_CLOCK_TABLE=build/clock_rows.csv \
 	      $(OPENROAD) scripts/measure_clock.tcl > /dev/null 2>&1; \
 	  done; \
 	done
 	python3 scripts/clock_report.py build/clock_rows.csv "$(CLOCK_REPORT_FROM)" doc/clock_report.rst
 
-# Both modes, since scan_clk drives both trees in shift mode
+# Both modes, since scan_clk drives both trees in shift mode, each corner
+# on the parasitics that the sign-off times it with
 clock-final: final
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    IRC_CLOCK_DB=$(IRC_PD)/final.odb IRC_CLOCK_SPEF=$(IRC_PD)/final.spef IRC_CLOCK_CORNER=$$corner \
+	    IRC_CLOCK_DB=$(IRC_PD)/final.odb IRC_CLOCK_SPEF=$(IRC_PD)/final_$$corner.spef IRC_CLOCK_CORNER=$$corner \
 	    IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc \
 	      $(OPENROAD) scripts/measure_clock.tcl || status=1; \
 	  done; \
@@ -364,6 +365,49 @@ image: cts
 
 image-final: final
 	QT_QPA_PLATFORM=offscreen IRC_IMAGE_STAGE=final IRC_IMAGE=runs/irc_routed.png $(OPENROAD) flow/layout_image.tcl
+
+# Estimates of the placement, tree and global-route stages against the final
+# layout's extraction: the worst 200 setup endpoints (slow) and hold
+# endpoints (fast), the clock arrivals per region at the tree stage, and
+# the port groups' distance and slack
+CORRELATION := build/correlation
+CORRELATION_STAGES := place:8_place:placement:0 cts:9_cts:placement:1 grt:10_grt:global_routing:1
+
+.PHONY: correlation
+correlation: final
+	@rm -rf $(CORRELATION) && mkdir -p $(CORRELATION)
+	for corner in slow fast; do \
+	  IRC_SLACK_DB=$(IRC_PD)/final.odb IRC_SLACK_SPEF=$(IRC_PD)/final_$$corner.spef IRC_SLACK_CORNER=$$corner \
+	    IRC_SLACK_OUT=$(CORRELATION)/final_$$corner.csv $(OPENROAD) scripts/endpoint_slacks.tcl || exit 1; \
+	  for stage in $(CORRELATION_STAGES); do \
+	    IFS=: read label db estimate tree <<< "$$stage"; \
+	    IRC_SLACK_DB=$(IRC_PD)/$$db.odb IRC_SLACK_PARASITICS=$$estimate IRC_SLACK_TREE=$$tree \
+	      IRC_SLACK_CORNER=$$corner IRC_SLACK_LIST=$(CORRELATION)/final_$$corner.csv \
+	      IRC_SLACK_OUT=$(CORRELATION)/$${label}_$$corner.csv $(OPENROAD) scripts/endpoint_slacks.tcl || exit 1; \
+	  done; \
+	done
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    IRC_CLOCK_DB=$(IRC_PD)/9_cts.odb IRC_CLOCK_CORNER=$$corner IRC_CLOCK_MODE=$$mode \
+	      IRC_SDC=constraints/irc_$$mode.sdc IRC_CLOCK_TABLE=$(CORRELATION)/clock_cts.csv \
+	      $(OPENROAD) scripts/measure_clock.tcl > /dev/null 2>&1 || true; \
+	    IRC_CLOCK_DB=$(IRC_PD)/final.odb IRC_CLOCK_SPEF=$(IRC_PD)/final_$$corner.spef IRC_CLOCK_CORNER=$$corner \
+	      IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_CLOCK_TABLE=$(CORRELATION)/clock_final.csv \
+	      $(OPENROAD) scripts/measure_clock.tcl > /dev/null 2>&1 || true; \
+	    IRC_PORT_DB=$(IRC_PD)/final.odb IRC_PORT_SPEF=$(IRC_PD)/final_$$corner.spef IRC_PORT_CORNER=$$corner \
+	      IRC_PORT_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_PORT_TABLE=$(CORRELATION)/ports.csv \
+	      $(OPENROAD) scripts/port_table.tcl > /dev/null || exit 1; \
+	  done; \
+	done
+	python3 scripts/correlate.py slack $(CORRELATION)/final_slow.csv \
+	  $(foreach stage,$(CORRELATION_STAGES),$(word 1,$(subst :, ,$(stage)))=$(CORRELATION)/$(word 1,$(subst :, ,$(stage)))_slow.csv) \
+	  | tee $(CORRELATION)/setup.txt
+	python3 scripts/correlate.py slack $(CORRELATION)/final_fast.csv \
+	  $(foreach stage,$(CORRELATION_STAGES),$(word 1,$(subst :, ,$(stage)))=$(CORRELATION)/$(word 1,$(subst :, ,$(stage)))_fast.csv) \
+	  | tee $(CORRELATION)/hold.txt
+	python3 scripts/correlate.py clock $(CORRELATION)/clock_final.csv cts=$(CORRELATION)/clock_cts.csv \
+	  | tee $(CORRELATION)/clock.txt
+	column -t -s, $(CORRELATION)/ports.csv | tee $(CORRELATION)/ports.txt
 
 # ============================================================================
 # Sign-off

@@ -9,7 +9,6 @@ load_stage 8_place
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_wire_rc -clock -layers $clock_layers
 
 # ----------------------------------------------------------------------------
 # Roots and taps
@@ -299,13 +298,25 @@ with_kit_cells_free {
     }
     set deepest [tcl::mathfunc::max {*}[dict values $depth]]
 
-    set hub_net ""
+    # One hub buffer drove every north tap of core_clk, 0.73 pF with 0.24 ns
+    # of slew at its pin and up to 0.42 ns at the far taps' buffers (release
+    # 1.0, slow corner). Each side of the hub gets a spine of its own.
+    set hub_nets [dict create]
     foreach region $domain_taps {
       set tap [dict get $taps $region]
       if { [lindex $tap 1] > $centre_y - $hub_catchment } {
-        if { $hub_net eq "" } {
-          set hub_net [buffer_route ${domain}_trunk_spine $foot_net $foot $hub $spine_stages]
+        set side centre
+        if { [lindex $tap 0] < $centre_x - $hub_catchment } {
+          set side west
+        } elseif { [lindex $tap 0] > $centre_x + $hub_catchment } {
+          set side east
         }
+        if { ![dict exists $hub_nets $side] } {
+          set offset [dict get {west -20.0 centre 0.0 east 20.0} $side]
+          dict set hub_nets $side [buffer_route ${domain}_trunk_spine_$side $foot_net $foot \
+            [list [expr { $centre_x + $offset }] $centre_y] $spine_stages]
+        }
+        set hub_net [dict get $hub_nets $side]
         set count [expr { $deepest - $spine_stages }]
         set net [buffer_route ${domain}_trunk_$region $hub_net $hub $tap $count]
       } else {

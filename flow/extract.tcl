@@ -23,7 +23,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # adjust_rc scales the extracted values, not those of its last call
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} $corner_cap_scale {
   adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
   write_spef $pd_dir/${name}_$corner.spef
   puts "Wrote $pd_dir/${name}_$corner.spef, capacitance times $scale"

@@ -26,11 +26,18 @@ write_sdc     $pd_dir/final.sdc
 # Parasitics and timing
 # ----------------------------------------------------------------------------
 
+# Nominal parasitics for the views, and each corner's own for timing and
+# the clock checks. adjust_rc scales the extracted values, not those of its
+# last call.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $pd_dir/final.spef
+foreach {corner scale} $corner_cap_scale {
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+  write_spef $pd_dir/final_$corner.spef
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $pd_dir/final.spef
+  read_spef -corner $corner $pd_dir/final_$corner.spef
 }
 
 set report $pd_dir/final_timing.rpt

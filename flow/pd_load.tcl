@@ -70,6 +70,7 @@ proc load_stage { name } {
     error "no SDC at $::sdc_file"
   }
   source $::platform/setRC.tcl
+  source $::flow_dir/layer_rc.tcl
 }
 
 # The functional SDC holds scan_en low, so repair would neither buffer its

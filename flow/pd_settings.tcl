@@ -4,6 +4,14 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The sign-off's slow corner reads the nominal extraction rules' capacitance
+# times 1.12 (maximum RC), its fast corner times 0.88 (minimum RC)
+set corner_cap_scale   {slow 1.12 fast 0.88}
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
@@ -74,6 +82,12 @@ set scan_flop_map      {
 
 set place_density      0.62
 set signal_layers      {Metal2 Metal5}
+
+# Video port registers in blocks beside their pins, clear of the port
+# buffers at the edge and of the macros' halos
+set port_edge_gap      10.0
+set port_block_depth   60.0
+set port_macro_margin  10.0
 
 # Repair before routing keeps room for what routing adds. Routed nets ran
 # longer than placement estimated, and gain-buffered control nets spanned

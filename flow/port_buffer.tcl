@@ -7,7 +7,7 @@
 # port and the logic. The tree stage takes every repeater out of the scan
 # clock, its port buffer too (run E16), so scan_clk met the clock
 # multiplexers with nothing between, and run S4 failed that check on it
-# alone. One sg13g2_buf_16 goes in beside the pin, whose net then reaches
+# alone. One buffer goes in beside the pin, whose net then reaches
 # only that buffer, and the two changed nets are routed again. The functional
 # clocks reach their multiplexers from the pin too, but as clocks of the mode
 # they are not held to that rule, and a buffer there would add to every
@@ -22,7 +22,10 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_route_layers
 
-set port_buffer_cell sg13g2_buf_16
+# Of the kit's buffers in this place on release 1.0's final layout,
+# sg13g2_buf_8 brought scan_clk soonest to the multiplexers (0.121 ns,
+# against 0.135 ns for sg13g2_buf_16, slow corner, maximum RC)
+set port_buffer_cell sg13g2_buf_8
 set port_name        scan_clk
 
 # ----------------------------------------------------------------------------

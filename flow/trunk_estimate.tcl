@@ -22,8 +22,8 @@ load_stage $stage
 
 # Metal5 with double width and spacing: half the resistance, and a tenth more
 # capacitance, as the wider plate gains more than the spacing gives back.
-set rc_file [open $platform/setRC.tcl]
-regexp {set_layer_rc -layer Metal5 -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> layer_r layer_c
+set rc_file [open $flow_dir/layer_rc.tcl]
+regexp {set_layer_rc -corner slow -layer Metal5 +-resistance (\S+) -capacitance (\S+)} [read $rc_file] -> layer_r layer_c
 close $rc_file
 set trunk_r [expr { $layer_r / 2.0 }]
 set trunk_c [expr { $layer_c * 1.1 }]

@@ -42,14 +42,18 @@ def main():
             rows = blocks[(mode, corner)]
             gated = next(row for row in rows if row[0] == "(gated)")
             share, result = gated[8].split(" ", 1)
-            lines.append(f"Mode ``{mode}``, {corner} corner. Registers behind regional gates:")
+            notes = {row[0]: row[8] for row in rows if row[0] in ("(parasitics)", "(derates)")}
+            if len(notes) != 2:
+                sys.exit(f"{rows_file}: no parasitics or derates named for {mode} at {corner}")
+            lines.append(f"Mode ``{mode}``, {corner} corner, parasitics from {notes['(parasitics)']},")
+            lines.append(f"derates ``{notes['(derates)']}``. Registers behind regional gates:")
             lines.append(f"{gated[2]} of {gated[3]} ({share}, {result}).")
             lines.append("")
             lines.append(rule)
             lines.append(" ".join(f"{text:<{width}}" for text, width in zip(heading, widths)).rstrip())
             lines.append(rule)
             for row in rows:
-                if row[0] in ("(gated)", "(end)"):
+                if row[0] in ("(gated)", "(end)", "(parasitics)", "(derates)"):
                     continue
                 cells = [row[0], row[1].replace("\\", ""), row[2], row[3], row[4], row[5], row[6], row[7], row[8]]
                 lines.append(" ".join(f"{text:<{width}}" for text, width in zip(cells, widths)).rstrip())

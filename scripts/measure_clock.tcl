@@ -37,10 +37,15 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform/setRC.tcl
-set_wire_rc -clock -layers $clock_layers
+source $flow_dir/layer_rc.tcl
+# A corner's own SPEF is named after it; any other is taken as nominal
 if { $spef ne "" } {
   read_spef $spef
-  set rc_from "the SPEF [file tail $spef]"
+  if { [string match *_$corner.spef $spef] } {
+    set rc_from "[file tail $spef] (nominal rules with capacitance times [dict get $corner_cap_scale $corner])"
+  } else {
+    set rc_from "[file tail $spef] (nominal rules)"
+  }
 } else {
   estimate_parasitics -$rc_from
 }
@@ -117,7 +122,22 @@ foreach inst [[top_block] getInsts] {
 # Tables
 # ----------------------------------------------------------------------------
 
+# The derates as the SDC sets them
+set derates {}
+set sdc_channel [open $sdc_file]
+foreach line [split [read $sdc_channel] "\n"] {
+  if { [regexp {^\s*set_timing_derate\s+(.*)$} $line -> arguments] } {
+    lappend derates [string trim $arguments]
+  }
+}
+close $sdc_channel
+if { [llength $derates] == 0 } {
+  puts "FAIL: no set_timing_derate in $sdc_file"
+  incr failures
+}
+
 puts "Clock tree of $database, $corner corner, parasitics from $rc_from"
+puts "Derates of [file tail $sdc_file]: [join $derates {; }]"
 puts "Limits: insertion $limit_insertion ns, skew $limit_skew ns per domain, gated share $limit_gated"
 puts ""
 puts [format "%-10s %-16s %9s %6s %9s %9s %9s %7s  %s" \
@@ -134,6 +154,9 @@ proc table_row { fields } {
     close $channel
   }
 }
+
+table_row [list (parasitics) "" "" "" "" "" "" "" $rc_from]
+table_row [list (derates) "" "" "" "" "" "" "" [join $derates {; }]]
 
 set gated 0
 set registers 0
