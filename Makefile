@@ -94,7 +94,6 @@ PLACE_SCRIPTS     := port_registers global_place scan_stitch detail_place
 CTS_SCRIPTS       := cts
 ROUTE_SCRIPTS     := global_route global_route_repair detail_route
 ECO_SCRIPTS       := eco_round
-PORT_SCRIPTS      := port_buffer
 FINAL_SCRIPTS     := final
 
 PD_COMMON := flow/pd_load.tcl flow/pd_settings.tcl $(IRC_SDC) $(IRC_SHIFT_SDC)
@@ -126,10 +125,7 @@ $(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS),flow/route_settings.tcl flow/e
 # Hold delay cells on failing setup paths come out, and a second ECO round
 # repairs on the result's own extracted parasitics (see flow/eco_round.tcl)
 $(eval $(call pd_stage,eco_round,route,$(ECO_SCRIPTS),flow/route_settings.tcl flow/eco.tcl flow/extract.tcl))
-# The scan clock's port buffer goes in on the routed layout (see
-# flow/port_buffer.tcl)
-$(eval $(call pd_stage,ports,eco_round,$(PORT_SCRIPTS),flow/route_settings.tcl))
-$(eval $(call pd_stage,final,ports,$(FINAL_SCRIPTS)))
+$(eval $(call pd_stage,final,eco_round,$(FINAL_SCRIPTS)))
 
 .PHONY: eco
 eco: eco_round
@@ -260,17 +256,28 @@ check: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
-# Insertion, skew and gated share of each region, one corner a session, on
-# the clock-tree database and on the final layout. On placement parasitics
-# the insertion limit keeps back the 0.4 ns that extraction added to the
-# earlier tree (run S1), until the final layout measures the trunk's own.
-CLOCK_TREE_LIMIT := 2.3
+# Insertion, skew and gated share of each region, one corner a session, in
+# both modes, on the tree stage's and the global route's estimates. The
+# limits keep the plan's 0.10 ns under 2.7 ns less the growth measured from
+# each estimate to release 1.0's extracted layout (run M1 and the
+# correlation of runs/corner-run.rst): +0.21 ns from the tree stage, -0.10
+# ns from the global route.
+CLOCK_TREE_LIMIT  := 2.39
+CLOCK_ROUTE_LIMIT := 2.70
 
-clock: cts
-	for corner in slow fast; do \
-	  IRC_CLOCK_DB=$(IRC_PD)/9_cts.odb IRC_CLOCK_CORNER=$$corner IRC_LIMIT_INSERTION=$(CLOCK_TREE_LIMIT) \
-	    $(OPENROAD) scripts/measure_clock.tcl || exit 1; \
-	done
+clock: route
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    IRC_CLOCK_DB=$(IRC_PD)/9_cts.odb IRC_CLOCK_CORNER=$$corner IRC_CLOCK_MODE=$$mode \
+	      IRC_SDC=constraints/irc_$$mode.sdc IRC_LIMIT_INSERTION=$(CLOCK_TREE_LIMIT) \
+	      $(OPENROAD) scripts/measure_clock.tcl || status=1; \
+	    IRC_CLOCK_DB=$(IRC_PD)/10_grt.odb IRC_CLOCK_PARASITICS=global_routing IRC_CLOCK_CORNER=$$corner \
+	      IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_LIMIT_INSERTION=$(CLOCK_ROUTE_LIMIT) \
+	      $(OPENROAD) scripts/measure_clock.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # Trunk report for the plan: every region at both corners in both modes,
 # written into doc/ with its source named. CLOCK_REPORT_DB picks another

@@ -78,9 +78,9 @@ dict for {domain mux} $root_of {
 # buf_8 at 732, 318 um added 0.5 ns to scan_clk in run C8), so every buffer
 # from the port to the multiplexers is taken out (remove_buffers refuses
 # them, RSZ-0097), its loads joined to its input net, with the do-not-touch
-# mark of the multiplexers lifted. The port buffer goes too: the pin lies
-# beside both multiplexers, and the buffer put scan_clk 0.11 ns behind
-# core_clk in every region (2.780 ns in shift mode on S3's final layout).
+# mark of the multiplexers lifted. One port buffer then goes back in at the
+# pin, which the sign-off's electrical check requires. Alone it put scan_clk
+# 0.124 ns behind core_clk in every region (release 1.0, run M1).
 set repeaters {}
 set frontier {}
 foreach iterm [[[[top_block] findBTerm scan_clk] getNet] getITerms] {
@@ -118,6 +118,32 @@ with_kit_cells_free {
   }
 }
 puts "Buffers taken out of the scan clock: [llength $repeaters]"
+
+# The functional clocks get the same port buffer, so that scan_clk's path
+# to the multiplexers has no stage that theirs lacks. Of the kit's buffers
+# here, sg13g2_buf_8 brought scan_clk soonest to the multiplexers on
+# release 1.0's final layout (0.121 ns, against 0.135 ns for sg13g2_buf_16,
+# slow corner, maximum RC).
+set clock_port_buffer sg13g2_buf_8
+foreach clock_port {core_clk cfg_clk scan_clk} {
+  set port_net [[[top_block] findBTerm $clock_port] getNet]
+  set port_box [[lindex [[[top_block] findBTerm $clock_port] getBPins] 0] getBBox]
+  set port_loads {}
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend port_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  with_kit_cells_free {
+    insert_buffer -buffer_cell $clock_port_buffer -load_pins $port_loads \
+      -location [list [microns [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]] \
+                      [expr { $core_lly + $root_row_offset - 3.78 }]] \
+      -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_port
+  }
+  if { [llength [$port_net getITerms]] != 1 } {
+    error "no port buffer was inserted on $clock_port"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -222,7 +248,10 @@ proc new_buffer { name master x y input_net } {
 }
 
 # Buffers in series along an L-shaped route (vertical first, then
-# horizontal), the last one at the route's end. Returns the last net.
+# horizontal), the first one at the route's start, so that each drives one
+# span of wire. With the last one at the end, the hub buffer of release 1.0
+# drove all eight north branches (0.73 pF) and the foot the spine and the
+# south branches (0.35 pF). Returns the last net.
 proc buffer_route { prefix net from to count } {
   lassign $from x0 y0
   lassign $to x1 y1
@@ -230,7 +259,7 @@ proc buffer_route { prefix net from to count } {
   set horizontal [expr { abs($x1 - $x0) }]
   set length     [expr { max(1.0, $vertical + $horizontal) }]
   for { set step 1 } { $step <= $count } { incr step } {
-    set along [expr { $length * $step / double($count) }]
+    set along [expr { $length * ($step - 1) / double($count) }]
     if { $along <= $vertical } {
       set x $x0
       set y [expr { $y0 + ($y1 > $y0 ? 1 : -1) * $along }]
@@ -298,25 +327,13 @@ with_kit_cells_free {
     }
     set deepest [tcl::mathfunc::max {*}[dict values $depth]]
 
-    # One hub buffer drove every north tap of core_clk, 0.73 pF with 0.24 ns
-    # of slew at its pin and up to 0.42 ns at the far taps' buffers (release
-    # 1.0, slow corner). Each side of the hub gets a spine of its own.
-    set hub_nets [dict create]
+    set hub_net ""
     foreach region $domain_taps {
       set tap [dict get $taps $region]
       if { [lindex $tap 1] > $centre_y - $hub_catchment } {
-        set side centre
-        if { [lindex $tap 0] < $centre_x - $hub_catchment } {
-          set side west
-        } elseif { [lindex $tap 0] > $centre_x + $hub_catchment } {
-          set side east
+        if { $hub_net eq "" } {
+          set hub_net [buffer_route ${domain}_trunk_spine $foot_net $foot $hub $spine_stages]
         }
-        if { ![dict exists $hub_nets $side] } {
-          set offset [dict get {west -20.0 centre 0.0 east 20.0} $side]
-          dict set hub_nets $side [buffer_route ${domain}_trunk_spine_$side $foot_net $foot \
-            [list [expr { $centre_x + $offset }] $centre_y] $spine_stages]
-        }
-        set hub_net [dict get $hub_nets $side]
         set count [expr { $deepest - $spine_stages }]
         set net [buffer_route ${domain}_trunk_$region $hub_net $hub $tap $count]
       } else {
@@ -405,16 +422,35 @@ report_cts
 # The drive buffer stays, beside the gate, only for what else the tree
 # builder hung on it (an SRAM's own branch).
 set collapsed 0
+set passed_over 0
 with_kit_cells_free {
   dict for {region gate} $gates {
     set drive     [[top_block] findInst [regsub -all {[^A-Za-z0-9]+} $region _]_gate_drive]
     set drive_net [output_net $drive]
+
+    # Below a bank's gate the tree builder splits the SRAM from the
+    # registers with a buffer that drives only the registers' root, one
+    # stage more (0.17 ns at the slow corner in release 1.0). Such
+    # single-load buffers are passed over.
     set root ""
+    set passed {}
     foreach iterm [clock_loads $drive] {
       set inst [$iterm getInst]
-      if { [string match sg13g2_buf* [[$inst getMaster] getName]] &&
-           ($root eq "" || [llength [clock_loads $inst]] > [llength [clock_loads $root]]) } {
+      if { ![string match sg13g2_buf* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set chain {}
+      while { [llength [clock_loads $inst]] == 1 } {
+        set next [[lindex [clock_loads $inst] 0] getInst]
+        if { ![string match sg13g2_buf* [[$next getMaster] getName]] } {
+          break
+        }
+        lappend chain $inst
+        set inst $next
+      }
+      if { $root eq "" || [llength [clock_loads $inst]] > [llength [clock_loads $root]] } {
         set root $inst
+        set passed $chain
       }
     }
     if { $root eq "" } {
@@ -424,6 +460,14 @@ with_kit_cells_free {
     set gclk_net [[$gate findITerm GCLK] getNet]
     [$root findITerm A] disconnect
     [$root findITerm A] connect $gclk_net
+    foreach inst [lreverse $passed] {
+      if { [llength [clock_loads $inst]] == 0 } {
+        set passed_net [output_net $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $passed_net
+        incr passed_over
+      }
+    }
     lassign [center_of $root] root_x root_y
     set gate_width [microns [[$gate getMaster] getWidth]]
     set gate_x     [expr { $root_x - $gate_width - 2.0 }]
@@ -439,7 +483,7 @@ with_kit_cells_free {
     incr collapsed
   }
 }
-puts "Gates beside their leaf tree's root buffer: $collapsed"
+puts "Gates beside their leaf tree's root buffer: $collapsed, single-load buffers passed over: $passed_over"
 detailed_placement
 fix_in_place [lmap {region gate} $gates { $gate getName }]
 

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] pd_load.tcl]
 
-load_stage 13_ports
+load_stage 12_eco_2
 set ::clock_tree_built 1
 read_sdc $sdc_file
 

@@ -1,0 +1,170 @@
+=====================================================
+M1 to X7: Clock at the Sign-off's Corners
+=====================================================
+
+1 Release 1.0 on the sign-off's parasitics (M1)
+===============================================
+
+The sign-off times the slow corner with the nominal extraction rules'
+capacitance times 1.12 (maximum RC) and the fast corner with 0.88 (minimum
+RC). Until release 1.0 the project's clock check read the final layout
+with the nominal rules at both corners. M1 extracted release 1.0's final
+layout (``build/pd/final.odb`` of commit 4ac8215's flow) with
+``flow/extract.tcl`` and ran ``scripts/measure_clock.tcl`` on each corner's
+SPEF, with the 5% late derate of the SDC. The domain figures are given in
+the following table.
+
+========== ===== ====== ====================== ======================
+Domain     Mode  Corner Nominal rules (ns)     Corner's own (ns)
+========== ===== ====== ====================== ======================
+core_clk   func  slow   2.103 to 2.558, 0.455  2.142 to 2.656, 0.514
+cfg_clk    func  slow   2.101 to 2.297         2.157 to 2.359, 0.202
+scan_clk   shift slow   2.225 to 2.682, 0.457  2.266 to 2.780, 0.514
+core_clk   func  fast   0.960 to 1.272, 0.312  0.939 to 1.219, 0.279
+scan_clk   shift fast   1.015 to 1.327, 0.312  0.994 to 1.274, 0.279
+========== ===== ====== ====================== ======================
+
+On its own parasitics the slow corner misses the 2.7 ns insertion limit in
+shift mode. The correlator (2.780 ns, ``in_live[6]``), the output unit
+(2.768 ns), bank 1 (2.772 ns), the integrator (2.762 ns) and bank 0
+(2.752 ns) are over it. In func mode ``core_clk`` keeps 0.044 ns. Skew
+meets 0.6 ns everywhere, and the fast corner meets both limits. The miss
+was listed in ``signoff/pending``.
+
+The latest register's clock path in shift mode shows where ``scan_clk``
+loses the 0.124 ns that it trails ``core_clk`` by in every region.
+
+::
+
+    0.021   20.021 v scan_clk (in)
+    0.113   20.134 v scan_clk_port_buffer13796/X (sg13g2_buf_16)
+    0.259   20.394 v u_core_clock_mux.u_mux/X (sg13g2_mux2_2)
+    0.179   20.577 v core_clk_trunk_foot/X (sg13g2_buf_16)
+    0.336   21.066 v core_clk_trunk_spine_1/X (sg13g2_buf_16)   8 loads, 0.733 pF
+
+``core_clk`` enters its multiplexer 0.006 ns after its pin. The port buffer
+is required by the sign-off's electrical check: a trial with
+``scan_clk`` held low by case analysis in func mode and no buffer still
+failed ``port_buffers`` on ``scan_clk``. Of the kit's buffers,
+sg13g2_buf_8 in the same place gave the earliest arrival (2.766 ns against
+2.780 ns at the latest register), so the lag can be shortened but not
+removed. The tree must therefore keep the margin for it, and the hub
+buffer, whose 0.733 pF load gave 0.24 ns of slew at its pin and 0.42 ns at
+the far branches, is where the north regions lose most.
+
+2 Wire estimates fitted to extraction
+=====================================
+
+``scripts/derive_layer_rc.py`` reads release 1.0's routed DEF and its
+nominal SPEF, fits each layer's capacitance and resistance per micron and
+each via's resistance to the 17,253 signal nets of 50 um or more by least
+squares, and writes ``flow/layer_rc.tcl``. That table gives every corner
+its own capacitance (times 1.12 and 0.88) and is read by every stage after
+the platform's values. The fit against the platform's values is given in
+the following table.
+
+======= ====== ============ =========== ============ =========== ============ ============
+Layer   Share  Platform C   Fitted C    Platform R   Fitted R    Ext/platform Ext/fitted
+======= ====== ============ =========== ============ =========== ============ ============
+Metal2  0.146  0.169 fF/um  0.170 fF/um 2.535 ohm/um 0.440 ohm/um 1.005       0.980
+Metal3  0.304  0.183 fF/um  0.210 fF/um 1.543 ohm/um 0.441 ohm/um 1.111       0.978
+Metal4  0.245  0.166 fF/um  0.187 fF/um 0.631 ohm/um 0.439 ohm/um 1.211       1.055
+Metal5  0.304  0.086 fF/um  0.216 fF/um 0.684 ohm/um 0.439 ohm/um 2.259       1.018
+======= ====== ============ =========== ============ =========== ============ ============
+
+The ratios are medians of extracted over estimated capacitance on nets of
+300 um or more with 80% of their length on the layer. The platform's
+Metal5 value was 2.26 times too small, and that layer carries 30% of the
+signal wiring. On all 7,855 signal nets of 300 um or more the extracted
+capacitance was 1.374 times the platform estimate (10% to 90%: 1.090 to
+1.857) and is 1.029 times the fitted one (0.900 to 1.109); resistance,
+vias counted, went from 1.242 to 1.000. The extraction rules give every
+routing layer 0.44 ohm/um and every via 20 ohm, where the platform gave
+2.5 to 0.63 ohm/um and 2 ohm. The 113 clock nets of 300 um or more fit
+alike (1.036).
+
+The figures are those of the routed layout. Before the route the placer's
+Steiner estimate of length is a second source of error, which the
+correlation of section 5 measures.
+
+3 Port registers
+================
+
+``flow/port_registers.tcl`` runs before global placement. It finds the
+registers that reach a ``vi_`` or ``vo_`` port through logic alone
+(``flow/port_groups.tcl``), adds the video input's holding registers and
+the credit registers behind ``vi_ready``, and fixes them in blocks beside
+their pins for the placer, one register in every two sites. ``vo_ready``
+reaches 892 registers (the output buffer's write enables and the output
+register), so it is left to placement. The groups on release 1.0's final
+layout are given in the following table (``scripts/port_table.tcl``,
+distances from the pins' centre, func mode, each corner's own
+parasitics).
+
+========== ====== ========= ======== ======== ============ ============ ============ ============
+Group      Dir    Registers Mean um  Max um   Setup slow   Hold slow    Setup fast   Hold fast
+========== ====== ========= ======== ======== ============ ============ ============ ============
+video_in   input  58        741      1,268    1.116        1.404        2.125        0.951
+video_in   output 58        741      1,268    1.198        1.263        2.048        0.536
+video_out  output 36        1,745    2,029    2.552        1.392        3.812        0.594
+vo_ready   input  892       1,781    2,202    0.487        0.520        3.125        0.138
+========== ====== ========= ======== ======== ============ ============ ============ ============
+
+In shift mode every port path of release 1.0 keeps more than 19 ns of
+setup slack and 0.177 ns of hold or more.
+
+4 Estimates against extraction on release 1.0
+=============================================
+
+The fitted table was first judged on release 1.0's own stage databases,
+whose final layout is known, so that the estimator alone is compared. The
+worst 200 setup endpoints of the final layout at the slow corner and the
+worst 200 hold endpoints at the fast corner (each corner's own SPEF) were
+read again on the placed database (ideal clocks, placement estimate), the
+tree database (placement estimate) and the global route (global-route
+estimate), all with ``flow/layer_rc.tcl`` (``scripts/endpoint_slacks.tcl``,
+``scripts/correlate.py``). The differences, estimated less extracted, are
+given in the following table.
+
+====== ===== ========= ======== ======== ======== ===========
+Stage  Check Mean (ns) Median   10%      90%      Correlation
+====== ===== ========= ======== ======== ======== ===========
+Place  setup +0.354    +0.389   -0.073   +0.771   0.03
+Tree   setup +0.211    +0.164   -0.080   +0.621   0.32
+Route  setup -0.372    -0.396   -0.744   -0.049   0.58
+Place  hold  +0.110    +0.131   +0.059   +0.177   -0.26
+Tree   hold  +0.049    +0.045   +0.016   +0.092   0.41
+Route  hold  +0.007    +0.005   -0.007   +0.022   0.75
+====== ===== ========= ======== ======== ======== ===========
+
+Placement is optimistic because its clocks are ideal, and the tree stage
+still sees the Steiner length of each net. The global route is pessimistic
+for setup by about 0.4 ns: its estimate takes each net's length from the
+routing guides, which are counted from gcell to gcell, and a via at every
+layer change at 20 ohm. Hold at the global route is within 0.01 ns. The
+clock follows the data: release 1.0's tree read 2.066 to 2.447 ns on the
+placement estimate, 2.231 to 2.760 ns on the global-route estimate and
+2.142 to 2.656 ns extracted (func, slow corner), so the tree stage sees
+about 0.21 ns less insertion than the final layout and the global route
+about 0.10 ns more.
+
+5 Tree attempts
+===============
+
+The first run of the new flow (P15, C16, G16) gave each side of the hub a
+spine buffer of its own. Placement with the port registers fixed ended at
+-0.019 ns (ideal clocks, reset recovery paths) and the tree at +0.317 ns
+setup and +0.130 ns hold on the placement estimate. On the tree stage the
+insertion read 2.077 to 2.472 ns (func, slow), but on the global route's
+estimate 2.292 to 3.045 ns with 0.753 ns of skew. Each of the three spines
+ran 730 um from the foot, which then drove 0.56 pF, and the root buffer of
+bank 4's leaf tree drove 0.51 pF (0.17 pF on the placement estimate) over a
+Metal3 detour, with 0.645 ns in the next stage. The run was stopped at the
+start of detailed routing.
+
+Two tree stages were then run from P15's placement. A (one spine again,
+and the single-load buffer that the tree builder puts between a bank's
+gate and its registers' root passed over) read 2.117 to 2.524 ns on the
+placement estimate, against 2.066 to 2.447 ns for release 1.0's tree on
+the same estimate. B (A with 500 um between the leaf trees' buffers) put
+bank 0's mean 0.20 ns later at its first balance round and was stopped.

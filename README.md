@@ -151,7 +151,6 @@ Other targets:
 |---|---|
 | `make synth` | ORFS synthesis, `build/synth/` |
 | `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | project stages in `flow/`, databases in `build/pd/`; `route` ends with an ECO on the routed layout with extracted parasitics, and `eco` (`flow/eco_round.tcl`) takes hold delay cells out of failing setup paths and repairs again on its own extracted parasitics |
-| `make ports` | the scan clock's port buffer on the routed layout (`flow/port_buffer.tcl`), which the sign-off's electrical check asks for |
 | `make gds` | `build/pd/final.gds`, streamed with the kit's cell and SRAM layouts |
 | `make views` | hand-off views in `build/views/`: GDS, LEF abstract, Liberty (slow, typical, fast), netlist with and without physical cells, SPEF per corner and SDC per mode; the text views are copied into `views/`, where sign-off compares them |
 | `make views-check`, `make views-fault` | each view read back by the tool that uses it, and its fault run |
@@ -159,7 +158,8 @@ Other targets:
 | `make pin-map` | `doc/pin_map.rst` from the final layout |
 | `make bench` | every testbench run, as signoff builds it, with the three bound assertions (integrator and correlator) |
 | `make xcheck`, `make xcheck-fault` | four-state Icarus simulation of the reset on the synthesised netlist, and its fault run |
-| `make clock`, `make clock-final` | insertion, skew and gated share per region, on the tree and on the final layout |
+| `make clock`, `make clock-final` | insertion, skew and gated share per region, on the tree and on the final layout (each corner on the sign-off's parasitics) |
+| `make correlation` | the placement, tree and global-route estimates of the worst 200 setup and hold endpoints and of the clock against the final layout's extraction, and the port groups' distance and slack, in `build/correlation/` |
 | `make scan-shift`, `make scan-shift-fault` | shift through every scan chain of the final netlist, and its fault run |
 | `make top-metal`, `make top-metal-fault` | nothing drawn on TopMetal2 or TopVia2, and its fault run |
 | `make check`, `make early` | floorplan check, early sign-off |
