@@ -217,3 +217,39 @@ held against bank 0's copy, which is itself behind a copy gate, so B1
 alone would not see all copy gates open in the wrong cycles; B2 does. The
 write select, bank offset and counted flag are held by B2 and by the
 bench's checks at the ports, not by an assertion of their own.
+
+6 Review of release 1.0
+=======================
+
+Release 1.0 was reviewed from its records, the plan's trunk sections, the
+constraints, the pin map, the flow scripts and its two pictures. The
+findings are listed in the following table with the fix and the run or
+check that covers each.
+
+==== ======== ============================================ ============================================ ====================================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ====================================
+V1   High     The clock check read the final layout on     ``make clock-final`` and ``make              Run M1 (release 1.0 fails in
+              nominal parasitics; on the sign-off's        clock-report`` read each corner's own        shift); ``make clock-final`` on the
+              maximum RC scan_clk reaches 2.780 ns in      SPEF; every clock pin gets the same port     next final layout; open until then
+              shift and core_clk keeps 0.044 ns in func    buffer; trunk buffers start their spans      (``signoff/pending``)
+V2   Medium   The stages before the route saw about 0.73   Per-layer and per-via values fitted to       Sections 2 and 4 of
+              of the extracted wire capacitance, so        extraction (``flow/layer_rc.tcl``, by        ``runs/corner-run.rst``; ``make
+              repair judged on lighter loads               ``scripts/derive_layer_rc.py``); each        correlation``
+                                                           stage's margins from the correlation
+V3   Medium   Video port registers 0.7 to 1.7 mm from      Port registers found by query and fixed      Section 3 of ``runs/corner-run.rst``
+              their pins; ``vo_ready`` crosses the die     beside their pins before global placement;   (before); the final layout's table
+              to 892 registers                             ``vo_ready`` left to placement               (after)
+V4   Low      Test inputs outside ``tests/cases``          Fault and survivor edits and the top-metal   ``top-metal-fault``,
+                                                           case generator moved to ``tests/cases``      ``scan-shift-fault``,
+                                                                                                        ``xcheck-fault``, ``formal-fault``
+V5   Medium   No power figure for the interval that the    None in this release                         Open, for a later release
+              gating serves; the workload has no idle time
+==== ======== ============================================ ============================================ ====================================
+
+The port buffer cannot be dropped from scan_clk: a trial with the pin held
+low by case analysis in func mode and no buffer still failed the
+sign-off's ``port_buffers`` item on it. The functional clocks therefore
+take the same buffer, which adds about 0.11 ns to every functional
+register, and the trunk gains it back at the hub and foot, whose single
+buffers drove 0.73 and 0.35 pF in release 1.0.

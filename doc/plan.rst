@@ -341,18 +341,29 @@ below each ungated branch. The trunk route is given in the following table.
 ================= ==================================================================
 Part              Route
 ================= ==================================================================
+Pins              core_clk, cfg_clk and scan_clk, each with one sg13g2_buf_8 beside it
 Root              Both multiplexers on the south edge above the clock pins (1095, 18)
-Foot              One buffer 30 um north of each multiplexer, which drives every branch
+Foot              One buffer 30 um north of each multiplexer
 Spine             North along x = 1095 to the hub at the core's centre (1095, 782)
 South branches    From the foot, north then west or east, to the taps south of y = 582
 North branches    From the hub, north or south then west or east, to the other taps
-Tap               The last buffer of a branch, at the tap, drives the gate, the enable
-                  branch and the ungated branch of the tap
+Tap               The tap net, driven over the branch's last span, reaches the gate,
+                  the enable branch and the ungated branch of the tap
 ================= ==================================================================
 
 Every path from a root to a tap has the same number of buffers, spread
 evenly along its route and at most 1,100 um apart, so that the taps are
-balanced by stages of one cell. A stage costs 0.10 to 0.27 ns at the slow
+balanced by stages of one cell. Each buffer stands at the start of the
+span that it drives: the foot then drives the first buffers of the spine
+and of the south branches beside it, and the spine's buffer drives the
+first buffers of the north branches at the hub. Until release 1.0 the
+buffers stood at the ends of their spans, so the foot drove the spine and
+every south branch (0.35 pF) and the hub buffer every north branch
+(0.73 pF, with 0.42 ns of slew at the far branches, run M1). The sign-off's
+electrical check asks for a buffer at the scan clock's pin, which put
+``scan_clk`` 0.124 ns behind ``core_clk`` in every region (M1), so each
+clock pin has the same buffer and the two clocks of a mode reach the
+multiplexers alike. A stage costs 0.10 to 0.27 ns at the slow
 corner, the 730 um of the spine the most (run C4). A tap whose leaves still
 arrive more than 0.12 ns before the domain's latest region gets one more
 buffer at the tap, one round at a time, which brings the ungated branches

@@ -63,14 +63,14 @@ its own capacitance (times 1.12 and 0.88) and is read by every stage after
 the platform's values. The fit against the platform's values is given in
 the following table.
 
-======= ====== ============ =========== ============ =========== ============ ============
-Layer   Share  Platform C   Fitted C    Platform R   Fitted R    Ext/platform Ext/fitted
-======= ====== ============ =========== ============ =========== ============ ============
-Metal2  0.146  0.169 fF/um  0.170 fF/um 2.535 ohm/um 0.440 ohm/um 1.005       0.980
-Metal3  0.304  0.183 fF/um  0.210 fF/um 1.543 ohm/um 0.441 ohm/um 1.111       0.978
-Metal4  0.245  0.166 fF/um  0.187 fF/um 0.631 ohm/um 0.439 ohm/um 1.211       1.055
-Metal5  0.304  0.086 fF/um  0.216 fF/um 0.684 ohm/um 0.439 ohm/um 2.259       1.018
-======= ====== ============ =========== ============ =========== ============ ============
+======= ====== ============ =========== ============ ============ ============ ============
+Layer   Share  Platform C   Fitted C    Platform R   Fitted R     Ext/platform Ext/fitted
+======= ====== ============ =========== ============ ============ ============ ============
+Metal2  0.146  0.169 fF/um  0.170 fF/um 2.535 ohm/um 0.440 ohm/um 1.005        0.980
+Metal3  0.304  0.183 fF/um  0.210 fF/um 1.543 ohm/um 0.441 ohm/um 1.111        0.978
+Metal4  0.245  0.166 fF/um  0.187 fF/um 0.631 ohm/um 0.439 ohm/um 1.211        1.055
+Metal5  0.304  0.086 fF/um  0.216 fF/um 0.684 ohm/um 0.439 ohm/um 2.259        1.018
+======= ====== ============ =========== ============ ============ ============ ============
 
 The ratios are medians of extracted over estimated capacitance on nets of
 300 um or more with 80% of their length on the layer. The platform's
@@ -168,3 +168,33 @@ gate and its registers' root passed over) read 2.117 to 2.524 ns on the
 placement estimate, against 2.066 to 2.447 ns for release 1.0's tree on
 the same estimate. B (A with 500 um between the leaf trees' buffers) put
 bank 0's mean 0.20 ns later at its first balance round and was stopped.
+
+The tree of C17 puts each trunk buffer at the start of the span that it
+drives, gives every clock pin the same sg13g2_buf_8, and passes over the
+single-load buffers below the bank gates. The foot then drives only the
+first buffers of the spine and the south branches beside it, and the
+spine's buffer the first buffers of the north branches at the hub. The
+insertion of ``core_clk`` in func mode and ``scan_clk`` in shift mode at
+the slow corner on each estimate is given in the following table.
+
+=============== ============== ===================== =====================
+Tree            Estimate       core_clk, func (ns)   scan_clk, shift (ns)
+=============== ============== ===================== =====================
+Release 1.0     Placement      2.066 to 2.447        not measured
+Release 1.0     Global route   2.231 to 2.760        not measured
+Release 1.0     Extracted      2.142 to 2.656        2.266 to 2.780
+C16             Placement      2.077 to 2.472        2.071 to 2.483
+C16             Global route   2.292 to 3.045        not measured
+A               Placement      2.117 to 2.524        2.228 to 2.635
+C17             Placement      1.988 to 2.321        1.959 to 2.326
+C17             Global route   2.149 to 2.582        2.109 to 2.590
+=============== ============== ===================== =====================
+
+C16's tree stage had no port buffer on ``scan_clk`` yet (it went in after
+the route until then), so its two modes read alike there. In C17 the two
+modes agree within 0.01 ns at both estimates, and the latest sink on the
+global route's estimate is 0.18 ns earlier than release 1.0's on the same
+estimate, with bank 3's capture registers latest. The global route
+(G17) read -2.045 ns of setup before its repair and -0.204 ns after it
+(``vo_ready`` through a hold delay cell into ``vo_data[1]``), on an
+estimate that section 4 found about 0.4 ns pessimistic.

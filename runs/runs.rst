@@ -84,6 +84,11 @@ X5    ECO          6         49,031       -0.005    n/a       +0.058     n/a    
 X6    ECO          6         49,031       -0.005    n/a       +0.058     n/a      n/a    892,336
 S6    Sign-off     6         49,031       +0.063    0.000     +0.058     0        0      892,336
 S7    Release      6         49,031       +0.063    0.000     +0.058     0        0      892,336
+P15   Placement    6         49,031       -0.019    -0.019    -0.666     n/a      n/a    892,336
+C16   Clock tree   6         49,031       +0.317    0.000     +0.130     n/a      n/a    892,336
+G16   Global route 6         49,031       -0.082    -0.102    +0.116     0        n/a    892,336
+C17   Clock tree   6         49,031       +0.407    0.000     +0.132     n/a      n/a    892,336
+G17   Global route 6         49,031       -0.204    -1.105    +0.119     0        n/a    892,336
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -127,6 +132,13 @@ column gives the synthesised area; repair and the tree add to it
 (2,182,303 um2 of cells and macros after C1, 2,208,802 um2 in the final
 layout).
 
+From P15 on, the stages before the route estimate wires with the values
+fitted to extraction (``flow/layer_rc.tcl``), about 1.37 times the
+capacitance of the platform's values that the earlier rows used, so their
+slacks are lower for the same layout. G16 was stopped at the start of its
+detailed route, since its clock reached 3.045 ns on the global route's
+estimate.
+
 2 Records
 =========
 
@@ -166,5 +178,9 @@ layout).
   bank slices' copy gates, the gates beside their root buffers, the ECO
   round stage, and the sign-off and release of the final layout that
   ``make signoff`` built in a clean checkout
+- ``corner-run.rst``: M1, P15 to G17, release 1.0's clock on the
+  sign-off's parasitics, the wire estimates fitted to extraction and their
+  correlation, the port registers beside their pins and the tree that
+  starts each trunk span with its buffer
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``
