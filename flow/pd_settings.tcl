@@ -120,7 +120,11 @@ set cts_buffer_distance  250
 # Setup and hold are repaired with margins on placement parasitics, so
 # that the global route starts nearer closure: with 0.5 and 0.15 ns the
 # route read -0.338 ns before its repair, against -0.801 ns with 0.0 and
-# 0.05 ns (runs E9 and G9)
+# 0.05 ns (runs E9 and G9). On the fitted estimates the 90th percentile of
+# the tree stage's slack less the final layout's, over its worst 200
+# endpoints (run F2), is +0.173 ns for setup, leaving out the SRAM read
+# paths (+0.992 ns, which only the route's wires show), and +0.064 ns for
+# hold, both inside these margins.
 set cts_setup_margin     0.5
 set cts_hold_margin      0.15
 set cts_hold_buffer_percent 30

@@ -16,9 +16,13 @@
 set route_adjustments           {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10}
 set route_congestion_iterations 50
 
-# Hold is repaired with a margin above the 0.113 ns that extraction took
-# from the shift paths after a repair to zero (run S1)
-set grt_setup_margin            0.0
+# Each margin covers the 90th percentile of the global route's estimate
+# less the final layout's extracted slack, over the final layout's worst
+# 200 endpoints (run F2): +0.066 ns for setup at the slow corner (the SRAM
+# read paths, +0.089 ns, the rest pessimistic) and +0.032 ns for hold at
+# the fast corner. The hold margin above that was set for the 0.113 ns that
+# extraction took from the shift paths after a repair to zero (run S1).
+set grt_setup_margin            0.07
 set grt_hold_margin             0.12
 
 # Slew limit of the global route's electrical repair, as a share of the

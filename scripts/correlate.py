@@ -64,7 +64,7 @@ def read_clock(path):
             if len(fields) != 11:
                 sys.exit(f"{path}: unparsed row {fields}")
             mode, corner, domain, region = fields[:4]
-            if domain.startswith("("):
+            if domain.startswith("(") or region.startswith("("):
                 continue
             regions[(mode, corner, domain, region)] = (float(fields[7]), float(fields[8]))
     if not regions:

@@ -10,7 +10,7 @@
 # IRC_SLACK_OUT; with it, the slack of each listed endpoint. Before the
 # tree is built, IRC_SLACK_TREE=0 keeps the clocks ideal, as the stage saw.
 
-source [file join [file dirname [info script]] .. flow pd_load.tcl]
+source [file join [file dirname [info script]] corner_session.tcl]
 
 set database [env_or_default IRC_SLACK_DB $pd_dir/final.odb]
 set corner   [env_or_default IRC_SLACK_CORNER slow]
@@ -25,20 +25,7 @@ if { $output eq "" } {
 set tree     [env_or_default IRC_SLACK_TREE 1]
 set delay [dict get {slow max fast min} $corner]
 
-define_corners $corner
-foreach file [dict get $corner_libs $corner] {
-  read_liberty -corner $corner $file
-}
-read_db $database
-set ::clock_tree_built $tree
-read_sdc $sdc_file
-source $platform/setRC.tcl
-source $flow_dir/layer_rc.tcl
-if { $spef ne "" } {
-  read_spef $spef
-} else {
-  estimate_parasitics -$rc_from
-}
+load_corner $database $corner $tree $spef $rc_from
 
 # ----------------------------------------------------------------------------
 # Endpoints

@@ -9,7 +9,7 @@
 # Limits can be tightened by IRC_LIMIT_INSERTION, IRC_LIMIT_SKEW and
 # IRC_LIMIT_GATED, never relaxed.
 
-source [file join [file dirname [info script]] .. flow pd_load.tcl]
+source [file join [file dirname [info script]] corner_session.tcl]
 
 set database [env_or_default IRC_CLOCK_DB $pd_dir/9_cts.odb]
 set corner   [env_or_default IRC_CLOCK_CORNER slow]
@@ -28,26 +28,15 @@ set limit_gated     [expr { max($limit_gated, [env_or_default IRC_LIMIT_GATED $l
 # Design at one corner
 # ----------------------------------------------------------------------------
 
-# One corner only, as sign-off loads them, so that no arrival mixes two
-define_corners $corner
-foreach file [dict get $corner_libs $corner] {
-  read_liberty -corner $corner $file
-}
-read_db $database
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform/setRC.tcl
-source $flow_dir/layer_rc.tcl
+load_corner $database $corner 1 $spef $rc_from
+
 # A corner's own SPEF is named after it; any other is taken as nominal
 if { $spef ne "" } {
-  read_spef $spef
   if { [string match *_$corner.spef $spef] } {
     set rc_from "[file tail $spef] (nominal rules with capacitance times [dict get $corner_cap_scale $corner])"
   } else {
     set rc_from "[file tail $spef] (nominal rules)"
   }
-} else {
-  estimate_parasitics -$rc_from
 }
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,7 @@
 # placement or global-route estimates otherwise (IRC_PORT_PARASITICS), and
 # appends one row per port group and direction to IRC_PORT_TABLE.
 
-source [file join [file dirname [info script]] .. flow pd_load.tcl]
+source [file join [file dirname [info script]] corner_session.tcl]
 source [file join [file dirname [info script]] .. flow port_groups.tcl]
 
 set database [env_or_default IRC_PORT_DB $pd_dir/final.odb]
@@ -19,20 +19,9 @@ set table    [env_or_default IRC_PORT_TABLE ""]
 set mode     [env_or_default IRC_PORT_MODE func]
 set label    [env_or_default IRC_PORT_LABEL [file rootname [file tail $database]]]
 
-define_corners $corner
-foreach file [dict get $corner_libs $corner] {
-  read_liberty -corner $corner $file
-}
-read_db $database
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform/setRC.tcl
-source $flow_dir/layer_rc.tcl
+load_corner $database $corner 1 $spef $rc_from
 if { $spef ne "" } {
-  read_spef $spef
   set rc_from [file tail $spef]
-} else {
-  estimate_parasitics -$rc_from
 }
 
 # ----------------------------------------------------------------------------
