@@ -198,3 +198,102 @@ estimate, with bank 3's capture registers latest. The global route
 (G17) read -2.045 ns of setup before its repair and -0.204 ns after it
 (``vo_ready`` through a hold delay cell into ``vo_data[1]``), on an
 estimate that section 4 found about 0.4 ns pessimistic.
+
+6 The final layout of the new tree (D7, X7, F2)
+===============================================
+
+C17's global route went to a clean detailed route in 60 minutes (D7).
+Extracted with each corner's capacitance scale, the routed layout read
+-0.230 ns of setup at the slow corner and +0.102 ns of hold at the fast
+corner before the route stage's ECO (release 1.0's D6: -0.353 ns), and
++0.047 ns of setup after it. The ECO round stage then found no miss of
+setup, hold, slew, capacitance, fanout or antenna on its own extraction
+and passed the layout on unchanged (X7), so the final layout F2 is the
+route stage's. Its cells and macros cover 2,272,424 um2, against
+2,259,201 um2 in release 1.0.
+
+The clock of F2 on the sign-off's parasitics (``make clock-final``) is
+given in the following table, with release 1.0's from section 1.
+
+========== ===== ====== ====================== ======================
+Domain     Mode  Corner Release 1.0 (ns)       F2 (ns)
+========== ===== ====== ====================== ======================
+core_clk   func  slow   2.142 to 2.656, 0.514  2.083 to 2.479, 0.396
+cfg_clk    func  slow   2.157 to 2.359, 0.202  2.060 to 2.238, 0.178
+scan_clk   shift slow   2.266 to 2.780, 0.514  2.064 to 2.483, 0.419
+core_clk   func  fast   0.939 to 1.219, 0.279  0.907 to 1.143, 0.237
+scan_clk   shift fast   0.994 to 1.274, 0.279  0.909 to 1.146, 0.237
+========== ===== ====== ====================== ======================
+
+Every region meets 2.7 ns with at least 0.217 ns to spare in both modes,
+and ``scan_clk`` now trails ``core_clk`` by 0.004 ns. Bank 3's capture
+registers are latest (2.479 ns), then the integrator (2.468 ns) and bank 1
+(2.442 ns). The gated share is 97.8% as before. The tree stage's
+placement estimate fell short of the final layout's region maxima by 0.04
+to 0.20 ns (median 0.13 ns over both corners and modes), inside the 0.21
+ns that ``make clock`` allows for, and ``make clock`` passes on C17 and
+G17.
+
+The correlation of F2's own stages with its final layout, over the worst
+200 setup endpoints at the slow corner and the worst 200 hold endpoints at
+the fast corner (``make correlation``), is given in the following table.
+
+====== ===== ========= ======== ======== ========
+Stage  Check Mean (ns) Median   10%      90%
+====== ===== ========= ======== ======== ========
+Place  setup +0.431    +0.098   -0.188   +1.203
+Tree   setup +0.242    +0.023   -0.156   +0.949
+Route  setup -0.165    -0.052   -0.552   +0.066
+Place  hold  +0.065    +0.068   +0.033   +0.129
+Tree   hold  +0.031    +0.027   +0.008   +0.064
+Route  hold  +0.011    +0.009   -0.007   +0.032
+====== ===== ========= ======== ======== ========
+
+The tree stage's setup figures are of two kinds. The 55 SRAM read paths
+into bank 3's ``read_queue`` were 0.83 to 0.99 ns better on the placement
+estimate than extracted, because the macro's output pins are reached over
+routed detours that a Steiner estimate does not see. On the global route
+they are within +0.003 to +0.089 ns. For the other 145 endpoints the tree
+stage's 90th percentile is +0.173 ns and the global route's -0.029 ns.
+Each stage's margin was checked against its 90th percentile: the tree's
+0.5 ns for setup and 0.15 ns for hold and the global route's 0.12 ns for
+hold cover it, and the global route's setup margin was raised from 0.0 to
+0.07 ns for the 0.066 ns of its setup figure. The estimate of hold is
+within 0.07 ns from the tree stage on. What is left is length, not the
+wire's resistance or capacitance per micron: the placement estimate misses
+the detours at the macro pins, and the global route counts its guides
+from gcell to gcell, which reads setup about 0.1 ns pessimistic outside
+the SRAM paths.
+
+The port groups of F2 are given in the following table, with release
+1.0's of section 3 (func mode, each corner's own parasitics).
+
+========== ====== ============= ============= ============= ============= =============
+Group      Dir    Mean um       Setup slow    Hold slow     Setup fast    Hold fast
+========== ====== ============= ============= ============= ============= =============
+video_in   input  741 to 81     1.116, 1.202  1.404, 1.506  2.125, 2.191  0.951, 0.982
+video_in   output 741 to 81     1.198, 2.085  1.263, 0.509  2.048, 2.382  0.536, 0.250
+video_out  output 1,745 to 83   2.552, 3.169  1.392, 0.526  3.812, 4.174  0.594, 0.222
+vo_ready   input  1,781 to 554  0.487, 0.488  0.520, 0.982  3.125, 3.100  0.138, 0.281
+========== ====== ============= ============= ============= ============= =============
+
+The port registers now lie 81 and 83 um from their pins on average (150
+and 128 um at most), and the output unit's registers followed them to the
+east gap (its tap moved from 1280, 1200 to 1708, 388 um). Every port path
+keeps its setup and hold slack, the least being ``vo_ready`` at +0.488 ns
+of setup at the slow corner and the video output at +0.222 ns of hold at
+the fast corner. In shift mode every port path keeps at least 19.4 ns of
+setup and 0.199 ns of hold. ``vo_ready`` still reaches 892 registers, but
+its worst path keeps the same setup slack as in release 1.0 and twice the
+hold slack, so no register stage was added at the east edge and the RTL
+is unchanged.
+
+7 Not run or open
+=================
+
+F2 was not judged by the sign-off: its figures here are the project's own
+extraction and checks. Power, IR drop, DRC and LVS were not run on it. The
+release run of the flow with the global route's new setup margin (commit
+0896925) was started in a clean checkout with an empty build folder and
+had not finished. Review finding V5 (power over an interval with its idle
+time) is open for a later release.

@@ -89,6 +89,8 @@ C16   Clock tree   6         49,031       +0.317    0.000     +0.130     n/a    
 G16   Global route 6         49,031       -0.082    -0.102    +0.116     0        n/a    892,336
 C17   Clock tree   6         49,031       +0.407    0.000     +0.132     n/a      n/a    892,336
 G17   Global route 6         49,031       -0.204    -1.105    +0.119     0        n/a    892,336
+D7    Detail route 6         49,031       -0.230    n/a       +0.102     0        0      892,336
+X7    ECO          6         49,031       +0.047    0.000     +0.083     n/a      n/a    892,336
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -137,7 +139,10 @@ fitted to extraction (``flow/layer_rc.tcl``), about 1.37 times the
 capacitance of the platform's values that the earlier rows used, so their
 slacks are lower for the same layout. G16 was stopped at the start of its
 detailed route, since its clock reached 3.045 ns on the global route's
-estimate.
+estimate. D7 gives the routed layout before the route stage's ECO, and X7
+the layout after that ECO and the ECO round stage, which found nothing to
+repair (its final layout is F2), on the project's own extraction with each
+corner's capacitance scale; F2 was not run through the sign-off.
 
 2 Records
 =========
@@ -178,7 +183,7 @@ estimate.
   bank slices' copy gates, the gates beside their root buffers, the ECO
   round stage, and the sign-off and release of the final layout that
   ``make signoff`` built in a clean checkout
-- ``corner-run.rst``: M1, P15 to G17, release 1.0's clock on the
+- ``corner-run.rst``: M1, P15 to G17, D7, X7 and F2, release 1.0's clock on the
   sign-off's parasitics, the wire estimates fitted to extraction and their
   correlation, the port registers beside their pins and the tree that
   starts each trunk span with its buffer

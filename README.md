@@ -41,8 +41,27 @@ to d9ecbda before the sign-off; the build folder started empty, and each
 stage that ran was judged by the content stamps of its inputs.
 
 The sign-off reads the slow corner with 1.12 times and the fast corner
-with 0.88 times the capacitance of the kit's nominal extraction rules; the
-project's clock checks read the nominal rules.
+with 0.88 times the capacitance of the kit's nominal extraction rules.
+Release 1.0's clock rows below were read on the nominal rules; on the
+sign-off's own parasitics its layout reaches 2.780 ns in shift mode (run
+M1), over the limit, which `signoff/pending` lists. The flow since then
+(record `runs/corner-run.rst`) measures the clock on each corner's own
+parasitics, fits the wire estimates to extraction, places the video port
+registers beside their pins and builds a trunk whose buffers start their
+spans behind the same port buffer on every clock pin. Its final layout F2
+meets the clock limits there with 0.217 ns to spare, as given in the
+following table; it has not yet been judged by the sign-off, and release
+1.1 is not made yet.
+
+| Target | Limit | F2, each corner on the sign-off's parasitics | Run |
+|---|---|---|---|
+| Insertion delay, slow corner (maximum RC) | at most 2.7 ns, with 0.10 ns kept | func: 2.083-2.479 ns core_clk, 2.060-2.238 ns cfg_clk; shift: 2.064-2.483 ns scan_clk | F2 (`make clock-final`) |
+| Skew per domain, slow corner | within 0.6 ns | 0.396 ns core_clk, 0.178 ns cfg_clk, 0.419 ns scan_clk | F2 (`make clock-final`) |
+| Insertion and skew, fast corner (minimum RC) | 2.7 ns, 0.6 ns | 0.907-1.143 ns and 0.237 ns core_clk, 0.909-1.146 ns and 0.237 ns scan_clk | F2 (`make clock-final`) |
+| Setup and hold, project's extraction | no violation | +0.047 ns slow, +0.083 ns fast (func) | X7 |
+| Port registers from their pins (mean) | beside the pins | 81 um video in, 83 um video out (741 and 1,745 um in release 1.0) | F2 (`make correlation`) |
+
+Release 1.0's figures follow, with its clock rows on the nominal rules.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -85,15 +104,12 @@ paths where hold allows it and repairs again on its own extracted
 parasitics (D6's route-stage ECO left -0.188 ns, 36 of its 38 failing
 endpoints behind one hold delay cell on `vo_ready`).
 
-What is open: nothing in `signoff/pending`. Placement fences for the units
-were tried and dropped (P5 to P7), so the clock taps follow the placement
-(design review, T4). The shift mode's latest sink keeps 0.018 ns under
-2.7 ns on nominal extraction, and the sign-off's own clock figures read
-the capacitance 1.12 times higher; the project's check reads the nominal
-rules. The extraction rules give about 1.56 times the capacitance that the
-platform's layer values give to the stages before the route (section 5 of
-`runs/broadcast-run.rst`), which the flow does not correct; the ECO round
-stage repairs what that leaves.
+What is open: `signoff/pending` lists release 1.0's clock on the
+sign-off's parasitics (run M1), fixed in F2 but not yet in a release.
+Placement fences for the units were tried and dropped (P5 to P7), so the
+clock taps follow the placement (design review, T4); the video port
+registers are now fixed beside their pins before placement. Power over an
+interval with its idle time is not measured (design review, V5).
 
 The hand-off views in `views/`, the clock report and the pin map are
 those of the release run's final layout (`make views`, `make
