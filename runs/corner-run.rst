@@ -210,7 +210,10 @@ corner before the route stage's ECO (release 1.0's D6: -0.353 ns), and
 setup, hold, slew, capacitance, fanout or antenna on its own extraction
 and passed the layout on unchanged (X7), so the final layout F2 is the
 route stage's. Its cells and macros cover 2,272,424 um2, against
-2,259,201 um2 in release 1.0.
+2,259,201 um2 in release 1.0. ``corner-run-placed.png`` shows C17's
+placed design with its regions and trunk (``make image``), with the port
+register blocks at the west and east pins, and ``corner-run-routed.png``
+shows F2 (``flow/layout_image.tcl``).
 
 The clock of F2 on the sign-off's parasitics (``make clock-final``) is
 given in the following table, with release 1.0's from section 1.
