@@ -300,3 +300,36 @@ release run of the flow with the global route's new setup margin (commit
 0896925) was started in a clean checkout with an empty build folder and
 had not finished. Review finding V5 (power over an interval with its idle
 time) is open for a later release.
+
+8 The global route's setup margin (P16 to X8, F3)
+=================================================
+
+The flow of commit 0896925, with the global route's setup margin of
+0.07 ns from section 6, was run from the floorplan at the same thread
+counts (P16 to X8). Placement and the tree repeated P15 and C17 exactly.
+The global route read -2.045 ns before its repair, as G17 did, and
+-0.257 ns after it (G17: -0.204 ns). The routed layout read -0.397 ns
+before the route stage's ECO and +0.273 ns after it (D7 and X7: -0.230 and
++0.047 ns), and the ECO round stage again found nothing to repair. The
+final layout F3 is given against F2 in the following table (the project's
+own extraction, each corner's capacitance scale).
+
+============================================ ====================== ======================
+Figure                                       F2                     F3
+============================================ ====================== ======================
+Setup, slow corner (func)                    +0.047 ns              +0.285 ns
+Hold, fast corner (func)                     +0.083 ns              +0.095 ns
+core_clk, func, slow (maximum RC)            2.083 to 2.479, 0.396  2.082 to 2.476, 0.394
+scan_clk, shift, slow (maximum RC)           2.064 to 2.483, 0.419  2.053 to 2.481, 0.428
+core_clk, func, fast (minimum RC)            0.907 to 1.143, 0.237  0.909 to 1.143, 0.234
+scan_clk, shift, fast (minimum RC)           0.909 to 1.146, 0.237  0.905 to 1.146, 0.241
+cfg_clk, func, slow (maximum RC)             2.060 to 2.238, 0.178  2.050 to 2.228, 0.178
+``vo_ready`` setup, slow corner              +0.488 ns              +0.398 ns
+Cells and macros                             2,272,424 um2          2,272,633 um2
+============================================ ====================== ======================
+
+``make clock-final`` passes on F3 with 0.219 ns under 2.7 ns. The release
+run of the same commit, in a clean checkout with an empty build folder,
+had reached its global route when this record was written; F3 is what it
+is expected to repeat, since every stage repeats exactly at its thread
+count. F3 was not judged by the sign-off either.

@@ -91,6 +91,11 @@ C17   Clock tree   6         49,031       +0.407    0.000     +0.132     n/a    
 G17   Global route 6         49,031       -0.204    -1.105    +0.119     0        n/a    892,336
 D7    Detail route 6         49,031       -0.230    n/a       +0.102     0        0      892,336
 X7    ECO          6         49,031       +0.047    0.000     +0.083     n/a      n/a    892,336
+P16   Placement    6         49,031       -0.019    -0.019    -0.666     n/a      n/a    892,336
+C18   Clock tree   6         49,031       +0.407    0.000     +0.132     n/a      n/a    892,336
+G18   Global route 6         49,031       -0.257    -2.028    +0.119     0        n/a    892,336
+D8    Detail route 6         49,031       -0.397    n/a       +0.102     0        0      892,336
+X8    ECO          6         49,031       +0.285    0.000     +0.095     n/a      n/a    892,336
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -142,7 +147,10 @@ detailed route, since its clock reached 3.045 ns on the global route's
 estimate. D7 gives the routed layout before the route stage's ECO, and X7
 the layout after that ECO and the ECO round stage, which found nothing to
 repair (its final layout is F2), on the project's own extraction with each
-corner's capacitance scale; F2 was not run through the sign-off.
+corner's capacitance scale; F2 was not run through the sign-off. P16 to
+X8 are the flow of commit 0896925 (the global route's setup margin of
+0.07 ns) from the floorplan on, whose final layout is F3; P16 and C18
+repeat P15 and C17 exactly.
 
 2 Records
 =========
@@ -183,7 +191,7 @@ corner's capacitance scale; F2 was not run through the sign-off.
   bank slices' copy gates, the gates beside their root buffers, the ECO
   round stage, and the sign-off and release of the final layout that
   ``make signoff`` built in a clean checkout
-- ``corner-run.rst``: M1, P15 to G17, D7, X7 and F2, release 1.0's clock on the
+- ``corner-run.rst``: M1, P15 to X8, F2 and F3, release 1.0's clock on the
   sign-off's parasitics, the wire estimates fitted to extraction and their
   correlation, the port registers beside their pins and the tree that
   starts each trunk span with its buffer

@@ -48,17 +48,18 @@ M1), over the limit, which `signoff/pending` lists. The flow since then
 (record `runs/corner-run.rst`) measures the clock on each corner's own
 parasitics, fits the wire estimates to extraction, places the video port
 registers beside their pins and builds a trunk whose buffers start their
-spans behind the same port buffer on every clock pin. Its final layout F2
-meets the clock limits there with 0.217 ns to spare, as given in the
-following table; it has not yet been judged by the sign-off, and release
-1.1 is not made yet.
+spans behind the same port buffer on every clock pin. Its final layout F3
+(commit 0896925's flow) meets the clock limits there with 0.219 ns to
+spare, as given in the following table; it has not yet been judged by the
+sign-off, and release 1.1 is not made yet. A release run of that commit
+in a clean checkout had reached its global route when this was written.
 
-| Target | Limit | F2, each corner on the sign-off's parasitics | Run |
+| Target | Limit | F3, each corner on the sign-off's parasitics | Run |
 |---|---|---|---|
-| Insertion delay, slow corner (maximum RC) | at most 2.7 ns, with 0.10 ns kept | func: 2.083-2.479 ns core_clk, 2.060-2.238 ns cfg_clk; shift: 2.064-2.483 ns scan_clk | F2 (`make clock-final`) |
-| Skew per domain, slow corner | within 0.6 ns | 0.396 ns core_clk, 0.178 ns cfg_clk, 0.419 ns scan_clk | F2 (`make clock-final`) |
-| Insertion and skew, fast corner (minimum RC) | 2.7 ns, 0.6 ns | 0.907-1.143 ns and 0.237 ns core_clk, 0.909-1.146 ns and 0.237 ns scan_clk | F2 (`make clock-final`) |
-| Setup and hold, project's extraction | no violation | +0.047 ns slow, +0.083 ns fast (func) | X7 |
+| Insertion delay, slow corner (maximum RC) | at most 2.7 ns, with 0.10 ns kept | func: 2.082-2.476 ns core_clk, 2.050-2.228 ns cfg_clk; shift: 2.053-2.481 ns scan_clk | F3 (`make clock-final`) |
+| Skew per domain, slow corner | within 0.6 ns | 0.394 ns core_clk, 0.178 ns cfg_clk, 0.428 ns scan_clk | F3 (`make clock-final`) |
+| Insertion and skew, fast corner (minimum RC) | 2.7 ns, 0.6 ns | 0.909-1.143 ns and 0.234 ns core_clk, 0.905-1.146 ns and 0.241 ns scan_clk | F3 (`make clock-final`) |
+| Setup and hold, project's extraction | no violation | +0.285 ns slow, +0.095 ns fast (func) | X8 |
 | Port registers from their pins (mean) | beside the pins | 81 um video in, 83 um video out (741 and 1,745 um in release 1.0) | F2 (`make correlation`) |
 
 Release 1.0's figures follow, with its clock rows on the nominal rules.
@@ -105,7 +106,7 @@ parasitics (D6's route-stage ECO left -0.188 ns, 36 of its 38 failing
 endpoints behind one hold delay cell on `vo_ready`).
 
 What is open: `signoff/pending` lists release 1.0's clock on the
-sign-off's parasitics (run M1), fixed in F2 but not yet in a release.
+sign-off's parasitics (run M1), fixed in F2 and F3 but not yet in a release.
 Placement fences for the units were tried and dropped (P5 to P7), so the
 clock taps follow the placement (design review, T4); the video port
 registers are now fixed beside their pins before placement. Power over an
