@@ -332,4 +332,20 @@ Cells and macros                             2,272,424 um2          2,272,633 um
 run of the same commit, in a clean checkout with an empty build folder,
 had reached its global route when this record was written; F3 is what it
 is expected to repeat, since every stage repeats exactly at its thread
-count. F3 was not judged by the sign-off either.
+count. The sign-off's own timing checks were then run on F3 (run S8,
+``signoff run signoff/irc.toml --only
+parasitics,slack,clocks,electrical,corners``), and each passed:
+
+::
+
+    PASS  parasitics   3 of 3 items passed, 174 s
+    PASS  electrical   19 of 19 items passed, 174 s
+    PASS  corners      12 of 12 items passed, 174 s
+    PASS  slack        36 of 36 items passed, 174 s
+    PASS  clocks       13 of 13 items passed, 349 s
+    figures: period_ns=8.47 setup_slack_ns=0.28522 hold_slack_ns=0.09472
+
+The sign-off's setup and hold slack equal the project's own to the
+picosecond, and ``electrical`` accepts the port buffers of all three clock
+pins. The rest of the sign-off (DRC, LVS, power, IR drop, routing,
+antennas and the record among them) was not run on F3.

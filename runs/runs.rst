@@ -96,6 +96,7 @@ C18   Clock tree   6         49,031       +0.407    0.000     +0.132     n/a    
 G18   Global route 6         49,031       -0.257    -2.028    +0.119     0        n/a    892,336
 D8    Detail route 6         49,031       -0.397    n/a       +0.102     0        0      892,336
 X8    ECO          6         49,031       +0.285    0.000     +0.095     n/a      n/a    892,336
+S8    Sign-off     6         49,031       +0.285    0.000     +0.095     n/a      n/a    892,336
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -150,7 +151,8 @@ repair (its final layout is F2), on the project's own extraction with each
 corner's capacitance scale; F2 was not run through the sign-off. P16 to
 X8 are the flow of commit 0896925 (the global route's setup margin of
 0.07 ns) from the floorplan on, whose final layout is F3; P16 and C18
-repeat P15 and C17 exactly.
+repeat P15 and C17 exactly. S8 ran only the sign-off's parasitics, slack,
+clocks, electrical and corners checks on F3, which all passed.
 
 2 Records
 =========
@@ -191,7 +193,7 @@ repeat P15 and C17 exactly.
   bank slices' copy gates, the gates beside their root buffers, the ECO
   round stage, and the sign-off and release of the final layout that
   ``make signoff`` built in a clean checkout
-- ``corner-run.rst``: M1, P15 to X8, F2 and F3, release 1.0's clock on the
+- ``corner-run.rst``: M1, P15 to X8, F2, F3 and S8, release 1.0's clock on the
   sign-off's parasitics, the wire estimates fitted to extraction and their
   correlation, the port registers beside their pins and the tree that
   starts each trunk span with its buffer

@@ -50,8 +50,10 @@ parasitics, fits the wire estimates to extraction, places the video port
 registers beside their pins and builds a trunk whose buffers start their
 spans behind the same port buffer on every clock pin. Its final layout F3
 (commit 0896925's flow) meets the clock limits there with 0.219 ns to
-spare, as given in the following table; it has not yet been judged by the
-sign-off, and release 1.1 is not made yet. A release run of that commit
+spare, as given in the following table. The sign-off's parasitics, slack,
+clocks, electrical and corners checks pass on it (run S8: setup +0.285 ns,
+hold +0.095 ns); the rest of the sign-off has not been run on it, and
+release 1.1 is not made yet. A release run of that commit
 in a clean checkout had reached its global route when this was written.
 
 | Target | Limit | F3, each corner on the sign-off's parasitics | Run |
