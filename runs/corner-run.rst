@@ -347,5 +347,20 @@ parasitics,slack,clocks,electrical,corners``), and each passed:
 
 The sign-off's setup and hold slack equal the project's own to the
 picosecond, and ``electrical`` accepts the port buffers of all three clock
-pins. The rest of the sign-off (DRC, LVS, power, IR drop, routing,
-antennas and the record among them) was not run on F3.
+pins. A second run on F3 (S9, ``--only
+routing,antenna,power,ir,placement,macros,grid,size,structure``) passed
+all nine checks. Its figures are given in the following table with
+release 1.0's (S6).
+
+========================== ============== ==============
+Figure                     Release 1.0    F3
+========================== ============== ==============
+Cell area (um2)            1,358,586      1,372,018
+Wire length (um)           7,380,900      7,261,512
+Power, workload (mW)       108.45         108.46
+Clock network power (mW)   38.68          38.73
+Static IR drop             0.042%         0.048% (0.57 mV)
+========================== ============== ==============
+
+DRC, LVS, the record, the testbench groups and the other checks of the
+sign-off were not run on F3.

@@ -97,6 +97,7 @@ G18   Global route 6         49,031       -0.257    -2.028    +0.119     0      
 D8    Detail route 6         49,031       -0.397    n/a       +0.102     0        0      892,336
 X8    ECO          6         49,031       +0.285    0.000     +0.095     n/a      n/a    892,336
 S8    Sign-off     6         49,031       +0.285    0.000     +0.095     n/a      n/a    892,336
+S9    Sign-off     6         49,031       n/a       n/a       n/a        0        n/a    892,336
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -152,7 +153,9 @@ corner's capacitance scale; F2 was not run through the sign-off. P16 to
 X8 are the flow of commit 0896925 (the global route's setup margin of
 0.07 ns) from the floorplan on, whose final layout is F3; P16 and C18
 repeat P15 and C17 exactly. S8 ran only the sign-off's parasitics, slack,
-clocks, electrical and corners checks on F3, which all passed.
+clocks, electrical and corners checks on F3, which all passed, and S9 its
+routing, antenna, power, IR drop, placement, macro, grid, size and
+structure checks, which passed too.
 
 2 Records
 =========
@@ -193,7 +196,7 @@ clocks, electrical and corners checks on F3, which all passed.
   bank slices' copy gates, the gates beside their root buffers, the ECO
   round stage, and the sign-off and release of the final layout that
   ``make signoff`` built in a clean checkout
-- ``corner-run.rst``: M1, P15 to X8, F2, F3 and S8, release 1.0's clock on the
+- ``corner-run.rst``: M1, P15 to X8, F2, F3, S8 and S9, release 1.0's clock on the
   sign-off's parasitics, the wire estimates fitted to extraction and their
   correlation, the port registers beside their pins and the tree that
   starts each trunk span with its buffer
