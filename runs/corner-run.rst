@@ -362,5 +362,7 @@ Clock network power (mW)   38.68          38.73
 Static IR drop             0.042%         0.048% (0.57 mV)
 ========================== ============== ==============
 
-DRC, LVS, the record, the testbench groups and the other checks of the
-sign-off were not run on F3.
+A third run (S10, ``--only drc,lvs``, on the GDS of ``make gds``) passed
+LVS (10 of 10 items, the SRAM macros as black boxes); its DRC had not
+finished when this record was written. The record, the testbench groups
+and the other checks of the sign-off were not run on F3.
