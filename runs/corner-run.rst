@@ -363,6 +363,6 @@ Static IR drop             0.042%         0.048% (0.57 mV)
 ========================== ============== ==============
 
 A third run (S10, ``--only drc,lvs``, on the GDS of ``make gds``) passed
-LVS (10 of 10 items, the SRAM macros as black boxes); its DRC had not
-finished when this record was written. The record, the testbench groups
+LVS (10 of 10 items) and DRC (3 of 3 items, 41 minutes), with the SRAM
+macros as black boxes and density not checked. The record, the testbench groups
 and the other checks of the sign-off were not run on F3.

@@ -54,9 +54,8 @@ spare, as given in the following table. The sign-off's parasitics, slack,
 clocks, electrical and corners checks pass on it (run S8: setup +0.285 ns,
 hold +0.095 ns), and so do its routing, antenna, power, IR drop,
 placement, macro, grid, size and structure checks (run S9: 108.46 mW,
-0.048% drop, 7,261,512 um of wire), and LVS (run S10, whose DRC had not
-finished); the rest of the sign-off has not been run on it, and release
-1.1 is not made yet. A release run of that commit
+0.048% drop, 7,261,512 um of wire), and DRC and LVS (run S10); the rest of the sign-off has not been run on
+it, and release 1.1 is not made yet. A release run of that commit
 in a clean checkout had reached its global route when this was written.
 
 | Target | Limit | F3, each corner on the sign-off's parasitics | Run |
