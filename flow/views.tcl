@@ -88,17 +88,16 @@ if { [dict exists $corner_names $view] } {
   }
   read_db $pd_dir/final.odb
 
-  # The platform's rules hold one nominal corner, so the slow and fast SPEFs
-  # scale it. The factors are the spread of the kit's own max, nom and min
-  # OpenRCX rules on this layout (resistance 3.6%, coupling 10%, ground
-  # capacitance 15%). Those rules are not used directly, because they give
-  # about five times the platform's coupling capacitance.
-  #                          resistance  coupling  ground
-  set rc_scale [dict create \
-    slow [list               1.04        1.11      1.15] \
-    typ  [list               1.00        1.00      1.00] \
-    fast [list               0.96        0.90      0.86]]
-  lassign [dict get $rc_scale $corner] res_factor cc_factor gndc_factor
+  # The platform's rules hold one nominal corner. The slow and fast SPEFs
+  # are those that the sign-off times: the nominal rules' capacitance times
+  # the corner's scale in pd_settings.tcl (corner_cap_scale: 1.12 slow, 0.88
+  # fast), the resistance unscaled, as final.tcl writes final_slow.spef and
+  # final_fast.spef. The typical SPEF is the nominal extraction.
+  set cap_factor 1.0
+  if { [dict exists $corner_cap_scale $corner] } {
+    set cap_factor [dict get $corner_cap_scale $corner]
+  }
+  lassign [list 1.0 $cap_factor $cap_factor] res_factor cc_factor gndc_factor
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
