@@ -230,16 +230,16 @@ check that covers each.
 ID   Severity Failing case                                 Fix                                          Covered by
 ==== ======== ============================================ ============================================ ====================================
 V1   High     The clock check read the final layout on     ``make clock-final`` and ``make              Run M1 (release 1.0 fails in
-              nominal parasitics; on the sign-off's        clock-report`` read each corner's own        shift); ``make clock-final`` on the
-              maximum RC scan_clk reaches 2.780 ns in      SPEF; every clock pin gets the same port     next final layout; open until then
-              shift and core_clk keeps 0.044 ns in func    buffer; trunk buffers start their spans      (``signoff/pending``)
+              nominal parasitics; on the sign-off's        clock-report`` read each corner's own        shift); ``make clock-final`` on
+              maximum RC scan_clk reaches 2.780 ns in      SPEF; every clock pin gets the same port     release 1.1's final layout (run
+              shift and core_clk keeps 0.044 ns in func    buffer; trunk buffers start their spans      S11: 2.481 ns, 0.219 ns kept)
 V2   Medium   The stages before the route saw about 0.73   Per-layer and per-via values fitted to       Sections 2 and 4 of
               of the extracted wire capacitance, so        extraction (``flow/layer_rc.tcl``, by        ``runs/corner-run.rst``; ``make
               repair judged on lighter loads               ``scripts/derive_layer_rc.py``); each        correlation``
                                                            stage's margins from the correlation
 V3   Medium   Video port registers 0.7 to 1.7 mm from      Port registers found by query and fixed      Section 3 of ``runs/corner-run.rst``
-              their pins; ``vo_ready`` crosses the die     beside their pins before global placement;   (before); the final layout's table
-              to 892 registers                             ``vo_ready`` left to placement               (after)
+              their pins; ``vo_ready`` crosses the die     beside their pins before global placement;   (before, after on F2); section 5 of
+              to 892 registers                             ``vo_ready`` left to placement               ``runs/release-1.1-run.rst`` (S11)
 V4   Low      Test inputs outside ``tests/cases``          Fault and survivor edits and the top-metal   ``top-metal-fault``,
                                                            case generator moved to ``tests/cases``      ``scan-shift-fault``,
                                                                                                         ``xcheck-fault``, ``formal-fault``

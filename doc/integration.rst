@@ -18,11 +18,11 @@ Rejector*, and the ports, beat formats, registers and resets in *Mayon IRC
 Ports and Registers*. These notes give what the chip must provide at the
 boundary and what it receives.
 
-The layout described here is that of release 1.0: the final layout that
-``make signoff`` built in a clean checkout with the RTL and flow of commit
-4ac8215 (run S6), judged at commit d9ecbda by that run and by the release
-run S7. The project's own checks pass on it, the clock check included
-(section 3.2).
+The layout described here is that of release 1.1: the final layout that
+``make signoff`` built in a clean checkout with an empty build folder,
+with the RTL and flow of commit 0896925 (run S11), judged by that run and
+by the release run S13. The project's own checks pass on it, the clock
+checks on the sign-off's parasitics of each corner included (section 3.2).
 
 2 Pins
 ======
@@ -33,7 +33,7 @@ and those on the south edge on Metal4 at a pitch of 1.44 um. A signal pin is
 wide and 2.0 um deep. The block's timing takes every input as driven by an
 sg13g2_buf_4 and every output as loading 10 fF.
 
-The map below is generated from the final database of run F1 by ``make
+The map below is generated from the final database of run S11 by ``make
 pin-map``. The abstract view (section 9) holds the exact shape of each pin.
 
 .. include:: pin_map.rst
@@ -76,18 +76,21 @@ on the final layout was not reported on its own.
 
 Inside the block both domains are balanced to the later of their mean
 register arrivals. The measured insertion delay on the final layout of run
-S6 (``make clock-final``, extracted with the nominal rules) is given in the
-following table; the figures per region are in the plan, section 8.6.
+S11 (``make clock-final``) is given in the following table, each corner on
+the parasitics that the sign-off times it with: the kit's nominal
+extraction rules with the capacitance times 1.12 at the slow corner and
+0.88 at the fast one, with the constraints' 5% late and early derates. The
+figures per region are in the plan, section 8.6.
 
 ========== ======== ================== ========= ================================
 Clock      Corner   Insertion (ns)     Skew (ns) Note
 ========== ======== ================== ========= ================================
-core_clk   slow     2.103 to 2.558     0.455     Within the limits of 2.7, 0.6 ns
-core_clk   fast     0.960 to 1.272     0.312     Within the limits
-cfg_clk    slow     2.101 to 2.297     0.195     Within the limits
-cfg_clk    fast     0.994 to 1.107     0.113     Within the limits
-scan_clk   slow     2.225 to 2.682     0.457     Shift mode; 0.018 ns under 2.7 ns
-scan_clk   fast     1.015 to 1.327     0.312     Shift mode; within the limits
+core_clk   slow     2.082 to 2.476     0.394     Within the limits of 2.7, 0.6 ns
+core_clk   fast     0.909 to 1.143     0.234     Within the limits
+cfg_clk    slow     2.050 to 2.228     0.178     Within the limits
+cfg_clk    fast     0.903 to 1.006     0.103     Within the limits
+scan_clk   slow     2.053 to 2.481     0.428     Shift mode; 0.219 ns under 2.7 ns
+scan_clk   fast     0.905 to 1.146     0.241     Shift mode; within the limits
 ========== ======== ================== ========= ================================
 
 3.3 Port budgets
@@ -115,12 +118,26 @@ Ports              Clock     Input delay   Output delay Far end
 In scan shift every signal port is timed on ``scan_clk`` with 0 to 16 ns each
 way, which leaves the tester 40% of the period on each side. The reset pins are
 asynchronous (section 4), and ``scan_mode`` and ``scan_en`` are constant in
-each mode (section 7.1). In run S6 setup and hold were met in both modes at
-every corner; the worst setup path in the functional mode (+0.063 ns at the
-slow corner) was internal to the integrator (``slot_weights`` into
-``product_rows``), the worst hold path (+0.058 ns at the fast corner)
-internal to the correlator, and the slack at the ports was not reported on
-its own.
+each mode (section 7.1). In run S11 setup and hold were met in both modes at
+every corner; the worst setup path in the functional mode (+0.285 ns at the
+slow corner) was internal to bank 3's slice (``emit_valid`` into its read
+queue), and the worst hold path (+0.095 ns at the fast corner) internal
+to the configuration unit (``committed_window[0]`` into the scan input of
+an ``axi_rdata`` register). The video ports' own paths on that layout,
+from ``scripts/port_table.tcl`` in the functional mode on the sign-off's
+parasitics, are given in the following table, in nanoseconds. The
+registers of each group are placed beside their pins (mean distance 81 um
+for the video input and 83 um for the video output), except those behind
+``vo_ready``, which reaches 892 registers.
+
+============== ====== ========== ========== ========== ==========
+Ports          Dir    Setup slow Hold slow  Setup fast Hold fast
+============== ====== ========== ========== ========== ==========
+``vi_*``       input  1.197      1.512      2.201      0.974
+``vi_ready``   output 2.086      0.508      2.372      0.259
+``vo_*``       output 3.142      0.538      4.152      0.236
+``vo_ready``   input  0.398      1.022      3.041      0.288
+============== ====== ========== ========== ========== ==========
 
 4 Resets
 ========
@@ -174,7 +191,7 @@ block's static drop limit is 3% of the supply on each rail. The chip grid's
 own drop adds to it, so the chip must hold its share within what remains of
 its budget.
 
-The figures of run S6 are given in the following table. They were computed on
+The figures of run S11 are given in the following table. They were computed on
 the final layout with extracted parasitics, in the functional mode at the
 typical corner (1.20 V, 25 C), with the activity of the testbench's workload
 run (``test=workload``, 14 sweeps back to back at full rate with targets,
@@ -183,12 +200,12 @@ noise and gated interference, 127 us at 8.47 ns).
 ========================== ================= ===========
 Figure                     Value             Run
 ========================== ================= ===========
-Power                      108.45 mW         S6
-Power of the clock network 38.68 mW          S6
-Power of the six SRAMs     6.47 mW           S6
-Leakage                    0.02 mW           S6
-Static IR drop, VDD        0.04% (0.50 mV)   S6
-Static IR drop, VSS        0.04% (0.47 mV)   S6
+Power                      108.46 mW         S11
+Power of the clock network 38.73 mW          S11
+Power of the six SRAMs     6.47 mW           S11
+Leakage                    0.02 mW           S11
+Static IR drop, VDD        0.05% (0.57 mV)   S11
+Static IR drop, VSS        0.03% (0.39 mV)   S11
 ========================== ================= ===========
 
 The workload has no idle interval, so the power is that of a burst. The power
@@ -215,9 +232,9 @@ every beat sent at full rate against 19 cycles.
 ============================ =========== =========================================
 Figure                       Value       Run
 ============================ =========== =========================================
-Latency, RTL                 19 cycles   S6 (``test=workload``)
-Cycles per sweep, RTL        1,025       S6 (``test=workload``)
-Every testbench run, final   pass        S6 (netlist simulation without delays)
+Latency, RTL                 19 cycles   S11 (``test=workload``)
+Cycles per sweep, RTL        1,025       S11 (``test=workload``)
+Every testbench run, final   pass        S11 (netlist simulation without delays)
 netlist
 ============================ =========== =========================================
 
@@ -258,8 +275,8 @@ Scan uses sg13g2_sdfrbp flip-flops in eight chains, each within one clock
 domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and every chain
 shifts on ``scan_clk`` at 25 MHz. In the functional mode ``scan_out`` follows
 the last flip-flop of its chain and must be ignored. The chains of the
-layout of run P14 (``build/pd/scan_chains.rpt``, written by the scan stitch
-of the placement stage) are given in the following table.
+layout of run S11 (``build/pd/scan_chains.rpt``, written by the scan stitch
+of its placement stage, P17) are given in the following table.
 
 ===== ============= ======== =======================
 Chain Ports         Domain   Flip-flops
@@ -269,8 +286,8 @@ Chain Ports         Domain   Flip-flops
 2     ``[2]``       cfg_clk  468
 3     ``[3]``       core_clk 1,181
 4     ``[4]``       core_clk 1,182
-5     ``[5]``       core_clk 1,182
-6     ``[6]``       core_clk 1,181
+5     ``[5]``       core_clk 1,181
+6     ``[6]``       core_clk 1,182
 7     ``[7]``       core_clk 1,181
 ===== ============= ======== =======================
 
@@ -278,10 +295,10 @@ A full load takes 1,183 cycles of ``scan_clk`` (47.32 us). The SRAMs are not
 scanned. They are clocked during shift and their enables are scan flip-flops,
 so their contents are lost after a shift.
 
-On the final layout of run S6 a shift simulation on the final netlist
+On the final layout of run S11 a shift simulation on the final netlist
 (``make scan-shift``) passed through all eight chains (8,739 flip-flops). In the sign-off of that
-layout the shift mode met setup with 7.560 ns of slack at the slow corner
-and hold with 0.058 ns at the fast corner.
+layout the shift mode met setup with 7.605 ns of slack at the slow corner
+and hold with 0.095 ns at the fast corner.
 
 8 SRAM test pins
 ================
@@ -324,10 +341,14 @@ Liberty             slow, typical, fast  Timing model of the final layout with
 Netlist             without physical     Verilog of the final layout
                     cells, with physical
                     cells
-SPEF                slow, typical, fast  Extracted parasitics
+SPEF                slow, typical, fast  Extracted parasitics: the nominal
+                                         rules, with the capacitance times
+                                         1.12 (slow) and 0.88 (fast) as the
+                                         sign-off times them
 SDC                 func, shift          Constraints of each mode
 =================== ==================== ==========================================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). No run has built the views yet, so none of them has been
+(1.32 V, -40 C). Each corner's Liberty view is written in a session of its
+own. The views in ``views/`` are those of run S11; none of them has been
 read into a chip-level flow.

@@ -298,7 +298,8 @@ F2 was not judged by the sign-off: its figures here are the project's own
 extraction and checks. Power, IR drop, DRC and LVS were not run on it. The
 release run of the flow with the global route's new setup margin (commit
 0896925) was started in a clean checkout with an empty build folder and
-had not finished. Review finding V5 (power over an interval with its idle
+had not finished when this record was written; it is recorded in
+``release-1.1-run.rst``. Review finding V5 (power over an interval with its idle
 time) is open for a later release.
 
 8 The global route's setup margin (P16 to X8, F3)

@@ -99,6 +99,13 @@ X8    ECO          6         49,031       +0.285    0.000     +0.095     n/a    
 S8    Sign-off     6         49,031       +0.285    0.000     +0.095     n/a      n/a    892,336
 S9    Sign-off     6         49,031       n/a       n/a       n/a        0        n/a    892,336
 S10   Sign-off     6         49,031       n/a       n/a       n/a        n/a      0      892,336
+P17   Placement    6         49,031       -0.019    -0.019    -0.666     n/a      n/a    892,336
+C19   Clock tree   6         49,031       +0.407    0.000     +0.132     n/a      n/a    892,336
+G19   Global route 6         49,031       -0.257    -2.028    +0.119     0        n/a    892,336
+D9    Detail route 6         49,031       -0.397    n/a       +0.102     0        0      892,336
+X9    ECO          6         49,031       +0.285    0.000     +0.095     n/a      n/a    892,336
+S11   Sign-off     6         49,031       +0.285    0.000     +0.095     0        0      892,336
+S12   Sign-off     6         49,031       +0.285    0.000     +0.095     0        n/a    892,336
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -157,6 +164,12 @@ repeat P15 and C17 exactly. S8 ran only the sign-off's parasitics, slack,
 clocks, electrical and corners checks on F3, which all passed, and S9 its
 routing, antenna, power, IR drop, placement, macro, grid, size and
 structure checks, which passed too. S10 passed DRC and LVS on F3.
+P17 to S12 are release 1.1's release run: the flow of commit 0896925 in a
+clean checkout with an empty build folder, which repeated P16 to X8 and
+F3 exactly. S11 is its whole sign-off (``make signoff``; every check
+passed but the record, which still held release 1.0's figures) and S12
+the record written on its layout (``--record --only
+bench,size,placement,routing,power,slack,constrained,exceptions``).
 
 2 Records
 =========
@@ -201,5 +214,7 @@ structure checks, which passed too. S10 passed DRC and LVS on F3.
   sign-off's parasitics, the wire estimates fitted to extraction and their
   correlation, the port registers beside their pins and the tree that
   starts each trunk span with its buffer
+- ``release-1.1-run.rst``: P17 to S14, the release run of release 1.1,
+  its sign-off, record and release
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

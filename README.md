@@ -10,111 +10,103 @@ gated clock.
 
 ![Placed design](runs/irc_placed.png)
 
-The picture shows the placed design of the release run (its tree stage,
-C15): the six macros in a ring along the core edges with their pins toward
-the centre, the registers of each clock region in their own colour, and the
-clock trunk from the root multiplexers on the south edge up the spine to
-the hub and out to the taps. `runs/irc_routed.png` shows the final layout
-of the release run, drawn by `flow/layout_image.tcl`.
+The picture shows the placed design of release 1.1's release run (its
+tree stage, C19): the six macros in a ring along the core edges with their
+pins toward the centre, the registers of each clock region in their own
+colour, the video port registers beside their pins on the west and east
+edges, and the clock trunk from the port buffers and root multiplexers on
+the south edge up the spine to the hub and out to the taps.
+`runs/irc_routed.png` shows the final layout of that run, drawn by
+`flow/layout_image.tcl`.
 
 ## Status
 
-**Release 1.0** is commit d9ecbda. Its layout was built by `make signoff`
-in a clean checkout with an empty build folder, with the RTL and flow of
-commit 4ac8215 (runs P14, C15, G15, D6 with the route stage's ECO, the ECO
-round stage, the port buffer stage and the final stage; record
-`runs/copy-gate-run.rst`), and judged twice at commit d9ecbda: by that
-checkout's `make signoff` (run S6: `signoff run signoff/irc.toml` and every
-project check) and by `signoff run signoff/irc.toml --release` (run S7).
-Both gave SIGNOFF PASS (31 checks passed; frozen, levels and faults had
-nothing to judge; S7 with nothing open), and every project check of `make
-signoff` passed on the same layout and build: `bench`, `check`, `clock`,
-`clock-final`, `top-metal`, `scan-shift`, `xcheck`, `views-check`, `formal`
-and the fault run of each. `runs/signoff.csv` was written by `signoff run
---record --only bench,size,placement,routing,power,slack,constrained,exceptions`
-on that layout just before, since a release run compares with the record
-and may not write it. The checkout was cloned at commit 73cd0d1 and
-fast-forwarded while its build ran: to 53efc8b after placement (a tree
-stage change), to the ECO round stage's commits after the route stage
-(7de0add to 4ac8215, each run from the route stage's saved result), and
-to d9ecbda before the sign-off; the build folder started empty, and each
-stage that ran was judged by the content stamps of its inputs.
+**Release 1.1** is being made. Its layout was built by `make signoff` in a clean
+checkout whose build folder was linked to an empty folder, with the RTL
+and flow of commit 0896925 (runs P17, C19, G19, D9 with the route stage's
+ECO, X9 with the ECO round stage, and the final stage; record
+`runs/release-1.1-run.rst`). The checkout was cloned at commit 0896925 and
+fast-forwarded while its build ran, to e525329 (records only) before the
+route stage and to 9610ad4 (views on the sign-off's parasitics) before the
+views stage, each stage judged by the content stamps of its inputs. That
+first sign-off (run S11) passed 30 checks and failed only the record,
+which still held release 1.0's figures; `runs/signoff.csv` was then
+written on the same layout by `signoff run --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions` (run
+S12), since a release run compares with the record and may not write it.
+The release commit is judged on the same build by `make signoff` (run S13)
+and `signoff run signoff/irc.toml --release` (run S14), which had not run
+when this was written.
 
-The sign-off reads the slow corner with 1.12 times and the fast corner
-with 0.88 times the capacitance of the kit's nominal extraction rules.
-Release 1.0's clock rows below were read on the nominal rules; on the
-sign-off's own parasitics its layout reaches 2.780 ns in shift mode (run
-M1), over the limit, which `signoff/pending` lists. The flow since then
-(record `runs/corner-run.rst`) measures the clock on each corner's own
-parasitics, fits the wire estimates to extraction, places the video port
-registers beside their pins and builds a trunk whose buffers start their
-spans behind the same port buffer on every clock pin. Its final layout F3
-(commit 0896925's flow) meets the clock limits there with 0.219 ns to
-spare, as given in the following table. The sign-off's parasitics, slack,
-clocks, electrical and corners checks pass on it (run S8: setup +0.285 ns,
-hold +0.095 ns), and so do its routing, antenna, power, IR drop,
-placement, macro, grid, size and structure checks (run S9: 108.46 mW,
-0.048% drop, 7,261,512 um of wire), and DRC and LVS (run S10); the rest of the sign-off has not been run on
-it, and release 1.1 is not made yet. A release run of that commit
-in a clean checkout had reached its global route when this was written.
+Every clock figure of the final layout below was read on the parasitics
+that the sign-off times each corner with: the kit's nominal extraction
+rules with the capacitance times 1.12 at the slow corner (maximum RC) and
+0.88 at the fast corner (minimum RC), with the constraints' 5% late and
+early derates.
 
-| Target | Limit | F3, each corner on the sign-off's parasitics | Run |
+| Target | Limit | Release 1.1 | Run |
 |---|---|---|---|
-| Insertion delay, slow corner (maximum RC) | at most 2.7 ns, with 0.10 ns kept | func: 2.082-2.476 ns core_clk, 2.050-2.228 ns cfg_clk; shift: 2.053-2.481 ns scan_clk | F3 (`make clock-final`) |
-| Skew per domain, slow corner | within 0.6 ns | 0.394 ns core_clk, 0.178 ns cfg_clk, 0.428 ns scan_clk | F3 (`make clock-final`) |
-| Insertion and skew, fast corner (minimum RC) | 2.7 ns, 0.6 ns | 0.909-1.143 ns and 0.234 ns core_clk, 0.905-1.146 ns and 0.241 ns scan_clk | F3 (`make clock-final`) |
-| Setup and hold, project's extraction | no violation | +0.285 ns slow, +0.095 ns fast (func) | X8 |
-| Port registers from their pins (mean) | beside the pins | 81 um video in, 83 um video out (741 and 1,745 um in release 1.0) | F2 (`make correlation`) |
+| Cycles per sweep | 1,025 | 1,025 | S11 `bench` (`test=workload`) |
+| Latency, input to output beat | at most 20 | 19 | S11 `bench` (`test=workload`) |
+| Logic cells (planned size) | about 31,000 | 49,029 at 6 banks (synthesis buffers removed) | S11 `size` |
+| Die area (goal) | at most 3,430,000 um2 | 3,428,568 um2 (2190.89 x 1564.92 um) | S11 `goals` |
+| Utilisation at floorplan | 53% | 53.6% (outline fixed at RTL freeze) | S11 `check` |
+| Die aspect | 1.4 | 1.400 | S11 `check` |
+| Scan chains | 8, about equal | 7 x 1,181-1,183 (core) + 1 x 468 (cfg) | S11 `check` |
+| Registers behind regional gates | at least 85% | 97.8% (8,547 of 8,739) | S11 `clock-final` |
+| Insertion delay, slow corner, tree stage | at most 2.39 ns on the placement estimate (plan section 8.5) | 1.984-2.313 ns core_clk, 1.949-2.107 ns cfg_clk, 1.955-2.319 ns scan_clk | C19 (`make clock`) |
+| Insertion delay, slow corner, global route | at most 2.70 ns on the global route's estimate (plan section 8.5) | 2.149-2.582 ns core_clk, 2.100-2.282 ns cfg_clk, 2.109-2.590 ns scan_clk | G19 (`make clock`) |
+| Insertion delay, slow corner, final layout, maximum RC extraction | at most 2.7 ns, with 0.10 ns kept | func: 2.082-2.476 ns core_clk, 2.050-2.228 ns cfg_clk; shift: 2.053-2.481 ns scan_clk (0.219 ns kept) | S11 (`make clock-final`) |
+| Skew per domain, slow corner, final layout, maximum RC extraction | within 0.6 ns | 0.394 ns core_clk, 0.178 ns cfg_clk, 0.428 ns scan_clk | S11 (`make clock-final`) |
+| Insertion and skew, fast corner, final layout, minimum RC extraction | 2.7 ns, 0.6 ns | 0.909-1.143 ns and 0.234 ns core_clk, 0.903-1.006 ns and 0.103 ns cfg_clk, 0.905-1.146 ns and 0.241 ns scan_clk | S11 (`make clock-final`) |
+| Setup and hold after the tree | no violation | setup +0.407 ns slow, hold +0.132 ns fast (placement estimate with the fitted wire values, repaired with margins) | C19 |
+| Global route | no overflow | no overflow; setup -0.257 ns slow after its repair, closed by the route stage's ECO (+0.273 ns); hold +0.119 ns fast | G19, X9 |
+| Detailed route violations | none | 0, and after the antenna and ECO routes | D9 |
+| Setup with extracted parasitics | no violation | +0.285 ns at the slow corner in func (+7.605 ns in shift) | S11 `slack` |
+| Hold with extracted parasitics | no violation | +0.095 ns at the fast corner, both modes | S11 `slack` |
+| Port registers from their pins (mean) | beside the pins | 81 um video in, 83 um video out (741 and 1,745 um in release 1.0); `vo_ready` +0.398 ns setup | S11 (`scripts/port_table.tcl`) |
+| Slew, capacitance, fanout, port buffers | none over the limits | none; clock slew 144 ps against 150 ps | S11 `electrical`, `clocks` |
+| Antennas, final layout | none | none | S11 `antenna` |
+| Routing rules | clean | clean; 7,261,512 um of wire | S11 `routing` |
+| Static IR drop | 3% per rail | 0.048% (0.57 mV) VDD, 0.032% (0.39 mV) VSS | S11 `ir` |
+| Power (workload, typical corner) | reported | 108.46 mW (clock network 38.73 mW, SRAMs 6.47 mW) | S11 `power` |
+| DRC and LVS | clean | DRC clean (862 KLayout rules; density not checked); LVS clean (168,630 instances); SRAM inside not checked | S11 |
 
-Release 1.0's figures follow, with its clock rows on the nominal rules.
+What changed for this release, each from a finding of the review of
+release 1.0 (design review, section 6; record `runs/corner-run.rst`):
+- V1, clock at the sign-off's corners: `make clock-final` and `make
+  clock-report` read each corner's own extraction and name it and the
+  derates in their headers. Release 1.0 reached 2.780 ns in shift there
+  (run M1). The tree now gives every clock pin the same port buffer,
+  starts each trunk span with its buffer and passes over the single-load
+  buffers under the bank gates; plan section 8.5 keeps 0.10 ns under
+  2.7 ns on these parasitics and sets the tree stage's and the global
+  route's own limits from the growth measured to the final layout.
+- V2, estimates: the stages before the route estimate wires with
+  per-layer and per-via values fitted to extraction (`flow/layer_rc.tcl`,
+  generated by `scripts/derive_layer_rc.py`); `make correlation` compares
+  each stage's estimate of the worst 200 setup and hold endpoints and of
+  the clock with the final extraction, and the global route's setup
+  margin (0.07 ns) comes from that table.
+- V3, port registers: `flow/port_registers.tcl` fixes the video port
+  registers beside their pins before global placement.
+- V4, test inputs: the project's own test inputs are in `tests/cases/`.
+- The views' slow and fast SPEFs and Liberty models use the sign-off's
+  parasitics.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Cycles per sweep | 1,025 | 1,025 | S6 `bench` (`test=workload`) |
-| Latency, input to output beat | at most 20 | 19 | S6 `bench` (`test=workload`) |
-| Logic cells (planned size) | about 31,000 | 49,029 at 6 banks (synthesis buffers removed) | S6 `size` |
-| Die area (goal) | at most 3,430,000 um2 | 3,428,568 um2 (2190.89 x 1564.92 um) | P14, S6 `goals` |
-| Utilisation at floorplan | 53% | 53.6% (outline fixed at RTL freeze) | P14 |
-| Die aspect | 1.4 | 1.400 | P14 |
-| Scan chains | 8, about equal | 7 x 1,181-1,183 (core) + 1 x 468 (cfg) | P14 |
-| Registers behind regional gates | at least 85% | 97.8% (8,547 of 8,739) | C15, S6 `clock-final` |
-| Insertion delay, slow corner, tree stage | at most 2.7 ns (2.3 ns on placement parasitics) | 1.887-2.194 ns core_clk, 1.859-2.003 ns cfg_clk (placement parasitics); fast corner 0.852-1.047 ns and 0.831-0.899 ns | C15 (`make clock`) |
-| Insertion delay, slow corner, final layout | at most 2.7 ns | func: 2.103-2.558 ns core_clk, 2.101-2.297 ns cfg_clk; shift: 2.225-2.682 ns scan_clk | S6 (`make clock-final`) |
-| Skew per domain, slow corner, final layout | within 0.6 ns | 0.455 ns core_clk, 0.195 ns cfg_clk, 0.457 ns scan_clk | S6 (`make clock-final`) |
-| Insertion and skew, fast corner, final layout | 2.7 ns, 0.6 ns | 0.960-1.272 ns and 0.312 ns core_clk, 0.994-1.107 ns and 0.113 ns cfg_clk, 1.015-1.327 ns and 0.312 ns scan_clk | S6 (`make clock-final`) |
-| Setup and hold after the tree | no violation | setup +0.364 ns slow, hold +0.135 ns fast (placement parasitics, repaired with margins) | C15 |
-| Global route | no overflow, repair to closure | no overflow; setup +0.146 ns slow before repair, +0.252 ns after; hold +0.064 ns fast | G15 |
-| Detailed route violations | none | 0 after 60 min, and after the antenna and ECO routes | D6 |
-| Setup with extracted parasitics | no violation | +0.063 ns at the slow corner in func (+7.560 ns in shift) | S6 `slack` |
-| Hold with extracted parasitics | no violation | +0.058 ns at the fast corner, both modes | S6 `slack` |
-| Slew, capacitance, fanout, port buffers | none over the limits | none | S6 `electrical` |
-| Antennas, final layout | none | none | S6 `antenna` |
-| Routing rules | clean | clean | S6 `routing` |
-| Static IR drop | 3% per rail | 0.042% (0.50 mV) VDD, 0.039% (0.47 mV) VSS | S6 `ir` |
-| Power (workload, typical corner) | reported | 108.45 mW (clock network 38.68 mW, SRAMs 6.47 mW) | S6 `power` |
-| DRC and LVS | clean | DRC clean (590 KLayout rules; the kit's extra rules not run, density not checked); LVS clean (169,871 instances; SRAM inside not checked) | S6 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 31 checks passed (lock, record and mutants among them), frozen, levels and faults N/A; every project check passed | S6 |
-| Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS: 31 checks passed, frozen, levels and faults N/A; nothing open | S7 |
+What is open: power over an interval with its idle time is not measured
+(design review, V5). The clock slew at the sign-off's typical corner is
+144 ps against 150 ps. Placement fences for the units were tried and
+dropped (P5 to P7), so the clock taps follow the placement (design
+review, T4); the video port registers are fixed beside their pins.
+`signoff/pending` lists nothing.
 
-What changed for this release, each with the run that called for it
-(record `runs/copy-gate-run.rst`): each bank slice's registers of the
-correlator (its copies of the word address and emit registers, its write
-select, bank offset and counted flag) are clocked by a copy gate of the
-slice with the correlator's enable, since on S5 the correlator's leaf tree
-reached them across the die and set the skew to 0.656 ns; each gate stands
-beside its leaf tree's root buffer, without the drive buffer that made a
-second stage; taps within 0.12 ns of the latest are balanced; and an ECO
-round stage after the route takes hold delay cells out of failing setup
-paths where hold allows it and repairs again on its own extracted
-parasitics (D6's route-stage ECO left -0.188 ns, 36 of its 38 failing
-endpoints behind one hold delay cell on `vo_ready`).
-
-What is open: `signoff/pending` lists release 1.0's clock on the
-sign-off's parasitics (run M1), fixed in F2 and F3 but not yet in a release.
-Placement fences for the units were tried and dropped (P5 to P7), so the
-clock taps follow the placement (design review, T4); the video port
-registers are now fixed beside their pins before placement. Power over an
-interval with its idle time is not measured (design review, V5).
+**Release 1.0** is commit d9ecbda (record `runs/copy-gate-run.rst`, runs
+S6 and S7: setup +0.063 ns, hold +0.058 ns, 108.45 mW, 7,380,900 um of
+wire). Its clock figures were read on the nominal rules; on the sign-off's
+maximum RC its latest scan_clk sink reaches 2.780 ns in shift (run M1),
+over the limit of 2.7 ns, which release 1.1 fixes. Release 1.0 stays
+buildable from its commit.
 
 The hand-off views in `views/`, the clock report and the pin map are
 those of the release run's final layout (`make views`, `make
