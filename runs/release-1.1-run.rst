@@ -115,14 +115,23 @@ The clock slew at the sign-off's typical corner rose from 123 to 144 ps,
 6 ps under its limit, at the integrator's registers; it was not looked
 into further in this release.
 
-The project's own checks in the same ``make signoff`` all passed, each
-fault run failing as it must: ``bench``, ``check`` (floorplan, scan chains
-1,181 to 1,183 and 468), ``clock`` (the tree on the placement estimate,
-core_clk 1.984 to 2.313 ns and scan_clk 1.955 to 2.319 ns against 2.39 ns;
-the global route's estimate, core_clk 2.149 to 2.582 ns and scan_clk
-2.109 to 2.590 ns against 2.70 ns; slow corner), ``clock-final``
-(section 4), ``top-metal``, ``scan-shift`` (all eight chains),
-``xcheck``, ``views-check`` and ``formal``.
+Of the project's own checks in the same ``make signoff``, these passed,
+each fault run failing as it must: ``bench``, ``check`` (floorplan, scan
+chains 1,181 to 1,183 and 468), ``clock`` (the tree on the placement
+estimate, core_clk 1.984 to 2.313 ns and scan_clk 1.955 to 2.319 ns
+against 2.39 ns; the global route's estimate, core_clk 2.149 to 2.582 ns
+and scan_clk 2.109 to 2.590 ns against 2.70 ns; slow corner),
+``clock-final`` (section 4), ``top-metal``, ``scan-shift`` (all eight
+chains), ``xcheck``, ``views-check`` and ``formal-fault``. ``formal``
+failed: its window proof (``tests/formal/environment.sby``, the bank
+slice constraints under the place lemmas) reached its 300 s time-out
+undecided, on a machine with little other load, while every other proof
+and cover passed. Run again alone on the same checkout it passed in
+114 s; earlier passing runs took 73 and 189 s. ABC's pdr gives each
+property a time limit of its own within a pass, so the proof's path and
+run time vary on the same input. The window task's time-out was raised to
+900 s, the places task's, and a time-out still fails the check; S13 runs
+it again.
 
 4 Clock on the sign-off's parasitics
 ====================================

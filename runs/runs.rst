@@ -167,7 +167,8 @@ structure checks, which passed too. S10 passed DRC and LVS on F3.
 P17 to S12 are release 1.1's release run: the flow of commit 0896925 in a
 clean checkout with an empty build folder, which repeated P16 to X8 and
 F3 exactly. S11 is its whole sign-off (``make signoff``; every check
-passed but the record, which still held release 1.0's figures) and S12
+passed but the record, which still held release 1.0's figures, and of
+the project's checks the formal window proof timed out) and S12
 the record written on its layout (``--record --only
 bench,size,placement,routing,power,slack,constrained,exceptions``).
 

@@ -11,8 +11,12 @@ cover
 [options]
 proof: mode prove
 proof: aigsmt z3
+# ABC's pdr gives each property a time limit of its own within a pass, so
+# the window proof's run time varies from run to run on the same input:
+# 73, 114 and 189 s in passing runs, and over 300 s once (run S11, which
+# timed out and failed). A time-out still fails the check.
 places: timeout 900
-window: timeout 300
+window: timeout 900
 cover: mode cover
 cover: depth 24
 cover: timeout 300
