@@ -20,8 +20,8 @@ boundary and what it receives.
 
 The layout described here is that of release 1.1: the final layout that
 ``make signoff`` built in a clean checkout with an empty build folder,
-with the RTL and flow of commit 0896925 (run S11), judged by that run and
-by the release run S13. The project's own checks pass on it, the clock
+with the RTL and flow of commit 0896925 (run S11), judged at the release
+commit 63acc5a by ``make signoff`` (run S13) and by the release run S14. The project's own checks pass on it, the clock
 checks on the sign-off's parasitics of each corner included (section 3.2).
 
 2 Pins

@@ -178,12 +178,24 @@ vo_ready   input  shift 892       554      2,101  19.343     1.008      21.947  
 6 Release (S13, S14)
 ====================
 
-The release commit, which adds the records, the views, the clock report,
-``runs/signoff.csv`` and an empty ``signoff/pending`` to the layout's
-commit, is judged on the same build by ``make signoff`` (S13) and by
-``signoff run signoff/irc.toml --release`` in a second checkout with an
-output folder of its own (S14). Neither had run when this section was
-written.
+The release commit 63acc5a adds to the layout's commit the records, the
+views, the clock report, the pictures, ``runs/signoff.csv``, an empty
+``signoff/pending`` and the window proof's longer time-out. On the same
+build, with no stage run again, ``make signoff`` (S13) gave:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2842 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS irc: 31 passed; not applicable: frozen, levels, faults
+
+and ``signoff run signoff/irc.toml --release`` in a second checkout of
+the same commit on the same build folder, with an output folder of its
+own (S14, run beside S13), gave SIGNOFF PASS with the same 31 checks and
+nothing open (DRC 1,267 s; the kit's extra rules are not run on a release
+of over 10,000 cells). Every figure equals S11's and S12's. The project's
+checks of S13 all passed, each fault run failing as it must, ``formal``
+among them (window proof 147 s).
 
 7 Not run or open
 =================

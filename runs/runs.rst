@@ -106,6 +106,8 @@ D9    Detail route 6         49,031       -0.397    n/a       +0.102     0      
 X9    ECO          6         49,031       +0.285    0.000     +0.095     n/a      n/a    892,336
 S11   Sign-off     6         49,031       +0.285    0.000     +0.095     0        0      892,336
 S12   Sign-off     6         49,031       +0.285    0.000     +0.095     0        n/a    892,336
+S13   Sign-off     6         49,031       +0.285    0.000     +0.095     0        0      892,336
+S14   Release      6         49,031       +0.285    0.000     +0.095     0        0      892,336
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -170,7 +172,9 @@ F3 exactly. S11 is its whole sign-off (``make signoff``; every check
 passed but the record, which still held release 1.0's figures, and of
 the project's checks the formal window proof timed out) and S12
 the record written on its layout (``--record --only
-bench,size,placement,routing,power,slack,constrained,exceptions``).
+bench,size,placement,routing,power,slack,constrained,exceptions``). S13
+and S14 are ``make signoff`` and the release run of the release commit
+63acc5a on the same build, both SIGNOFF PASS.
 
 2 Records
 =========

@@ -21,7 +21,7 @@ the south edge up the spine to the hub and out to the taps.
 
 ## Status
 
-**Release 1.1** is being made. Its layout was built by `make signoff` in a clean
+**Release 1.1** is commit 63acc5a. Its layout was built by `make signoff` in a clean
 checkout whose build folder was linked to an empty folder, with the RTL
 and flow of commit 0896925 (runs P17, C19, G19, D9 with the route stage's
 ECO, X9 with the ECO round stage, and the final stage; record
@@ -36,9 +36,14 @@ which still held release 1.0's figures, and of the project's checks only
 written on the same layout by `signoff run --record --only
 bench,size,placement,routing,power,slack,constrained,exceptions` (run
 S12), since a release run compares with the record and may not write it.
-The release commit is judged on the same build by `make signoff` (run S13)
-and `signoff run signoff/irc.toml --release` (run S14), which had not run
-when this was written.
+At commit 63acc5a, on the same build, `make signoff` (run S13: `signoff
+run signoff/irc.toml` and every project check) and `signoff run
+signoff/irc.toml --release` in a second checkout with an output folder of
+its own (run S14) both gave SIGNOFF PASS (31 checks passed, the record
+among them; frozen, levels and faults had nothing to judge; S14 with
+nothing open), and every project check of S13 passed: `bench`, `check`,
+`clock`, `clock-final`, `top-metal`, `scan-shift`, `xcheck`,
+`views-check`, `formal` and the fault run of each.
 
 Every clock figure of the final layout below was read on the parasitics
 that the sign-off times each corner with: the kit's nominal extraction
@@ -73,6 +78,8 @@ early derates.
 | Static IR drop | 3% per rail | 0.048% (0.57 mV) VDD, 0.032% (0.39 mV) VSS | S11 `ir` |
 | Power (workload, typical corner) | reported | 108.46 mW (clock network 38.73 mW, SRAMs 6.47 mW) | S11 `power` |
 | DRC and LVS | clean | DRC clean (862 KLayout rules; density not checked); LVS clean (168,630 instances); SRAM inside not checked | S11 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 31 checks passed, frozen, levels and faults N/A; every project check passed | S13 |
+| Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS: 31 checks passed, frozen, levels and faults N/A; nothing open | S14 |
 
 What changed for this release, each from a finding of the review of
 release 1.0 (design review, section 6; record `runs/corner-run.rst`):
