@@ -18,7 +18,7 @@ The checkout was cloned at commit 0896925 and fast-forwarded while its
 build ran, each stage judged by the content stamps of its inputs: to
 commit e525329 (records only) before the route stage, and to commit
 9610ad4 before the views stage. The first start of the route stage ended
-with the session during its ECO, before its stamp was written, so the
+when the machine stopped during its ECO, before its stamp was written, so the
 route stage ran again from its start; the stages before it were not run
 again.
 
