@@ -417,6 +417,45 @@ correlation: final
 	column -t -s, $(CORRELATION)/ports.csv | tee $(CORRELATION)/ports.txt
 
 # ============================================================================
+# Power by part
+# ============================================================================
+
+# The sign-off's instance power table split into the clock trunk, the gates
+# with their leaf trees, the ungated branches, registers, logic, SRAMs and
+# leakage. It reads the database and table that it is given and builds
+# neither.
+POWER_DB      ?= $(IRC_PD)/final.odb
+POWER_TSV     ?= build/signoff/irc/power/instances.tsv
+POWER_TABLE   ?= build/power/parts.rst
+POWER_MAP     := $(basename $(POWER_TABLE)).map
+POWER_FAULTS  := build/power/faults
+POWER_THREADS := 4
+
+.PHONY: power-parts power-parts-fault
+
+power-parts:
+	@mkdir -p $(dir $(POWER_TABLE))
+	IRC_THREADS=$(POWER_THREADS) IRC_POWER_DB=$(POWER_DB) IRC_POWER_MAP=$(POWER_MAP) \
+	  openroad -no_init -exit -threads $(POWER_THREADS) scripts/power_parts.tcl
+	python3 scripts/power_parts.py $(POWER_MAP) $(POWER_TSV) $(POWER_TABLE)
+
+# The same table with one gate's row taken out, and with its last column
+# dropped. This target succeeds only when the script fails on both, naming
+# the instance and the column.
+power-parts-fault: power-parts
+	@rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)
+	for case in drop_row drop_column; do \
+	  sed -f tests/cases/power/$$case.sed $(POWER_TSV) > $(POWER_FAULTS)/$$case.tsv; \
+	  ! cmp -s $(POWER_TSV) $(POWER_FAULTS)/$$case.tsv || exit 1; \
+	  python3 scripts/power_parts.py $(POWER_MAP) $(POWER_FAULTS)/$$case.tsv $(POWER_FAULTS)/$$case.rst \
+	    > $(POWER_FAULTS)/$$case.log 2>&1 && exit 1; \
+	  cat $(POWER_FAULTS)/$$case.log; \
+	  test ! -e $(POWER_FAULTS)/$$case.rst || exit 1; \
+	done
+	grep -q '^power_parts: u_gate_vin.u_icg of the database is missing from the power table$$' $(POWER_FAULTS)/drop_row.log
+	grep -q '^power_parts: .*: no column total_w$$' $(POWER_FAULTS)/drop_column.log
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
