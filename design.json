@@ -35,10 +35,10 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
+      "+test=interval",
       "+test=banks",
       "+test=gating",
-      "+test=flow",
-      "+test=framing",
+      "+test=stream",
       "+test=config",
       "+test=resets +seed=1 +start=core +verilator+rand+reset+2",
       "+test=resets +seed=2 +start=cfg +verilator+rand+reset+2",

@@ -62,4 +62,12 @@ interface irc_tb_bus;
   longint      weight_beats_checked     = 0;
   longint      reciprocal_beats_checked = 0;
 
+  // Idle stretches of the interval run, set by the run from the drain to
+  // the next header and read by the idle gate checks, which only the bench
+  // target builds in
+  bit          idle_window              = 1'b0;
+  bit          idle_checks_bound        = 1'b0;
+  longint      idle_cycles_checked      = 0;
+  longint      idle_cfg_openings        = 0;
+
 endinterface

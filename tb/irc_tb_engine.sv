@@ -61,6 +61,10 @@ package irc_tb_engine_pkg;
     bit           vo_taken_previous;
     bit           vi_taken_previous;
 
+    // Lines that carry nothing are driven at random, or held still in a run
+    // that measures the block at rest
+    bit           quiet_inputs;
+
     logic         s_awready;
     logic         s_wready;
     logic         s_bvalid;
@@ -99,7 +103,9 @@ package irc_tb_engine_pkg;
     int             sweep_beats;
     bit             any_sweep;
     longint         last_header_accept_edge;
+    longint         last_accept_edge;
     longint         last_output_edge;
+    realtime        last_output_ns;
     longint         compared_beats;
     longint         accepted_beats;
     longint         refused_cycles;
@@ -468,8 +474,10 @@ package irc_tb_engine_pkg;
         bus.vi_data   = source_current.data;
       end else begin
         bus.vi_valid  = 1'b0;
-        bus.vi_header = engine_random.chance(50);
-        bus.vi_data   = 24'(engine_random.word());
+        if (!quiet_inputs) begin
+          bus.vi_header = engine_random.chance(50);
+          bus.vi_data   = 24'(engine_random.word());
+        end
       end
     endfunction
 
@@ -493,6 +501,7 @@ package irc_tb_engine_pkg;
       beat.at_edge   = at_edge;
       pending_beats.push_back(beat);
       accepted_beats++;
+      last_accept_edge = at_edge;
 
       flight.at_edge      = at_edge;
       flight.full_rate = full_rate;
@@ -568,6 +577,7 @@ package irc_tb_engine_pkg;
       dut_outputs.push_back(record);
       if (capture_on) captured.push_back(record);
       last_output_edge = at_edge;
+      last_output_ns   = $realtime + period_ns / 2.0;
     endfunction
 
     function void video_handshakes();
@@ -664,10 +674,12 @@ package irc_tb_engine_pkg;
       if (write_current == null) begin
         bus.axi_awvalid = 1'b0;
         bus.axi_wvalid  = 1'b0;
-        bus.axi_bready  = engine_random.chance(50);
-        bus.axi_awaddr  = 12'(engine_random.word());
-        bus.axi_wdata   = engine_random.word();
-        bus.axi_wstrb   = 4'(engine_random.word());
+        if (!quiet_inputs) begin
+          bus.axi_bready = engine_random.chance(50);
+          bus.axi_awaddr = 12'(engine_random.word());
+          bus.axi_wdata  = engine_random.word();
+          bus.axi_wstrb  = 4'(engine_random.word());
+        end
         return;
       end
 
@@ -707,7 +719,7 @@ package irc_tb_engine_pkg;
           bus.axi_wvalid    = 1'b0;
           return;
         end
-      end else begin
+      end else if (!quiet_inputs) begin
         bus.axi_bready = engine_random.chance(50);
       end
 
@@ -780,8 +792,10 @@ package irc_tb_engine_pkg;
 
       if (read_current == null) begin
         bus.axi_arvalid = 1'b0;
-        bus.axi_rready  = engine_random.chance(50);
-        bus.axi_araddr  = 12'(engine_random.word());
+        if (!quiet_inputs) begin
+          bus.axi_rready = engine_random.chance(50);
+          bus.axi_araddr = 12'(engine_random.word());
+        end
         return;
       end
 
@@ -797,7 +811,7 @@ package irc_tb_engine_pkg;
         bus.axi_arvalid = present;
         bus.axi_araddr  = present ? read_current.address : 12'(engine_random.word());
         bus.axi_arprot  = read_current.protection;
-        bus.axi_rready  = engine_random.chance(50);
+        if (!quiet_inputs) bus.axi_rready = engine_random.chance(50);
         if (present && s_arready === 1'b1) begin
           read_address_done         = 1'b1;
           read_current.address_edge = cycle + 1;
@@ -822,7 +836,7 @@ package irc_tb_engine_pkg;
       end
 
       if (!read_response_seen) begin
-        bus.axi_rready = engine_random.chance(50);
+        if (!quiet_inputs) bus.axi_rready = engine_random.chance(50);
         return;
       end
 
@@ -1472,7 +1486,10 @@ package irc_tb_engine_pkg;
       sweep_beats               = 0;
       any_sweep                 = 1'b0;
       last_header_accept_edge   = -1;
+      last_accept_edge          = -1;
       last_output_edge          = 0;
+      last_output_ns            = 0.0;
+      quiet_inputs              = 1'b0;
       compared_beats            = 0;
       accepted_beats            = 0;
       refused_cycles            = 0;

@@ -101,6 +101,163 @@ package irc_tb_runs_pkg;
     endtask
 
     // ------------------------------------------------------------------------
+    // interval: single sweeps on the radar's interval, the block idle between
+    // ------------------------------------------------------------------------
+
+    // Power windows open and close at the falling edge at which a header is
+    // presented, half a cycle before the edge that accepts it, because the
+    // port inputs already change a quarter cycle before that edge. An idle
+    // stretch starts IDLE_SETTLE cycles after the last output beat left, by
+    // when the vout gate has passed its last edge and the credit of that
+    // beat is back in the input's count, three edges after it left.
+    localparam int IDLE_SETTLE = 8;
+
+    longint idle_open_step;
+    longint idle_cycles;
+
+    task interval_idle(int length, logic [11:0] address, output realtime start_ns);
+      while (cycle < last_output_edge + IDLE_SETTLE) tick();
+      bus.idle_window = !wrong_is("idle_flag");
+      start_ns        = $realtime;
+      idle_open_step  = cycle;
+
+      // One status read, as firmware polls once an interval
+      while (cycle < idle_open_step + length / 3) tick();
+      axi_check(address);
+      while (cycle < idle_open_step + length - 1) tick();
+    endtask
+
+    task interval_burst(int index, output realtime start_ns, output realtime end_ns);
+      longint present_step;
+      longint start;
+      int     last;
+
+      drift_targets();
+      counted_at_header.delete();
+      captured.delete();
+      capture_on = 1'b1;
+      queue_sweep(stagger_interval(index), random.range(0, 7));
+
+      // The header is presented at the next step, which ends the idle stretch
+      tick();
+      bus.idle_window = 1'b0;
+      start_ns        = $realtime;
+      present_step    = cycle;
+      if (idle_open_step >= 0) idle_cycles += cycle - idle_open_step;
+      idle_open_step = -1;
+      if (!source_busy || !source_current.header) fail("interval: the header was not presented after the idle stretch");
+
+      wait_source_idle();
+      start = cycle;
+      while (in_flight.size() > 0) begin
+        tick();
+        watchdog(start, 200, "interval burst drain");
+      end
+      capture_on = 1'b0;
+      end_ns     = last_output_ns;
+
+      // One beat in and one beat out in every cycle of the sweep
+      last = captured.size() - 1;
+      if (last_header_accept_edge != present_step + 1 ||
+          last_accept_edge - last_header_accept_edge != SWEEP_CYCLES - 1) begin
+        fail($sformatf("interval: sweep %0d accepted from edge %0d to %0d, presented before edge %0d, expected %0d cycles",
+                       sweep_serial, last_header_accept_edge, last_accept_edge, present_step + 1, SWEEP_CYCLES));
+      end
+      if (captured.size() != SWEEP_CYCLES || captured[0].header !== 1'b1 ||
+          captured[last].at_edge - captured[0].at_edge != SWEEP_CYCLES - 1) begin
+        fail($sformatf("interval: sweep %0d left as %0d output beats over %0d cycles, expected %0d in %0d",
+                       sweep_serial, captured.size(), (last < 0) ? 0 : captured[last].at_edge - captured[0].at_edge + 1,
+                       SWEEP_CYCLES, SWEEP_CYCLES));
+      end
+      if (counted_at_header.size() != 1 || counted_at_header[0] != num_banks - 1) begin
+        fail($sformatf("scenario: interval sweep %0d integrates %0d stored sweeps, expected %0d", sweep_serial,
+                       (counted_at_header.size() > 0) ? counted_at_header[0] : 0, num_banks - 1));
+      end
+    endtask
+
+    task run_interval();
+      settings_t settings;
+      realtime   burst_start_ns;
+      realtime   burst_end_ns;
+      realtime   idle_start_ns;
+      realtime   idle_end_ns;
+      realtime   short_start_ns;
+      realtime   short_end_ns;
+      realtime   unused_ns;
+      longint    start;
+      logic [31:0] bank_state;
+
+      settings = make_settings('h300, 'hA00, 3, 150000, 13, weight_table(255, 32));
+      configure(settings);
+      sweep_scene.noise_max        = 'h2FF;
+      sweep_scene.leak_percent     = 30;
+      sweep_scene.spikes           = 24;
+      sweep_scene.spike_range_low  = 8;
+      sweep_scene.spike_range_high = 2030;
+      scatter_targets(24, 'h900, 'hFFF);
+      quiet_inputs   = 1'b1;
+      axi_jitter     = 1'b0;
+      idle_open_step = -1;
+      idle_cycles    = 0;
+      full_rate      = 1'b1;
+      sink_always();
+
+      // Every bank filled by sweeps back to back
+      for (int s = 0; s < num_banks; s++) begin
+        drift_targets();
+        queue_sweep(stagger_interval(s), random.range(0, 7));
+      end
+      wait_source_idle();
+      start = cycle;
+      while (in_flight.size() > 0) begin
+        tick();
+        watchdog(start, 200, "drain after the first sweeps");
+      end
+      if (sweep_cycles_count != num_banks - 1 || sweep_cycles_min != SWEEP_CYCLES || sweep_cycles_max != SWEEP_CYCLES) begin
+        fail($sformatf("interval: %0d sweeps back to back took %0d to %0d cycles each, expected %0d", num_banks,
+                       sweep_cycles_min, sweep_cycles_max, SWEEP_CYCLES));
+      end
+      for (int b = 0; b < num_banks; b++) begin
+        bank_state = model.bank_status(b);
+        if (!bank_state[31]) fail($sformatf("scenario: bank %0d holds no sweep after the first sweeps", b));
+      end
+      spacing_check = 1'b0;
+
+      // Firmware restages and commits the same settings while the block
+      // idles, which opens the configuration gate for one cycle each
+      interval_idle(1500, REG_SWEEPS, unused_ns);
+      axi_write(REG_HIT_THRESHOLD, {20'd0, settings.hit_threshold});
+      commit();
+
+      // Two intervals: burst, long idle, burst, short idle, burst
+      interval_burst(num_banks, burst_start_ns, burst_end_ns);
+      interval_idle(6000, REG_BANK_STATUS + 12'(4 * random.range(0, num_banks - 1)), idle_start_ns);
+      interval_burst(num_banks + 1, idle_end_ns, unused_ns);
+      interval_idle(3000, REG_SWEEPS, short_start_ns);
+      interval_burst(num_banks + 2, short_end_ns, unused_ns);
+      full_rate     = 1'b0;
+      spacing_check = 1'b1;
+
+      // A broken idle flag must not pass unseen
+      if (bus.idle_checks_bound) begin
+        $display("irc_tb: %0d idle cycles checked at the clock gates, %0d configuration gate cycles after a write",
+                 bus.idle_cycles_checked, bus.idle_cfg_openings);
+        if (bus.idle_cycles_checked != idle_cycles || bus.idle_cfg_openings != 2) begin
+          fail($sformatf("interval: the idle gate checks saw %0d cycles and %0d configuration gate cycles, expected %0d and 2",
+                         bus.idle_cycles_checked, bus.idle_cfg_openings, idle_cycles));
+        end
+      end
+
+      $display("FIGURE burst_start_ns %0.1f", burst_start_ns);
+      $display("FIGURE burst_end_ns %0.1f", burst_end_ns);
+      $display("FIGURE idle_start_ns %0.1f", idle_start_ns);
+      $display("FIGURE idle_end_ns %0.1f", idle_end_ns);
+      $display("FIGURE idle_short_start_ns %0.1f", short_start_ns);
+      $display("FIGURE idle_short_end_ns %0.1f", short_end_ns);
+      check_status_registers();
+    endtask
+
+    // ------------------------------------------------------------------------
     // banks: every stored sweep used back to back, as with gaps; gain steady
     // ------------------------------------------------------------------------
 
@@ -458,6 +615,37 @@ package irc_tb_runs_pkg;
       queue_sweep(10000, 1);
       wait_drained();
       check_status_registers();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // stream: flow control, then framing from both resets
+    // ------------------------------------------------------------------------
+
+    // The framing part starts as a run of its own would: both domains reset,
+    // the random sources as after start_bench and the same cfg_clk phase
+    task run_stream();
+      longint unsigned random_state;
+      longint unsigned engine_state;
+      longint          start_cycle;
+
+      random_state = random.state;
+      engine_state = engine_random.state;
+      start_cycle  = cycle;
+      run_flow();
+
+      wait_axi_idle();
+      wait_drained();
+      core_reset_assert();
+      cfg_reset_assert();
+      ticks(CFG_RESET_MIN);
+      core_reset_release();
+      cfg_reset_release();
+      wait_core_open();
+      wait_cfg_open();
+      while ((cycle - start_cycle) % 2 != 0) tick();
+      random.state        = random_state;
+      engine_random.state = engine_state;
+      run_framing();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1477,10 +1665,10 @@ package irc_tb_runs_pkg;
 
       case (test_name)
         "workload":  run_workload();
+        "interval":  run_interval();
         "banks":     run_banks();
         "gating":    run_gating();
-        "flow":      run_flow();
-        "framing":   run_framing();
+        "stream":    run_stream();
         "config":    run_config();
         "resets":    run_resets();
         "crossings": run_crossings();
