@@ -421,8 +421,8 @@ correlation: final
 # ============================================================================
 
 # The project's own checks, beside the signoff command
-OWN_CHECKS := bench check clock clock-final top-metal top-metal-fault scan-shift scan-shift-fault xcheck xcheck-fault \
-              views-check views-fault formal formal-fault
+OWN_CHECKS := bench bench-idle-fault check clock clock-final top-metal top-metal-fault scan-shift scan-shift-fault \
+              xcheck xcheck-fault views-check views-fault formal formal-fault
 
 .PHONY: signoff
 signoff: views

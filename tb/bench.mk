@@ -16,10 +16,10 @@ design_list    = $(shell python3 -c "import json; print(' '.join(json.load(open(
 RTL_FILES     := $(call design_list,['files'])
 BENCH_FILES   := $(call design_list,['bench']['files'])
 
-# Assertions bound inside irc_integ and irc_corr. Sign-off also runs its
-# bench on netlists and allows it no reference inside the design, so
+# Assertions bound inside irc_integ, irc_corr and irc. Sign-off also runs
+# its bench on netlists and allows it no reference inside the design, so
 # design.json omits them.
-BENCH_CHECKS  := tb/irc_tb_integ_checks.sv tb/irc_tb_copy_checks.sv
+BENCH_CHECKS  := tb/irc_tb_integ_checks.sv tb/irc_tb_copy_checks.sv tb/irc_tb_idle_checks.sv
 
 # -----------------------------------------------------------------------------
 # bench: every run of design.json, judged as sign-off does, with assertions
@@ -32,15 +32,20 @@ BENCH_FLAGS   := --cc --main --exe --timing --timescale 1ns/1ps --prefix Vbench 
                  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
                  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY=
 
-.PHONY: bench xcheck xcheck-fault
+.PHONY: bench bench-idle-fault xcheck xcheck-fault
+
+# Bench and assertions built into folder $(1) on the design files $(2)
+define build_bench
+	verilator $(BENCH_FLAGS) --top-module irc_tb --Mdir $(1)/obj \
+	  tb/irc_tb_cells.sv $(SRAM_MODELS) $(2) $(BENCH_FILES) $(BENCH_CHECKS) > $(1)/build.log 2>&1 \
+	  || (grep -m 20 '%Error' $(1)/build.log; exit 1)
+	$(MAKE) -s -C $(1)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(1)/compile.log 2>&1 \
+	  || (grep -m 20 'error' $(1)/compile.log; exit 1)
+endef
 
 $(BENCH_DIR)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) tb/irc_tb_cells.sv design.json
 	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
-	verilator $(BENCH_FLAGS) --top-module irc_tb --Mdir $(BENCH_DIR)/obj \
-	  tb/irc_tb_cells.sv $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) > $(BENCH_DIR)/build.log 2>&1 \
-	  || (grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1)
-	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(BENCH_DIR)/compile.log 2>&1 \
-	  || (grep -m 20 'error' $(BENCH_DIR)/compile.log; exit 1)
+	$(call build_bench,$(BENCH_DIR),$(RTL_FILES))
 
 # A run passes when its last line is BENCH PASS and nothing failed on the
 # way. The report that Verilator prints at $finish starts with a dash.
@@ -66,6 +71,25 @@ bench: $(BENCH_DIR)/obj/bench
 	done < $(BENCH_DIR)/runs.txt; \
 	printf '%-28s %-5s %6.2f s\n' "all runs" "" $$total; \
 	exit $$status
+
+# The interval run on a copy whose bank 0 gate is held open. This target
+# succeeds only when the run stops on the idle gate assertion, naming that
+# gate, before any other error.
+IDLE_FAULT_DIR   := build/tb/idle_fault
+IDLE_FAULT_TOP   := $(IDLE_FAULT_DIR)/irc.sv
+IDLE_FAULT_FILES := $(filter-out rtl/irc.sv,$(RTL_FILES)) $(IDLE_FAULT_TOP)
+
+bench-idle-fault: $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) tb/irc_tb_cells.sv tests/cases/bench/hold_bank_gate.sed
+	@rm -rf $(IDLE_FAULT_DIR) && mkdir -p $(IDLE_FAULT_DIR)
+	sed -f tests/cases/bench/hold_bank_gate.sed rtl/irc.sv > $(IDLE_FAULT_TOP)
+	test "$$(diff rtl/irc.sv $(IDLE_FAULT_TOP) | grep -c '^[<>]')" -eq 2
+	$(call build_bench,$(IDLE_FAULT_DIR),$(IDLE_FAULT_FILES))
+	$(IDLE_FAULT_DIR)/obj/bench +verilator+seed+1 +test=interval +period_ns=$(BENCH_PERIOD) \
+	  > $(IDLE_FAULT_DIR)/interval.log 2>&1 < /dev/null || true
+	@cat $(IDLE_FAULT_DIR)/interval.log
+	@! grep -q '^BENCH PASS' $(IDLE_FAULT_DIR)/interval.log
+	@grep -m 1 -e 'Error' -e 'ERROR' -e 'BENCH FAIL' $(IDLE_FAULT_DIR)/interval.log \
+	  | grep -q 'idle_gates_closed: idle gates: open while the block idles: bank 0 gate$$'
 
 # -----------------------------------------------------------------------------
 # xcheck: four-state simulation of the reset with Icarus Verilog
