@@ -22,7 +22,7 @@ R2   High     A reset that asserts on the clock leaves     Ports close at a defi
                                                            it is in reset
 R3   High     Gate enable registers on the tap clock are   Enable registers beside each gate on an      ``make clock`` (run C1)
               up to 1 ns early and break the skew limit    ungated branch balanced to the leaves
-R4   High     A look-ahead that advances every cycle sends The look-ahead and bank windows advance      ``test=flow``
+R4   High     A look-ahead that advances every cycle sends The look-ahead and bank windows advance      ``test=stream``
               empty slots when input gaps or output        only on entering beats and on the flush of
               stalls occur                                 an ended sweep
 R5   Medium   One delay cell leaves SRAM data input hold   Hold repair budgets two delay cells on each  Hold at C1; routed: not run
@@ -31,7 +31,7 @@ R6   Medium   The first words of a stored sweep arrive two Head registers keep w
               cycles after beat 0 needs them               bank, so no read is needed at a sweep start
 R7   Medium   A table written over four AXI writes is      Staging registers, a commit, and a           ``test=config``
               used half-written by a header between them   committed set loaded whole at each header
-R8   Medium   A sweep cut short leaves a mixed bank        A bank is valid only once its sweep's        ``test=framing``
+R8   Medium   A sweep cut short leaves a mixed bank        A bank is valid only once its sweep's        ``test=stream``
               marked valid                                 1,024th data beat is taken; short sweeps
                                                            are counted
 R9   Low      Stored spans past raw cell 2,047 count as no A bank whose span leaves the sweep is left   ``test=gating``
@@ -48,10 +48,10 @@ C2   High     Staging writes after a commit reach the next The commit copies sta
 C3   High     An asynchronous reset assertion lets the     Both edges of each reset are synchronised;   ``test=resets``, ``test=crossings``
               other domain capture half-reset values and   ports close first, registers reset two
               drops ``vi_ready`` too late for the port     cycles later
-C5   High     After a truncated sweep the next sweep's     Head registers (R6) load the window at every ``test=framing``
+C5   High     After a truncated sweep the next sweep's     Head registers (R6) load the window at every ``test=stream``
               first beats use stored cells of the wrong    header leaving the look-ahead, whatever
               position                                     position the old sweep reached
-C6   Medium   Flushing a sweep's tail puts empty slots     During a flush only the ended sweep's beats  ``test=flow``
+C6   Medium   Flushing a sweep's tail puts empty slots     During a flush only the ended sweep's beats  ``test=stream``
               into the next sweep's look-ahead             advance
 ==== ======== ============================================ ============================================ ====================================
 

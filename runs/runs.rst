@@ -221,5 +221,8 @@ and S14 are ``make signoff`` and the release run of the release commit
   starts each trunk span with its buffer
 - ``release-1.1-run.rst``: P17 to S14, the release run of release 1.1,
   its sign-off, record and release
+- ``interval-run.rst``: B2 and B3, the interval run with its burst and
+  idle windows, the idle gate checks and the runs folded into
+  ``test=stream``
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

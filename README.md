@@ -157,10 +157,12 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/irc.toml --only lock,design,bench,coverage,mutants`,
-`make bench` (the same testbench runs with three assertions bound into the
-design, `weights_settled` and `reciprocal_settled` in the integrator and
-`copies_equal` in the correlator, which the sign-off's bench cannot hold
-because it reads no internal signal), synthesis, the flow through placement (without timing repair), `signoff run
+`make bench` (the same testbench runs with assertions bound into the
+design, `weights_settled` and `reciprocal_settled` in the integrator,
+`copies_equal` and `copy_gates_equal` for the correlator's copies, and
+`idle_gates_closed` and `idle_cfg_gate` on the clock gates while the interval
+run idles, which the sign-off's bench cannot hold because it reads no
+internal signal), synthesis, the flow through placement (without timing repair), `signoff run
 --early` on the placed database, which fails on an unconstrained endpoint or a
 constraint that matches nothing, and `scripts/check_floorplan.tcl`, which
 holds the placed design to the floorplan and scan targets. The flow itself
@@ -178,7 +180,7 @@ Other targets:
 | `make views-check`, `make views-fault` | each view read back by the tool that uses it, and its fault run |
 | `make image`, `make image-final` | `runs/irc_placed.png`, regions in colour with the trunk drawn, and `runs/irc_routed.png` |
 | `make pin-map` | `doc/pin_map.rst` from the final layout |
-| `make bench` | every testbench run, as signoff builds it, with the three bound assertions (integrator and correlator) |
+| `make bench`, `make bench-idle-fault` | every testbench run, as signoff builds it, with the bound assertions (integrator, correlator and idle clock gates), and the interval run on a copy with bank 0's gate held open, which must stop on `idle_gates_closed` |
 | `make xcheck`, `make xcheck-fault` | four-state Icarus simulation of the reset on the synthesised netlist, and its fault run |
 | `make clock`, `make clock-final` | insertion, skew and gated share per region, on the tree and on the final layout (each corner on the sign-off's parasitics) |
 | `make correlation` | the placement, tree and global-route estimates of the worst 200 setup and hold endpoints and of the clock against the final layout's extraction, and the port groups' distance and slack, in `build/correlation/` |
