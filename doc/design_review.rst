@@ -253,3 +253,45 @@ sign-off's ``port_buffers`` item on it. The functional clocks therefore
 take the same buffer, which adds about 0.11 ns to every functional
 register, and the trunk gains it back at the hub and foot, whose single
 buffers drove 0.73 and 0.35 pF in release 1.0.
+
+7 Review of release 1.1
+=======================
+
+Release 1.1 was reviewed from its README, its run records, the clock
+report, plan section 8, both constraint files, the views' SDC and its
+pictures. V1 to V4 were closed by it. The findings of this review are
+listed in the following table.
+
+==== ======== ============================================ ============================================ ====================================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ====================================
+V5   Medium   The only power figure, 108.46 mW, is a       Interval run with burst and idle windows;    Runs W1 to W3 (3.617 mW idle,
+              burst's, while the block idles about 99% of  burst energy, idle power and the mean per    1,160 nJ a burst, 4.745 mW at
+              each 0.9 to 1.1 ms interval                  interval measured; idle power tabled by      1.0 ms), ``runs/interval-power.rst``;
+                                                           part (``make power-parts``); recovery        open until the next release gates
+                                                           planned in plan section 8.7                  the trunk at the roots
+V6   Low      The README ran to 211 lines and retold the   Status in a few lines; the narrative moved   README; section 8 of
+              release run's stages and checkouts           to the run record                            ``runs/release-1.1-run.rst``
+V7   Low      Clock pin slew at the typical corner 144 ps  Cause named (below); the next tree keeps     Open for the next tree; ``clocks``
+              against 150 ps (123 ps in release 1.0), pin  registers off the leaf trees' branch nets    of the sign-off (S15)
+              and cause not named
+V8   Low      ``make correlation`` ran ``measure_clock``   A measurement that cannot run stops the      ``make correlation`` on release
+              with ``|| true``, so a failed measurement    target; a missed limit is still tabled       1.1's layout, and on a missing
+              still wrote a table                                                                       database, where it failed
+V9   Low      The window proof's run time ranged from 73   V9_FIX                                       ``runs/formal-timing.rst``
+              to over 300 s on the same input
+==== ======== ============================================ ============================================ ====================================
+
+The pin of V7 is ``u_integ.weighted_sum[20]$_DFF_PN0_/CLK``. It hangs on a
+branch net of the integrator's leaf tree, not on a leaf net: the
+sg13g2_buf_8 ``clkbuf_5_18__f_integ_gate_drive_out`` drives six
+sg13g2_buf_16 leaf buffers, a balancing load inverter and this one
+register, 0.27 pF in all, of which 0.14 pF is wire, and the register sits
+124 um from the driver. A timing query of release 1.1's final layout on the
+sign-off's typical extraction (func mode) reads 0.149 ns rising at
+the pin and 0.144 ns at the driver's output. The bank gates' clock pins are
+slower still (0.197 ns at bank 0's gate, 0.186 ns at bank 1's), but the
+sign-off's slew item reads only register clock pins. The next tree moves
+any register found on a branch net to the nearest leaf buffer after the
+tree builder runs, and sizes the trunk's last buffer before each bank gate
+for the gate's own slew.

@@ -330,6 +330,18 @@ registered state. The enable register changes about 0.4 ns after
 the leaves' edge, while the gate's latch is closed, and has most of a period
 to reach the gate. The ``vout`` gate stays open while ``vo_valid`` is high.
 
+While the block idles between bursts every core gate stays closed, because
+each core enable (``vin_active_next``, ``corr_active_next``, which also
+drives the copy gates, ``integ_active_next``, ``vout_active_next`` and
+``bank_active_next[b]``) is formed only from beats, settings loads and bank
+accesses in flight. The ``cfg`` gate is the one exception. It opens for
+exactly one ``cfg_clk`` cycle after the write edge of a write to a staging
+register or of a commit, since ``cfg_active_next`` is high only for such a
+write. Reads and writes of other registers never open it, because the AXI
+channel and read data registers are ungated. The bound checks
+``idle_gates_closed`` and ``idle_cfg_gate`` of ``make bench`` hold these
+rules in the idle stretches of the interval run (section 10.1).
+
 8.3 Trunk
 ---------
 
@@ -532,6 +544,70 @@ as each table's heading names them.
 
 .. include:: clock_report.rst
 
+8.7 Idle power
+--------------
+
+The regional gates close every gated register between bursts, so the idle
+block draws only what runs on the ungated clock: the trunk, the enable
+registers with their delay chains, the video input and AXI channel
+registers, the reset synchronisers and leakage. On release 1.1's final
+layout the interval run (section 10.1) gives 3.617 mW in its idle window
+and 131.25 mW in a steady-state burst (runs W2 and W1). The table below
+is made by ``make power-parts`` from the sign-off's instance power table of
+run W2.
+
+.. include:: ../runs/power-parts-idle.rst
+
+The trunk of ``core_clk`` is the largest part (1.567 mW, 43%), followed by
+the video input registers with their leaf tree (0.646 mW) and the enable
+registers (0.593 mW, of which 0.509 mW is in the 166 sg13g2_buf_2 delay
+buffers of their clock chains). The closed gates with their leaf trees
+draw 0.002 mW each, and the SRAMs 0.002 mW deselected (typical Liberty
+model of the macro, an estimate). The next release recovers the idle
+power with the changes in the following table. Savings are estimates from
+the table above, and the delays are estimates from the stage delays of
+section 8.5.
+
+========================== ========== =================================== ===================================
+Change                     Saving     Wake-up and latency                 Enable timing, insertion, area
+========================== ========== =================================== ===================================
+Root gate on ``core_clk``  2.8 mW     ``vi_ready`` falls a cycle before   Enable launched from leaf registers
+after the root             (trunk,    the gate closes. A video-in header  at about 2.2 ns reaches the root
+multiplexer, closed when   enables,   is seen by one ungated register on  gate at about 0.4 ns, so about
+every core region is idle  video in,  a short branch before the gate and  6 ns are left for the path.
+and no beat is in flight   core reset opens it two cycles later, and the  Adds about 0.15 ns to every core
+                           synchro-   beat is then accepted. A commit of  and scan sink, which the tree must
+                           niser)     settings from ``cfg_clk`` opens it  win back to keep 0.10 ns under
+                                      too. Latency counts from            2.7 ns (0.219 ns kept today). One
+                                      acceptance and stays 19 of 20       gate and a few registers
+                                      cycles. A burst after idle starts
+                                      2 cycles (17 ns) later
+Root gate on ``cfg_clk``,  0.6 mW     ``axi_awready`` and ``axi_arready`` About 14 ns of the 16.94 ns cycle
+closed when no AXI         (cfg       stay low until the gate opens, two  for the enable. Adds about 0.15 ns
+transfer is open and no    trunk, AXI ``cfg_clk`` cycles after a request  to the ``cfg_clk`` sinks, which
+write is pending           channel    (34 ns), which AXI4-Lite allows.    keep 0.47 ns under the limit
+                           registers) No core latency                     today. One gate and a few
+                                                                          registers
+========================== ========== =================================== ===================================
+
+The enable registers' delay chains (0.509 mW) run in bursts too. Behind
+the root gate they stop while idle, and the chains are kept, since they
+give the enable its launch after the leaves' edge (section 8.2).
+
+With the first two changes the idle power would fall from 3.617 mW to
+about 0.2 mW, leakage and the ungated wake-up registers, and the mean over
+a 1.0 ms interval from 4.745 mW to about 1.36 mW. Gates on the trunk's
+branches at the hub instead of one at the root would leave the foot and
+spine buffers running (0.105 mW of ``core_clk``'s trunk) and need a gate
+and enable for each branch. What the deselected SRAMs draw in silicon is
+not known from the kit's typical model.
+
+In a burst the gated regions dominate, so the changes above leave the
+burst energy (1,160 nJ) nearly as it is. The table below is made in the
+same way from run W1.
+
+.. include:: ../runs/power-parts-burst.rst
+
 9 Floorplan
 ===========
 
@@ -602,6 +678,30 @@ rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins,
 and vertical TopMetal1 straps. The block's supply pins are its TopMetal1
 straps, fed where the chip's TopMetal2 grid crosses them, as stated in the
 integration notes. The static IR drop limit is 3% on each rail.
+
+10.1 Interval
+-------------
+
+The radar fires on a staggered interval of 0.9, 1.0 and 1.1 ms with up to
+4 us of jitter, and the block is designed for intervals from 0.9 to 1.1 ms.
+A sweep takes 1,025 cycles at full rate and leaves the pipeline 19 cycles
+after its last beat, so a burst lasts about 8.9 us and the block idles for
+about 99% of each interval. The mean power over an interval T is
+
+    P = (E + P_idle x (T - t)) / T
+
+with E the energy of a burst of length t and P_idle the idle power. The
+configuration's power run is the full-rate workload, at whose power the
+static IR drop is judged. The testbench run ``test=interval`` models the
+interval. It fills every bank with sweeps back to back, then sends single
+sweeps whose headers carry the staggered intervals, with the block idle
+between them (video input silent, output ready, one status read by firmware
+each interval). The simulated idle stretches are 6,000 and 3,000 cycles
+long, shorter than the interval, since the idle power does not depend on
+their length (3.617 and 3.615 mW in runs W2 and W3). The run prints the
+start and end of a steady-state burst and of both idle stretches as
+FIGURE lines, which the sign-off's power window names (configuration
+``signoff/irc_interval.toml``).
 
 11 Test
 =======

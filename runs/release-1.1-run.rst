@@ -204,3 +204,48 @@ Review finding V5 (power over an interval with its idle time) is open for
 a later release. The DRC ran without the density rules, and the SRAM
 macros were black boxes in DRC and LVS. No view of this release has been
 read into a chip-level flow.
+
+8 Changes from release 1.0
+==========================
+
+Each change of release 1.1 answers a finding of the review of release 1.0
+(design review, section 6; record ``corner-run.rst``).
+
+- V1, clock at the sign-off's corners. ``make clock-final`` and ``make
+  clock-report`` read each corner's own extraction and name it and the
+  derates in their headers. Release 1.0 reached 2.780 ns in shift there
+  (run M1). The tree gives every clock pin the same port buffer, starts
+  each trunk span with its buffer and passes over the single-load buffers
+  under the bank gates. Plan section 8.5 keeps 0.10 ns under 2.7 ns on
+  these parasitics and sets the tree stage's and the global route's own
+  limits from the growth measured to the final layout.
+- V2, estimates. The stages before the route estimate wires with per-layer
+  and per-via values fitted to extraction (``flow/layer_rc.tcl``, generated
+  by ``scripts/derive_layer_rc.py``). ``make correlation`` compares each
+  stage's estimate of the worst 200 setup and hold endpoints and of the
+  clock with the final extraction, and the global route's setup margin
+  (0.07 ns) comes from that table.
+- V3, port registers. ``flow/port_registers.tcl`` fixes the video port
+  registers beside their pins before global placement.
+- V4, test inputs. The project's own test inputs are in ``tests/cases/``.
+- The views' slow and fast SPEFs and Liberty models use the sign-off's
+  parasitics.
+
+The RTL was frozen at commit 74bc59f, and three changes were made after
+freeze, each for a report. The integrator's stages were rebalanced at the
+same 19-cycle latency (merge commit dadb409), because S3's final layout
+left the weighted sum at -0.267 ns while the two stages after it had 1.1
+and 6.9 ns to spare. Each bank slice reads its own copy of the word
+address, ``emit_valid`` and ``emit_header`` (commit d8fad8e), because on
+D4's extracted layout 1,399 of 1,461 failing setup endpoints started at
+those three registers. Each bank slice's copies are clocked by a copy gate
+of its own (commit 73cd0d1), because on S5's final layout they set
+core_clk's skew to 0.656 ns. At freeze the synthesised netlist had
+877,925 um2 of standard cells (48,521 logic cells) and 900,614 um2 of
+macros; with the three changes it has 892,336 um2 (49,031 logic cells at
+the floorplan), in the frozen outline of 2190.89 x 1564.92 um.
+
+Placement fences for the units were tried and dropped (P5 to P7), so the
+clock taps follow the placement (design review, T4). The design is flat,
+one level with no hardened partitions, so flat timing across a hierarchy
+has nothing to judge.
