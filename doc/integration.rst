@@ -208,11 +208,28 @@ Static IR drop, VDD        0.05% (0.57 mV)   S11
 Static IR drop, VSS        0.03% (0.39 mV)   S11
 ========================== ================= ===========
 
-The workload has no idle interval, so the power is that of a burst. The power
-between bursts, with the regional gates closed, was not measured, nor was the
-power at the slow or the fast corner. The activity comes from a simulation
-without cell delays, so glitch power is left out. Dynamic drop and current
-density were not checked.
+The workload has no idle interval, so its power is that of a burst. The
+testbench's interval run gives a steady-state burst and the idle block
+between bursts on the same layout, at the same corner (runs W1 and W2,
+plan section 10.1). The mean over a radar interval T is the burst's energy
+plus the idle power over the rest of T, divided by T. These figures are
+given in the following table.
+
+============================================ ================= ===========
+Figure                                       Value             Run
+============================================ ================= ===========
+Steady-state burst, mean power               131.25 mW         W1
+Steady-state burst, energy and length        1,160 nJ, 8.84 us W1
+Idle between bursts, every region gated      3.617 mW          W2
+Mean over a 0.9 ms interval                  4.870 mW          W1, W2
+Mean over a 1.0 ms interval                  4.745 mW          W1, W2
+Mean over a 1.1 ms interval                  4.642 mW          W1, W2
+============================================ ================= ===========
+
+The power at the slow or the fast corner was not measured. The activity
+comes from a simulation without cell delays, so glitch power is left out.
+The SRAMs' figures rest on the kit's typical model alone and are
+estimates. Dynamic drop and current density were not checked.
 
 6 Latency
 =========
