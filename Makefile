@@ -376,7 +376,9 @@ image-final: final
 # Estimates of the placement, tree and global-route stages against the final
 # layout's extraction: the worst 200 setup endpoints (slow) and hold
 # endpoints (fast), the clock arrivals per region at the tree stage, and
-# the port groups' distance and slack
+# the port groups' distance and slack. measure_clock.tcl exits 1 on a missed
+# limit, and that run is tabled all the same. A run whose log lacks the
+# closing "Clock tree:" line did not measure, so it stops the target.
 CORRELATION := build/correlation
 CORRELATION_STAGES := place:8_place:placement:0 cts:9_cts:placement:1 grt:10_grt:global_routing:1
 
@@ -395,12 +397,16 @@ correlation: final
 	done
 	for mode in func shift; do \
 	  for corner in slow fast; do \
+	    log=$(CORRELATION)/clock_cts_$${mode}_$$corner.log; \
 	    IRC_CLOCK_DB=$(IRC_PD)/9_cts.odb IRC_CLOCK_CORNER=$$corner IRC_CLOCK_MODE=$$mode \
 	      IRC_SDC=constraints/irc_$$mode.sdc IRC_CLOCK_TABLE=$(CORRELATION)/clock_cts.csv \
-	      $(OPENROAD) scripts/measure_clock.tcl > /dev/null 2>&1 || true; \
+	      $(OPENROAD) scripts/measure_clock.tcl > $$log 2>&1; \
+	    grep -q '^Clock tree: ' $$log || { tail -n 5 $$log; exit 1; }; \
+	    log=$(CORRELATION)/clock_final_$${mode}_$$corner.log; \
 	    IRC_CLOCK_DB=$(IRC_PD)/final.odb IRC_CLOCK_SPEF=$(IRC_PD)/final_$$corner.spef IRC_CLOCK_CORNER=$$corner \
 	      IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_CLOCK_TABLE=$(CORRELATION)/clock_final.csv \
-	      $(OPENROAD) scripts/measure_clock.tcl > /dev/null 2>&1 || true; \
+	      $(OPENROAD) scripts/measure_clock.tcl > $$log 2>&1; \
+	    grep -q '^Clock tree: ' $$log || { tail -n 5 $$log; exit 1; }; \
 	    IRC_PORT_DB=$(IRC_PD)/final.odb IRC_PORT_SPEF=$(IRC_PD)/final_$$corner.spef IRC_PORT_CORNER=$$corner \
 	      IRC_PORT_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_PORT_TABLE=$(CORRELATION)/ports.csv \
 	      $(OPENROAD) scripts/port_table.tcl > /dev/null || exit 1; \
