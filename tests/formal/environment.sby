@@ -11,18 +11,23 @@ cover
 [options]
 proof: mode prove
 proof: aigsmt z3
-# ABC's pdr gives each property a time limit of its own within a pass, so
-# the window proof's run time varies from run to run on the same input:
-# 73, 114 and 189 s in passing runs, and over 300 s once (run S11, which
-# timed out and failed). A time-out still fails the check.
+# The places proof keeps pdr's anytime schedule, so its run time varies
+# (348 s in run S13, 187 s in run T1).
 places: timeout 900
-window: timeout 900
+# The window proof repeats the same search on every run and took 66 to 80 s
+# in the ten runs of T2 on a fully loaded machine, so 300 s is close to four
+# times the slowest.
+window: timeout 300
 cover: mode cover
 cover: depth 24
 cover: timeout 300
 
 [engines]
-proof: abc pdr
+places: abc pdr
+# sby adds pdr's anytime schedule (-l), whose limit per property is wall-clock
+# time, so the window proof took another path and time on every run. The
+# second -l turns the schedule off, and pdr then repeats the same steps.
+window: abc pdr -l
 cover: smtbmc z3
 
 [script]
