@@ -221,5 +221,7 @@ and S14 are ``make signoff`` and the release run of the release commit
   starts each trunk span with its buffer
 - ``release-1.1-run.rst``: P17 to S14, the release run of release 1.1,
   its sign-off, record and release
+- ``formal-timing.rst``: T1 and T2, the window proof's run time from
+  pdr's anytime schedule, and ten runs without it
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

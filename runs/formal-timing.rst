@@ -1,0 +1,107 @@
+=====================================================
+T1 and T2: Window Proof Run Time
+=====================================================
+
+1 Cause
+=======
+
+The window task of the environment proof proves 39 assertions on ``irc``
+with ABC's PDR, under the place lemmas that the places task proves. sby
+starts pdr with its anytime schedule (``pdr -v -l``). Each property then
+gets a time limit within a pass, a property that reaches it is retried in
+the next pass with the clauses learned so far, and the limit is counted in
+wall-clock time. Which property stops in which frame therefore depends on
+the load of the machine, and so do the clauses, the number of passes and
+the run time. The model itself does not change: the AIG of run S13 and of
+run T1 are the same file (MD5 ``111ca34efd06c70bad361305b79e4aca``).
+
+The first time-outs of two runs on that AIG already differ:
+
+.. code-block:: text
+
+   S13: Timing out on output 32 in frame 10 (retrying in next anytime pass).
+   T1:  Timing out on output 30 in frame 11 (retrying in next anytime pass).
+
+S13 took 6 passes and 45 time-outs, T1 5 passes and 38. S11, which failed
+at its 300 s time-out, was still in its eighth pass at frame 34.
+
+The time goes to outputs 32 to 38, the seven assertions of the write
+look-ahead window (the emitted sweep's counted banks against its place,
+and the window for each of the six banks). Every other output is proved
+by frame 22. These seven time out in every pass and are proved together
+only when the frames converge, in the last pass.
+
+2 Fix
+=====
+
+The window task's engine is now ``abc pdr -l``. ABC's switches toggle, so
+the second ``-l`` turns the schedule off, and pdr proves the 39 outputs in
+one search with no limit of its own. That search is the same on every run.
+Each of the ten runs in section 3 ended with the same counts and the same
+inductive invariant, which pdr checks before it reports the proof:
+
+.. code-block:: text
+
+   Invariant F[24] : 3954 clauses with 0 flops (out of 477) (cex = 0, ave = 58.27)
+   Verification of invariant with 3954 clauses was successful.  Time =     0.42 sec
+   Block = 5132  Oblig = 11247  Clause =  9182  Call =252499 (sat=55.2%)  Cex =   0  Start = 806
+
+The proof is still unbounded and covers the same assertions. The RTL and
+``environment_check.sv`` are unchanged, and the places task keeps the
+schedule. With one window assertion inverted in a copy (the counted banks
+compared with ``!=``), the task failed with a counterexample at step 12
+(``DONE (FAIL, rc=2)``).
+
+The figures of the two settings are compared in the following table. T1
+ran at a load average of 1 to 2, and its direct runs of pdr on the AIG
+(``yosys-abc``) ran beside its sby runs.
+
+================================== ========================= ===================
+Figure                             Anytime schedule          Without it
+================================== ========================= ===================
+sby window task (s)                147 (S13), over 300       64 (T1), 66 to 80
+                                   (S11), 77 (T1)            (T2)
+pdr alone on the same AIG (s)      43.8 and 70.9 (T1)        51.8 to 54.6, four
+                                                             runs (T1)
+Passes and time-outs               vary from run to run      none
+Window time-out (s)                900                       300
+================================== ========================= ===================
+
+3 Run Times
+===========
+
+The ten runs of T2 ran the window task as ``make formal`` does, five at a
+time on the same checkout. Another sign-off ran on the machine, so the
+one-minute load average was 8.2 to 15.3 during the first five and 15.1 to
+16.9 during the second five, on 15 cores. The times are given in the
+following table.
+
+=== ============ ============
+Run sby (s)      pdr (s)
+=== ============ ============
+1   78           71.6
+2   80           73.9
+3   77           71.9
+4   79           73.6
+5   79           73.5
+6   68           62.5
+7   77           71.2
+8   74           69.2
+9   66           60.5
+10  70           65.2
+=== ============ ============
+
+The sby times are 66 s at least, 77 s in the median and 80 s at most.
+Since the steps are fixed, the time changes only with the share of a core
+that pdr gets. The time-out of 300 s is close to four times the slowest
+run, and a time-out still fails the check.
+
+4 Not Checked
+=============
+
+The places task keeps the anytime schedule and its time-out of 900 s. It
+took 348 s in S13 and 187 s in T1. Without the schedule it took 274 s once
+in T1, so it was left as it is. A weaker change of the window assertion
+(``since_header <= 2'd1`` in place of ``2'd2``) was neither proved nor
+refuted in six minutes (frame 69) and was stopped, so it is not known
+whether that form holds.

@@ -32,7 +32,9 @@ views stage, each stage judged by the content stamps of its inputs. That
 first sign-off (run S11) passed 30 checks and failed only the record,
 which still held release 1.0's figures, and of the project's checks only
 `make formal` failed, its window proof undecided at its 300 s time-out
-(114 s when run again; the time-out is now 900 s); `runs/signoff.csv` was then
+(114 s when run again; after release 1.1 the proof runs without pdr's
+anytime schedule, in 66 to 80 s over ten runs in run T2, with a 300 s
+time-out); `runs/signoff.csv` was then
 written on the same layout by `signoff run --record --only
 bench,size,placement,routing,power,slack,constrained,exceptions` (run
 S12), since a release run compares with the record and may not write it.
