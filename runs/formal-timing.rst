@@ -22,7 +22,7 @@ The first time-outs of two runs on that AIG already differ:
    S13: Timing out on output 32 in frame 10 (retrying in next anytime pass).
    T1:  Timing out on output 30 in frame 11 (retrying in next anytime pass).
 
-S13 took 6 passes and 45 time-outs, T1 5 passes and 38. S11, which failed
+S13 took 7 passes and 45 time-outs, T1 6 passes and 38. S11, which failed
 at its 300 s time-out, was still in its eighth pass at frame 34.
 
 The time goes to outputs 32 to 38, the seven assertions of the write
