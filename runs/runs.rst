@@ -224,5 +224,9 @@ and S14 are ``make signoff`` and the release run of the release commit
 - ``interval-run.rst``: B2 and B3, the interval run with its burst and
   idle windows, the idle gate checks and the runs folded into
   ``test=stream``
+- ``formal-timing.rst``: T1 and T2, the window proof's run time from
+  pdr's anytime schedule, and ten runs without it
+- ``interval-power.rst``: W1 to W3, burst and idle power of release 1.1's
+  layout in the interval run's windows, and the idle power by part
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``
