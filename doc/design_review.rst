@@ -278,8 +278,9 @@ V7   Low      Clock pin slew at the typical corner 144 ps  Cause named (below); 
 V8   Low      ``make correlation`` ran ``measure_clock``   A measurement that cannot run stops the      ``make correlation`` on release
               with ``|| true``, so a failed measurement    target; a missed limit is still tabled       1.1's layout, and on a missing
               still wrote a table                                                                       database, where it failed
-V9   Low      The window proof's run time ranged from 73   V9_FIX                                       ``runs/formal-timing.rst``
-              to over 300 s on the same input
+V9   Low      The window proof's run time ranged from 73   pdr runs without sby's anytime schedule,     Ten runs of 66 to 80 s with the
+              to over 300 s on the same input              whose wall-clock limit per property changed  same search (T2,
+                                                           the search on every run; time-out 300 s      ``runs/formal-timing.rst``)
 ==== ======== ============================================ ============================================ ====================================
 
 The pin of V7 is ``u_integ.weighted_sum[20]$_DFF_PN0_/CLK``. It hangs on a
