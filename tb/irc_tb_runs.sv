@@ -48,6 +48,16 @@ package irc_tb_runs_pkg;
       end
     endfunction
 
+    // Noise, leaking and spiking interference, and 24 strong targets
+    function void busy_scene();
+      sweep_scene.noise_max        = 'h2FF;
+      sweep_scene.leak_percent     = 30;
+      sweep_scene.spikes           = 24;
+      sweep_scene.spike_range_low  = 8;
+      sweep_scene.spike_range_high = 2030;
+      scatter_targets(24, 'h900, 'hFFF);
+    endfunction
+
     function void drift_targets();
       foreach (sweep_scene.targets[t]) begin
         if (random.chance(20)) sweep_scene.targets[t].range += random.chance(50) ? 1 : -1;
@@ -62,12 +72,7 @@ package irc_tb_runs_pkg;
       int sweeps;
       sweeps = 14;
       configure(make_settings('h300, 'hA00, 3, 60000, 12, weight_table(255, 32)));
-      sweep_scene.noise_max        = 'h2FF;
-      sweep_scene.leak_percent     = 30;
-      sweep_scene.spikes           = 24;
-      sweep_scene.spike_range_low  = 8;
-      sweep_scene.spike_range_high = 2030;
-      scatter_targets(24, 'h900, 'hFFF);
+      busy_scene();
 
       full_rate = 1'b1;
       sink_always();
@@ -189,12 +194,7 @@ package irc_tb_runs_pkg;
 
       settings = make_settings('h300, 'hA00, 3, 150000, 13, weight_table(255, 32));
       configure(settings);
-      sweep_scene.noise_max        = 'h2FF;
-      sweep_scene.leak_percent     = 30;
-      sweep_scene.spikes           = 24;
-      sweep_scene.spike_range_low  = 8;
-      sweep_scene.spike_range_high = 2030;
-      scatter_targets(24, 'h900, 'hFFF);
+      busy_scene();
       quiet_inputs   = 1'b1;
       axi_jitter     = 1'b0;
       idle_open_step = -1;
