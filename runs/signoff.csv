@@ -1,5 +1,11 @@
 name,figure,value
+irc,bench_burst_end_ns,75150.1
+irc,bench_burst_start_ns,66311.6
 irc,bench_cycles_per_sweep,1025
+irc,bench_idle_end_ns,126042
+irc,bench_idle_short_end_ns,160362
+irc,bench_idle_short_start_ns,134952
+irc,bench_idle_start_ns,75222.1
 irc,bench_latency_cycles,19
 irc,cell_area_um2,1.37202e+06
 irc,core_area_um2,3.34752e+06
