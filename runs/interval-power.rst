@@ -99,7 +99,10 @@ Leakage, SRAMs, ports, roots, rest            0.049      1.4
 Total                                         3.617      100.0
 ============================================= ========== =========
 
-Of the enable registers' 0.593 mW, 0.509 mW is in the 166 sg13g2_buf_2
+The ungated ``cfg_clk`` leaf tree has no row of its own. Its buffers are
+counted with the registers that they clock, in the AXI channel row but
+for one buffer and its load inverter in the reset synchronisers' row, and
+the gated part is the cfg gate's row. Of the enable registers' 0.593 mW, 0.509 mW is in the 166 sg13g2_buf_2
 buffers of the chains that delay their clocks to the leaves' mean
 arrival, and 0.084 mW in the 17 registers. The plan's recovery (section
 8.7) gates the trunk at each root while every region is idle, for an
@@ -110,7 +113,32 @@ workload table (``make power-parts-fault``: one gate's row removed, and the
 ``total_w`` column dropped), each naming what was wrong, and the burst
 table of the workload adds up to the sign-off's 108.459 mW.
 
-4 Not run
+4 Sign-off with the interval run
+================================
+
+``signoff run signoff/irc.toml`` on release 1.1's layout with the new
+testbench (run S15, commit c3775b1, the build of the release run) passed
+30 checks, bench, coverage, mutants and gatesim among them, and failed the
+record alone:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 540 s
+    PASS  drc          3 of 3 items passed, 2450 s
+    FAIL  record       16 of 17 items passed, 0 s
+            fail listed: 6 figures are not in runs/signoff.csv (--record writes them): bench_burst_end_ns, ...
+    SIGNOFF FAIL irc (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+The interval run's FIGURE lines become figures of the bench check, which
+the record had not held. ``signoff run signoff/irc.toml --record --only
+bench`` (run S16) added the six window figures to ``runs/signoff.csv`` and
+kept the others (commit c8035a3, whose message calls it S16a). Every other
+figure equals release 1.1's: setup +0.285 ns, hold +0.095 ns, 108.46 mW,
+clock pin slew 144 ps, lines 99.90%, branches 99.40%, mutants 96.7% and
+90.0% of control mutants, the same three survivors, 7.98 s of RTL
+simulation for all twelve runs. S17_TEXT
+
+5 Not run
 =========
 
 The windows were not measured at the slow or fast corner, and no glitch

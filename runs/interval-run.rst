@@ -156,10 +156,12 @@ in all eight of its runs.
 6 Times and what was not checked
 ================================
 
-``make bench`` took 5.3 to 9.8 s for all twelve runs on the shared machine,
-the interval run 0.27 to 0.38 s of it, and the sign-off's bench check 46 s
-with its build. The power of the two windows was not measured, since the
-power check still reads ``test=workload``, so whether idle power is the same
-in both stretches is still open. The configuration gate's allowance is
+``make bench`` took 5.3 to 9.8 s for all twelve runs on a machine running
+other jobs, the interval run 0.27 to 0.38 s of it, and the sign-off's bench check 46 s
+with its build. The power of the windows was not measured in these runs,
+since the configuration's power check reads ``test=workload``. Runs W1 to
+W3 measured it with a configuration of their own (record
+``interval-power.rst``), and the two idle stretches agree within 0.05%. The
+configuration gate's allowance is
 exercised only by the two writes of the first idle stretch, which lies
 outside the figures' windows.

@@ -108,6 +108,12 @@ S11   Sign-off     6         49,031       +0.285    0.000     +0.095     0      
 S12   Sign-off     6         49,031       +0.285    0.000     +0.095     0        n/a    892,336
 S13   Sign-off     6         49,031       +0.285    0.000     +0.095     0        0      892,336
 S14   Release      6         49,031       +0.285    0.000     +0.095     0        0      892,336
+W1    Power        6         49,031       n/a       n/a       n/a        n/a      n/a    892,336
+W2    Power        6         49,031       n/a       n/a       n/a        n/a      n/a    892,336
+W3    Power        6         49,031       n/a       n/a       n/a        n/a      n/a    892,336
+S15   Sign-off     6         49,031       +0.285    0.000     +0.095     0        0      892,336
+S16   Sign-off     6         49,031       n/a       n/a       n/a        n/a      n/a    892,336
+S17   Sign-off     6         49,031       +0.285    0.000     +0.095     0        0      892,336
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -175,6 +181,14 @@ the record written on its layout (``--record --only
 bench,size,placement,routing,power,slack,constrained,exceptions``). S13
 and S14 are ``make signoff`` and the release run of the release commit
 63acc5a on the same build, both SIGNOFF PASS.
+W1 to W3 are the sign-off's power check alone on release 1.1's layout
+with the testbench's interval run, in its burst window and its two idle
+windows (``signoff/irc_interval.toml``; 131.25, 3.617 and 3.615 mW). S15
+is ``signoff run signoff/irc.toml`` on the same layout with the testbench
+of the interval run and the folded ``test=stream`` (commit c3775b1),
+which failed only the record, since the interval run's window figures
+were new. S16 recorded them (``--record --only bench``), and S17 is the
+same sign-off again at commit c8035a3.
 
 2 Records
 =========
@@ -226,7 +240,8 @@ and S14 are ``make signoff`` and the release run of the release commit
   ``test=stream``
 - ``formal-timing.rst``: T1 and T2, the window proof's run time from
   pdr's anytime schedule, and ten runs without it
-- ``interval-power.rst``: W1 to W3, burst and idle power of release 1.1's
-  layout in the interval run's windows, and the idle power by part
+- ``interval-power.rst``: W1 to W3 and S15 to S17, burst and idle power
+  of release 1.1's layout in the interval run's windows, the idle power by
+  part, and the sign-off of that layout with the new testbench
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``
