@@ -136,7 +136,16 @@ kept the others (commit c8035a3, whose message calls it S16a). Every other
 figure equals release 1.1's: setup +0.285 ns, hold +0.095 ns, 108.46 mW,
 clock pin slew 144 ps, lines 99.90%, branches 99.40%, mutants 96.7% and
 90.0% of control mutants, the same three survivors, 7.98 s of RTL
-simulation for all twelve runs. S17_TEXT
+simulation for all twelve runs.
+
+The same sign-off at commit c8035a3 (run S17, the record now holding the
+window figures) gave:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2246 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS irc: 31 passed; not applicable: frozen, levels, faults
 
 5 Not run
 =========

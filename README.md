@@ -18,11 +18,13 @@ the clock trunk from the root on the south edge up the spine to the taps.
 
 Release 1.1 is commit 63acc5a: SIGNOFF PASS, by `make signoff` from a
 clean checkout (run S13) and by `signoff run --release` (S14), nothing
-open (record `runs/release-1.1-run.rst`). The interval testbench run and
-the power windows were added after it, and `signoff run signoff/irc.toml`
-with them on release 1.1's layout gave STATUS_S15. Open: the idle power's
-recovery (design review V5, plan section 8.7) is planned for the next
-release.
+open (record `runs/release-1.1-run.rst`). Since then the testbench has an
+interval run with burst and idle windows, and the power over a radar
+interval was measured on release 1.1's layout (runs W1 to W3, record
+`runs/interval-power.rst`). `signoff run signoff/irc.toml` on that layout
+with the new testbench gave SIGNOFF PASS, 31 checks (run S17, commit c8035a3). Open:
+the idle power's recovery (design review V5, plan section 8.7), planned
+for the next release.
 
 The figures below are those of release 1.1's final layout. Clock figures
 are read on the sign-off's parasitics: maximum RC (1.12 times the nominal
@@ -50,7 +52,7 @@ with 5% derates.
 | Power, steady-state burst (typical) | reported | 131.25 mW, 1,160 nJ in 8.84 us | W1 `power` |
 | Power, idle between bursts (typical) | reported | 3.617 mW, 43% of it in the core_clk trunk | W2 `power` |
 | Mean power over a 1.0 ms interval | reported | 4.745 mW (4.870 at 0.9 ms, 4.642 at 1.1 ms) | W1, W2 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | S13, S14 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; again with the interval run | S13, S14; S17 |
 
 ## Tools
 
