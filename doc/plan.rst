@@ -314,9 +314,32 @@ registers, which the placer puts beside their slice, are clocked from the
 slice's tap and not through the correlator's leaf tree across the die (on
 S5's final layout they arrived last, at up to 2.653 ns).
 
-Registers that must see an arriving transfer stay ungated: the video input
-port and holding registers with the credit logic, the AXI channel registers,
-the enable registers and the reset synchronisers.
+Each trunk starts at a root gate right after its root multiplexer, which
+stops the whole trunk between bursts (section 8.7). A root gate is not a
+regional gate. The registers that have no regional gate are given in the
+following table with the clock that they take.
+
+================================== ===================================================
+Registers                          Clock
+================================== ===================================================
+Video input port registers         ``core_clk`` root, on a stub before the root gate
+(``port_offered``, ``port_ready``,
+``port_header``, ``port_data``)
+Reset synchronisers of both        Their root, on a stub before the root gate
+domains
+Root gates' enable registers       Their root, beside the root gate
+Video input holding, credit and    ``core_clk`` trunk, behind the root gate only
+place registers, output credit
+return
+Regional gates' enable registers   Their tap, behind the root gate only
+AXI channel and read data          ``cfg_clk`` trunk, behind the root gate only
+registers
+================================== ===================================================
+
+The port registers must capture a beat at the first edge after ``vi_valid``
+rises, before any enable could reach a gate, so they and the reset
+synchronisers, which must count edges while the domain is in reset, are the
+only registers that run while a trunk is stopped.
 
 8.2 Gate enables
 ----------------
@@ -338,24 +361,60 @@ accesses in flight. The ``cfg`` gate is the one exception. It opens for
 exactly one ``cfg_clk`` cycle after the write edge of a write to a staging
 register or of a commit, since ``cfg_active_next`` is high only for such a
 write. Reads and writes of other registers never open it, because the AXI
-channel and read data registers are ungated. The bound checks
+channel and read data registers have no regional gate. The bound checks
 ``idle_gates_closed`` and ``idle_cfg_gate`` of ``make bench`` hold these
 rules in the idle stretches of the interval run (section 10.1).
+
+A root gate (``u_root_gate_core``, ``u_root_gate_cfg``) is the same
+``irc_clock_gate``, whose latch takes the OR of its enable register and of
+the enable itself (``enable_now``), so it passes edge t+1 when its wake
+term is high in cycle t or t-1. Regional gates tie ``enable_now`` low. The
+wake terms are given in the following table. Each term is high in every
+cycle before an edge at which a register behind the root gate and no
+regional gate would change, so every register behind the root gate sees
+exactly the edges at which it changes in a free-running trunk, and the
+ports behave as they did without the root gates.
+
+============== ====================================================== ================================
+Root gate      Wake terms                                             Launched by
+============== ====================================================== ================================
+``core_clk``   Every regional enable (``vin``, ``corr``, ``integ``,   Registers behind the regional
+               ``vout``, each bank), which covers beats, settings     gates, the port registers and
+               loads, bank accesses, write-backs and outputs in       the holding, credit and place
+               flight; a beat in the port or holding register; a      registers
+               header leaving the integrator; a credit, ``vi_ready``,
+               credit return or core reset status register about
+               to change
+``cfg_clk``    The ``cfg`` gate's enable (a write to a staging        ``axi_awvalid``, ``axi_wvalid``
+               register or a commit); a handshake on the AW, W or     and ``axi_arvalid`` at their
+               AR channel; any AXI channel register about to          pins, and the AXI channel
+               change (ready, held address and data, write done,      registers
+               stage and commit, ``axi_bvalid``, ``axi_rvalid``)
+============== ====================================================== ================================
+
+Since a regional gate's enable is itself a wake term, the root gate is open
+in every cycle in which a gate below it is open. Scan shift opens both root
+gates through their test enable, as it does every regional gate.
 
 8.3 Trunk
 ---------
 
-Each domain has a trunk of sg13g2_buf_16 buffers from its root multiplexer
-to the regional gates. The trunk is built by script before the tree builder
-runs, and the tree builder makes only the leaf trees below each gate and
-below each ungated branch. The trunk route is given in the following table.
+Each domain has a trunk of sg13g2_buf_16 buffers from its root gate to the
+regional gates. The trunk is built by script before the tree builder runs,
+and the tree builder makes only the leaf trees below each gate, below each
+branch of registers without a regional gate and below each stub. The trunk
+route is given in the following table.
 
 ================= ==================================================================
 Part              Route
 ================= ==================================================================
 Pins              core_clk, cfg_clk and scan_clk, each with one sg13g2_buf_8 beside it
 Root              Both multiplexers on the south edge above the clock pins (1095, 18)
-Foot              One buffer 30 um north of each multiplexer
+Root gate         One row above its multiplexer, found by the script as the gate whose
+                  clock pin the multiplexer drives, with its enable register beside it
+Foot              One buffer 30 um north of each multiplexer, driven by the root gate
+Stubs             From each multiplexer to the registers on the root (the video input's
+                  port registers and each reset synchroniser), buffered for their length
 Spine             North along x = 1095 to the hub at the core's centre (1095, 782)
 South branches    From the foot, north then west or east, to the taps south of y = 582
 North branches    From the hub, north or south then west or east, to the other taps
@@ -385,6 +444,14 @@ With 0.25 ns the taps of banks 2, 4 and 5 stayed 0.22 to 0.23 ns early
 placement 0.12 ns gave 0.238 ns (run C12, placement parasitics). No delay
 cells are used anywhere in the clock network.
 
+The stubs carry no root gate and no foot, so their leaves would arrive
+about 1 ns before the trunk's. Each stub's leaf tree, and each root gate's
+enable register, gets a chain of sg13g2_buf_2 buffers, as an enable
+register does (section 8.4), that brings it to the mean of its domain's
+gated leaves once the taps are balanced and the shift-mode padding is in.
+The chains run while the trunk is stopped, so they are made of the smallest
+buffer.
+
 In shift mode ``scan_clk`` drives both trees as one clock. The ``cfg_clk``
 tree reaches fewer and nearer registers and arrived 1 ns before the
 ``core_clk`` tree, which gave ``scan_clk`` 1.083 ns of skew at the slow
@@ -408,10 +475,14 @@ a trunk buffer, carries the distance (section 8.5). A bank slice's copy
 gate hangs on its slice's tap net; its 16 registers need a leaf tree of
 one or two levels, about 0.6 ns shallower than the slice's, so its clock
 pin gets a chain of sg13g2_buf_2 buffers that brings its leaves to the
-mean of the slice's (run C14). The ungated registers form three branches: the
-video input port, holding and credit registers and the core's reset
-registers on ``core_clk``, and the AXI and reset registers on ``cfg_clk``.
-The taps of run C15 (the tree of the release run) are given in the following table.
+mean of the slice's (run C14). The registers without a regional gate form
+two branches of the trunks, the video input's holding and credit registers
+with the output's credit return on ``core_clk`` (tap ``ports``) and the AXI
+channel registers on ``cfg_clk`` (tap ``axi``), and three stubs from the
+multiplexers, to the video input's port registers (``stub_ports``), to the
+core's reset synchroniser (``stub_core``) and to the ``cfg_clk`` reset
+synchroniser (``stub_cfg``). The taps of run C15 (the tree of release 1.0) are
+given in the following table.
 
 ========== ======== ============= ======
 Domain     Tap      Position (um) Branch
@@ -534,6 +605,22 @@ release 1.1 (run S11, the flow of C17 with the global route's setup margin
 of 0.07 ns) reaches 2.476 ns in func and 2.481 ns in shift on these
 parasitics, 0.219 ns under the limit.
 
+Every pin of the clock tree (buffer, gate and multiplexer inputs and
+outputs, register and SRAM clock pins) is held to a slew of 0.30 ns at the
+slow corner by ``set_max_transition -clock_path`` in both modes'
+constraints. The kit's cells are characterised for input slews from 0.019
+to 2.507 ns, with table points at 0.174, 0.329 and 0.641 ns, and the limit
+keeps every clock pin 10% under 0.329 ns, in the dense part of the tables.
+The sign-off holds register clock pins to 150 ps at the typical corner,
+which the clock cells' output transitions stretch by 1.54 at the slow
+corner (their Liberty tables, for loads over 0.1 pF) and maximum RC by
+up to 12%, about 0.26 ns; register pins keep that tighter bar through the
+sign-off's own item. On release 1.1's final layout the worst pin of the
+tree read 0.289 ns at the slow corner (the first buffers of the north
+branches, driven over the 730 um spine) and bank 0's gate 0.246 ns.
+``make clock-final`` reads the slew at every pin of the tree at both
+corners in both modes and fails where one is over the limit.
+
 8.6 Measured trunk
 ------------------
 
@@ -547,66 +634,117 @@ as each table's heading names them.
 8.7 Idle power
 --------------
 
-The regional gates close every gated register between bursts, so the idle
-block draws only what runs on the ungated clock: the trunk, the enable
-registers with their delay chains, the video input and AXI channel
-registers, the reset synchronisers and leakage. On release 1.1's final
-layout the interval run (section 10.1) gives 3.617 mW in its idle window
-and 131.25 mW in a steady-state burst (runs W2 and W1). The table below
-is made by ``make power-parts`` from the sign-off's instance power table of
-run W2.
+Between bursts both root gates are closed and only the stubs run. On
+release 1.1, which had no root gates, the interval run (section 10.1) gave
+3.617 mW in its idle window and 131.25 mW in a steady-state burst (runs W2
+and W1), with the trunk of ``core_clk`` the largest part of the idle power
+(1.567 mW, 43%), followed by the video input registers with their leaf tree
+(0.646 mW), the enable registers with their clock chains (0.593 mW) and the
+AXI channel registers (0.474 mW). Every one of these stops behind a root
+gate except the video input's port registers. The parts that still run
+while the block idles, with the estimate for each, are given in the
+following table. The estimates are scaled from run W2's instance powers
+(about 5 uW for a register, 20 uW for a trunk buffer with its wire and
+3 uW for a chain buffer at 118 MHz, half of each on ``cfg_clk``) and are
+typical-corner estimates until the release layout is measured.
 
-.. include:: ../runs/power-parts-idle.rst
+=========================================== ============ ===============================================
+Part                                        Idle (mW)    Contents
+=========================================== ============ ===============================================
+Clock pin buffers and root multiplexers     0.024        Three sg13g2_buf_8 and two sg13g2_mux2_2, as
+                                                         measured in W2
+Root gates and their enable registers       0.10         Two sg13g2_slgcp_1 and two registers, each
+                                                         register with a chain of about 20 buffers
+``core_clk`` stub to the port registers     0.25         About two trunk buffers over 1,300 um, a chain,
+                                                         a leaf tree and 27 registers
+``core_clk`` stub to the reset synchroniser 0.10         Trunk buffers, a chain and seven registers
+``cfg_clk`` stub to the reset synchroniser  0.05         Trunk buffers, a chain and seven registers
+Closed trunks, gates and SRAMs              0.01         As the closed gates and SRAMs of W2
+Standard cell leakage                       0.021        As measured in W2
+Total                                       0.55         Against the target of 1.0 mW
+=========================================== ============ ===============================================
 
-The trunk of ``core_clk`` is the largest part (1.567 mW, 43%), followed by
-the video input registers with their leaf tree (0.646 mW) and the enable
-registers (0.593 mW, of which 0.509 mW is in the 166 sg13g2_buf_2 delay
-buffers of their clock chains). The closed gates with their leaf trees
-draw 0.002 mW each, and the SRAMs 0.002 mW deselected (typical Liberty
-model of the macro, an estimate). The next release recovers the idle
-power with the changes in the following table. Savings are estimates from
-the table above, and the delays are estimates from the stage delays of
-section 8.5.
+With 0.55 mW idle and the burst's 1,160 nJ, the mean over a 1.0 ms
+interval, (E + P_idle x (T - t)) / T with the burst's 8.84 us, falls from
+4.745 mW to about 1.71 mW (estimate). In a burst the root gates stay open,
+so the burst energy changes only by the AXI registers and the ``cfg_clk``
+trunk, which now stop while no transfer is open (about 0.6 mW of W1's
+131.25 mW), and by the wake logic.
 
-========================== ========== =================================== ===================================
-Change                     Saving     Wake-up and latency                 Enable timing, insertion, area
-========================== ========== =================================== ===================================
-Root gate on ``core_clk``  2.8 mW     ``vi_ready`` falls a cycle before   Enable launched from leaf registers
-after the root             (trunk,    the gate closes. A video-in header  at about 2.2 ns reaches the root
-multiplexer, closed when   enables,   is seen by one ungated register on  gate at about 0.4 ns, so about
-every core region is idle  video in,  a short branch before the gate and  6 ns are left for the path.
-and no beat is in flight   core reset opens it two cycles later, and the  Adds about 0.15 ns to every core
-                           synchro-   beat is then accepted. A commit of  and scan sink, which the tree must
-                           niser)     settings from ``cfg_clk`` opens it  win back to keep 0.10 ns under
-                                      too. Latency counts from            2.7 ns (0.219 ns kept today). One
-                                      acceptance and stays 19 of 20       gate and a few registers
-                                      cycles. A burst after idle starts
-                                      2 cycles (17 ns) later
-Root gate on ``cfg_clk``,  0.6 mW     ``axi_awready`` and ``axi_arready`` About 14 ns of the 16.94 ns cycle
-closed when no AXI         (cfg       stay low until the gate opens, two  for the enable. Adds about 0.15 ns
-transfer is open and no    trunk, AXI ``cfg_clk`` cycles after a request  to the ``cfg_clk`` sinks, which
-write is pending           channel    (34 ns), which AXI4-Lite allows.    keep 0.47 ns under the limit
-                           registers) No core latency                     today. One gate and a few
-                                                                          registers
-========================== ========== =================================== ===================================
+The wake-up after an idle stretch for a header at the video input is given
+in the following table, edge by edge. The source presents the header in
+cycle n, with ``vi_ready`` high, as it is throughout an idle stretch.
 
-The enable registers' delay chains (0.509 mW) run in bursts too. Behind
-the root gate they stop while idle, and the chains are kept, since they
-give the enable its launch after the leaves' edge (section 8.2).
+======== ================================================== ==================================================
+Edge     Root and stubs                                     Behind the root gate
+======== ================================================== ==================================================
+n+1      Port registers take the header (stub). The root    Nothing changes, since every wake term was low
+         gate is closed                                     in cycle n. ``vi_ready`` stays high
+n+2      The port register's beat raises ``core_wake`` in   The holding register takes the header, the
+         cycle n+1, so the root gate passes this edge       ``vin`` gate's enable register loads 1, and the
+                                                            credits count the accepted beat
+n+3      Root gate open (its enable register and the        The sequencer takes the header through the
+         beat in the holding register)                      ``vin`` gate, as in release 1.1
+======== ================================================== ==================================================
 
-With the first two changes the idle power would fall from 3.617 mW to
-about 0.2 mW, leakage and the ungated wake-up registers, and the mean over
-a 1.0 ms interval from 4.745 mW to about 1.36 mW. Gates on the trunk's
-branches at the hub instead of one at the root would leave the foot and
-spine buffers running (0.105 mW of ``core_clk``'s trunk) and need a gate
-and enable for each branch. What the deselected SRAMs draw in silicon is
-not known from the kit's typical model.
+Every edge from n+2 on is the edge that release 1.1 gave, so the beat is
+accepted at edge n+1, ``vi_ready`` never falls for the wake-up, the latency
+stays 19 cycles and a sweep takes 1,025 cycles. The core root gate cannot
+close while a beat, a settings load, a bank access, a write-back or an
+output is in flight, since each keeps a regional enable high, and each
+regional enable is a wake term.
 
-In a burst the gated regions dominate, so the changes above leave the
-burst energy (1,160 nJ) nearly as it is. The table below is made in the
-same way from run W1.
+An AXI write after an idle stretch is given in the following table. The
+master presents the address and the data in cycle m, with ``axi_awready``
+and ``axi_wready`` high, which their registers hold while the ``cfg_clk``
+trunk is stopped.
 
-.. include:: ../runs/power-parts-burst.rst
+======== ========================================================================================
+Edge     ``cfg_clk`` trunk
+======== ========================================================================================
+m+1      The handshakes in cycle m open the root gate: address and data are held, the ready
+         outputs fall, as in release 1.1
+m+2      The write is carried out (write done, ``axi_bvalid`` high, staging or commit pending,
+         ``cfg`` gate enable for a staging register or a commit)
+m+3      The staging register or the committed set loads through the ``cfg`` gate
+m+4      After the handshake on B, ``axi_bvalid`` falls
+m+5      The ready outputs rise. The root gate closes after the next edge
+======== ========================================================================================
+
+A read presented in cycle r opens the gate for edge r+1, which loads the
+read data and raises ``axi_rvalid``; the handshake on R opens it for edge
+r+2, when ``axi_rvalid`` falls and ``axi_arready`` rises, and the enable
+register holds it open for one edge more. The interval run's status reads
+therefore open the ``cfg_clk`` root gate for three edges each.
+
+The timing of the wake paths is estimated in the following table from the
+slow- and fast-corner arrivals of release 1.1's final layout (section 8.6)
+and the pin map. Setup is checked against the root gate's clock at the
+multiplexer, about 0.45 ns after the clock pin at the slow corner and 0.2 ns
+at the fast, so the enable has the cycle less the trunk's insertion delay.
+
+=================================== ======================================== ======================================
+Path                                Setup, slow corner                       Hold, fast corner
+=================================== ======================================== ======================================
+Regional enables and ``core_wake``  Launched at up to 2.5 ns, about 1 ns of  Launched at 0.9 ns or later, against
+to the ``core_clk`` root gate       logic and 1.5 ns of wire from the        the gate's 0.2 ns edge: about 0.8 ns
+                                    farthest bank (1,850 um): about 5.0 ns   of margin
+                                    against 8.5 ns required
+Port registers to the root gate     Launched at about 2.4 ns (stub leaves    Launched at about 1.0 ns: about
+                                    at the domain mean) over 1,300 um:       0.8 ns of margin
+                                    about 4.5 ns against 8.5 ns
+``axi_*valid`` pins to the          8.5 ns after ``cfg_clk``'s mean arrival  0.0 ns after the mean arrival (about
+``cfg_clk`` root gate               (about 2.2 ns), 100 to 120 um from the   1.0 ns at fast): about 0.8 ns of
+                                    gate: about 10.9 ns against 17.0 ns      margin
+AXI channel registers to the        Launched at about 2.2 ns, about 1 ns of  About 0.8 ns of margin
+``cfg_clk`` root gate               logic: about 4 ns against 17.0 ns
+=================================== ======================================== ======================================
+
+Every one of these paths is timed by the existing constraints, through the
+gate's clock gating check, and the pin paths by the ports' own budgets, so
+no exception is added. A register whose enable is a wake term through a
+pin is not needed, since the ports' budgets leave the AXI valid inputs
+about 6 ns at the gate.
 
 9 Floorplan
 ===========
