@@ -57,6 +57,13 @@ module irc #(
   // Clocks and resets
   logic                             core_root;
   logic                             cfg_root;
+  logic                             core_trunk;
+  logic                             cfg_trunk;
+  logic                             core_wake;
+  logic                             cfg_wake;
+  logic                             vin_wake;
+  logic                             vout_wake;
+  logic                             cfg_port_wake;
   logic                             core_rst;
   logic                             cfg_rst;
   logic                             core_port_open;
@@ -191,45 +198,87 @@ module irc #(
   );
 
   // --------------------------------------------------------------------------
+  // Root clock gates
+  // --------------------------------------------------------------------------
+
+  // Only the video input's port registers, the reset synchronisers and the
+  // root gates' own enable registers stay on the roots. Every other register
+  // of a domain changes only in a cycle whose wake term is high, so each
+  // trunk stops between bursts without a cycle of difference at the ports.
+  assign core_wake = vin_active_next
+                   | vin_wake
+                   | corr_active_next
+                   | integ_active_next
+                   | vout_active_next
+                   | vout_wake
+                   | (|bank_active_next);
+
+  assign cfg_wake = cfg_active_next
+                  | cfg_port_wake;
+
+  irc_clock_gate u_root_gate_core (
+    .clk         (core_root),
+    .rst_n       (core_rst),
+    .enable_next (core_wake),
+    .enable_now  (core_wake),
+    .test_en     (scan_en),
+    .gclk        (core_trunk)
+  );
+
+  irc_clock_gate u_root_gate_cfg (
+    .clk         (cfg_root),
+    .rst_n       (cfg_rst),
+    .enable_next (cfg_wake),
+    .enable_now  (cfg_wake),
+    .test_en     (scan_en),
+    .gclk        (cfg_trunk)
+  );
+
+  // --------------------------------------------------------------------------
   // Regional clock gates
   // --------------------------------------------------------------------------
 
   irc_clock_gate u_gate_vin (
-    .clk         (core_root),
+    .clk         (core_trunk),
     .rst_n       (core_rst),
     .enable_next (vin_active_next),
+    .enable_now  (1'b0),
     .test_en     (scan_en),
     .gclk        (vin_gclk)
   );
 
   irc_clock_gate u_gate_corr (
-    .clk         (core_root),
+    .clk         (core_trunk),
     .rst_n       (core_rst),
     .enable_next (corr_active_next),
+    .enable_now  (1'b0),
     .test_en     (scan_en),
     .gclk        (corr_gclk)
   );
 
   irc_clock_gate u_gate_integ (
-    .clk         (core_root),
+    .clk         (core_trunk),
     .rst_n       (core_rst),
     .enable_next (integ_active_next),
+    .enable_now  (1'b0),
     .test_en     (scan_en),
     .gclk        (integ_gclk)
   );
 
   irc_clock_gate u_gate_vout (
-    .clk         (core_root),
+    .clk         (core_trunk),
     .rst_n       (core_rst),
     .enable_next (vout_active_next),
+    .enable_now  (1'b0),
     .test_en     (scan_en),
     .gclk        (vout_gclk)
   );
 
   irc_clock_gate u_gate_cfg (
-    .clk         (cfg_root),
+    .clk         (cfg_trunk),
     .rst_n       (cfg_rst),
     .enable_next (cfg_active_next),
+    .enable_now  (1'b0),
     .test_en     (scan_en),
     .gclk        (cfg_gclk)
   );
@@ -241,12 +290,14 @@ module irc #(
   irc_vin #(
     .NUM_BANKS (NUM_BANKS)
   ) u_vin (
-    .clk                   (core_root),
+    .port_clk              (core_root),
+    .clk                   (core_trunk),
     .gclk                  (vin_gclk),
     .rst_n                 (core_rst),
     .port_open             (core_port_open),
     .port_open_next        (core_port_open_next),
     .active_next           (vin_active_next),
+    .wake                  (vin_wake),
     .vi_valid              (vi_valid),
     .vi_ready              (vi_ready),
     .vi_header             (vi_header),
@@ -340,9 +391,10 @@ module irc #(
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
 
     irc_clock_gate u_gate_bank (
-      .clk         (core_root),
+      .clk         (core_trunk),
       .rst_n       (core_rst),
       .enable_next (bank_active_next[b]),
+      .enable_now  (1'b0),
       .test_en     (scan_en),
       .gclk        (bank_gclk[b])
     );
@@ -352,9 +404,10 @@ module irc #(
     // beside the slice, so they take the correlator's enable through a gate
     // of their own at the slice's tap instead of the correlator's leaf tree
     irc_clock_gate u_gate_copy (
-      .clk         (core_root),
+      .clk         (core_trunk),
       .rst_n       (core_rst),
       .enable_next (corr_active_next),
+      .enable_now  (1'b0),
       .test_en     (scan_en),
       .gclk        (copy_gclk[b])
     );
@@ -416,11 +469,12 @@ module irc #(
   // --------------------------------------------------------------------------
 
   irc_vout u_vout (
-    .clk            (core_root),
+    .clk            (core_trunk),
     .gclk           (vout_gclk),
     .rst_n          (core_rst),
     .port_open_next (core_port_open_next),
     .active_next    (vout_active_next),
+    .wake           (vout_wake),
     .integ_busy     (integ_busy),
     .out_valid      (out_valid),
     .out_header     (out_header),
@@ -441,11 +495,12 @@ module irc #(
   irc_cfg #(
     .NUM_BANKS (NUM_BANKS)
   ) u_cfg (
-    .cfg_clk          (cfg_root),
+    .cfg_clk          (cfg_trunk),
     .cfg_gclk         (cfg_gclk),
     .rst_n            (cfg_rst),
     .port_open        (cfg_port_open),
     .active_next      (cfg_active_next),
+    .wake             (cfg_port_wake),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
     .axi_awaddr       (axi_awaddr),

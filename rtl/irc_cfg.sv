@@ -11,6 +11,7 @@ module irc_cfg #(
   input  logic                      rst_n,
   input  logic                      port_open,
   output logic                      active_next,
+  output logic                      wake,
 
   input  logic                      axi_awvalid,
   output logic                      axi_awready,
@@ -92,7 +93,7 @@ module irc_cfg #(
   // Declarations
   // --------------------------------------------------------------------------
 
-  // Channel registers, ungated
+  // Channel registers, behind the root gate only
   logic        awready_q;
   logic        wready_q;
   logic        bvalid_q;
@@ -137,6 +138,11 @@ module irc_cfg #(
   logic        data_held_next;
   logic        bvalid_next;
   logic        rvalid_next;
+  logic        awready_next;
+  logic        wready_next;
+  logic        arready_next;
+  logic        stage_next;
+  logic        commit_next;
   logic [31:0] held_staged_value;
   logic [31:0] held_field_mask;
   logic [31:0] staged_write_value;
@@ -238,6 +244,10 @@ module irc_cfg #(
   assign address_held_next = write_done ? 1'b0 : (address_held | aw_handshake);
   assign data_held_next    = write_done ? 1'b0 : (data_held | w_handshake);
   assign bvalid_next       = write_now | (bvalid_q & ~b_handshake);
+  assign awready_next      = ~address_held_next & ~bvalid_next;
+  assign wready_next       = ~data_held_next & ~bvalid_next;
+  assign stage_next        = write_now & held_is_staging;
+  assign commit_next       = write_now & held_is_commit;
 
   always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,13 +264,13 @@ module irc_cfg #(
       bvalid_q       <= 1'b0;
       bresp_q        <= RESP_OKAY;
     end else begin
-      awready_q      <= ~address_held_next & ~bvalid_next;
-      wready_q       <= ~data_held_next & ~bvalid_next;
+      awready_q      <= awready_next;
+      wready_q       <= wready_next;
       address_held   <= address_held_next;
       data_held      <= data_held_next;
       write_done     <= write_now;
-      stage_pending  <= write_now & held_is_staging;
-      commit_pending <= write_now & held_is_commit;
+      stage_pending  <= stage_next;
+      commit_pending <= commit_next;
       bvalid_q       <= bvalid_next;
 
       if (aw_handshake) begin
@@ -391,7 +401,8 @@ module irc_cfg #(
     end
   end
 
-  assign rvalid_next = ar_handshake | (rvalid_q & ~r_handshake);
+  assign rvalid_next  = ar_handshake | (rvalid_q & ~r_handshake);
+  assign arready_next = ~rvalid_next;
 
   always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -400,7 +411,7 @@ module irc_cfg #(
       rdata_q   <= 32'd0;
       rresp_q   <= RESP_OKAY;
     end else begin
-      arready_q <= ~rvalid_next;
+      arready_q <= arready_next;
       rvalid_q  <= rvalid_next;
       if (ar_handshake) begin
         rdata_q <= read_value;
@@ -408,5 +419,26 @@ module irc_cfg #(
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Root gate
+  // --------------------------------------------------------------------------
+
+  // The channel registers run behind the root gate only. They change in a
+  // cycle with a handshake or with a control register about to change.
+  // Handshakes at the response channels change bvalid or rvalid.
+  assign wake = aw_handshake
+              | w_handshake
+              | ar_handshake
+              | (awready_next != awready_q)
+              | (wready_next != wready_q)
+              | (address_held_next != address_held)
+              | (data_held_next != data_held)
+              | (write_now != write_done)
+              | (stage_next != stage_pending)
+              | (commit_next != commit_pending)
+              | (bvalid_next != bvalid_q)
+              | (arready_next != arready_q)
+              | (rvalid_next != rvalid_q);
 
 endmodule

@@ -6,12 +6,14 @@
 module irc_vin #(
   parameter int NUM_BANKS = 6
 ) (
+  input  logic                                port_clk,
   input  logic                                clk,
   input  logic                                gclk,
   input  logic                                rst_n,
   input  logic                                port_open,
   input  logic                                port_open_next,
   output logic                                active_next,
+  output logic                                wake,
 
   input  logic                                vi_valid,
   output logic                                vi_ready,
@@ -65,7 +67,7 @@ module irc_vin #(
   // Declarations
   // --------------------------------------------------------------------------
 
-  // Port and holding registers, ungated
+  // Port registers on the clock root, holding registers behind the root gate
   logic        port_offered;
   logic        port_ready;
   logic        port_header;
@@ -75,11 +77,13 @@ module irc_vin #(
   logic        hold_header;
   logic [23:0] hold_data;
 
-  // Credits and settings places, ungated
+  // Credits and settings places, behind the root gate only
   logic [4:0]  credits;
   logic [4:0]  credits_next;
   logic        ready_q;
   logic        ready_next;
+  logic        ready_d;
+  logic        in_reset_d;
   logic        return_q;
   logic        refund_empty;
   logic        refund_drop;
@@ -121,7 +125,8 @@ module irc_vin #(
 
   // The inputs go straight into flops. Acceptance is formed one cycle later
   // from the captured vi_valid and the ready that was driven at that edge.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // These flops stay on the clock root, since a beat can arrive in any cycle.
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_offered <= 1'b0;
       port_ready   <= 1'b0;
@@ -182,6 +187,9 @@ module irc_vin #(
   assign ready_next = (credits_next != 5'd0) & slot_room;
 
   // vi_ready falls at the closing edge together with port_open
+  assign ready_d    = ready_next & port_open_next;
+  assign in_reset_d = ~port_open;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits    <= 5'(CREDITS);
@@ -190,9 +198,9 @@ module irc_vin #(
       in_reset_q <= 1'b1;
     end else begin
       credits    <= credits_next;
-      ready_q    <= ready_next & port_open_next;
+      ready_q    <= ready_d;
       return_q   <= credit_return;
-      in_reset_q <= ~port_open;
+      in_reset_q <= in_reset_d;
     end
   end
 
@@ -379,6 +387,16 @@ module irc_vin #(
   // --------------------------------------------------------------------------
 
   assign active_next = port_valid | hold_valid | seq_valid;
+
+  // Root gate: the holding, credit and place registers change only in a
+  // cycle in which one of these terms is high
+  assign wake = port_valid
+              | hold_valid
+              | header_done
+              | (credits_next != credits)
+              | (ready_d != ready_q)
+              | (credit_return != return_q)
+              | (in_reset_d != in_reset_q);
 
   assign write_bank   = write_pointer;
   assign short_sweeps = short_count;

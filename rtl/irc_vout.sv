@@ -9,6 +9,7 @@ module irc_vout (
   input  logic        rst_n,
   input  logic        port_open_next,
   output logic        active_next,
+  output logic        wake,
 
   input  logic        integ_busy,
   input  logic        out_valid,
@@ -135,8 +136,11 @@ module irc_vout (
   assign credit_return = return_q;
 
   // --------------------------------------------------------------------------
-  // Gate enable
+  // Gate enables
   // --------------------------------------------------------------------------
+
+  // The credit return register runs behind the root gate only
+  assign wake = (taken != return_q);
 
   assign active_next = integ_busy
                      | out_valid
