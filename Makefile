@@ -466,8 +466,9 @@ power-parts-fault: power-parts
 # ============================================================================
 
 # The project's own checks, beside the signoff command
-OWN_CHECKS := bench bench-idle-fault check clock clock-final top-metal top-metal-fault scan-shift scan-shift-fault \
-              xcheck xcheck-fault views-check views-fault formal formal-fault power-parts-fault
+OWN_CHECKS := bench bench-idle-fault bench-root-open-fault bench-root-closed-fault check clock clock-final top-metal \
+              top-metal-fault scan-shift scan-shift-fault xcheck xcheck-fault views-check views-fault formal formal-fault \
+              power-parts-fault
 
 .PHONY: signoff
 signoff: views

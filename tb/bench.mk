@@ -32,7 +32,7 @@ BENCH_FLAGS   := --cc --main --exe --timing --timescale 1ns/1ps --prefix Vbench 
                  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
                  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY=
 
-.PHONY: bench bench-idle-fault xcheck xcheck-fault
+.PHONY: bench bench-idle-fault bench-root-open-fault bench-root-closed-fault xcheck xcheck-fault
 
 # Bench and assertions built into folder $(1) on the design files $(2)
 define build_bench
@@ -72,24 +72,52 @@ bench: $(BENCH_DIR)/obj/bench
 	printf '%-28s %-5s %6.2f s\n' "all runs" "" $$total; \
 	exit $$status
 
+# Run $(3) on a copy of the top level edited by sed case $(2), which must
+# change $(4) lines, built in folder $(1). The run must not pass.
+define fault_bench
+	@rm -rf $(1) && mkdir -p $(1)
+	sed -f $(2) rtl/irc.sv > $(1)/irc.sv
+	test "$$(diff rtl/irc.sv $(1)/irc.sv | grep -c '^[<>]')" -eq $(4)
+	$(call build_bench,$(1),$(filter-out rtl/irc.sv,$(RTL_FILES)) $(1)/irc.sv)
+	$(1)/obj/bench +verilator+seed+1 +test=$(3) +period_ns=$(BENCH_PERIOD) > $(1)/$(3).log 2>&1 < /dev/null || true
+	@cat $(1)/$(3).log
+	@! grep -q '^BENCH PASS' $(1)/$(3).log
+endef
+
+FAULT_SOURCES := $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) tb/irc_tb_cells.sv
+FIRST_ERROR    = grep -m 1 -e 'Error' -e 'ERROR' -e 'BENCH FAIL' $(1)
+
 # The interval run on a copy whose bank 0 gate is held open. This target
 # succeeds only when the run stops on the idle gate assertion, naming that
 # gate, before any other error.
-IDLE_FAULT_DIR   := build/tb/idle_fault
-IDLE_FAULT_TOP   := $(IDLE_FAULT_DIR)/irc.sv
-IDLE_FAULT_FILES := $(filter-out rtl/irc.sv,$(RTL_FILES)) $(IDLE_FAULT_TOP)
+IDLE_FAULT_DIR := build/tb/idle_fault
 
-bench-idle-fault: $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) tb/irc_tb_cells.sv tests/cases/bench/hold_bank_gate.sed
-	@rm -rf $(IDLE_FAULT_DIR) && mkdir -p $(IDLE_FAULT_DIR)
-	sed -f tests/cases/bench/hold_bank_gate.sed rtl/irc.sv > $(IDLE_FAULT_TOP)
-	test "$$(diff rtl/irc.sv $(IDLE_FAULT_TOP) | grep -c '^[<>]')" -eq 2
-	$(call build_bench,$(IDLE_FAULT_DIR),$(IDLE_FAULT_FILES))
-	$(IDLE_FAULT_DIR)/obj/bench +verilator+seed+1 +test=interval +period_ns=$(BENCH_PERIOD) \
-	  > $(IDLE_FAULT_DIR)/interval.log 2>&1 < /dev/null || true
-	@cat $(IDLE_FAULT_DIR)/interval.log
-	@! grep -q '^BENCH PASS' $(IDLE_FAULT_DIR)/interval.log
-	@grep -m 1 -e 'Error' -e 'ERROR' -e 'BENCH FAIL' $(IDLE_FAULT_DIR)/interval.log \
+bench-idle-fault: $(FAULT_SOURCES) tests/cases/bench/hold_bank_gate.sed
+	$(call fault_bench,$(IDLE_FAULT_DIR),tests/cases/bench/hold_bank_gate.sed,interval,4)
+	@$(call FIRST_ERROR,$(IDLE_FAULT_DIR)/interval.log) \
 	  | grep -q 'idle_gates_closed: idle gates: open while the block idles: bank 0 gate$$'
+
+# The interval run on a copy whose core root gate is held open. This target
+# succeeds only when the run stops on the idle root gate assertion, naming
+# that gate, before any other error.
+ROOT_OPEN_DIR := build/tb/root_open_fault
+
+bench-root-open-fault: $(FAULT_SOURCES) tests/cases/bench/hold_core_root.sed
+	$(call fault_bench,$(ROOT_OPEN_DIR),tests/cases/bench/hold_core_root.sed,interval,2)
+	@$(call FIRST_ERROR,$(ROOT_OPEN_DIR)/interval.log) \
+	  | grep -q 'idle_root_closed: idle gates: core root gate open while the block idles$$'
+
+# The workload run on a copy whose core root gate is held closed. This
+# target succeeds only when the bench's own reset check on vi_ready is the
+# first error and the run ends on its failure line, so that an assertion or
+# a crash does not count.
+ROOT_CLOSED_DIR := build/tb/root_closed_fault
+
+bench-root-closed-fault: $(FAULT_SOURCES) tests/cases/bench/close_core_root.sed
+	$(call fault_bench,$(ROOT_CLOSED_DIR),tests/cases/bench/close_core_root.sed,workload,4)
+	@$(call FIRST_ERROR,$(ROOT_CLOSED_DIR)/workload.log) \
+	  | grep -q '^ERROR [0-9.]* ns, core edge [0-9]*: vi_ready not high one cycle after the core registers left reset$$'
+	@grep -v '^- ' $(ROOT_CLOSED_DIR)/workload.log | tail -n 1 | grep -q '^BENCH FAIL: [0-9]* errors in test workload$$'
 
 # -----------------------------------------------------------------------------
 # xcheck: four-state simulation of the reset with Icarus Verilog

@@ -78,7 +78,7 @@ the floorplan and scan targets.
 |---|---|
 | `make synth`, `make floorplan` ... `make final`, `make gds` | synthesis and the stages in `flow/`, databases in `build/pd/`; a stage reruns when the content of its inputs changes |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views/`, text views copied into `views/` |
-| `make bench`, `make xcheck`, `make scan-shift`, `make formal`, `make top-metal`, `make views-check`, `make clock`, `make clock-final`, `make check` | the project's own checks, each with a `-fault` run where it has one (`make bench-idle-fault` for the idle gate checks) |
+| `make bench`, `make xcheck`, `make scan-shift`, `make formal`, `make top-metal`, `make views-check`, `make clock`, `make clock-final`, `make check` | the project's own checks, each with a `-fault` run where it has one (`make bench-idle-fault` for the idle gate checks, `make bench-root-open-fault` and `make bench-root-closed-fault` for the root gates) |
 | `make correlation`, `make power-parts` | stage estimates against the final extraction, and a sign-off power table split by part |
 | `make signoff` | the whole build, `signoff run signoff/irc.toml` and every project check |
 
