@@ -265,14 +265,23 @@ early: place
 CLOCK_TREE_LIMIT  := 2.39
 CLOCK_ROUTE_LIMIT := 2.70
 
+# Every variable that measure_clock.tcl reads is cleared, and each run sets
+# its own, so that the caller's environment changes no measurement
+MEASURE_CLOCK := env $(addprefix -u ,IRC_CLOCK_DB IRC_CLOCK_SPEF IRC_CLOCK_PARASITICS IRC_CLOCK_CORNER \
+                 IRC_CLOCK_MODE IRC_CLOCK_TABLE IRC_LIMIT_INSERTION IRC_LIMIT_SKEW IRC_LIMIT_GATED)
+
+# A run whose log lacks the closing "Clock tree:" line did not measure. A
+# missed limit (exit 1) still ends with that line.
+clock_measured = grep -q '^Clock tree: ' $(1) || { tail -v -n 5 $(1); exit 1; }
+
 clock: route
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    IRC_CLOCK_DB=$(IRC_PD)/9_cts.odb IRC_CLOCK_CORNER=$$corner IRC_CLOCK_MODE=$$mode \
-	      IRC_SDC=constraints/irc_$$mode.sdc IRC_LIMIT_INSERTION=$(CLOCK_TREE_LIMIT) \
+	    $(MEASURE_CLOCK) IRC_CLOCK_DB=$(IRC_PD)/9_cts.odb IRC_CLOCK_PARASITICS=placement IRC_CLOCK_CORNER=$$corner \
+	      IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_LIMIT_INSERTION=$(CLOCK_TREE_LIMIT) \
 	      $(OPENROAD) scripts/measure_clock.tcl || status=1; \
-	    IRC_CLOCK_DB=$(IRC_PD)/10_grt.odb IRC_CLOCK_PARASITICS=global_routing IRC_CLOCK_CORNER=$$corner \
+	    $(MEASURE_CLOCK) IRC_CLOCK_DB=$(IRC_PD)/10_grt.odb IRC_CLOCK_PARASITICS=global_routing IRC_CLOCK_CORNER=$$corner \
 	      IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_LIMIT_INSERTION=$(CLOCK_ROUTE_LIMIT) \
 	      $(OPENROAD) scripts/measure_clock.tcl || status=1; \
 	  done; \
@@ -281,22 +290,27 @@ clock: route
 
 # Trunk report for the plan: every region at both corners in both modes,
 # written into doc/ with its source named. CLOCK_REPORT_DB picks another
-# database, read with placement parasitics where no SPEF is given.
+# database, read with placement parasitics where no SPEF is given. A missed
+# limit is tabled, and a run that did not measure stops the target.
 CLOCK_REPORT_DB   ?= $(IRC_PD)/final.odb
 CLOCK_REPORT_SPEF ?= $(IRC_PD)/final_%.spef
 CLOCK_REPORT_FROM ?= the final layout with each corner's extracted parasitics
+CLOCK_REPORT_WORK := build/clock_report
 
 .PHONY: clock-report
 clock-report:
-	@rm -f build/clock_rows.csv && mkdir -p build
+	@rm -rf $(CLOCK_REPORT_WORK) && mkdir -p $(CLOCK_REPORT_WORK)
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    IRC_CLOCK_DB=$(CLOCK_REPORT_DB) IRC_CLOCK_SPEF=$(subst %,$$corner,$(CLOCK_REPORT_SPEF)) IRC_CLOCK_CORNER=$$corner \
-	    IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_CLOCK_TABLE=build/clock_rows.csv \
-	      $(OPENROAD) scripts/measure_clock.tcl > /dev/null 2>&1; \
+	    log=$(CLOCK_REPORT_WORK)/$${mode}_$$corner.log; \
+	    $(MEASURE_CLOCK) IRC_CLOCK_DB=$(CLOCK_REPORT_DB) IRC_CLOCK_SPEF=$(subst %,$$corner,$(CLOCK_REPORT_SPEF)) \
+	      IRC_CLOCK_PARASITICS=placement IRC_CLOCK_CORNER=$$corner IRC_CLOCK_MODE=$$mode \
+	      IRC_SDC=constraints/irc_$$mode.sdc IRC_CLOCK_TABLE=$(CLOCK_REPORT_WORK)/rows.csv \
+	      $(OPENROAD) scripts/measure_clock.tcl > $$log 2>&1; \
+	    $(call clock_measured,$$log); \
 	  done; \
 	done
-	python3 scripts/clock_report.py build/clock_rows.csv "$(CLOCK_REPORT_FROM)" doc/clock_report.rst
+	python3 scripts/clock_report.py $(CLOCK_REPORT_WORK)/rows.csv "$(CLOCK_REPORT_FROM)" doc/clock_report.rst
 
 # Both modes, since scan_clk drives both trees in shift mode, each corner
 # on the parasitics that the sign-off times it with
@@ -304,8 +318,8 @@ clock-final: final
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    IRC_CLOCK_DB=$(IRC_PD)/final.odb IRC_CLOCK_SPEF=$(IRC_PD)/final_$$corner.spef IRC_CLOCK_CORNER=$$corner \
-	    IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc \
+	    $(MEASURE_CLOCK) IRC_CLOCK_DB=$(IRC_PD)/final.odb IRC_CLOCK_SPEF=$(IRC_PD)/final_$$corner.spef \
+	      IRC_CLOCK_CORNER=$$corner IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc \
 	      $(OPENROAD) scripts/measure_clock.tcl || status=1; \
 	  done; \
 	done; \
@@ -377,8 +391,7 @@ image-final: final
 # layout's extraction: the worst 200 setup endpoints (slow) and hold
 # endpoints (fast), the clock arrivals per region at the tree stage, and
 # the port groups' distance and slack. measure_clock.tcl exits 1 on a missed
-# limit, and that run is tabled all the same. A run whose log lacks the
-# closing "Clock tree:" line did not measure, so it stops the target.
+# limit, and that run is tabled all the same.
 CORRELATION := build/correlation
 CORRELATION_STAGES := place:8_place:placement:0 cts:9_cts:placement:1 grt:10_grt:global_routing:1
 
@@ -398,15 +411,15 @@ correlation: final
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    log=$(CORRELATION)/clock_cts_$${mode}_$$corner.log; \
-	    IRC_CLOCK_DB=$(IRC_PD)/9_cts.odb IRC_CLOCK_CORNER=$$corner IRC_CLOCK_MODE=$$mode \
-	      IRC_SDC=constraints/irc_$$mode.sdc IRC_CLOCK_TABLE=$(CORRELATION)/clock_cts.csv \
+	    $(MEASURE_CLOCK) IRC_CLOCK_DB=$(IRC_PD)/9_cts.odb IRC_CLOCK_PARASITICS=placement IRC_CLOCK_CORNER=$$corner \
+	      IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_CLOCK_TABLE=$(CORRELATION)/clock_cts.csv \
 	      $(OPENROAD) scripts/measure_clock.tcl > $$log 2>&1; \
-	    grep -q '^Clock tree: ' $$log || { tail -n 5 $$log; exit 1; }; \
+	    $(call clock_measured,$$log); \
 	    log=$(CORRELATION)/clock_final_$${mode}_$$corner.log; \
-	    IRC_CLOCK_DB=$(IRC_PD)/final.odb IRC_CLOCK_SPEF=$(IRC_PD)/final_$$corner.spef IRC_CLOCK_CORNER=$$corner \
-	      IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_CLOCK_TABLE=$(CORRELATION)/clock_final.csv \
-	      $(OPENROAD) scripts/measure_clock.tcl > $$log 2>&1; \
-	    grep -q '^Clock tree: ' $$log || { tail -n 5 $$log; exit 1; }; \
+	    $(MEASURE_CLOCK) IRC_CLOCK_DB=$(IRC_PD)/final.odb IRC_CLOCK_SPEF=$(IRC_PD)/final_$$corner.spef \
+	      IRC_CLOCK_CORNER=$$corner IRC_CLOCK_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc \
+	      IRC_CLOCK_TABLE=$(CORRELATION)/clock_final.csv $(OPENROAD) scripts/measure_clock.tcl > $$log 2>&1; \
+	    $(call clock_measured,$$log); \
 	    IRC_PORT_DB=$(IRC_PD)/final.odb IRC_PORT_SPEF=$(IRC_PD)/final_$$corner.spef IRC_PORT_CORNER=$$corner \
 	      IRC_PORT_MODE=$$mode IRC_SDC=constraints/irc_$$mode.sdc IRC_PORT_TABLE=$(CORRELATION)/ports.csv \
 	      $(OPENROAD) scripts/port_table.tcl > /dev/null || exit 1; \
