@@ -11,22 +11,22 @@ cover
 [options]
 proof: mode prove
 proof: aigsmt z3
-# The places proof keeps pdr's anytime schedule, so its run time varies
-# (348 s in run S13, 187 s in run T1).
-places: timeout 900
-# The window proof repeats the same search on every run and took 66 to 80 s
-# in the ten runs of T2 on a fully loaded machine, so 300 s is close to four
-# times the slowest.
+# Both proofs repeat the same search on every run. The places proof took 248
+# to 270 s in the ten runs of T3, and the window proof 66 to 80 s in those
+# of T2 on a fully loaded machine (57 to 68 s in T4). Each time-out is close
+# to four times the slowest run.
+places: timeout 1000
 window: timeout 300
 cover: mode cover
 cover: depth 24
 cover: timeout 300
 
 [engines]
-places: abc pdr
 # sby adds pdr's anytime schedule (-l), whose limit per property is wall-clock
-# time, so the window proof took another path and time on every run. The
-# second -l turns the schedule off, and pdr then repeats the same steps.
+# time, so each proof took another path and time on every run. The second -l
+# turns the schedule off, and pdr then repeats the same steps. formal.mk
+# fails a run whose log shows the schedule on.
+places: abc pdr -l
 window: abc pdr -l
 cover: smtbmc z3
 

@@ -88,6 +88,18 @@ $(FORMAL_WORK)/writer_%.pass: $(FORMAL_WRITER)
 # places task has proved them
 $(FORMAL_WORK)/environment_window.pass: $(FORMAL_WORK)/environment_places.pass
 
+# pdr's parameter line (the one with SolveAll, which reads no either way)
+# shows TimeMax = 0 only with the anytime schedule off. sby passes its own
+# -l, so a proof whose log lacks that line or gives another TimeMax fails.
+FORMAL_PDR_TASKS := places window
+
+$(FORMAL_PDR_TASKS:%=$(FORMAL_WORK)/environment_%.pass): $(FORMAL_WORK)/environment_%.pass: $(FORMAL_ENVIRONMENT)
+	rm -f $@
+	$(FORMAL_SBY)/environment environment.sby $*
+	grep '^VarMax = .* SolveAll = ' $(FORMAL_WORK)/environment_$*/engine_0/logfile.txt | grep -q ' TimeMax = 0\. ' \
+	  || { echo "environment_$*: pdr ran with a time limit (anytime schedule) or printed no parameters"; exit 1; }
+	touch $@
+
 $(FORMAL_WORK)/environment_%.pass: $(FORMAL_ENVIRONMENT)
 	rm -f $@
 	$(FORMAL_SBY)/environment environment.sby $*
