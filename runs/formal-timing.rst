@@ -1,5 +1,5 @@
 =====================================================
-T1 and T2: Window Proof Run Time
+T1 to T4: Environment Proof Run Time
 =====================================================
 
 1 Cause
@@ -105,3 +105,83 @@ in T1, so it was left as it is. A weaker change of the window assertion
 (``since_header <= 2'd1`` in place of ``2'd2``) was neither proved nor
 refuted in six minutes (frame 69) and was stopped, so it is not known
 whether that form holds.
+
+5 Places Task Without the Schedule
+==================================
+
+The places task, left with the anytime schedule in section 4, now runs
+``abc pdr -l`` as the window task does, and its time-out is 1000 s. T3 ran
+the places task ten times, and T4 then ran the window task ten times on
+T3's place lemmas. Both ran on the RTL of commit 1f3ab0e with the recipe of
+``make formal``, in ten build folders, four proofs at a time:
+
+.. code-block:: text
+
+   for task in places window; do seq 1 10 | xargs -P 4 -I{} make --no-print-directory \
+     FORMAL_WORK=build/formal-timing/{} build/formal-timing/{}/environment_$task.pass; done
+
+The one-minute load average was 2.4 to 8.1 during T3 and 6.0 to 8.5 during
+T4, on 15 cores, about four of it from these runs. Every run of a task
+read the same AIG (MD5 ``dfb306c1a8a73ef7244b7f43bfe3d9b9`` for the places
+task, and for the window task ``111ca34efd06c70bad361305b79e4aca``, the
+file of T1) and ended with the same counts and invariant. The window
+task's were those of section 2, and the places task's were:
+
+.. code-block:: text
+
+   Invariant F[43] : 8871 clauses with 0 flops (out of 477) (cex = 0, ave = 14.87)
+   Verification of invariant with 8871 clauses was successful.  Time =     2.10 sec
+   Block =29168  Oblig = 34243  Clause = 32252  Call =1099760 (sat=68.4%)  Cex =   0  Start =3539
+
+The times are given in the following table, as sby's elapsed clock time
+and the time with which pdr reports the proof.
+
+=== ============ ============ ============ ============
+Run T3 sby (s)   T3 pdr (s)   T4 sby (s)   T4 pdr (s)
+=== ============ ============ ============ ============
+1   265          262.2        68           64.9
+2   270          266.1        68           64.4
+3   266          262.5        66           62.1
+4   264          260.7        65           61.4
+5   253          249.4        62           58.5
+6   249          245.4        60           57.0
+7   248          244.9        60           57.7
+8   253          249.8        62           59.3
+9   259          256.2        59           55.8
+10  258          255.0        57           54.0
+=== ============ ============ ============ ============
+
+The places task took 248 s at least and 270 s at most, close to the 274 s
+of its one run without the schedule in T1. The window task took 57 to
+68 s, against 66 to 80 s in T2 at a higher load. The time-out of 1000 s is
+close to four times the slowest places run, as 300 s is for the window
+task, and a time-out still fails the check.
+
+Since sby adds its own ``-l``, ``formal.mk`` now writes the pass file of
+either task only when sby passed and pdr's parameter line in the engine's
+log (``engine_0/logfile.txt``) shows ``TimeMax = 0``. The line's
+``SolveAll`` field reads ``no`` with and without the schedule, and
+``TimeMax`` is the field that differs:
+
+.. code-block:: text
+
+   pdr -v -l      VarMax = 300. FrameMax = 10000. QueMax = 0. TimeMax = 879. MonoCNF = no. SkipGen = no. SolveAll = no.
+   pdr -v -l -l   VarMax = 300. FrameMax = 10000. QueMax = 0. TimeMax = 0. MonoCNF = no. SkipGen = no. SolveAll = no.
+
+The check was seen to fail twice. With the window engine set back to
+``abc pdr`` (an edit that was not kept), sby passed the task in 109 s
+with 7 passes and 42 time-outs (``DONE (PASS, rc=0)``), and the check
+stopped it without a pass file:
+
+.. code-block:: text
+
+   environment_window: pdr ran with a time limit (anytime schedule) or printed no parameters
+   make: *** [tests/formal/formal.mk:99: build/formal-fault/environment_window.pass] Error 1
+
+A copy of a passing window log with the parameter line removed failed
+with the same message. With the committed files,
+``make build/formal/environment_window.pass`` then passed both tasks once
+(places 271 s, window 62 s). ``make formal`` as a whole was not run, and
+the other proofs are unchanged. A change of the RTL or of
+``environment_check.sv`` changes both AIGs, so these times hold for commit
+1f3ab0e only and are measured again with the command above.

@@ -238,8 +238,9 @@ same sign-off again at commit c8035a3.
 - ``interval-run.rst``: B2 and B3, the interval run with its burst and
   idle windows, the idle gate checks and the runs folded into
   ``test=stream``
-- ``formal-timing.rst``: T1 and T2, the window proof's run time from
-  pdr's anytime schedule, and ten runs without it
+- ``formal-timing.rst``: T1 to T4, the window proof's run time from
+  pdr's anytime schedule, ten runs without it, and ten runs of the places
+  and window proofs with both off and checked in the log
 - ``interval-power.rst``: W1 to W3 and S15 to S17, burst and idle power
   of release 1.1's layout in the interval run's windows, the idle power by
   part, and the sign-off of that layout with the new testbench
