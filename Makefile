@@ -439,10 +439,10 @@ correlation: final
 # Power by part
 # ============================================================================
 
-# The sign-off's instance power table split into the clock trunk, the gates
-# with their leaf trees, the ungated branches, registers, logic, SRAMs and
-# leakage. It reads the database and table that it is given and builds
-# neither.
+# The sign-off's instance power table split into the root gates, the stubs
+# and trunks, the regional gates with their leaf trees, the ungated
+# branches, registers, logic, SRAMs and leakage. It reads the database and
+# table that it is given and builds neither.
 POWER_DB      ?= $(IRC_PD)/final.odb
 POWER_TSV     ?= build/signoff/irc/power/instances.tsv
 POWER_TABLE   ?= build/power/parts.rst

@@ -91,10 +91,7 @@ proc is_clock_pin { iterm } {
 # Every part as key, share and label. A split part holds internal and
 # switching power, and its leakage goes to the leakage part; a whole part
 # keeps all three.
-set parts [list \
-  roots          split "Clock pin buffers and root multiplexers" \
-  trunk_core_clk split "core_clk trunk" \
-  trunk_cfg_clk  split "cfg_clk trunk"]
+set parts [list roots split "Clock pin buffers and root multiplexers"]
 
 set part_of [dict create]
 proc assign { inst part } {
@@ -141,15 +138,71 @@ foreach port {core_clk cfg_clk scan_clk} {
 }
 
 # ----------------------------------------------------------------------------
-# Ungated registers
+# Root gates
 # ----------------------------------------------------------------------------
 
-# Enable registers drive their gate's GATE pin directly. The synchroniser's
-# port_open register takes the name of its top-level net, so it is matched
-# by that name. An ungated register that no rule names stops the script.
+# A root gate takes its clock straight from a root multiplexer. Its GATE pin
+# is driven by an OR of its enable register and the enable itself, so the
+# register is found by name. Release 1.1 has no root gates.
+set root_gates [dict create]
+set root_enables [dict create]
+dict for {mux domain} $domain_of {
+  foreach iterm [loads_of [output_net $mux]] {
+    set gate [$iterm getInst]
+    if { [kind_of $gate] ne "gate" } {
+      continue
+    }
+    if { [dict exists $root_gates $domain] } {
+      error "$domain has two root gates, [dict get $root_gates $domain] and [$gate getName]"
+    }
+    dict set root_gates $domain [$gate getName]
+    set prefix [regsub {u_icg$} [$gate getName] ""]
+    set registers {}
+    foreach inst [[top_block] getInsts] {
+      if { [string first ${prefix}enable_q [$inst getName]] == 0 && [kind_of $inst] eq "register" } {
+        lappend registers [$inst getName]
+      }
+    }
+    if { [llength $registers] != 1 } {
+      error "root gate [$gate getName] has [llength $registers] enable registers, not one"
+    }
+    dict set root_enables [lindex $registers 0] root_gate_$domain
+  }
+}
+
+foreach domain {core_clk cfg_clk} {
+  if { [dict exists $root_gates $domain] } {
+    lappend parts root_gate_$domain split "Root gate $domain and its enable register"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Registers without a regional gate
+# ----------------------------------------------------------------------------
+
+# The port registers and reset synchronisers hang on stubs from the
+# multiplexer, every other such register behind the root gate. In a layout
+# without root gates they hang on the trunk, and their rows take the
+# registers' names. The synchronisers' port_open registers take the names
+# of their top-level nets.
+set stub_rules {
+  stub_ports {^u_vin\.port_}
+  stub_core  {^(u_core_reset\.|core_port_open\$)}
+  stub_cfg   {^(u_cfg_reset\.|cfg_port_open\$)}
+}
+foreach {part domain stub plain} {
+  stub_ports core_clk "core_clk stub to the port registers"     "Video-in port registers"
+  stub_core  core_clk "core_clk stub to the reset synchroniser" "core_clk reset synchroniser"
+  stub_cfg   cfg_clk  "cfg_clk stub to the reset synchroniser"  "cfg_clk reset synchroniser"
+} {
+  lappend parts $part split [expr { [dict exists $root_gates $domain] ? $stub : $plain }]
+}
+lappend parts trunk_core_clk split "core_clk trunk" trunk_cfg_clk split "cfg_clk trunk"
+
+# Regional enable registers drive their gate's GATE pin directly
 set enable_registers [dict create]
 foreach inst [[top_block] getInsts] {
-  if { [kind_of $inst] eq "gate" } {
+  if { [kind_of $inst] eq "gate" && [$inst getName] ni [dict values $root_gates] } {
     set driver [[[$inst findITerm GATE] getNet] getFirstOutput]
     if { $driver eq "NULL" || [kind_of [$driver getInst]] ne "register" } {
       error "the enable of gate [$inst getName] comes from no register"
@@ -158,30 +211,41 @@ foreach inst [[top_block] getInsts] {
   }
 }
 
-set ungated_rules {
+set trunk_rules {
   video_in {^(u_vin\.|vi_|credit_return)}
   axi      {^(u_cfg\.|axi_)}
-  resets   {^(u_core_reset\.|u_cfg_reset\.|core_port_open\$|cfg_port_open\$)}
   status   {^core_in_reset\$}
 }
 set ungated_parts [list \
-  video_in split "Video-in port and credit registers" \
+  video_in split "Video-in holding, credit and credit return registers" \
   axi      split "AXI channel registers" \
-  enables  split "Gate enable registers" \
-  resets   split "Reset synchronisers" \
-  status   split "Core reset status register"]
+  status   split "Core reset status register" \
+  enables  split "Regional gate enable registers"]
 
-proc ungated_part { inst } {
+# A register is looked up among the rules of where it hangs: root (before
+# the root gate), trunk, or both in a domain without a root gate. A
+# register that no rule there names stops the script.
+proc ungated_part { inst places } {
   set name [$inst getName]
-  if { [dict exists $::enable_registers $name] } {
-    return enables
-  }
-  foreach {part pattern} $::ungated_rules {
-    if { [regexp $pattern $name] } {
-      return $part
+  foreach place $places {
+    if { $place eq "root" } {
+      if { [dict exists $::root_enables $name] } {
+        return [dict get $::root_enables $name]
+      }
+      set rules $::stub_rules
+    } else {
+      if { [dict exists $::enable_registers $name] } {
+        return enables
+      }
+      set rules $::trunk_rules
+    }
+    foreach {part pattern} $rules {
+      if { [regexp $pattern $name] } {
+        return $part
+      }
     }
   }
-  error "ungated register $name matches no part"
+  error "ungated register $name matches no part of the [join $places " or "] registers"
 }
 
 # ----------------------------------------------------------------------------
@@ -190,7 +254,7 @@ proc ungated_part { inst } {
 
 # What a clock net leads to, as far as the gates: whether it reaches a gate,
 # whether it forks anywhere, and the ungated registers by part
-proc survey { net } {
+proc survey { net places } {
   set gate 0
   set fork [expr { [llength [loads_of $net]] > 1 }]
   set counts [dict create]
@@ -198,7 +262,7 @@ proc survey { net } {
     set inst [$iterm getInst]
     switch [kind_of $inst] {
       buffer {
-        set below [survey [output_net $inst]]
+        set below [survey [output_net $inst] $places]
         set gate  [expr { $gate || [dict get $below gate] }]
         set fork  [expr { $fork || [dict get $below fork] }]
         dict for {part count} [dict get $below counts] {
@@ -209,7 +273,7 @@ proc survey { net } {
         set gate 1
       }
       register {
-        dict incr counts [ungated_part $inst]
+        dict incr counts [ungated_part $inst $places]
       }
       macro {
         dict incr counts srams
@@ -252,12 +316,13 @@ proc behind_gate { net part } {
   }
 }
 
-# Above the gates a buffer is the trunk when it leads to a gate, or when it
-# is one of the single buffers that carry the clock to an ungated branch's
-# first fork. Any other buffer goes with the registers below it, with the
-# part that has most of them where they differ, and a dummy load with its
-# driver.
-proc distribute { net domain above } {
+# Above the regional gates a buffer is the trunk when it leads to a gate,
+# or when it is one of the single buffers that carry the clock to an
+# ungated branch's first fork. Any other buffer goes with the registers
+# below it, with the part that has most of them where they differ, and a
+# dummy load with its driver. Before a root gate nothing is the trunk, so a
+# stub's route, chain and leaf tree go with its registers.
+proc distribute { net domain above places } {
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
     set kind [kind_of $inst]
@@ -266,19 +331,24 @@ proc distribute { net domain above } {
     }
     switch $kind {
       gate {
-        set part gate_[region_of_gate [$inst getName]]
-        assign $inst $part
-        behind_gate [[$inst findITerm GCLK] getNet] $part
+        if { [$inst getName] in [dict values $::root_gates] } {
+          assign $inst root_gate_$domain
+          distribute [[$inst findITerm GCLK] getNet] $domain trunk_$domain trunk
+        } else {
+          set part gate_[region_of_gate [$inst getName]]
+          assign $inst $part
+          behind_gate [[$inst findITerm GCLK] getNet] $part
+        }
       }
       register {
-        assign $inst [ungated_part $inst]
+        assign $inst [ungated_part $inst $places]
       }
       macro {
         assign $inst srams
       }
       buffer {
         set output [output_net $inst]
-        set below  [survey $output]
+        set below  [survey $output $places]
         set counts [dict get $below counts]
         if { $above eq "trunk_$domain" && ([dict get $below gate] || [dict size $counts] == 0 ||
              ([dict get $below fork] && [llength [loads_of $output]] == 1)) } {
@@ -289,7 +359,7 @@ proc distribute { net domain above } {
           set part [largest $counts]
         }
         assign $inst $part
-        distribute $output $domain $part
+        distribute $output $domain $part $places
       }
       default {
         error "$domain reaches [$iterm getName]"
@@ -299,7 +369,11 @@ proc distribute { net domain above } {
 }
 
 dict for {mux domain} $domain_of {
-  distribute [output_net $mux] $domain trunk_$domain
+  if { [dict exists $root_gates $domain] } {
+    distribute [output_net $mux] $domain roots root
+  } else {
+    distribute [output_net $mux] $domain trunk_$domain {root trunk}
+  }
 }
 
 # Gate parts in the order of the plan's regions, banks last
@@ -326,7 +400,7 @@ lappend parts {*}$ungated_parts
 # ----------------------------------------------------------------------------
 
 lappend parts \
-  gated    split   "Registers behind the gates" \
+  gated    split   "Registers behind the regional gates" \
   logic    split   "Combinational logic" \
   srams    whole   "SRAMs" \
   leakage  leakage "Standard cell leakage" \
@@ -381,6 +455,6 @@ dict for {plain part} $plain_names {
 close $channel
 
 foreach {key share label} $parts {
-  puts [format "%-16s %7d  %s" $key [expr { [dict exists $sizes $key] ? [dict get $sizes $key] : 0 }] $label]
+  puts [format "%-18s %7d  %s" $key [expr { [dict exists $sizes $key] ? [dict get $sizes $key] : 0 }] $label]
 }
 puts "Wrote $map_file: [dict size $part_of] instances"
