@@ -51,6 +51,7 @@ module bank_miter (
     .clk         (clk),
     .rst_n       (rst_n),
     .enable_next (original_active_next),
+    .enable_now  (1'b0),
     .test_en     (test_en),
     .gclk        (original_gclk)
   );
@@ -77,6 +78,7 @@ module bank_miter (
     .clk         (clk),
     .rst_n       (rst_n),
     .enable_next (mutant_active_next),
+    .enable_now  (1'b0),
     .test_en     (test_en),
     .gclk        (mutant_gclk)
   );

@@ -51,6 +51,7 @@ module weights_miter #(
     .clk         (clk),
     .rst_n       (rst_n),
     .enable_next (enable_next),
+    .enable_now  (1'b0),
     .test_en     (test_en),
     .gclk        (gclk)
   );
