@@ -33,6 +33,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# Every pin of the clock tree, held under the 0.33 ns breakpoint of the
+# cells' delay tables at the slow corner
+set_max_transition -clock_path 0.30 [all_clocks]
+
 # ============================================================================
 # Boundary
 # ============================================================================
