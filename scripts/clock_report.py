@@ -9,6 +9,7 @@ import sys
 
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
+NOTES = ("(parasitics)", "(derates)", "(root)", "(slew)")
 
 
 def main():
@@ -42,18 +43,19 @@ def main():
             rows = blocks[(mode, corner)]
             gated = next(row for row in rows if row[0] == "(gated)")
             share, result = gated[8].split(" ", 1)
-            notes = {row[0]: row[8] for row in rows if row[0] in ("(parasitics)", "(derates)")}
-            if len(notes) != 2:
-                sys.exit(f"{rows_file}: no parasitics or derates named for {mode} at {corner}")
+            notes = {row[0]: row[8] for row in rows if row[0] in NOTES}
+            if len(notes) != len(NOTES):
+                sys.exit(f"{rows_file}: no parasitics, derates, root gates or slew for {mode} at {corner}")
             lines.append(f"Mode ``{mode}``, {corner} corner, parasitics from {notes['(parasitics)']},")
             lines.append(f"derates ``{notes['(derates)']}``. Registers behind regional gates:")
-            lines.append(f"{gated[2]} of {gated[3]} ({share}, {result}).")
+            lines.append(f"{gated[2]} of {gated[3]} ({share}, {result}). Root gates: {notes['(root)']}.")
+            lines.append(f"Clock-path slew: {notes['(slew)']}.")
             lines.append("")
             lines.append(rule)
             lines.append(" ".join(f"{text:<{width}}" for text, width in zip(heading, widths)).rstrip())
             lines.append(rule)
             for row in rows:
-                if row[0] in ("(gated)", "(end)", "(parasitics)", "(derates)"):
+                if row[0] in ("(gated)", "(end)") + NOTES:
                     continue
                 cells = [row[0], row[1].replace("\\", ""), row[2], row[3], row[4], row[5], row[6], row[7], row[8]]
                 lines.append(" ".join(f"{text:<{width}}" for text, width in zip(cells, widths)).rstrip())

@@ -44,7 +44,8 @@ if { $spef ne "" } {
 # ----------------------------------------------------------------------------
 
 # A sink's region is the clock gate found by walking up through the tree's
-# buffers and inverters, or the root multiplexer for an ungated register.
+# buffers and inverters, or the root multiplexer for a register on the root.
+# A root gate's registers (u_root_gate_*) are not behind a regional gate.
 proc region_of { iterm } {
   set net [$iterm getNet]
   while { $net ne "NULL" } {
@@ -165,7 +166,7 @@ foreach domain [lsort -unique [lmap sink $sinks { lindex $sink 0 }]] {
     table_row [list $domain $region $count $srams [format %.3f $low] [format %.3f $high] \
       [format %.3f $mean] [format %.3f [expr { $high - $low }]] $result]
     incr registers $count
-    if { $region ni {ungated port floating} } {
+    if { $region ni {ungated port floating} && ![string match u_root_gate_* $region] } {
       incr gated $count
     }
   }
@@ -193,6 +194,88 @@ foreach sink [lsort -real -decreasing -index 3 $sinks] {
 foreach sink $late_sinks {
   puts [format "  over the limit: %-60s %-22s %7.3f" [lindex $sink 4] [lindex $sink 1] [lindex $sink 3]]
 }
+
+# ----------------------------------------------------------------------------
+# Root gates and clock-path slew
+# ----------------------------------------------------------------------------
+
+# Each root gate's own delay, from its clock pin to its output
+set root_notes {}
+foreach inst [[top_block] getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![is_root_gate [$inst getName]] } {
+    continue
+  }
+  set name  [regsub {\.u_icg$} [$inst getName] ""]
+  set delay [expr { [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise] -
+                    [get_property [get_pins [$inst getName]/CLK] arrival_max_rise] }]
+  puts [format "Root gate %-18s %6.3f ns" $name $delay]
+  lappend root_notes [format "%s %.3f ns" $name $delay]
+}
+if { [llength $root_notes] != 2 } {
+  puts "FAIL: [llength $root_notes] root gates found, 2 expected"
+  incr failures
+}
+table_row [list (root) "" "" "" "" "" "" "" [join $root_notes {; }]]
+
+# Every pin of the tree, from the clock ports through buffers, inverters,
+# multiplexers and gates to the register and SRAM clock pins, against the
+# SDC's clock-path transition limit
+set slew_limit ""
+set sdc_channel [open $sdc_file]
+foreach line [split [read $sdc_channel] "\n"] {
+  regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} $line -> slew_limit
+}
+close $sdc_channel
+if { $slew_limit eq "" } {
+  puts "FAIL: no set_max_transition -clock_path in $sdc_file"
+  incr failures
+  set slew_limit 0.0
+}
+
+set slews {}
+set visited [dict create]
+set frontier {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    lappend frontier [[[top_block] findBTerm [get_full_name $port]] getNet]
+  }
+}
+while { [llength $frontier] > 0 } {
+  set next {}
+  foreach net $frontier {
+    if { [dict exists $visited [$net getName]] } {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set name   "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin    [get_pins $name]
+      lappend slews [list [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }] $name]
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {S GATE SCE} &&
+           [regexp {^sg13g2_(buf|inv|mux2|slgcp|dlygate)} $master] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set worst [lindex $slews 0]
+set over [llength [lmap entry $slews { expr { [lindex $entry 0] > $slew_limit ? 1 : [continue] } }]]
+set result [verdict [expr { $over == 0 }]]
+puts [format "Clock-path slew: %d pins, worst %.3f ns at %s, limit %.3f ns, %d over  %s" \
+  [llength $slews] {*}$worst $slew_limit $over $result]
+foreach entry [lrange $slews 0 [expr { min($over, 10) - 1 }]] {
+  puts [format "  over the limit: %-60s %7.3f" [lindex $entry 1] [lindex $entry 0]]
+}
+table_row [list (slew) "" "" "" "" "" "" "" \
+  [format "%d pins; worst %.3f ns at %s against %.3f ns; %s" [llength $slews] {*}$worst $slew_limit $result]]
 
 set share [expr { double($gated) / $registers }]
 set result [verdict [expr { $share >= $limit_gated }]]
