@@ -41,6 +41,13 @@ prep -flatten -top environment_check
 select -assert-count 1 t:irc_cfg
 delete t:irc_cfg
 
+# The regional gates hang below the root gate. The first pass turns them
+# into enables, but their latches' undefined branch still reads the root
+# gate's clock as data, which keeps the root gate's latch until it is
+# removed; the second pass then turns the root gate into an enable too.
+formalff -declockgate
+opt_expr -mux_undef
+opt_clean
 formalff -declockgate
 opt_clean
 select -assert-none t:$dlatch
