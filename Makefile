@@ -259,10 +259,9 @@ early: place
 # Insertion, skew and gated share of each region, one corner a session, in
 # both modes, on the tree stage's and the global route's estimates. The
 # limits keep the plan's 0.10 ns under 2.7 ns less the growth measured from
-# each estimate to release 1.0's extracted layout (run M1 and the
-# correlation of runs/corner-run.rst): +0.21 ns from the tree stage, -0.10
-# ns from the global route.
-CLOCK_TREE_LIMIT  := 2.39
+# each estimate to release 1.1's extracted layout (runs C17 and G17 against
+# S11): +0.15 ns from the tree stage, -0.11 ns from the global route.
+CLOCK_TREE_LIMIT  := 2.45
 CLOCK_ROUTE_LIMIT := 2.70
 
 # Every variable that measure_clock.tcl reads is cleared, and each run sets

@@ -149,26 +149,44 @@ foreach clock_port {core_clk cfg_clk scan_clk} {
 # Taps
 # ----------------------------------------------------------------------------
 
+# Root gates, found as the gates whose clock comes straight from a root
+# multiplexer
+set root_gates [dict create]
+dict for {domain mux} $root_of {
+  foreach iterm [clock_loads [[top_block] findInst $mux]] {
+    if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" } {
+      dict set root_gates $domain [$iterm getInst]
+    }
+  }
+  if { ![dict exists $root_gates $domain] } {
+    error "no root gate on the $domain multiplexer"
+  }
+}
+
 # Gates at their taps, each enable register beside its gate
 set gates [dict create]
 set gate_domain [dict create]
 foreach inst [[top_block] getInsts] {
   if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
+    if { [is_root_gate [$inst getName]] } {
+      continue
+    }
     set region [region_of_gate [$inst getName]]
     dict set gates $region $inst
     dict set gate_domain $region [get_property [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0] name]
   }
 }
 
-# Ungated registers hang on branches of their own: the video input port,
-# holding and credit registers, the core's reset registers, and the AXI and
-# reset registers of cfg_clk
+# Registers behind a root gate but no regional gate hang on trunk branches
+# of their own: the video input's holding and credit registers with the
+# output's credit return, and the AXI channel registers. The registers on
+# the roots themselves (the video input's port registers and the reset
+# synchronisers) hang on stubs, branches from the multiplexer that run
+# while the trunk is stopped.
 set ungated [dict create]
+set stubs [dict create]
 dict for {domain mux} $root_of {
-  foreach iterm [[output_net [[top_block] findInst $mux]] getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
+  foreach iterm [clock_loads [dict get $root_gates $domain]] {
     set inst [$iterm getInst]
     set name [$inst getName]
     if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [regexp {\.enable_q} $name] } {
@@ -176,10 +194,22 @@ dict for {domain mux} $root_of {
     }
     if { $domain eq "cfg_clk" } {
       dict lappend ungated ${domain}:axi $iterm
-    } elseif { [regexp {^(u_vin\.|vi_|credit_return)} $name] } {
-      dict lappend ungated ${domain}:ports $iterm
     } else {
-      dict lappend ungated ${domain}:resets $iterm
+      dict lappend ungated ${domain}:ports $iterm
+    }
+  }
+  foreach iterm [clock_loads [[top_block] findInst $mux]] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if { $inst eq [dict get $root_gates $domain] || [regexp {\.enable_q} $name] } {
+      continue
+    }
+    if { [regexp {^u_vin\.port_} $name] } {
+      dict lappend stubs ${domain}:stub_ports $iterm
+    } elseif { $domain eq "cfg_clk" } {
+      dict lappend stubs ${domain}:stub_cfg $iterm
+    } else {
+      dict lappend stubs ${domain}:stub_core $iterm
     }
   }
 }
@@ -208,7 +238,7 @@ dict for {region gate} $gates {
   }
   dict set taps $region [centre_of_pins $leaves]
 }
-dict for {key iterms} $ungated {
+dict for {key iterms} [dict merge $ungated $stubs] {
   dict set taps [lindex [split $key :] 1] [centre_of_pins $iterms]
 }
 
@@ -278,9 +308,22 @@ proc stages_for { from to } {
   return [expr { max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $::trunk_spacing))) }]
 }
 
+# A root gate's enable register is found by name, since an OR of its
+# output and the enable's own cycle drives the gate
+proc root_enable_register { gate } {
+  set prefix [regsub {u_icg$} [$gate getName] ""]
+  foreach inst [[top_block] getInsts] {
+    if { [string first ${prefix}enable_q [$inst getName]] == 0 } {
+      return $inst
+    }
+  }
+  error "no enable register for [$gate getName]"
+}
+
 set trunk_cells {}
 set hub [list $centre_x $centre_y]
 set tap_nets [dict create]
+set stub_nets [dict create]
 
 # The roots and gates are do-not-touch kit cells, whose pins are moved here
 with_kit_cells_free {
@@ -290,17 +333,28 @@ with_kit_cells_free {
     lassign [center_of $root_inst] root_x root_y
     set foot [list $root_x [expr { $root_y + $trunk_foot_offset }]]
 
-    # Loads of the root net that move onto the trunk
-    set root_loads {}
-    foreach iterm [$root_net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend root_loads $iterm
-      }
-    }
+    # The root gate stands one row above its multiplexer and drives the foot
+    # one row above it. The gate is as slow as a regional one (0.30 ns into
+    # a foot 30 um away, with 0.175 ns of slew from a multiplexer that also
+    # drove the stubs), so the multiplexer drives only the gate and one
+    # small buffer, the stubs' head, and the foot abuts the gate.
+    set root_gate [dict get $root_gates $domain]
+    set row_height [microns [[$root_gate getMaster] getHeight]]
+    set gate_y [expr { $root_y - $row_height / 2 + $row_height }]
+    place_at $root_gate [expr { $root_x - [microns [[$root_gate getMaster] getWidth]] / 2 }] $gate_y
+    set stub_head [new_buffer ${domain}_stub_head $stub_head_buffer [expr { $root_x + 8.0 }] $gate_y $root_net]
+    set register [root_enable_register $root_gate]
+    place_at $register [expr { $root_x + 12.0 }] $gate_y
+    [$register findITerm CLK] disconnect
+    [$register findITerm CLK] connect $stub_head
+    set gated_net [output_net $root_gate]
+
+    # Loads of the gated net that move onto the trunk
+    set root_loads [clock_loads $root_gate]
     foreach iterm $root_loads {
       $iterm disconnect
     }
-    set foot_net [new_buffer ${domain}_trunk_foot $trunk_buffer {*}$foot $root_net]
+    set foot_net [new_buffer ${domain}_trunk_foot $trunk_buffer {*}$foot $gated_net]
 
     # Taps of the domain, north ones from the hub
     set domain_taps {}
@@ -334,13 +388,36 @@ with_kit_cells_free {
         if { $hub_net eq "" } {
           set hub_net [buffer_route ${domain}_trunk_spine $foot_net $foot $hub $spine_stages]
         }
+        # A tap beside the hub gets a spine of its own from the foot and no
+        # branch buffer, which would only add a stage to the latest region
+        # (the integrator's tree is the deepest)
         set count [expr { $deepest - $spine_stages }]
-        set net [buffer_route ${domain}_trunk_$region $hub_net $hub $tap $count]
+        lassign $tap tap_x tap_y
+        if { abs($tap_x - $centre_x) + abs($tap_y - $centre_y) < $hub_reach } {
+          set net [buffer_route ${domain}_trunk_$region $foot_net $foot $tap $spine_stages]
+        } else {
+          set net [buffer_route ${domain}_trunk_$region $hub_net $hub $tap $count]
+        }
       } else {
         set net [buffer_route ${domain}_trunk_$region $foot_net $foot $tap $deepest]
       }
       dict set tap_nets ${domain}:$region $net
       puts [format "Tap %-8s %-6s at %7.1f %7.1f  %d stages" $domain $region {*}$tap $deepest]
+    }
+
+    # Stubs from the multiplexer to the registers on the root, with the
+    # stages that their distance needs. A chain at each stub's leaf tree
+    # brings it to the domain's mean once the trunk is balanced.
+    foreach key [dict keys $stubs ${domain}:*] {
+      set region [lindex [split $key :] 1]
+      set tap [dict get $taps $region]
+      foreach iterm [dict get $stubs $key] {
+        $iterm disconnect
+      }
+      set root_pos [list [expr { $root_x + 8.0 }] [expr { $root_y + $row_height }]]
+      set net [buffer_route ${domain}_$region $stub_head $root_pos $tap [stages_for $root_pos $tap]]
+      dict set stub_nets $key $net
+      puts [format "Stub %-8s %-11s at %7.1f %7.1f  %d stages" $domain $region {*}$tap [stages_for $root_pos $tap]]
     }
   }
 
@@ -376,11 +453,12 @@ with_kit_cells_free {
     }
     lappend leaf_nets $drive_net
   }
-  dict for {key iterms} $ungated {
+  set branch_nets [dict merge $tap_nets $stub_nets]
+  dict for {key iterms} [dict merge $ungated $stubs] {
     lassign [split $key :] domain region
     lassign [dict get $taps $region] tap_x tap_y
     set net [new_buffer ${domain}_ungated_$region $trunk_buffer [expr { $tap_x + 12.0 }] $tap_y \
-               [dict get $tap_nets $key]]
+               [dict get $branch_nets $key]]
     foreach iterm $iterms {
       $iterm connect $net
     }
@@ -389,8 +467,8 @@ with_kit_cells_free {
 }
 connect_supplies
 detailed_placement
-fix_in_place [concat [dict values $root_of] [lmap {region gate} $gates { $gate getName }] \
-                     [lmap inst $trunk_cells { $inst getName }]]
+fix_in_place [concat [dict values $root_of] [lmap {domain gate} $root_gates { $gate getName }] \
+                     [lmap {region gate} $gates { $gate getName }] [lmap inst $trunk_cells { $inst getName }]]
 
 # ----------------------------------------------------------------------------
 # Leaf trees
@@ -474,16 +552,67 @@ with_kit_cells_free {
     place_at $gate $gate_x $root_y
     set register [[[[$gate findITerm GATE] getNet] getFirstOutput] getInst]
     place_at $register [expr { $gate_x - [microns [[$register getMaster] getWidth]] - 1.0 }] $root_y
+    # What stays on the drive buffer is an SRAM's own branch, which its
+    # chain brings to the slice's mean later on. As a sg13g2_buf_16 it
+    # doubled the gate's load (0.35 ns and 0.25 ns of slew at the bank
+    # gates), and a sg13g2_buf_2 left 0.37 ns of slew at the branch.
     if { [llength [clock_loads $drive]] == 0 } {
       odb::dbInst_destroy $drive
       odb::dbNet_destroy $drive_net
     } else {
+      $drive swapMaster [[ord::get_db] findMaster $sram_branch_buffer]
       place_at $drive $gate_x [expr { $root_y + 3.78 }]
     }
     incr collapsed
   }
 }
 puts "Gates beside their leaf tree's root buffer: $collapsed, single-load buffers passed over: $passed_over"
+
+# The tree builder can hang a register on a branch net beside the leaf
+# buffers that the net drives, where it sees the branch's slow edge (in
+# release 1.1 an integrator register on a sg13g2_buf_8 that drove six leaf
+# buffers, 0.27 pF). Such registers get a leaf buffer of their own, eight
+# at most to one, so that they sit one level down like their neighbours.
+# Moved onto the nearest leaf net instead, they overfilled it, and the
+# split below added a level to the integrator's whole tree (+0.19 ns). The
+# tree builder's dummy loads are buffers without an output, not branches.
+set moved 0
+set leaf_buffers 0
+set branch_nets {}
+foreach inst [[top_block] getInsts] {
+  if { ![string match clkbuf* [$inst getName]] } {
+    continue
+  }
+  set buffers 0
+  set sinks   {}
+  foreach iterm [clock_loads $inst] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [string match sg13g2_buf* $master] } {
+      if { [output_net [$iterm getInst]] ne "NULL" } {
+        incr buffers
+      }
+    } elseif { [regexp {^sg13g2_s?df} $master] } {
+      lappend sinks $iterm
+    }
+  }
+  if { $buffers > 0 && [llength $sinks] > 0 } {
+    lappend branch_nets [list [$inst getName] $sinks]
+  }
+}
+foreach entry $branch_nets {
+  lassign $entry driver sinks
+  set base [regsub -all {[^A-Za-z0-9]+} $driver _]
+  for { set first 0 } { $first < [llength $sinks] } { incr first $cts_cluster_size } {
+    set group [lrange $sinks $first [expr { $first + $cts_cluster_size - 1 }]]
+    lassign [centre_of_pins $group] x y
+    set pins [lmap iterm $group { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell $cts_split_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name ${base}_leaf_$first -net_name ${base}_leaf_$first
+    incr moved [llength $group]
+    incr leaf_buffers
+  }
+}
+puts "Registers moved off branch nets: $moved, behind $leaf_buffers new leaf buffers"
 detailed_placement
 fix_in_place [lmap {region gate} $gates { $gate getName }]
 
@@ -527,7 +656,7 @@ foreach inst [[top_block] getInsts] {
     set group [lrange $loads $first [expr { $first + $cts_cluster_size - 1 }]]
     lassign [center_of [[lindex $group 0] getInst]] x y
     set pins [lmap iterm $group { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location [list $x $y] \
+    insert_buffer -buffer_cell $cts_split_buffer -load_pins $pins -location [list $x $y] \
       -buffer_name ${base}_split_$first -net_name ${base}_split_$first
   }
   puts "Split [llength $loads] loads of [$inst getName]"
@@ -670,7 +799,7 @@ for { set step 0 } { $step < 12 } { incr step } {
 # lengthens it, so each round of buffers is legalised before the chains are
 # measured again.
 proc grow_chains { pins targets spots } {
-  for { set step 0 } { $step < 24 } { incr step } {
+  for { set step 0 } { $step < 32 } { incr step } {
     set added 0
     dict for {name pin} $pins {
       if { [dict get $targets $name] - [arrival $pin] < $::cts_chain_tolerance } {
@@ -733,6 +862,35 @@ dict for {bank sram} [sram_banks] {
   dict set chain_pins    bank${bank}_sram [get_pins [$sram getName]/A_CLK]
   dict set chain_targets bank${bank}_sram [dict get $chain_targets bank${bank}_enable]
   dict set chain_spots   bank${bank}_sram [center_of [[[[$sram findITerm A_CLK] getNet] getFirstOutput] getInst]]
+}
+grow_chains $chain_pins $chain_targets $chain_spots
+
+# The registers on a root are clocked before the trunk's leaves by the root
+# gate, the foot and the balance buffers. Each stub's leaf tree and each
+# root gate's enable register get a chain that brings them to the mean of
+# their domain's gated leaves, so that they stay within its skew.
+proc domain_mean { domain } {
+  set means [dict values [tap_means $domain]]
+  return [expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$means]] / [llength $means] }]
+}
+
+set chain_pins [dict create]
+set chain_targets [dict create]
+set chain_spots [dict create]
+dict for {key net} $stub_nets {
+  lassign [split $key :] domain region
+  set buffer [[top_block] findInst ${domain}_ungated_$region]
+  set pin    [get_pins [$buffer getName]/A]
+  set own    [mean_arrival [clock_sinks [[$buffer findITerm X] getNet]]]
+  dict set chain_pins    ${domain}_$region $pin
+  dict set chain_targets ${domain}_$region [expr { [arrival $pin] + [domain_mean $domain] - $own }]
+  dict set chain_spots   ${domain}_$region [center_of $buffer]
+}
+dict for {domain gate} $root_gates {
+  set register [root_enable_register $gate]
+  dict set chain_pins    ${domain}_root_enable [get_pins [$register getName]/CLK]
+  dict set chain_targets ${domain}_root_enable [domain_mean $domain]
+  dict set chain_spots   ${domain}_root_enable [center_of $register]
 }
 grow_chains $chain_pins $chain_targets $chain_spots
 

@@ -168,8 +168,12 @@ proc with_kit_cells_free { script } {
 }
 
 # Region of a clock gate, from its instance name. A bank slice's copy gate
-# clocks the correlator's registers that serve that slice alone.
+# clocks the correlator's registers that serve that slice alone, and a root
+# gate the whole trunk of its domain.
 proc region_of_gate { name } {
+  if { [regexp {^u_root_gate_([a-z]+)\.} $name -> domain] } {
+    return root_$domain
+  }
   if { [regexp {^g_bank\\?\[(\d+)\\?\]\.u_gate_copy\.} $name -> bank] } {
     return bank${bank}_copy
   }
@@ -180,6 +184,10 @@ proc region_of_gate { name } {
     return $unit
   }
   error "clock gate $name names no region"
+}
+
+proc is_root_gate { name } {
+  return [string match root_* [region_of_gate $name]]
 }
 
 # The tap that feeds a region's gate: a copy gate hangs on its slice's tap

@@ -112,7 +112,10 @@ set fanout_buffer      sg13g2_buf_4
 
 set clock_layers         {Metal4 Metal5}
 set root_row_offset      7.56
-set cts_root_buffer      sg13g2_buf_8
+# A leaf tree's root buffer drives up to eight buffers across its region;
+# as a sg13g2_buf_8 it took 0.33 ns with 0.22 ns of slew below a bank gate
+set cts_root_buffer      sg13g2_buf_16
+set cts_split_buffer     sg13g2_buf_8
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
@@ -139,11 +142,14 @@ set cts_balance_tolerance 0.12
 # catchment line fed from the hub at the core's centre
 set trunk_buffer         sg13g2_buf_16
 set trunk_spacing        1100.0
-set trunk_foot_offset    30.0
+set trunk_foot_offset    7.56
+set stub_head_buffer     sg13g2_buf_4
 set hub_catchment        200.0
+set hub_reach            250.0
 set enable_buffer        sg13g2_buf_2
 # Drives each gate's leaf tree from beside the gate (sg13g2_slgcp_1 is weak)
 set gate_drive_buffer    sg13g2_buf_16
+set sram_branch_buffer   sg13g2_buf_4
 set cts_chain_tolerance  0.08
 
 # Spread of the tap means of both trees together, for scan_clk in shift mode
