@@ -412,8 +412,9 @@ Pins              core_clk, cfg_clk and scan_clk, each with one sg13g2_buf_8 bes
 Root              Both multiplexers on the south edge above the clock pins (1095, 18)
 Root gate         One row above its multiplexer, found by the script as the gate whose
                   clock pin the multiplexer drives, with its enable register beside it
-Foot              One buffer 30 um north of each multiplexer, driven by the root gate
-Stubs             From each multiplexer to the registers on the root (the video input's
+Foot              One sg13g2_buf_16 abutting each root gate, one row above it
+Stub head         One sg13g2_buf_4 beside each root gate, the multiplexer's only other load
+Stubs             From each stub head to the registers on the root (the video input's
                   port registers and each reset synchroniser), buffered for their length
 Spine             North along x = 1095 to the hub at the core's centre (1095, 782)
 South branches    From the foot, north then west or east, to the taps south of y = 582
@@ -604,6 +605,53 @@ extracted layout of release 1.0 (+0.21 and -0.10 ns); C17 read 2.326 and
 release 1.1 (run S11, the flow of C17 with the global route's setup margin
 of 0.07 ns) reaches 2.476 ns in func and 2.481 ns in shift on these
 parasitics, 0.219 ns under the limit.
+
+The root gates add a stage to every path of a trunk. Into a foot 30 um
+away, with the multiplexer also driving the three stubs, the root gate took
+0.296 ns and the multiplexer's slew rose to 0.175 ns; the taps' means rose
+by 0.36 to 0.38 ns over release 1.1's tree (runs C20 and C19, placement
+parasitics), against the 0.15 ns that section 8.7 first estimated. The tree
+wins most of it back in five places:
+
+- The multiplexer drives only the root gate and a sg13g2_buf_4 stub head,
+  and the foot abuts the root gate: multiplexer 0.197 ns, root gate 0.265 ns.
+- Each leaf tree's root buffer is a sg13g2_buf_16, which took 0.25 ns below
+  a bank gate where a sg13g2_buf_8 took 0.33 ns.
+- An SRAM branch that the tree builder leaves on a gate's drive buffer is
+  driven by a sg13g2_buf_4, so the gate drives one root buffer only (the
+  drive buffer had doubled the bank gates' load, 0.35 ns).
+- A tap within 250 um of the hub (``integ``, ``corr``) gets a spine of its
+  own from the foot and no branch buffer, one stage less for the deepest
+  leaf tree, the integrator's (seven levels for 1,364 sinks).
+- A register that the tree builder hangs on a branch net gets a leaf buffer
+  of its own, eight at most to one (the fix of design review V7). Moved
+  onto the nearest leaf net, such registers overfilled it, and the split
+  that followed added a level to the integrator's tree (run C21).
+
+The stage delays of the latest sink of ``core_clk`` on the tree of run C25
+(placement parasitics, slow corner, before timing repair) are given in the
+following table.
+
+========================== ========== ==========================================
+Stage                      Delay (ns) Note
+========================== ========== ==========================================
+Clock pin and port buffer  0.12       sg13g2_buf_8 beside the pin
+Multiplexer                0.20       Root gate and stub head only
+Root gate                  0.27       sg13g2_slgcp_1 into the abutting foot
+Foot                       0.21       sg13g2_buf_16, seven loads
+Branch and balance         0.52       Two branch stages to bank 5, two balance
+                                      buffers that bring it to the latest region
+Gate                       0.29       sg13g2_slgcp_1 into its leaf tree's root
+Leaf tree                  0.80       Four levels for 757 sinks
+Total                      2.41       Limit 2.7 ns
+========================== ========== ==========================================
+
+The tree stage read 2.406 ns in func and 2.417 ns in shift against 2.326
+ns for release 1.1 (C17); with release 1.1's growth of 0.15 ns to the
+extracted layout, the final layout should keep about 0.13 ns under 2.7 ns
+(an estimate until the release layout is measured). ``make clock`` holds
+the tree stage to 2.45 ns, the 2.6 ns that the margin leaves less that
+growth.
 
 Every pin of the clock tree (buffer, gate and multiplexer inputs and
 outputs, register and SRAM clock pins) is held to a slew of 0.30 ns at the
