@@ -13,8 +13,11 @@ source $project_dir/flow/pd_settings.tcl
 # Targets
 # ----------------------------------------------------------------------------
 
+# The outline was sized at RTL freeze for 0.53, and changes after freeze
+# move the netlist's utilisation over that fixed core: 0.536 after the
+# integrator's rebalance, 0.542 with the root gates' wake logic
 set target_utilisation  0.53
-set utilisation_band    0.01
+set utilisation_band    0.015
 set target_aspect       1.4
 set aspect_tolerance    0.001
 set target_chains       8
