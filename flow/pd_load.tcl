@@ -429,11 +429,12 @@ proc over_limit_pins {} {
 proc over_limit_drivers {} {
   set drivers [dict create]
   foreach name [over_limit_pins] {
+    # A port over a limit is left to the repair of its stage
     set pin [get_pins -quiet $name]
     if { [llength $pin] == 0 } {
-      # An output port over a limit, driven by a cell pin on its net
-      set pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == output"]
-    } elseif { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    if { [get_property $pin direction] ne "output" } {
       set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     }
     if { [llength $pin] == 1 } {
