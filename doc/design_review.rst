@@ -296,3 +296,46 @@ sign-off's slew item reads only register clock pins. The next tree moves
 any register found on a branch net to the nearest leaf buffer after the
 tree builder runs, and sizes the trunk's last buffer before each bank gate
 for the gate's own slew.
+
+8 Review of the interval power job
+==================================
+
+The interval power job was reviewed from the README, the interval power
+record, both part tables, plan section 8.7, the interval run and the bound
+idle checks, the interval configuration and the interface document's ready
+outputs. The testbench was locked at that point. V6, V8 and V9 were closed
+by the job, and V7's pin and cause named. The findings of this review, and
+V5 and V7, are listed in the following table with the fix and what covers
+each in release 1.2.
+
+==== ======== ============================================ ============================================ ====================================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ====================================
+V5   Medium   The block idles at 3.617 mW between bursts,  Root gates after both root multiplexers,     Open: the root gates are in the RTL
+              three quarters of its mean power over a      whose wake terms open them only for the      and the tree (runs C20 to C26,
+              1.0 ms interval (4.745 mW)                   edges at which a register behind them        ``runs/root-gate-run.rst``); the
+                                                           changes; only the port registers and reset   power of a routed layout is not
+                                                           synchronisers run while idle                 measured yet
+V7   Low      A register on a branch net of the            Registers on branch nets get a leaf buffer   Run C26 (45 registers behind 36
+              integrator's leaf tree saw the branch's      of their own after the tree builder runs     leaf buffers); open until a layout
+              slow edge (144 ps of 150 ps at typical)                                                   with it is extracted
+V10  Medium   The plan's root gates lowered ``vi_ready``   Port behaviour exactly as before: the port   The locked testbench unchanged
+              before closing and held the AXI ready        registers stay on the root, every register   (twelve runs, and gate-level runs
+              outputs low until the gate opened, which the behind a root gate changes only in a cycle   of the synthesis netlist);
+              locked testbench fails                       whose wake term is high, and the AXI         ``idle_root_closed``,
+                                                           handshakes wake the ``cfg_clk`` root gate    ``idle_root_cfg``,
+                                                           within the ports' budgets                    ``root_open_below`` and the two
+                                                                                                        root gate fault runs of ``make
+                                                                                                        bench``
+V11  Low      Clock slew was held only at register clock   ``set_max_transition -clock_path 0.30`` in   ``scripts/measure_clock.tcl`` in
+              pins; bank gate clock pins reached 197 ps at both modes' constraints; every pin of the    ``make clock`` and ``make
+              typical                                      tree is measured and fails over the limit    clock-final``; C26 reads 0.199 ns
+                                                                                                        at the tree stage, and C25's 0.375
+                                                                                                        ns failed it
+V12  Low      ``make clock-report`` discarded the          Each run's log is kept and the target stops  ``make clock-report`` on a missing
+              measurement's output, and the correlation    without the closing line; every clock run    database, where it failed
+              recipe took its variables from the caller    sets or clears its variables
+V13  Low      The proofs' repeatable run time rested on    Both pdr tasks run with the schedule off     Runs T3 and T4
+              sby's engine line; the places task still     and fail unless their log shows it off       (``runs/formal-timing.rst``); a
+              ran under the anytime schedule                                                            log with the schedule on failed
+==== ======== ============================================ ============================================ ====================================

@@ -794,6 +794,15 @@ no exception is added. A register whose enable is a wake term through a
 pin is not needed, since the ports' budgets leave the AXI valid inputs
 about 6 ns at the gate.
 
+Release 1.1's idle and burst power by part (runs W2 and W1) are given in
+the following two tables, made by ``make power-parts`` with the part map
+that names the port registers and the reset synchronisers apart from the
+registers that now move behind the root gates.
+
+.. include:: ../runs/power-parts-idle.rst
+
+.. include:: ../runs/power-parts-burst.rst
+
 9 Floorplan
 ===========
 

@@ -99,6 +99,12 @@ Leakage, SRAMs, ports, roots, rest            0.049      1.4
 Total                                         3.617      100.0
 ============================================= ========== =========
 
+The generated tables were later made again from the same inputs with the
+part map of the root gates (``runs/root-gate-run.rst``), which splits the
+video input's row into its port registers (0.240 mW) and its holding and
+credit registers with the credit return (0.405 mW), and the reset
+synchronisers by domain (0.093 and 0.029 mW); the totals are unchanged.
+
 The ungated ``cfg_clk`` leaf tree has no row of its own. Its buffers are
 counted with the registers that they clock, in the AXI channel row but
 for one buffer and its load inverter in the reset synchronisers' row, and

@@ -114,6 +114,17 @@ W3    Power        6         49,031       n/a       n/a       n/a        n/a    
 S15   Sign-off     6         49,031       +0.285    0.000     +0.095     0        0      892,336
 S16   Sign-off     6         49,031       n/a       n/a       n/a        n/a      n/a    892,336
 S17   Sign-off     6         49,031       +0.285    0.000     +0.095     0        0      892,336
+C20   Clock tree   6         n/a          -1.732    n/a       +0.137     n/a      n/a    n/a
+C21   Clock tree   6         50,937       n/a       n/a       n/a        n/a      n/a    912,698
+C22   Clock tree   6         50,937       n/a       n/a       n/a        n/a      n/a    912,698
+C23   Clock tree   6         50,937       n/a       n/a       n/a        n/a      n/a    912,698
+C24   Clock tree   6         50,937       n/a       n/a       n/a        n/a      n/a    912,698
+C25   Clock tree   6         50,937       n/a       n/a       n/a        n/a      n/a    912,698
+P18   Placement    6         50,937       +0.012    0.000     -0.670     n/a      n/a    912,698
+C26   Clock tree   6         50,937       +0.329    0.000     +0.142     n/a      n/a    912,698
+G20   Global route 6         50,937       n/a       n/a       n/a        0        n/a    912,698
+G21   Global route 6         50,937       n/a       n/a       n/a        0        n/a    912,698
+G22   Global route 6         50,937       -7.360    -693.7    -2.298     0        n/a    912,698
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -190,6 +201,21 @@ which failed only the record, since the interval run's window figures
 were new. S16 recorded them (``--record --only bench``), and S17 is the
 same sign-off again at commit c8035a3.
 
+C20 to C26 and P18 to G22 are the root gates of ``rtl/irc.sv`` (commit
+3be19e5 and later). C20 to C25 are the tree stage alone in the
+development build, each read at the slow corner on placement parasitics:
+C20 completed its repair (its setup figure is the wake path from
+``vo_ready``, removed from the RTL after it), C21 was read before its
+repair, and C22 to C24 were stopped after their first balance round; C25
+was read before its repair. P18 to G22 are the release run of commit
+e7c1469 (fast-forwarded to f583bb1) in a clean checkout with an empty
+build folder. G20 and G21 stopped in the global route's slew repair on an
+output port among the pins over the limit (STA-2200, then STA-0100), and
+each fix to ``flow/pd_load.tcl`` ran the flow again from the floorplan
+(P18 and C26 are the third run's). G22 gives the
+repair's setup after its setup repair and the slow corner's hold before
+repair; it was stopped in its hold repair (6,238 endpoints).
+
 2 Records
 =========
 
@@ -244,5 +270,7 @@ same sign-off again at commit c8035a3.
 - ``interval-power.rst``: W1 to W3 and S15 to S17, burst and idle power
   of release 1.1's layout in the interval run's windows, the idle power by
   part, and the sign-off of that layout with the new testbench
+- ``root-gate-run.rst``: C20 to C26 and P18 to G22, the root gates, their
+  tree, and the release run of release 1.2 as far as its global route
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

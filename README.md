@@ -18,13 +18,19 @@ the clock trunk from the root on the south edge up the spine to the taps.
 
 Release 1.1 is commit 63acc5a: SIGNOFF PASS, by `make signoff` from a
 clean checkout (run S13) and by `signoff run --release` (S14), nothing
-open (record `runs/release-1.1-run.rst`). Since then the testbench has an
-interval run with burst and idle windows, and the power over a radar
-interval was measured on release 1.1's layout (runs W1 to W3, record
-`runs/interval-power.rst`). `signoff run signoff/irc.toml` on that layout
-with the new testbench gave SIGNOFF PASS, 31 checks (run S17, commit c8035a3). Open:
-the idle power's recovery (design review V5, plan section 8.7), planned
-for the next release.
+open (record `runs/release-1.1-run.rst`). Its layout idles at 3.617 mW
+between bursts (runs W1 to W3, record `runs/interval-power.rst`).
+
+Release 1.2, root clock gates after both root multiplexers, is in work
+(record `runs/root-gate-run.rst`). The RTL, its bound checks and fault
+runs, the proofs and the tree are in: the locked testbench passes
+unchanged, and the tree stage of the release run reads 2.368 ns latest
+sink in func and 2.381 ns in shift (run C26). The release run stopped at
+its global route, where 103 nets in the south-west quadrant took detours
+of up to 7 mm (setup -12.44 ns before repair, run G22); the cause is not
+found yet. Open: those detours, then release 1.2's layout, its power
+windows and its sign-off. The floorplan check's utilisation band is 1.5
+points since the root gates' wake logic (54.17% over the frozen core).
 
 The figures below are those of release 1.1's final layout. Clock figures
 are read on the sign-off's parasitics: maximum RC (1.12 times the nominal
