@@ -177,6 +177,13 @@ route's usage map of that quadrant, with the clock nets' layer
 restriction and the obstructions of bank 4 and of the fixed port
 registers, before any change to the route.
 
+The global route's usage over x = 100 to 1000 um and y = 150 to 600 um,
+drawn by OpenROAD's routing congestion heat map after a global route of
+each database in a session of its own (release 1.1's ``10_grt.odb`` and
+G22's split database), is in ``g19-congestion-sw.png`` and
+``g22-congestion-sw.png``. They were made and committed but not yet
+compared.
+
 4 Not done
 ==========
 
