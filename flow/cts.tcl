@@ -912,8 +912,31 @@ with_kit_cells_free {
   repair_design_with_margins
 }
 repair_timing -setup -verbose -setup_margin $cts_setup_margin
-set chained [rebuffer_chains 3]
-puts "Rebuffer cells in chains of three or more: [llength $chained]"
+
+# Chains of rebuffer cells come out, except on the root gates' enable
+# paths: those carry the wake terms from every unit across the die to the
+# root, where the gate's latch is clocked about 2 ns before the registers
+# that launch them, and removing their chains took the tree stage from
+# -0.316 to -2.125 ns on the core root gate's enable (run C27)
+set wake_pins {}
+dict for {domain gate} $root_gates {
+  lappend wake_pins [get_pins [$gate getName]/GATE] \
+    [get_pins [[root_enable_register $gate] getName]/D]
+}
+set wake_cells [dict create]
+foreach cell [get_fanin -to $wake_pins -flat -only_cells] {
+  dict set wake_cells [get_full_name $cell] 1
+}
+set chained {}
+set kept 0
+foreach name [rebuffer_chains 3] {
+  if { [dict exists $wake_cells $name] } {
+    incr kept
+  } else {
+    lappend chained $name
+  }
+}
+puts "Rebuffer cells in chains of three or more: [expr { [llength $chained] + $kept }], $kept of them kept on the root gates' enable paths"
 if { [llength $chained] > 0 } {
   remove_buffers {*}$chained
   estimate_parasitics -placement

@@ -80,7 +80,17 @@ set scan_flop_map      {
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density      0.62
+# Target density of global placement. The root gates' wake logic added
+# 2.5% more nets, mostly in small cells of many pins, and at 0.62 the
+# placed design's global route, before its congestion rounds, read 11,443
+# of overflow (release 1.1: 9,004), 862 of it horizontal in the corner
+# between bank 2's and bank 4's pin edges (release 1.1: 93); the rounds
+# then detoured 77 signal nets by up to 6.7 mm there once the tree was in
+# (run G22). A partial blockage over that corner moved the overflow into
+# the centre instead, where the trunk's spines took detours of up to 2.3
+# mm (runs P23 to G23). At 0.56 the placed design reads 9,542, 156 of it
+# horizontal in that corner (run P24).
+set place_density      0.56
 set signal_layers      {Metal2 Metal5}
 
 # Video port registers in blocks beside their pins, clear of the port
