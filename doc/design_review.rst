@@ -311,14 +311,16 @@ each in release 1.2.
 ==== ======== ============================================ ============================================ ====================================
 ID   Severity Failing case                                 Fix                                          Covered by
 ==== ======== ============================================ ============================================ ====================================
-V5   Medium   The block idles at 3.617 mW between bursts,  Root gates after both root multiplexers,     Open: the root gates are in the RTL
-              three quarters of its mean power over a      whose wake terms open them only for the      and the tree (runs C20 to C26,
-              1.0 ms interval (4.745 mW)                   edges at which a register behind them        ``runs/root-gate-run.rst``); the
-                                                           changes; only the port registers and reset   power of a routed layout is not
-                                                           synchronisers run while idle                 measured yet
-V7   Low      A register on a branch net of the            Registers on branch nets get a leaf buffer   Run C26 (45 registers behind 36
-              integrator's leaf tree saw the branch's      of their own after the tree builder runs     leaf buffers); open until a layout
-              slow edge (144 ps of 150 ps at typical)                                                   with it is extracted
+V5   Medium   The block idles at 3.617 mW between bursts,  Root gates after both root multiplexers,     Open: on the routed layout X10 the
+              three quarters of its mean power over a      whose wake terms open them only for the      idle power is 0.8225 mW and the
+              1.0 ms interval (4.745 mW)                   edges at which a register behind them        mean at 1.0 ms 2.008 mW (runs W4
+                                                           changes; only the port registers and reset   to W6), but the burst is 1,192 nJ
+                                                           synchronisers run while idle                 against 1,183 nJ and the release
+                                                                                                        is not made
+V7   Low      A register on a branch net of the            Registers on branch nets get a leaf buffer   Run S18: clock slew 119.5 ps at
+              integrator's leaf tree saw the branch's      of their own after the tree builder runs     typical (limit 150 ps) on the
+              slow edge (144 ps of 150 ps at typical)                                                   extracted layout X10; closed with
+                                                                                                        release 1.2
 V10  Medium   The plan's root gates lowered ``vi_ready``   Port behaviour exactly as before: the port   The locked testbench unchanged
               before closing and held the AXI ready        registers stay on the root, every register   (twelve runs, and gate-level runs
               outputs low until the gate opened, which the behind a root gate changes only in a cycle   of the synthesis netlist);
@@ -326,12 +328,17 @@ V10  Medium   The plan's root gates lowered ``vi_ready``   Port behaviour exactl
                                                            handshakes wake the ``cfg_clk`` root gate    ``idle_root_cfg``,
                                                            within the ports' budgets                    ``root_open_below`` and the two
                                                                                                         root gate fault runs of ``make
-                                                                                                        bench``
+                                                                                                        bench``; on layout X10 (run S18)
+                                                                                                        the bench and the gate-level runs
+                                                                                                        of both netlists pass
 V11  Low      Clock slew was held only at register clock   ``set_max_transition -clock_path 0.30`` in   ``scripts/measure_clock.tcl`` in
               pins; bank gate clock pins reached 197 ps at both modes' constraints; every pin of the    ``make clock`` and ``make
               typical                                      tree is measured and fails over the limit    clock-final``; C26 reads 0.199 ns
                                                                                                         at the tree stage, and C25's 0.375
-                                                                                                        ns failed it
+                                                                                                        ns failed it; layout X10 fails it
+                                                                                                        at 0.478 ns on the integrator's
+                                                                                                        trunk net, 0.277 ns with the ECO's
+                                                                                                        repeater (X11, development run)
 V12  Low      ``make clock-report`` discarded the          Each run's log is kept and the target stops  ``make clock-report`` on a missing
               measurement's output, and the correlation    without the closing line; every clock run    database, where it failed
               recipe took its variables from the caller    sets or clears its variables

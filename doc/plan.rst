@@ -696,21 +696,25 @@ following table. The estimates are scaled from run W2's instance powers
 3 uW for a chain buffer at 118 MHz, half of each on ``cfg_clk``) and are
 typical-corner estimates until the release layout is measured.
 
-=========================================== ============ ===============================================
-Part                                        Idle (mW)    Contents
-=========================================== ============ ===============================================
-Clock pin buffers and root multiplexers     0.024        Three sg13g2_buf_8 and two sg13g2_mux2_2, as
-                                                         measured in W2
-Root gates and their enable registers       0.10         Two sg13g2_slgcp_1 and two registers, each
-                                                         register with a chain of about 20 buffers
-``core_clk`` stub to the port registers     0.25         About two trunk buffers over 1,300 um, a chain,
-                                                         a leaf tree and 27 registers
-``core_clk`` stub to the reset synchroniser 0.10         Trunk buffers, a chain and seven registers
-``cfg_clk`` stub to the reset synchroniser  0.05         Trunk buffers, a chain and seven registers
-Closed trunks, gates and SRAMs              0.01         As the closed gates and SRAMs of W2
-Standard cell leakage                       0.021        As measured in W2
-Total                                       0.55         Against the target of 1.0 mW
-=========================================== ============ ===============================================
+=========================================== ============ ========== ====================================
+Part                                        Idle (mW)    W5 (mW)    Contents
+=========================================== ============ ========== ====================================
+Clock pin buffers and root multiplexers     0.024        0.022      Three sg13g2_buf_8 and two
+                                                                    sg13g2_mux2_2, as measured in W2
+Root gates and their enable registers       0.10         0.082      Two sg13g2_slgcp_1 and two
+                                                                    registers, each register with a
+                                                                    chain of about 20 buffers
+``core_clk`` stub to the port registers     0.25         0.398      About two trunk buffers over 1,300
+                                                                    um, a chain, a leaf tree and 27
+                                                                    registers
+``core_clk`` stub to the reset synchroniser 0.10         0.193      Trunk buffers, a chain and seven
+                                                                    registers
+``cfg_clk`` stub to the reset synchroniser  0.05         0.102      Trunk buffers, a chain and seven
+                                                                    registers
+Closed trunks, gates and SRAMs              0.01         0.003      As the closed gates and SRAMs of W2
+Standard cell leakage                       0.021        0.022      As measured in W2
+Total                                       0.55         0.823      Against the target of 1.0 mW
+=========================================== ============ ========== ====================================
 
 With 0.55 mW idle and the burst's 1,160 nJ, the mean over a 1.0 ms
 interval, (E + P_idle x (T - t)) / T with the burst's 8.84 us, falls from
@@ -718,6 +722,17 @@ interval, (E + P_idle x (T - t)) / T with the burst's 8.84 us, falls from
 so the burst energy changes only by the AXI registers and the ``cfg_clk``
 trunk, which now stop while no transfer is open (about 0.6 mW of W1's
 131.25 mW), and by the wake logic.
+
+The column W5 is the idle window measured on the layout X10 of the
+release run (record ``runs/root-gate-run.rst``, section 5; table
+``runs/root-gate-parts-idle.rst``), at the typical corner; the stubs drew
+about twice their estimates, and the total stays under the target. On
+the same layout the mean at 1.0 ms is 2.008 mW (estimate 1.71 mW), and
+the burst is 1,192.25 nJ (W4) against the estimated 1,160 nJ less about
+5 nJ: the AXI registers and the ``cfg_clk`` trunk fell by 0.61 mW as
+estimated, but the integrator's leaf tree grew by 2.59 mW and the
+combinational logic by 1.14 mW at that layout's lower placement density,
+which this section did not foresee.
 
 The wake-up after an idle stretch for a header at the video input is given
 in the following table, edge by edge. The source presents the header in

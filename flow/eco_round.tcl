@@ -141,6 +141,90 @@ puts "Worst setup slack with the extracted parasitics kept: [format %.3f [worst_
 # Removal and route
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Clock nets over the clock-path slew limit
+# ----------------------------------------------------------------------------
+
+# Both modes' constraints hold every pin of the tree to 0.30 ns at the slow
+# corner (set_max_transition -clock_path). A clock net whose routed wire
+# leaves one of its loads over that limit on the extracted parasitics gets
+# a sg13g2_buf_16 halfway between its driver and its loads' centre, which
+# takes over all its loads; both halves are routed again below with the
+# sized cells. In the release run of commit 65ebc21 (P24 to X10) the global
+# route took the integrator's trunk net (989 um of span) round the centre
+# with 566 um more wire, its three loads read 0.478 ns, and the
+# integrator's registers reached 2.774 ns of insertion delay against the
+# limit of 2.7 ns.
+set clock_slew_limit 0.30
+set clock_repeater   sg13g2_buf_16
+set repeaters 0
+proc sta_pin_of { iterm } {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    error "no timing pin for $name"
+  }
+  return $pin
+}
+foreach db_net [[top_block] getNets] {
+  if { [$db_net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set worst 0.0
+  foreach iterm [$db_net getITerms] {
+    set pin [sta_pin_of $iterm]
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $pin
+      set slew [get_property $pin slew_max]
+      if { $slew eq "" } {
+        error "no slew at clock pin [get_full_name $pin]"
+      }
+      set worst [expr { max($worst, $slew) }]
+    }
+  }
+  if { $worst <= $clock_slew_limit || $driver eq "" } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set sx 0.0
+  set sy 0.0
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] lx ly
+    set sx [expr { $sx + $lx }]
+    set sy [expr { $sy + $ly }]
+  }
+  set n [llength $loads]
+  set spot [list [microns [expr { round(($dx + $sx / $n) / 2) }]] [microns [expr { round(($dy + $sy / $n) / 2) }]]]
+  set name eco_clock_repeater_$repeaters
+  puts [format "Clock net %s: worst load slew %.3f ns over %.2f ns, %d loads, repeater %s at %s" \
+          [$db_net getName] $worst $clock_slew_limit $n $name $spot]
+  with_kit_cells_free {
+    insert_buffer -buffer_cell $clock_repeater -load_pins $loads -location $spot \
+      -buffer_name $name -net_name $name
+  }
+  # insert_buffer may append a number to the names that it is given, so
+  # the repeater is found as the new driver of the loads
+  set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+  set repeater ""
+  foreach iterm [$new_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set repeater [$iterm getInst]
+    }
+  }
+  if { $repeater eq "" || [[$repeater getMaster] getName] ne $clock_repeater } {
+    error "no repeater drives [$new_net getName] after its insertion"
+  }
+  $new_net setSigType CLOCK
+  puts "Repeater [$repeater getName] drives [$new_net getName]"
+  dict set sized [$repeater getName] [$repeater getMaster]
+  incr repeaters
+}
+puts "Clock repeaters inserted: $repeaters"
+
 if { [llength $removable] > 0 || [dict size $sized] > 0 } {
   # Sized cells are legalised with every other cell locked, and their nets
   # routed again

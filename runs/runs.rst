@@ -125,6 +125,20 @@ C26   Clock tree   6         50,937       +0.329    0.000     +0.142     n/a    
 G20   Global route 6         50,937       n/a       n/a       n/a        0        n/a    912,698
 G21   Global route 6         50,937       n/a       n/a       n/a        0        n/a    912,698
 G22   Global route 6         50,937       -7.360    -693.7    -2.298     0        n/a    912,698
+P23   Placement    6         50,937       +0.073    0.000     -0.662     n/a      n/a    912,698
+C27   Clock tree   6         50,937       -2.176    -2.305    +0.140     n/a      n/a    912,698
+G23   Global route 6         50,937       -2.980    -18.523   +0.015     0        n/a    912,698
+P24   Placement    6         50,937       +0.007    0.000     -0.669     n/a      n/a    912,698
+C28   Clock tree   6         50,937       +0.402    0.000     +0.142     n/a      n/a    912,698
+G24   Global route 6         50,937       -0.041    -0.041    +0.120     0        n/a    912,698
+D10   Detail route 6         50,937       +0.121    n/a       +0.064     0        0      912,698
+X10   ECO          6         50,937       +0.115    0.000     +0.064     n/a      n/a    912,698
+W4    Power        6         50,937       n/a       n/a       n/a        n/a      n/a    912,698
+W5    Power        6         50,937       n/a       n/a       n/a        n/a      n/a    912,698
+W6    Power        6         50,937       n/a       n/a       n/a        n/a      n/a    912,698
+S18   Sign-off     6         50,937       +0.115    0.000     +0.064     0        0      912,698
+S19   Sign-off     6         50,937       +0.115    n/a       +0.064     0        n/a    912,698
+X11   ECO          6         50,937       +0.085    n/a       n/a        n/a      n/a    912,698
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -215,6 +229,25 @@ each fix to ``flow/pd_load.tcl`` ran the flow again from the floorplan
 (P18 and C26 are the third run's). G22 gives the
 repair's setup after its setup repair and the slow corner's hold before
 repair; it was stopped in its hold repair (6,238 endpoints).
+P23 to G23 are the release run of commit 669c471, with a partial
+placement blockage in the corner between bank 2 and bank 4 (P23 and C27
+were first run in a development build from the release run's
+``5_ports`` database on four threads, with the same figures); C27's
+setup figure is the video input's wake path to the core root gate before
+any route-stage repair, and G23's is after its repair, with the trunk's
+spines detoured round the centre. G23 was stopped in its detailed route.
+P24 onwards are the release run of commit 65ebc21 in the same checkout
+and build (placement at a target density of 0.56, no blockage); its
+stages from the floorplan on ran again, since the density is a common
+setting.
+D10 is the routed layout before its ECO and X10 the final layout, both
+on their own extraction; W4 to W6 are the interval run's burst, idle and
+short idle windows on X10 (134.89, 0.8225 and 0.8230 mW); S18 is ``make
+signoff`` on X10, which failed only the record (release 1.1's figures),
+and S19 the record run of the same layout, not committed. X11 is the ECO
+stage with its clock repeater, run on X10's route in a development build
+(setup on the kept parasitics after the repeater); it was not signed
+off.
 
 2 Records
 =========
@@ -270,7 +303,11 @@ repair; it was stopped in its hold repair (6,238 endpoints).
 - ``interval-power.rst``: W1 to W3 and S15 to S17, burst and idle power
   of release 1.1's layout in the interval run's windows, the idle power by
   part, and the sign-off of that layout with the new testbench
-- ``root-gate-run.rst``: C20 to C26 and P18 to G22, the root gates, their
-  tree, and the release run of release 1.2 as far as its global route
+- ``root-gate-run.rst``: C20 to C28, P18 to X11, W4 to W6, S18 and S19,
+  the root gates, their tree, the placement density, and the release run
+  of release 1.2 up to its power windows and sign-off, with the misses
+  that kept it from a release
+- ``root-gate-parts-burst.rst`` and ``root-gate-parts-idle.rst``: W4's and
+  W5's power by part (generated)
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

@@ -22,15 +22,31 @@ open (record `runs/release-1.1-run.rst`). Its layout idles at 3.617 mW
 between bursts (runs W1 to W3, record `runs/interval-power.rst`).
 
 Release 1.2, root clock gates after both root multiplexers, is in work
-(record `runs/root-gate-run.rst`). The RTL, its bound checks and fault
-runs, the proofs and the tree are in: the locked testbench passes
-unchanged, and the tree stage of the release run reads 2.368 ns latest
-sink in func and 2.381 ns in shift (run C26). The release run stopped at
-its global route, where 103 nets in the south-west quadrant took detours
-of up to 7 mm (setup -12.44 ns before repair, run G22); the cause is not
-found yet. Open: those detours, then release 1.2's layout, its power
-windows and its sign-off. The floorplan check's utilisation band is 1.5
-points since the root gates' wake logic (54.17% over the frozen core).
+(record `runs/root-gate-run.rst`) and not released. The RTL, its bound
+checks and fault runs, the proofs and the tree are in, and the locked
+testbench passes unchanged. The release run of commit 65ebc21 (placement
+at a target density of 0.56, runs P24 to X10) routed and closed timing on
+its own extraction (setup +0.115 ns, hold +0.064 ns) and its sign-off
+(S18) passed every check but the record, which still holds release 1.1's
+figures. On that layout:
+
+- idle power 0.8225 mW (target at most 1.0 mW; release 1.1: 3.617 mW),
+  short idle window 0.8230 mW (runs W5, W6);
+- mean power over a 1.0 ms interval 2.008 mW (target at most 2.2 mW;
+  2.139 mW at 0.9 ms, 1.900 mW at 1.1 ms; release 1.1: 4.745 mW);
+- burst energy 1,192.25 nJ, over the target of 1,183 nJ by 0.8%, mostly
+  in the integrator's larger leaf tree (run W4);
+- `make clock-final` fails: the integrator's registers reach 2.774 ns
+  against 2.7 ns and its trunk net 0.478 ns of slew against the 0.30 ns
+  clock-path limit, after a 566 um detour at the global route.
+
+The ECO stage now puts a repeater on a clock net over the clock-path
+limit; on X10's route (development run X11) that brought the latest sink
+to 2.656 ns and every tree pin under 0.30 ns, but keeps 0.044 ns where
+0.10 ns is asked. Open: the burst energy, the insertion-delay margin,
+then the release run, its record and `--release`. The floorplan check's
+utilisation band is 1.5 points since the root gates' wake logic (54.17%
+over the frozen core).
 
 The figures below are those of release 1.1's final layout. Clock figures
 are read on the sign-off's parasitics: maximum RC (1.12 times the nominal
