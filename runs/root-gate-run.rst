@@ -414,6 +414,16 @@ of the tree is under the clock-path limit at both corners. X11 is a
 development run only: it was not extracted by the sign-off, and no views
 or sign-off were made of it.
 
+X12 is the same ECO stage in the release checkout and build, fast-forwarded
+to commit ab2ae22 (whose only flow change is that stage): ``make views``
+ran the ECO round, final, GDS and views stages again from X10's route,
+and ``make clock-final`` then passed, with the same figures as X11 in
+every mode and corner (latest sink 2.645 ns func and 2.656 ns shift at the
+slow corner, worst tree pin 0.277 ns). Its final timing on its own
+extraction is setup +0.085 ns at the slow corner and hold +0.095 ns
+(``core_clk``) and +0.109 ns (``cfg_clk``) at the fast corner. No
+sign-off, power window or own check was run on X12 in this record.
+
 5.3 Sign-off of the layout (S18, S19)
 -------------------------------------
 
@@ -446,10 +456,11 @@ Release 1.2 is not made. What keeps it open, on the layout X10:
 - ``make clock-final`` and ``make clock`` fail on the integrator's trunk
   net (2.774 ns and 0.478 ns of slew at the slow corner on the sign-off's
   parasitics; 2.798 ns and 0.376 ns on the global route's estimate,
-  against its stage limit of 2.70 ns). The ECO stage's repeater (X11)
-  brings it under both limits but keeps 0.044 ns of the 0.10 ns margin;
-  X11 was not built by a release run, extracted by the sign-off or signed
-  off, and its commit's flow was not run from a clean checkout.
+  against its stage limit of 2.70 ns). The ECO stage's repeater (X11,
+  and X12 in the release build) brings the final layout under both
+  limits but keeps 0.044 ns of the 0.10 ns margin; X12 was not signed off,
+  and ``make clock`` still reads the global route's estimate over its
+  stage limit, since the repeater goes in after the route.
 - The record (``runs/signoff.csv``) still holds release 1.1's figures, so
   ``signoff run signoff/irc.toml`` fails it on any layout of this release
   until a release layout is recorded; ``--release`` was not run.

@@ -139,6 +139,7 @@ W6    Power        6         50,937       n/a       n/a       n/a        n/a    
 S18   Sign-off     6         50,937       +0.115    0.000     +0.064     0        0      912,698
 S19   Sign-off     6         50,937       +0.115    n/a       +0.064     0        n/a    912,698
 X11   ECO          6         50,937       +0.085    n/a       n/a        n/a      n/a    912,698
+X12   ECO          6         50,937       +0.085    0.000     +0.095     n/a      n/a    912,698
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -247,7 +248,9 @@ signoff`` on X10, which failed only the record (release 1.1's figures),
 and S19 the record run of the same layout, not committed. X11 is the ECO
 stage with its clock repeater, run on X10's route in a development build
 (setup on the kept parasitics after the repeater); it was not signed
-off.
+off. X12 is the same stage in the release build at commit ab2ae22, from
+X10's route, with its final layout's own extraction; ``make
+clock-final`` passed on it, and it was not signed off.
 
 2 Records
 =========
@@ -303,7 +306,7 @@ off.
 - ``interval-power.rst``: W1 to W3 and S15 to S17, burst and idle power
   of release 1.1's layout in the interval run's windows, the idle power by
   part, and the sign-off of that layout with the new testbench
-- ``root-gate-run.rst``: C20 to C28, P18 to X11, W4 to W6, S18 and S19,
+- ``root-gate-run.rst``: C20 to C28, P18 to X12, W4 to W6, S18 and S19,
   the root gates, their tree, the placement density, and the release run
   of release 1.2 up to its power windows and sign-off, with the misses
   that kept it from a release

@@ -41,9 +41,10 @@ figures. On that layout:
   clock-path limit, after a 566 um detour at the global route.
 
 The ECO stage now puts a repeater on a clock net over the clock-path
-limit; on X10's route (development run X11) that brought the latest sink
-to 2.656 ns and every tree pin under 0.30 ns, but keeps 0.044 ns where
-0.10 ns is asked. Open: the burst energy, the insertion-delay margin,
+limit; on X10's route in the release build (run X12) that brought the
+latest sink to 2.656 ns and every tree pin under 0.30 ns, and `make
+clock-final` passes, but it keeps 0.044 ns where 0.10 ns is asked, and
+X12 is not signed off. Open: the burst energy, the insertion-delay margin,
 then the release run, its record and `--release`. The floorplan check's
 utilisation band is 1.5 points since the root gates' wake logic (54.17%
 over the frozen core).
