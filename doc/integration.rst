@@ -167,12 +167,12 @@ Either reset may be applied alone while the other domain keeps running
 ``vi_ready`` and ``vo_valid`` at its closing edge and discards every beat in
 flight, so the video processor must start again with a header. A
 configuration reset abandons any AXI transfer in progress and holds every AXI
-ready and valid output low until two cycles after it ends, so the master must
-treat an unfinished transfer as lost (*Mayon IRC Ports and Registers*,
-section 5). After power-up both resets are applied, and sweeps use the reset
-settings until others are written and committed over AXI. Under ``scan_mode`` the
-internal resets are held inactive, so the reset pins have no effect in scan
-shift.
+ready and valid output low until its opening edge (*Mayon IRC Ports and
+Registers*, section 6.1), so the master must treat an unfinished transfer as
+lost (*Mayon IRC Ports and Registers*, section 5). After power-up both resets
+are applied, and sweeps use the reset settings until others are written and
+committed over AXI. Under ``scan_mode`` the internal resets are held inactive,
+so the reset pins have no effect in scan shift.
 
 5 Power
 =======

@@ -37,7 +37,8 @@ Port            Dir   Width   Function
 
 The video input is a valid/ready stream on ``core_clk``. A beat is accepted in
 a cycle in which ``vi_valid`` and ``vi_ready`` are both high at the rising edge
-of ``core_clk``.
+of ``core_clk``. The source may change or withdraw a beat while ``vi_ready`` is
+low.
 
 =============== ===== ======= ====================================================
 Port            Dir   Width   Function
@@ -185,9 +186,10 @@ The read samples the registers at the edge that ends its address handshake,
 and ``axi_rvalid`` is high from that edge until the data is taken.
 
 A write to an unmapped or read-only address changes nothing and responds
-SLVERR. A read of an unmapped address returns zero and responds SLVERR. Bytes
-whose ``axi_wstrb`` bit is low are left unchanged, except that ``CONTROL``
-acts on byte 0 alone.
+SLVERR. A read of an unmapped address returns zero and responds SLVERR. Every
+other access responds OKAY. Bytes whose ``axi_wstrb`` bit is low are left
+unchanged, except that ``CONTROL`` acts on byte 0 alone. A write to
+``CONTROL`` commits only when ``axi_wstrb[0]`` is high and bit 0 is 1.
 
 4 Registers
 ===========
@@ -227,7 +229,8 @@ Offset   Name                  Access Reset         Fields
 0x040    ``SHORT_SWEEPS``      RO     0             [15:0] sweeps ended early, wrapping
 0x044    ``STRAY_BEATS``       RO     0             [15:0] data beats dropped outside a
                                                     sweep, wrapping
-0x048    ``SWEEPS``            RO     0             [31:0] sweeps completed, wrapping
+0x048    ``SWEEPS``            RO     0             [31:0] sweeps with all 1,024 data beats,
+                                                    wrapping
 0x080+4b ``BANK_STATUS``\ b    RO     0             [31] valid, [26:24] offset,
                                                     [23:0] age; b from 0 to ``NUM_BANKS`` - 1
 ======== ===================== ====== ============= ==============================================
@@ -245,8 +248,7 @@ at the edges given in 6.4. ``BANK_STATUS`` offsets from ``NUM_BANKS`` up to
 The outcome of requests that meet on one register or resource is given in the
 following table. ``cfg_clk`` edges are also ``core_clk`` edges, so every such
 case is decided at one edge. A header loads its sweep's settings at the third
-``core_clk`` edge after the edge that accepts it (the loading edge, at which
-the sequencer takes the header). The closing, reset and opening edges of a
+``core_clk`` edge after the edge that accepts it (the loading edge). The closing, reset and opening edges of a
 reset are defined in 6.1.
 
 ============================================ =====================================================
@@ -266,7 +268,10 @@ Commit and header                            A commit whose write edge is earlie
 Write to a staging register after a commit   Changes only the staged value. Sweeps keep the
                                              committed set until the next commit
 Status read while its counter moves          Returns the count at the read's sampling edge, with
-                                             every bit from that edge
+                                             every bit from that edge. A field changes at the
+                                             second ``core_clk`` edge after the edge that accepts
+                                             the beat or header that moves it, so a read sampled
+                                             at the third edge or later returns the new value
 Header while the ended sweep's last beats    The ended sweep's beats leave first, in order, at the
 are flushed, after any gap, including none   latency of 3.1. The header and its sweep keep that
                                              latency too, and the sweep integrates the ended

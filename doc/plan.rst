@@ -58,8 +58,8 @@ At every accepted header each bank's age increases by the header's interval,
 saturating at 2^24 - 1.
 
 A stored sweep b takes part in a live sweep when, at that sweep's header, the
-bank is valid, is not the bank being written and has an age of at most
-``WINDOW``. Such a bank is called counted.
+bank is valid, is not the bank being written and has an age, including this
+header's interval, of at most ``WINDOW``. Such a bank is called counted.
 
 2.3 Return flags and the gating test
 ------------------------------------
@@ -81,7 +81,8 @@ target that was gated once still shows as a return in later sweeps.
 -----------------
 
 Each sweep has one weight for the live sweep, ``w_live`` = table[0], and one
-for each bank. A counted bank of age ``age_b`` has the weight
+for each bank. A counted bank of age ``age_b``, the age of 2.2 including this
+header's interval, has the weight
 table[min(``age_b`` >> ``AGE_SHIFT``, 15)], and every other bank has the
 weight zero. The weight sum ``W`` = ``w_live`` + the sum of the bank weights
 lies between 0 and 255 ``NUM_BANKS``, since the bank being written never
@@ -178,8 +179,9 @@ later.
 4.3 Sweep settings
 ------------------
 
-The sequencer takes a header in cycle 3. At that edge it updates the ages and
-loads the committed set. The weights, the weight sum and the reciprocal follow
+The sequencer takes a header in cycle 3. It takes the header and updates the
+ages at the second edge after the accepting edge, and the sweep's settings take
+the committed set at the next edge, the loading edge. The weights, the weight sum and the reciprocal follow
 in a pipeline that completes ``R`` 10 cycles later. The reciprocal is a
 restoring division with three quotient bits in each of eight stages, the
 upper two from one radix-4 step. At full rate data beat 0 of the same sweep
