@@ -336,6 +336,64 @@ top-metal-fault:
 	! $(PYTHON_EXE) scripts/check_top_metal.py build/top_metal/top_metal.gds irc
 
 # ============================================================================
+# Reset paths between the domains
+# ============================================================================
+
+# Paths launched by one domain's registers through an asynchronous clear or
+# preset pin to the other domain's registers, which OpenSTA leaves untimed
+# unless told otherwise, on the final layout with each corner's extracted
+# parasitics: setup at the slow corner, hold at the fast corner, in the
+# functional mode (scan_mode holds both resets off in shift). No
+# configuration clear may reach a core register, since the settings that
+# the core reads reset at a cfg_clk edge. The core reset's clear of the
+# status registers, which the configuration domain reads, is timed and must
+# be met; finding no such path fails too. A run whose log lacks its verdict
+# line did not measure.
+RESET_RULES := cfg_clk>core_clk:none core_clk>cfg_clk:timed
+RESET_PATHS := build/reset_paths
+RESET_CASES := tests/cases/reset_paths
+RESET_CHECK := env $(addprefix -u ,IRC_RESET_DB IRC_RESET_NETLIST IRC_RESET_TOP IRC_RESET_SPEF IRC_RESET_CORNER \
+               IRC_RESET_RULES IRC_RESET_SHOW)
+
+.PHONY: reset-paths reset-paths-fault
+
+reset-paths: final
+	@mkdir -p $(RESET_PATHS)
+	status=0; \
+	for corner in slow fast; do \
+	  log=$(RESET_PATHS)/func_$$corner.log; \
+	  $(RESET_CHECK) IRC_RESET_DB=$(IRC_PD)/final.odb IRC_RESET_SPEF=$(IRC_PD)/final_$$corner.spef \
+	    IRC_RESET_CORNER=$$corner IRC_SDC=constraints/irc_func.sdc IRC_RESET_RULES='$(RESET_RULES)' \
+	    $(OPENROAD) scripts/check_reset_paths.tcl > $$log 2>&1 || status=1; \
+	  sed -n '/^Reset paths: /,$$p' $$log; \
+	  grep -q '^RESET PATHS \(PASS\|FAIL\)' $$log || { tail -v -n 5 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# The check on three netlists of the kit's cells: one as the rules want it,
+# which must pass, one whose configuration clear reaches a core register and
+# whose core clear arrives a period late, and one with no core clear for the
+# timed rule to find. This target succeeds only when the check passes the
+# first and fails the other two on those rules alone.
+reset-paths-fault:
+	@rm -rf $(RESET_PATHS)/fault && mkdir -p $(RESET_PATHS)/fault
+	for case in good clear_path no_path; do \
+	  $(RESET_CHECK) IRC_RESET_NETLIST=$(RESET_CASES)/$$case.v IRC_SDC=$(RESET_CASES)/case.sdc \
+	    IRC_RESET_CORNER=slow IRC_RESET_RULES='$(RESET_RULES)' IRC_RESET_SHOW=1 \
+	    openroad -no_init -exit -threads 1 scripts/check_reset_paths.tcl > $(RESET_PATHS)/fault/$$case.log 2>&1; \
+	  echo "$$case: exit $$?"; \
+	  grep '^\(ok \|FAIL\|RESET PATHS\)' $(RESET_PATHS)/fault/$$case.log; \
+	done
+	grep -q '^RESET PATHS PASS$$' $(RESET_PATHS)/fault/good.log
+	grep -q '^FAIL  cfg_clk to core_clk through asynchronous pins: 1 endpoints' $(RESET_PATHS)/fault/clear_path.log
+	grep -q '^FAIL  core_clk to cfg_clk through asynchronous pins: 1 endpoints, 1 violated' \
+	  $(RESET_PATHS)/fault/clear_path.log
+	grep -q '^RESET PATHS FAIL (2)$$' $(RESET_PATHS)/fault/clear_path.log
+	grep -q '^FAIL  core_clk to cfg_clk through asynchronous pins: 0 endpoints' $(RESET_PATHS)/fault/no_path.log
+	grep -q '^FAIL  core_clk reaches 0 endpoints' $(RESET_PATHS)/fault/no_path.log
+	grep -q '^RESET PATHS FAIL (2)$$' $(RESET_PATHS)/fault/no_path.log
+
+# ============================================================================
 # Scan shift
 # ============================================================================
 
@@ -480,7 +538,7 @@ power-parts-fault: power-parts
 # The project's own checks, beside the signoff command
 OWN_CHECKS := bench bench-idle-fault bench-root-open-fault bench-root-closed-fault check clock clock-final top-metal \
               top-metal-fault scan-shift scan-shift-fault xcheck xcheck-fault views-check views-fault formal formal-fault \
-              power-parts-fault
+              power-parts-fault reset-paths reset-paths-fault
 
 .PHONY: signoff
 signoff: views

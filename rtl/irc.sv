@@ -69,6 +69,8 @@ module irc #(
   logic                             core_port_open;
   logic                             core_port_open_next;
   logic                             cfg_port_open;
+  logic                             cfg_clear;
+  logic                             cfg_gate_force;
   logic                             vin_gclk;
   logic                             corr_gclk;
   logic                             integ_gclk;
@@ -182,10 +184,15 @@ module irc #(
     .scan_mode      (scan_mode),
     .port_open      (core_port_open),
     .port_open_next (core_port_open_next),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .clear          (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .rst_n          (core_rst)
   );
 
-  // The AXI outputs close through port_open itself
+  // The AXI outputs close through port_open itself. The settings that the
+  // core reads reset on the synchronous clear, so that they change only at
+  // a cfg_clk edge.
   irc_reset_sync u_cfg_reset (
     .clk            (cfg_root),
     .rst_pin_n      (cfg_rst_n),
@@ -194,6 +201,7 @@ module irc #(
     /* verilator lint_off PINCONNECTEMPTY */
     .port_open_next (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .clear          (cfg_clear),
     .rst_n          (cfg_rst)
   );
 
@@ -214,7 +222,8 @@ module irc #(
                    | (|bank_active_next);
 
   assign cfg_wake = cfg_active_next
-                  | cfg_port_wake;
+                  | cfg_port_wake
+                  | cfg_clear;
 
   irc_clock_gate u_root_gate_core (
     .clk         (core_root),
@@ -274,12 +283,17 @@ module irc #(
     .gclk        (vout_gclk)
   );
 
+  // The register file also takes the synchronous clear at every edge of a
+  // configuration reset. The clear opens the gate through its test enable,
+  // so that the gate's enable pin stays on its enable register alone.
+  assign cfg_gate_force = scan_en | cfg_clear;
+
   irc_clock_gate u_gate_cfg (
     .clk         (cfg_trunk),
     .rst_n       (cfg_rst),
     .enable_next (cfg_active_next),
     .enable_now  (1'b0),
-    .test_en     (scan_en),
+    .test_en     (cfg_gate_force),
     .gclk        (cfg_gclk)
   );
 
@@ -498,6 +512,7 @@ module irc #(
     .cfg_clk          (cfg_trunk),
     .cfg_gclk         (cfg_gclk),
     .rst_n            (cfg_rst),
+    .clear            (cfg_clear),
     .port_open        (cfg_port_open),
     .active_next      (cfg_active_next),
     .wake             (cfg_port_wake),

@@ -9,6 +9,7 @@ module irc_cfg #(
   input  logic                      cfg_clk,
   input  logic                      cfg_gclk,
   input  logic                      rst_n,
+  input  logic                      clear,
   input  logic                      port_open,
   output logic                      active_next,
   output logic                      wake,
@@ -260,7 +261,6 @@ module irc_cfg #(
       data_strobe    <= 4'd0;
       write_done     <= 1'b0;
       stage_pending  <= 1'b0;
-      commit_pending <= 1'b0;
       bvalid_q       <= 1'b0;
       bresp_q        <= RESP_OKAY;
     end else begin
@@ -270,7 +270,6 @@ module irc_cfg #(
       data_held      <= data_held_next;
       write_done     <= write_now;
       stage_pending  <= stage_next;
-      commit_pending <= commit_next;
       bvalid_q       <= bvalid_next;
 
       if (aw_handshake) begin
@@ -306,10 +305,23 @@ module irc_cfg #(
   // Register file
   // --------------------------------------------------------------------------
 
+  // The registers that reach the core (the staged and committed sets and
+  // the forwarding select) reset on the synchronous clear, which holds them
+  // at their reset values at the same edges as rst_n would. The core then
+  // sees them change only at a cfg_clk edge, on paths timed between the two
+  // clocks, and never through an asynchronous clear.
   assign active_next = write_now & (held_is_staging | held_is_commit);
 
-  always_ff @(posedge cfg_gclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge cfg_clk) begin
+    if (clear) begin
+      commit_pending <= 1'b0;
+    end else begin
+      commit_pending <= commit_next;
+    end
+  end
+
+  always_ff @(posedge cfg_gclk) begin
+    if (clear) begin
       staged_hit_threshold    <= RESET_HIT_THRESHOLD;
       staged_strong_threshold <= RESET_STRONG_THRESHOLD;
       staged_min_count        <= RESET_MIN_COUNT;
@@ -332,8 +344,8 @@ module irc_cfg #(
     end
   end
 
-  always_ff @(posedge cfg_gclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge cfg_gclk) begin
+    if (clear) begin
       committed_hit_threshold    <= RESET_HIT_THRESHOLD;
       committed_strong_threshold <= RESET_STRONG_THRESHOLD;
       committed_min_count        <= RESET_MIN_COUNT;

@@ -1,0 +1,56 @@
+// ============================================================================
+// no_path.v
+// No core clear that the configuration domain samples
+// ============================================================================
+
+// Test input of scripts/check_reset_paths.tcl, written by hand in the kit's
+// cells: the core's status register has no reset, so the core-to-
+// configuration rule finds no path to time.
+module irc (
+  input  wire core_clk,
+  input  wire cfg_clk,
+  input  wire core_rst_n,
+  input  wire cfg_rst_n,
+  input  wire setting_in,
+  output wire read_out
+);
+
+  wire high;
+  wire core_in_reset;
+  wire cfg_in_reset;
+  wire core_rst;
+  wire cfg_rst;
+  wire cfg_channel;
+  wire cfg_channel_next;
+  wire committed;
+  wire committed_next;
+  wire setting;
+  wire status;
+  wire status_path;
+  wire read_data;
+
+  sg13g2_tiehi u_tie (.L_HI (high));
+
+  // Reset synchronisers' last stages, and each domain's reset net
+  sg13g2_dfrbpq_1 u_core_reset_in_reset (.CLK (core_clk), .D (core_rst_n), .RESET_B (high), .Q (core_in_reset));
+  sg13g2_dfrbpq_1 u_cfg_reset_in_reset  (.CLK (cfg_clk),  .D (cfg_rst_n),  .RESET_B (high), .Q (cfg_in_reset));
+  sg13g2_inv_1    u_core_rst            (.A (core_in_reset), .Y (core_rst));
+  sg13g2_inv_1    u_cfg_rst             (.A (cfg_in_reset),  .Y (cfg_rst));
+
+  // A configuration register on the reset, read within its own domain
+  sg13g2_dfrbpq_1 u_cfg_channel      (.CLK (cfg_clk), .D (setting_in),  .RESET_B (cfg_rst), .Q (cfg_channel));
+  sg13g2_inv_1    u_cfg_channel_inv  (.A (cfg_channel), .Y (cfg_channel_next));
+  sg13g2_dfrbpq_1 u_cfg_channel_next (.CLK (cfg_clk), .D (cfg_channel_next), .RESET_B (high), .Q ());
+
+  // Committed setting with a synchronous clear, sampled by the core
+  sg13g2_and2_1   u_clear     (.A (setting_in), .B (cfg_rst), .X (committed_next));
+  sg13g2_dfrbpq_1 u_committed (.CLK (cfg_clk), .D (committed_next), .RESET_B (high), .Q (committed));
+  sg13g2_dfrbpq_1 u_setting   (.CLK (core_clk), .D (committed), .RESET_B (high), .Q (setting));
+
+  // Core status register, read by the configuration domain
+  sg13g2_dfrbpq_1 u_status (.CLK (core_clk), .D (setting), .RESET_B (high), .Q (status));
+  sg13g2_buf_1    u_status_buf (.A (status), .X (status_path));
+  sg13g2_dfrbpq_1 u_read (.CLK (cfg_clk), .D (status_path), .RESET_B (cfg_rst), .Q (read_data));
+  assign read_out = read_data;
+
+endmodule
