@@ -353,7 +353,7 @@ RESET_RULES := cfg_clk>core_clk:none core_clk>cfg_clk:timed
 RESET_PATHS := build/reset_paths
 RESET_CASES := tests/cases/reset_paths
 RESET_CHECK := env $(addprefix -u ,IRC_RESET_DB IRC_RESET_NETLIST IRC_RESET_TOP IRC_RESET_SPEF IRC_RESET_CORNER \
-               IRC_RESET_RULES IRC_RESET_SHOW)
+               IRC_RESET_RULES IRC_RESET_SHOW IRC_RESET_PARASITICS)
 
 .PHONY: reset-paths reset-paths-fault
 

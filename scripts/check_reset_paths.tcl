@@ -22,9 +22,10 @@
 #
 # Reads the database IRC_RESET_DB (default build/pd/final.odb) or, where
 # IRC_RESET_NETLIST names one, a Verilog netlist of top IRC_RESET_TOP; the
-# SDC IRC_SDC with propagated clocks; the SPEF IRC_RESET_SPEF where given;
-# at corner IRC_RESET_CORNER (slow). Exits 1 on a failed rule, and with an
-# error on anything that stops it from measuring.
+# SDC IRC_SDC with propagated clocks; the SPEF IRC_RESET_SPEF where given,
+# else the estimate IRC_RESET_PARASITICS (placement or global_routing) where
+# given; at corner IRC_RESET_CORNER (slow). Exits 1 on a failed rule, and
+# with an error on anything that stops it from measuring.
 
 source [file join [file dirname [info script]] .. flow pd_load.tcl]
 
@@ -32,6 +33,7 @@ set database [env_or_default IRC_RESET_DB $pd_dir/final.odb]
 set netlist  [env_or_default IRC_RESET_NETLIST ""]
 set top      [env_or_default IRC_RESET_TOP irc]
 set spef     [env_or_default IRC_RESET_SPEF ""]
+set estimate [env_or_default IRC_RESET_PARASITICS ""]
 set corner   [env_or_default IRC_RESET_CORNER slow]
 set rules    [env_or_default IRC_RESET_RULES ""]
 set shown    [env_or_default IRC_RESET_SHOW 3]
@@ -65,6 +67,11 @@ read_sdc $sdc_file
 if { $spef ne "" } {
   read_spef $spef
   append source ", parasitics [file tail $spef]"
+} elseif { $estimate ne "" } {
+  source $platform/setRC.tcl
+  source $flow_dir/layer_rc.tcl
+  estimate_parasitics -$estimate
+  append source ", $estimate estimate"
 } else {
   append source ", no parasitics"
 }
