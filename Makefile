@@ -370,28 +370,38 @@ reset-paths: final
 	done; \
 	exit $$status
 
-# The check on three netlists of the kit's cells: one as the rules want it,
-# which must pass, one whose configuration clear reaches a core register and
-# whose core clear arrives a period late, and one with no core clear for the
-# timed rule to find. This target succeeds only when the check passes the
-# first and fails the other two on those rules alone.
+# The check on a netlist of the kit's cells as the rules want it, which must
+# pass, and on three bad inputs: the netlist with its configuration setting
+# cleared asynchronously (clear_path), the same netlist against clocks at a
+# tenth of their periods (late), and the netlist with no core clear for the
+# timed rule to find (no_path). This target succeeds only when the check
+# passes the first and fails each of the others on its own rule alone.
+RESET_FAULTS := $(RESET_PATHS)/fault
+
 reset-paths-fault:
-	@rm -rf $(RESET_PATHS)/fault && mkdir -p $(RESET_PATHS)/fault
-	for case in good clear_path no_path; do \
-	  $(RESET_CHECK) IRC_RESET_NETLIST=$(RESET_CASES)/$$case.v IRC_SDC=$(RESET_CASES)/case.sdc \
-	    IRC_RESET_CORNER=slow IRC_RESET_RULES='$(RESET_RULES)' IRC_RESET_SHOW=1 \
-	    openroad -no_init -exit -threads 1 scripts/check_reset_paths.tcl > $(RESET_PATHS)/fault/$$case.log 2>&1; \
-	  echo "$$case: exit $$?"; \
-	  grep '^\(ok \|FAIL\|RESET PATHS\)' $(RESET_PATHS)/fault/$$case.log; \
+	@rm -rf $(RESET_FAULTS) && mkdir -p $(RESET_FAULTS)
+	cp $(RESET_CASES)/good.v $(RESET_FAULTS)/good.v
+	cp $(RESET_CASES)/good.v $(RESET_FAULTS)/late.v
+	for case in clear_path no_path; do \
+	  sed -f $(RESET_CASES)/$$case.sed $(RESET_CASES)/good.v > $(RESET_FAULTS)/$$case.v; \
+	  ! cmp -s $(RESET_CASES)/good.v $(RESET_FAULTS)/$$case.v || exit 1; \
 	done
-	grep -q '^RESET PATHS PASS$$' $(RESET_PATHS)/fault/good.log
-	grep -q '^FAIL  cfg_clk to core_clk through asynchronous pins: 1 endpoints' $(RESET_PATHS)/fault/clear_path.log
-	grep -q '^FAIL  core_clk to cfg_clk through asynchronous pins: 1 endpoints, 1 violated' \
-	  $(RESET_PATHS)/fault/clear_path.log
-	grep -q '^RESET PATHS FAIL (2)$$' $(RESET_PATHS)/fault/clear_path.log
-	grep -q '^FAIL  core_clk to cfg_clk through asynchronous pins: 0 endpoints' $(RESET_PATHS)/fault/no_path.log
-	grep -q '^FAIL  core_clk reaches 0 endpoints' $(RESET_PATHS)/fault/no_path.log
-	grep -q '^RESET PATHS FAIL (2)$$' $(RESET_PATHS)/fault/no_path.log
+	for case in good clear_path late no_path; do \
+	  sdc=$(RESET_CASES)/$$( [ $$case = late ] && echo fast || echo case ).sdc; \
+	  $(RESET_CHECK) IRC_RESET_NETLIST=$(RESET_FAULTS)/$$case.v IRC_SDC=$$sdc IRC_RESET_CORNER=slow \
+	    IRC_RESET_RULES='$(RESET_RULES)' IRC_RESET_SHOW=1 \
+	    openroad -no_init -exit -threads 1 scripts/check_reset_paths.tcl > $(RESET_FAULTS)/$$case.log 2>&1; \
+	  echo "$$case: exit $$?"; \
+	  grep '^\(ok \|FAIL\|RESET PATHS\)' $(RESET_FAULTS)/$$case.log; \
+	done
+	grep -q '^RESET PATHS PASS$$' $(RESET_FAULTS)/good.log
+	grep -q '^FAIL  cfg_clk to core_clk through asynchronous pins: 1 endpoints' $(RESET_FAULTS)/clear_path.log
+	grep -q '^RESET PATHS FAIL (1)$$' $(RESET_FAULTS)/clear_path.log
+	grep -q '^FAIL  core_clk to cfg_clk through asynchronous pins: 1 endpoints, 1 violated' $(RESET_FAULTS)/late.log
+	grep -q '^RESET PATHS FAIL (1)$$' $(RESET_FAULTS)/late.log
+	grep -q '^FAIL  core_clk reaches 0 endpoints' $(RESET_FAULTS)/no_path.log
+	grep -q '^FAIL  core_clk to cfg_clk through asynchronous pins: 0 endpoints' $(RESET_FAULTS)/no_path.log
+	grep -q '^RESET PATHS FAIL (2)$$' $(RESET_FAULTS)/no_path.log
 
 # ============================================================================
 # Scan shift

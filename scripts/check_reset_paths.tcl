@@ -27,7 +27,7 @@
 # given; at corner IRC_RESET_CORNER (slow). Exits 1 on a failed rule, and
 # with an error on anything that stops it from measuring.
 
-source [file join [file dirname [info script]] .. flow pd_load.tcl]
+source [file join [file dirname [info script]] corner_session.tcl]
 
 set database [env_or_default IRC_RESET_DB $pd_dir/final.odb]
 set netlist  [env_or_default IRC_RESET_NETLIST ""]
@@ -114,15 +114,6 @@ proc show_paths { from to } {
     -to [get_clocks $to] \
     -group_path_count $::shown -endpoint_path_count 1 -unique_paths_to_endpoint -fields {fanout cap slew} \
     -digits 3
-}
-
-set failures 0
-proc verdict { pass } {
-  if { $pass } {
-    return ok
-  }
-  incr ::failures
-  return FAIL
 }
 
 # Each launching clock must reach some endpoint through an asynchronous pin

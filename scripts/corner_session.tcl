@@ -23,3 +23,13 @@ proc load_corner { database corner tree spef estimate } {
     estimate_parasitics -$estimate
   }
 }
+
+# A check's verdict on one item, counting the failures in ::failures
+set failures 0
+proc verdict { pass } {
+  if { $pass } {
+    return ok
+  }
+  incr ::failures
+  return FAIL
+}

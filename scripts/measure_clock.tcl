@@ -66,15 +66,6 @@ proc region_of { iterm } {
   return floating
 }
 
-set failures 0
-proc verdict { pass } {
-  if { $pass } {
-    return ok
-  }
-  incr ::failures
-  return FAIL
-}
-
 # Every register and SRAM clock pin, with its domain
 set sinks {}
 foreach inst [[top_block] getInsts] {

@@ -6,7 +6,8 @@
 // Test input of scripts/check_reset_paths.tcl, written by hand in the kit's
 // cells: the configuration domain's setting resets at a clock edge, and the
 // core's status register, cleared by the core reset, reaches the
-// configuration domain in time.
+// configuration domain in time. clear_path.sed and no_path.sed make the
+// failing inputs from it, and fast.sdc times it too fast to be met.
 module irc (
   input  wire core_clk,
   input  wire cfg_clk,
