@@ -906,6 +906,58 @@ report_corner_slacks
 # corner exceeds the clock-to-output of a register.
 save_stage 9_cts_tree
 
+# The root gates' enable paths carry the wake terms from every unit across
+# the die to the root, where the gate's latch is clocked about 2 ns before
+# the registers that launch them. Placement times them with ideal clocks,
+# and leaves weak gates driving long nets on them: in run C29 an o21ai_1
+# drove 0.068 pF at 1.04 ns of slew, and repair_timing stopped at -1.002 ns
+# on the core root gate's enable after the tree (and at -0.793 ns after the
+# global route, G25). Each net of the enable cone whose driver shows more
+# than wake_slew_limit at the placement estimate gets a wake_buffer beside
+# its driver before repair; on C29's tree that took the worst slack from
+# -6.886 to -0.720 ns before repair and to +0.323 ns after it.
+set wake_slew_limit 0.35
+set wake_buffer     sg13g2_buf_8
+
+set wake_pins {}
+dict for {domain gate} $root_gates {
+  lappend wake_pins [get_pins [$gate getName]/GATE] \
+    [get_pins [[root_enable_register $gate] getName]/D]
+}
+
+estimate_parasitics -placement
+set wake_nets {}
+foreach cell [get_fanin -to $wake_pins -flat -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if { $inst eq "NULL" || $inst eq "" } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if { [$inst isFixed] || [regexp {^sg13g2_(s?df|s?lgcp|dl)} $master] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if { [get_property $pin slew_max] > $wake_slew_limit } {
+      set box [$inst getBBox]
+      lappend wake_nets [list [[$iterm getNet] getName] [microns [$box xMin]] [microns [$box yMin]]]
+    }
+  }
+}
+set index 0
+foreach item $wake_nets {
+  lassign $item name x y
+  insert_buffer -buffer_cell $wake_buffer -net [get_nets $name] -location [list $x $y] \
+    -buffer_name wake_buffer_$index -net_name wake_net_$index
+  incr index
+}
+puts "Wake buffers on nets over $wake_slew_limit ns of slew: $index"
+detailed_placement
+estimate_parasitics -placement
+
 # repair_design stops on a scan enable net that reaches a gate's SCE pin
 # while the gate is marked do-not-touch (RSZ-3006)
 with_kit_cells_free {
@@ -914,15 +966,8 @@ with_kit_cells_free {
 repair_timing -setup -verbose -setup_margin $cts_setup_margin
 
 # Chains of rebuffer cells come out, except on the root gates' enable
-# paths: those carry the wake terms from every unit across the die to the
-# root, where the gate's latch is clocked about 2 ns before the registers
-# that launch them, and removing their chains took the tree stage from
-# -0.316 to -2.125 ns on the core root gate's enable (run C27)
-set wake_pins {}
-dict for {domain gate} $root_gates {
-  lappend wake_pins [get_pins [$gate getName]/GATE] \
-    [get_pins [[root_enable_register $gate] getName]/D]
-}
+# paths, where removing them took the tree stage from -0.316 to -2.125 ns
+# on the core root gate's enable (run C27)
 set wake_cells [dict create]
 foreach cell [get_fanin -to $wake_pins -flat -only_cells] {
   dict set wake_cells [get_full_name $cell] 1
