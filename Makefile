@@ -346,14 +346,18 @@ top-metal-fault:
 # functional mode (scan_mode holds both resets off in shift). No
 # configuration clear may reach a core register, since the settings that
 # the core reads reset at a cfg_clk edge. The core reset's clear of the
-# status registers, which the configuration domain reads, is timed and must
-# be met; finding no such path fails too. A run whose log lacks its verdict
-# line did not measure.
-RESET_RULES := cfg_clk>core_clk:none core_clk>cfg_clk:timed
+# status registers, which the configuration domain reads, must be found,
+# and with core_in_reset held at 1 every path left must be met: the reads
+# select zero for those registers while core_in_reset is high, and the
+# bound assertion core_reset_masked (tb/irc_tb_reset_checks.sv) holds it
+# high whenever the core reset clears. The unmasked figures are reported
+# too. A run whose log lacks its verdict line did not measure.
+RESET_RULES := cfg_clk>core_clk:none core_clk>cfg_clk:masked
+RESET_MASK  := core_in_reset*/Q=1
 RESET_PATHS := build/reset_paths
 RESET_CASES := tests/cases/reset_paths
 RESET_CHECK := env $(addprefix -u ,IRC_RESET_DB IRC_RESET_NETLIST IRC_RESET_TOP IRC_RESET_SPEF IRC_RESET_CORNER \
-               IRC_RESET_RULES IRC_RESET_SHOW IRC_RESET_PARASITICS)
+               IRC_RESET_RULES IRC_RESET_SHOW IRC_RESET_PARASITICS IRC_RESET_MASK)
 
 .PHONY: reset-paths reset-paths-fault
 
@@ -364,35 +368,39 @@ reset-paths: final
 	  log=$(RESET_PATHS)/func_$$corner.log; \
 	  $(RESET_CHECK) IRC_RESET_DB=$(IRC_PD)/final.odb IRC_RESET_SPEF=$(IRC_PD)/final_$$corner.spef \
 	    IRC_RESET_CORNER=$$corner IRC_SDC=constraints/irc_func.sdc IRC_RESET_RULES='$(RESET_RULES)' \
-	    $(OPENROAD) scripts/check_reset_paths.tcl > $$log 2>&1 || status=1; \
+	    IRC_RESET_MASK='$(RESET_MASK)' $(OPENROAD) scripts/check_reset_paths.tcl > $$log 2>&1 || status=1; \
 	  sed -n '/^Reset paths: /,$$p' $$log; \
 	  grep -q '^RESET PATHS \(PASS\|FAIL\)' $$log || { tail -v -n 5 $$log; status=1; }; \
 	done; \
 	exit $$status
 
-# The check on a netlist of the kit's cells as the rules want it, which must
-# pass, and on three bad inputs: the netlist with its configuration setting
-# cleared asynchronously (clear_path), the same netlist against clocks at a
-# tenth of their periods (late), and the netlist with no core clear for the
-# timed rule to find (no_path). This target succeeds only when the check
-# passes the first and fails each of the others on its own rule alone.
+# The check on a netlist of the kit's cells (good.v) as the rules want it,
+# which must pass, and on bad inputs made from it: its configuration
+# setting cleared asynchronously (clear_path), its clocks at a tenth of
+# their periods (late), no core clear for the rule to find (no_path), and
+# with the mask rule, the fast clocks with the status read past its mask
+# (unmasked), which must fail, and with it (masked), which must pass. This
+# target succeeds only when each input gives its own result alone.
 RESET_FAULTS := $(RESET_PATHS)/fault
+RESET_TIMED  := cfg_clk>core_clk:none core_clk>cfg_clk:timed
+RESET_MASKED := cfg_clk>core_clk:none core_clk>cfg_clk:masked
 
 reset-paths-fault:
 	@rm -rf $(RESET_FAULTS) && mkdir -p $(RESET_FAULTS)
 	cp $(RESET_CASES)/good.v $(RESET_FAULTS)/good.v
-	cp $(RESET_CASES)/good.v $(RESET_FAULTS)/late.v
-	for case in clear_path no_path; do \
+	for case in clear_path no_path unmasked; do \
 	  sed -f $(RESET_CASES)/$$case.sed $(RESET_CASES)/good.v > $(RESET_FAULTS)/$$case.v; \
 	  ! cmp -s $(RESET_CASES)/good.v $(RESET_FAULTS)/$$case.v || exit 1; \
 	done
-	for case in good clear_path late no_path; do \
-	  sdc=$(RESET_CASES)/$$( [ $$case = late ] && echo fast || echo case ).sdc; \
-	  $(RESET_CHECK) IRC_RESET_NETLIST=$(RESET_FAULTS)/$$case.v IRC_SDC=$$sdc IRC_RESET_CORNER=slow \
-	    IRC_RESET_RULES='$(RESET_RULES)' IRC_RESET_SHOW=1 \
-	    openroad -no_init -exit -threads 1 scripts/check_reset_paths.tcl > $(RESET_FAULTS)/$$case.log 2>&1; \
-	  echo "$$case: exit $$?"; \
-	  grep '^\(ok \|FAIL\|RESET PATHS\)' $(RESET_FAULTS)/$$case.log; \
+	for run in good:good:case:timed clear_path:clear_path:case:timed late:good:fast:timed no_path:no_path:case:timed \
+	           masked:good:fast:masked unmasked:unmasked:fast:masked; do \
+	  IFS=: read name netlist sdc kind <<< "$$run"; \
+	  rules=$$( [ $$kind = timed ] && echo '$(RESET_TIMED)' || echo '$(RESET_MASKED)' ); \
+	  $(RESET_CHECK) IRC_RESET_NETLIST=$(RESET_FAULTS)/$$netlist.v IRC_SDC=$(RESET_CASES)/$$sdc.sdc \
+	    IRC_RESET_CORNER=slow IRC_RESET_RULES="$$rules" IRC_RESET_MASK='u_core_in_reset/Q=1' IRC_RESET_SHOW=1 \
+	    openroad -no_init -exit -threads 1 scripts/check_reset_paths.tcl > $(RESET_FAULTS)/$$name.log 2>&1; \
+	  echo "$$name: exit $$?"; \
+	  grep '^\(ok \|FAIL\|RESET PATHS\)' $(RESET_FAULTS)/$$name.log; \
 	done
 	grep -q '^RESET PATHS PASS$$' $(RESET_FAULTS)/good.log
 	grep -q '^FAIL  cfg_clk to core_clk through asynchronous pins: 1 endpoints' $(RESET_FAULTS)/clear_path.log
@@ -402,6 +410,12 @@ reset-paths-fault:
 	grep -q '^FAIL  core_clk reaches 0 endpoints' $(RESET_FAULTS)/no_path.log
 	grep -q '^FAIL  core_clk to cfg_clk through asynchronous pins: 0 endpoints' $(RESET_FAULTS)/no_path.log
 	grep -q '^RESET PATHS FAIL (2)$$' $(RESET_FAULTS)/no_path.log
+	grep -q '^ok    core_clk to cfg_clk through asynchronous pins with u_core_in_reset/Q=1: 0 endpoints' \
+	  $(RESET_FAULTS)/masked.log
+	grep -q '^RESET PATHS PASS$$' $(RESET_FAULTS)/masked.log
+	grep -q '^FAIL  core_clk to cfg_clk through asynchronous pins with u_core_in_reset/Q=1: 1 endpoints, 1 violated' \
+	  $(RESET_FAULTS)/unmasked.log
+	grep -q '^RESET PATHS FAIL (1)$$' $(RESET_FAULTS)/unmasked.log
 
 # ============================================================================
 # Scan shift
@@ -546,7 +560,7 @@ power-parts-fault: power-parts
 # ============================================================================
 
 # The project's own checks, beside the signoff command
-OWN_CHECKS := bench bench-idle-fault bench-root-open-fault bench-root-closed-fault check clock clock-final top-metal \
+OWN_CHECKS := bench bench-idle-fault bench-root-open-fault bench-root-closed-fault bench-reset-mask-fault check clock clock-final top-metal \
               top-metal-fault scan-shift scan-shift-fault xcheck xcheck-fault views-check views-fault formal formal-fault \
               power-parts-fault reset-paths reset-paths-fault
 

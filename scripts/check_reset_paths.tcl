@@ -16,7 +16,13 @@
 #          only at a clock edge;
 #   timed  such paths must exist, and every one must meet its required time;
 #          finding none fails, since the check is then not timing what it is
-#          meant to.
+#          meant to;
+#   masked such paths must exist, and with each pin of IRC_RESET_MASK held
+#          at its value (PIN=VALUE, patterns allowed) every path that is
+#          left must meet its required time. The mask is the register that
+#          the other domain's reads select on while the clear acts, and a
+#          bound assertion of the testbench holds it at that value whenever
+#          the clear acts. The unmasked figures are reported beside it.
 # Before the rules are judged, each FROM clock must reach at least one
 # endpoint through an asynchronous pin, which shows that the arcs are traced.
 #
@@ -37,6 +43,7 @@ set estimate [env_or_default IRC_RESET_PARASITICS ""]
 set corner   [env_or_default IRC_RESET_CORNER slow]
 set rules    [env_or_default IRC_RESET_RULES ""]
 set shown    [env_or_default IRC_RESET_SHOW 3]
+set masks    [env_or_default IRC_RESET_MASK ""]
 
 if { [llength $rules] == 0 } {
   error "IRC_RESET_RULES names no rule"
@@ -119,8 +126,11 @@ proc show_paths { from to } {
 # Each launching clock must reach some endpoint through an asynchronous pin
 set launching {}
 foreach rule $rules {
-  if { ![regexp {^([A-Za-z_0-9]+)>([A-Za-z_0-9]+):(none|timed)$} $rule -> from to expect] } {
-    error "rule $rule is not FROM>TO:none or FROM>TO:timed"
+  if { ![regexp {^([A-Za-z_0-9]+)>([A-Za-z_0-9]+):(none|timed|masked)$} $rule -> from to expect] } {
+    error "rule $rule is not FROM>TO:none, FROM>TO:timed or FROM>TO:masked"
+  }
+  if { $expect eq "masked" && [llength $masks] == 0 } {
+    error "rule $rule needs IRC_RESET_MASK"
   }
   foreach clock [list $from $to] {
     if { [llength [get_clocks -quiet $clock]] == 0 } {
@@ -144,10 +154,8 @@ foreach from $launching {
           [verdict [expr { $count > 0 }]] $from $count]
 }
 
-foreach rule $rules {
-  regexp {^([A-Za-z_0-9]+)>([A-Za-z_0-9]+):(none|timed)$} $rule -> from to expect
-  set paths [reset_paths $from $to]
-  set count [llength $paths]
+# Endpoint count, violations and worst slack of a list of paths
+proc path_figures { paths } {
   set worst ""
   set violations 0
   foreach path $paths {
@@ -163,18 +171,63 @@ foreach rule $rules {
     }
   }
   set worst_text [expr { $worst eq "" ? "none" : [format "%.3f ns" $worst] }]
+  return [list [llength $paths] $violations $worst_text]
+}
+
+# Each mask pin held at its value, and the text that names them
+proc hold_masks {} {
+  set names {}
+  foreach mask $::masks {
+    if { ![regexp {^(.+)=([01])$} $mask -> pattern value] } {
+      error "mask $mask is not PIN=0 or PIN=1"
+    }
+    set pins [get_pins -quiet $pattern]
+    if { [llength $pins] == 0 } {
+      error "mask $pattern matches no pin"
+    }
+    set_case_analysis $value $pins
+    lappend ::held_pins $pins
+    foreach pin $pins {
+      lappend names "[get_full_name $pin]=$value"
+    }
+  }
+  return [join $names ", "]
+}
+
+set held_pins {}
+foreach rule $rules {
+  regexp {^([A-Za-z_0-9]+)>([A-Za-z_0-9]+):(none|timed|masked)$} $rule -> from to expect
+  set paths [reset_paths $from $to]
+  lassign [path_figures $paths] count violations worst_text
   if { $expect eq "none" } {
     set result [verdict [expr { $count == 0 }]]
     puts [format "%-5s %s to %s through asynchronous pins: %d endpoints, worst slack %s (none allowed)" \
             $result $from $to $count $worst_text]
-  } else {
+  } elseif { $expect eq "timed" } {
     set result [verdict [expr { $count > 0 && $violations == 0 }]]
     puts [format "%-5s %s to %s through asynchronous pins: %d endpoints, %d violated, worst slack %s (timed)" \
             $result $from $to $count $violations $worst_text]
+  } else {
+    puts [format "      %s to %s through asynchronous pins, unmasked: %d endpoints, %d violated, worst slack %s" \
+            $from $to $count $violations $worst_text]
+    if { $count > 0 } {
+      show_paths $from $to
+    }
+    set held [hold_masks]
+    set paths [reset_paths $from $to]
+    lassign [path_figures $paths] masked_count masked_violations masked_worst
+    set result [verdict [expr { $count > 0 && $masked_violations == 0 }]]
+    puts [format "%-5s %s to %s through asynchronous pins with %s: %d endpoints, %d violated, worst slack %s (masked)" \
+            $result $from $to $held $masked_count $masked_violations $masked_worst]
+    set count $masked_count
   }
   if { $count > 0 } {
     show_paths $from $to
   }
+  foreach pins $::held_pins {
+    unset_case_analysis $pins
+  }
+  set ::held_pins {}
 }
 
 if { $failures > 0 } {

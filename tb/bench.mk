@@ -19,7 +19,8 @@ BENCH_FILES   := $(call design_list,['bench']['files'])
 # Assertions bound inside irc_integ, irc_corr and irc. Sign-off also runs
 # its bench on netlists and allows it no reference inside the design, so
 # design.json omits them.
-BENCH_CHECKS  := tb/irc_tb_integ_checks.sv tb/irc_tb_copy_checks.sv tb/irc_tb_idle_checks.sv
+BENCH_CHECKS  := tb/irc_tb_integ_checks.sv tb/irc_tb_copy_checks.sv tb/irc_tb_idle_checks.sv \
+                 tb/irc_tb_reset_checks.sv
 
 # -----------------------------------------------------------------------------
 # bench: every run of design.json, judged as sign-off does, with assertions
@@ -32,7 +33,7 @@ BENCH_FLAGS   := --cc --main --exe --timing --timescale 1ns/1ps --prefix Vbench 
                  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
                  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY=
 
-.PHONY: bench bench-idle-fault bench-root-open-fault bench-root-closed-fault xcheck xcheck-fault
+.PHONY: bench bench-idle-fault bench-root-open-fault bench-root-closed-fault bench-reset-mask-fault xcheck xcheck-fault
 
 # Bench and assertions built into folder $(1) on the design files $(2)
 define build_bench
@@ -118,6 +119,16 @@ bench-root-closed-fault: $(FAULT_SOURCES) tests/cases/bench/close_core_root.sed
 	@$(call FIRST_ERROR,$(ROOT_CLOSED_DIR)/workload.log) \
 	  | grep -q '^ERROR [0-9.]* ns, core edge [0-9]*: vi_ready not high one cycle after the core registers left reset$$'
 	@grep -v '^- ' $(ROOT_CLOSED_DIR)/workload.log | tail -n 1 | grep -q '^BENCH FAIL: [0-9]* errors in test workload$$'
+
+# The resets run on a copy whose video input never sees its port close, so
+# that core_in_reset rises only after the core reset's clear. This target
+# succeeds only when the run stops on the reset mask assertion first.
+RESET_MASK_DIR := build/tb/reset_mask_fault
+
+bench-reset-mask-fault: $(FAULT_SOURCES) tests/cases/bench/late_core_mask.sed
+	$(call fault_bench,$(RESET_MASK_DIR),tests/cases/bench/late_core_mask.sed,resets,2)
+	@$(call FIRST_ERROR,$(RESET_MASK_DIR)/resets.log) \
+	  | grep -q 'core_reset_masked: reset checks: core registers cleared while the configuration domain reads them unmasked'
 
 # -----------------------------------------------------------------------------
 # xcheck: four-state simulation of the reset with Icarus Verilog
