@@ -45,9 +45,17 @@ C1   High     Back-to-back sweeps capture the newest bank  A bank counts as vali
 C2   High     Staging writes after a commit reach the next The commit copies staging into a committed   ``test=config``
               sweep half-written; a core reset alone loses set in one cycle; every header loads the
               the settings                                 committed set
-C3   High     An asynchronous reset assertion lets the     Both edges of each reset are synchronised;   ``test=resets``, ``test=crossings``
-              other domain capture half-reset values and   ports close first, registers reset two
-              drops ``vi_ready`` too late for the port     cycles later
+C3   High     An asynchronous reset assertion lets the     Both edges of each reset are synchronised;   ``test=resets``, ``test=crossings``;
+              other domain capture half-reset values and   ports close first, registers reset two       ``make reset-paths`` on the final
+              drops ``vi_ready`` too late for the port     cycles later. The settings that the core     layout, both corners (run K4);
+                                                           reads reset on a synchronous clear, at a     ``core_reset_masked`` in ``make bench``
+                                                           ``cfg_clk`` edge, so no clear pin lies on a
+                                                           path to the core; the core reset's paths
+                                                           through the status registers' clear pins
+                                                           to the read data are timed with one
+                                                           ``core_clk`` period and ``core_in_reset``
+                                                           held high, which an assertion holds
+                                                           (plan, section 7.3)
 C5   High     After a truncated sweep the next sweep's     Head registers (R6) load the window at every ``test=stream``
               first beats use stored cells of the wrong    header leaving the look-ahead, whatever
               position                                     position the old sweep reached

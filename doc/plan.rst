@@ -124,7 +124,11 @@ section 5.
 
 ``cfg_clk`` is ``core_clk`` divided by two at the clock root and rises with
 it, so paths between the domains are timed with one ``core_clk`` period and
-need no synchroniser.
+need no synchroniser. The staged and committed sets and the commit's
+forwarding select, which the core reads, reset on the configuration reset's
+synchronous clear (7.3), so they change only at a ``cfg_clk`` edge and every
+path from them to the core is such a timed path. ``make reset-paths`` holds
+the final layout to this (7.3).
 
 4 Pipeline and latency
 ======================
@@ -282,10 +286,41 @@ Each reset has its own synchroniser ``irc_reset_sync`` in its domain, which
 samples the pin with two stages, so assertion and release both happen at
 clock edges. A reset first closes the domain's ports and then resets its
 registers two cycles later, so no port accepts a transfer while the logic
-behind it is in reset and the other domain only ever samples register outputs
-that changed at a clock edge. Under ``scan_mode`` the internal resets are held
-inactive. The sequence, the minimum lengths and what each domain does while
-the other is in reset are given in *Mayon IRC Ports and Registers*, section 6.
+behind it is in reset. Under ``scan_mode`` the internal resets are held
+inactive.
+
+The synchroniser also gives a synchronous clear, high while its history holds
+the reset request: before the reset edge, before every edge in reset and
+before the release edge, at which the registers on it already hold their
+reset values. The configuration domain's registers that the core reads
+(section 3) take it in place of the asynchronous reset, and it opens the
+configuration root gate and the register file's gate at each of those edges,
+so those registers hold their reset values at the same edges as the
+asynchronous reset would hold them, from any power-up state too. The core's status registers, which the configuration domain reads, keep
+the asynchronous reset. Those reads select the reset values while
+``core_in_reset`` is high, from one edge before the core's reset edge
+(*Mayon IRC Ports and Registers*, sections 6.1 and 6.4), so the paths from
+the core reset through the status registers' clear pins and
+``core_in_reset``'s own preset pin to the read data register are timed with
+``core_in_reset`` held high, with one ``core_clk`` period like every path
+between the domains. The bound assertion ``core_reset_masked`` of ``make
+bench`` holds ``core_in_reset`` high at every edge at which the core reset
+clears, once the core domain has been open.
+
+OpenSTA times a path through a clear or preset pin only with its clear and
+preset arcs enabled. ``make reset-paths`` enables them and reads the final
+layout in the functional mode with each corner's extracted parasitics, setup
+at the slow corner and hold at the fast corner. It fails if any path runs from
+a ``cfg_clk`` register through an asynchronous pin to a ``core_clk``
+endpoint, and if the paths from ``core_clk`` registers through an asynchronous
+pin to ``cfg_clk`` endpoints are missing or, with ``core_in_reset`` held high,
+miss their required time; their figures without the mask are reported too.
+Each of these fails on the check's test netlists (``make
+reset-paths-fault``), and the assertion on a copy whose ``core_in_reset``
+rises late (``make bench-reset-mask-fault``).
+
+The sequence, the minimum lengths and what each domain does while the other
+is in reset are given in *Mayon IRC Ports and Registers*, section 6.
 
 8 Clock gating and trunk
 ========================
@@ -389,14 +424,17 @@ Root gate      Wake terms                                             Launched b
                to change
 ``cfg_clk``    The ``cfg`` gate's enable (a write to a staging        ``axi_awvalid``, ``axi_wvalid``
                register or a commit); a handshake on the AW, W or     and ``axi_arvalid`` at their
-               AR channel; any AXI channel register about to          pins, and the AXI channel
-               change (ready, held address and data, write done,      registers
-               stage and commit, ``axi_bvalid``, ``axi_rvalid``)
+               AR channel; any AXI channel register about to          pins, the AXI channel registers
+               change (ready, held address and data, write done,      and the reset synchroniser
+               stage and commit, ``axi_bvalid``, ``axi_rvalid``);
+               the configuration reset's synchronous clear (7.3)
 ============== ====================================================== ================================
 
 Since a regional gate's enable is itself a wake term, the root gate is open
-in every cycle in which a gate below it is open. Scan shift opens both root
-gates through their test enable, as it does every regional gate.
+in every cycle in which a gate below it is open. The synchronous clear also
+opens the ``cfg`` gate, through its test enable, so that its enable pin stays
+on its enable register. Scan shift opens both root gates through their test
+enable, as it does every regional gate.
 
 8.3 Trunk
 ---------
