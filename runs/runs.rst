@@ -140,6 +140,13 @@ S18   Sign-off     6         50,937       +0.115    0.000     +0.064     0      
 S19   Sign-off     6         50,937       +0.115    n/a       +0.064     0        n/a    912,698
 X11   ECO          6         50,937       +0.085    n/a       n/a        n/a      n/a    912,698
 X12   ECO          6         50,937       +0.085    0.000     +0.095     n/a      n/a    912,698
+X13   ECO          6         50,937       +0.085    0.000     +0.095     n/a      n/a    912,698
+P25   Placement    6         n/a          +0.027    0.000     -0.666     n/a      n/a    n/a
+C29   Clock tree   6         n/a          -0.982    -0.982    +0.134     n/a      n/a    n/a
+G25   Global route 6         n/a          -0.793    n/a       n/a        n/a      n/a    n/a
+C30   Clock tree   6         n/a          +0.324    0.000     +0.148     n/a      n/a    n/a
+G26   Global route 6         n/a          +0.068    n/a       n/a        0        n/a    n/a
+X14   ECO          6         n/a          +0.313    0.000     +0.086     n/a      0      n/a
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -251,6 +258,13 @@ stage with its clock repeater, run on X10's route in a development build
 off. X12 is the same stage in the release build at commit ab2ae22, from
 X10's route, with its final layout's own extraction; ``make
 clock-final`` passed on it, and it was not signed off.
+X13 is X12's layout (commit 6bef4f8) rebuilt in a build folder of its
+own, with the same figures. P25 to X14 are the layout of the
+configuration reset's synchronous clear (commits 2b22de9 and ad6d6b9): C29
+and G25 before the wake buffers of the tree stage, which stopped on the
+core root gate's enable, C30 to X14 with them; X14 is not signed off.
+Their cell counts and areas were not read. K1 to K4 are runs of the reset
+path check and are given in ``reset-path-run.rst``.
 
 2 Records
 =========
@@ -312,5 +326,8 @@ clock-final`` passed on it, and it was not signed off.
   that kept it from a release
 - ``root-gate-parts-burst.rst`` and ``root-gate-parts-idle.rst``: W4's and
   W5's power by part (generated)
+- ``reset-path-run.rst``: K1 to K4, X13 and P25 to X14, the
+  configuration reset's synchronous clear, the reset path check before and
+  after it, and the wake buffers of the tree stage
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

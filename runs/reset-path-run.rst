@@ -1,0 +1,228 @@
+=====================================================
+K1 to X14: Reset Paths Between the Domains
+=====================================================
+
+1 Finding
+=========
+
+The configuration reset cleared the staged and committed settings and the
+commit's forwarding select (``commit_pending``) of ``irc_cfg``
+asynchronously, through the ``cfg_clk`` reset network from the
+synchroniser's ``in_reset`` register. The forwarding multiplexers after
+them drive the core, which loads them at a header's loading edge, one
+``core_clk`` period after the configuration domain's reset edge (*Mayon IRC
+Ports and Registers*, sections 5 and 6.3). That path runs through the
+cleared registers' RESET_B pins, and OpenSTA times no path through a clear
+or preset pin unless ``sta_preset_clear_arcs_enabled`` is set, which no
+constraint, flow script or check set. The only bound on it was the recovery
+check at the ``cfg_clk`` registers, against the next ``cfg_clk`` edge
+(16.94 ns). The simulations are zero-delay and could not show a late
+clear.
+
+The other direction is the core reset's clear of the status registers
+(``sweeps``, ``short_sweeps``, ``stray_beats``, ``bank_*``, ``write_bank``),
+which the configuration domain reads into ``rdata_q``. Those reads return
+the reset values from one edge before the core's reset edge
+(``core_in_reset``), but the paths through the clear pins were not timed
+either.
+
+2 Change
+========
+
+RTL (commits 3d8da80 and 2b22de9):
+
+- ``irc_reset_sync`` gives a synchronous clear, ``~|request_history``
+  outside ``scan_mode``: high before the reset edge, before every edge in
+  reset and before the release edge, at which the registers on it already
+  hold their reset values.
+- The staged and committed sets and ``commit_pending`` take it in place of
+  the asynchronous reset, so they hold their reset values at the same edges
+  as before and change only at a ``cfg_clk`` edge. Every path from them to
+  the core is then an ordinary path between the clocks, timed with one
+  ``core_clk`` period.
+- The clear is a wake term of the configuration root gate and opens the
+  register file's gate through its test enable, so that the registers take
+  it at every edge of a configuration reset, from any power-up state too,
+  and the gate's enable pin stays on its enable register, where the tree
+  stage and the power table by part look for it.
+- The first version (3d8da80) took the clear from ``in_reset``'s next
+  state. Synthesis then mapped that state as (``in_reset`` and not
+  ``sync_second``) or (not ``in_reset`` and no request in the history),
+  which keeps an unknown ``in_reset`` unknown with the pin held low, and
+  ``make xcheck`` failed on the synthesised netlist: ``axi_bresp`` and
+  ``axi_rresp`` unknown from core cycle 17, 2,495 unknown samples. The
+  netlist of commit 6bef4f8 had passed only because ABC had chosen the
+  inverted form. With the clear taken from the history alone the check
+  still failed (the same mapping of ``in_reset``), so ``in_reset``'s next
+  state is now written as ``~|request_history & ~(in_reset &
+  sync_second)``. It equals the former choice on ``in_reset`` except one
+  edge after a request seen at exactly three edges, a pulse shorter than
+  the minimum of 8 cycles, which then leaves reset even if the pin falls
+  again and enters it anew three edges later; the ports stay closed in
+  between, since ``port_open`` follows the pin's history.
+
+Checks of the RTL of commit 2b22de9:
+
+================================== ============================== ==============================
+Check                              Commit 6bef4f8                 Commit 2b22de9
+================================== ============================== ==============================
+``make bench``, twelve runs        Pass                           Pass, testbench unchanged
+Lines, branches                    99.90%, 99.40%                 99.90% (961 of 962), 99.40%
+                                                                  (334 of 336)
+Mutants, control mutants           93.3%, 85.0%                   93.3% (28 of 30), 85.0% (17 of
+                                                                  20), the same five survivors
+``make formal``                    Pass                           Pass (places 669 s, window
+                                                                  97 s, cover 124 s, on a loaded
+                                                                  machine)
+``make xcheck`` on the synthesised Pass                           Pass (fails at 3d8da80, see
+netlist                                                           above); ``make xcheck-fault``
+                                                                  fails its copy as it must
+================================== ============================== ==============================
+
+The coverage and mutant figures are those of ``signoff run signoff/irc.toml
+--only lock,design,bench,coverage,mutants`` on commit 2b22de9's RTL, set
+beside the figures that the same run gave in the root gates' record. No
+mutant fell on the new clear; ``u_cfg.committed_weights[104]`` inverted was
+caught by ``test=resets``. The places proof took 669 s and the cover run
+124 s while two flow runs shared the machine, against 315 s and 83 s on the
+root gates' RTL (time-outs 1,000 s and 300 s); the proofs take the same
+steps on every run, so the time is the machine's load.
+
+3 The check
+===========
+
+``scripts/check_reset_paths.tcl`` sets ``sta_preset_clear_arcs_enabled``
+and, for each rule, finds the paths launched by the registers of one clock
+that pass through any asynchronous pin of a register and end at an
+endpoint of the other clock, the worst path to each endpoint. Before the
+rules, each launching clock must reach at least one endpoint past an
+asynchronous pin (recovery and removal checks, which end at the pin, do not
+count), which shows that the arcs are traced. ``make reset-paths`` runs it
+on the final layout in the functional mode with each corner's extracted
+parasitics, setup at the slow corner and hold at the fast corner, with the
+rules:
+
+- ``cfg_clk>core_clk:none``: no such path may exist;
+- ``core_clk>cfg_clk:timed``: such paths must exist and meet their
+  required time.
+
+The shift mode is not run: ``scan_mode`` holds both internal resets
+inactive there, and every register is on ``scan_clk``.
+
+With the clock given to ``find_timing_paths`` as ``-from``, this OpenSTA
+found nothing after its first call in a session; the check therefore
+starts the paths at the registers' clock pins (``all_registers -clock
+NAME -clock_pins``).
+
+``make reset-paths-fault`` runs the check on a netlist of the kit's cells
+(``tests/cases/reset_paths/good.v``) and on three bad inputs made from it:
+
+=========== ======================================== ==================================================
+Input       Made by                                  Result
+=========== ======================================== ==================================================
+good        as written                               RESET PATHS PASS
+clear_path  ``clear_path.sed``: the committed        FAIL on ``cfg_clk`` to ``core_clk``, 1 endpoint
+            setting cleared through RESET_B
+late        ``fast.sdc``: the clocks at a tenth of   FAIL on ``core_clk`` to ``cfg_clk``, 1 violated,
+            their periods                            -0.325 ns
+no_path     ``no_path.sed``: the status register     FAIL: ``core_clk`` reaches no endpoint past an
+            without reset                            asynchronous pin, and the timed rule finds none
+=========== ======================================== ==================================================
+
+4 Before and after
+==================
+
+Run K1 is the check on the synthesised netlist of commit 6bef4f8, the
+design as it stood, and K2 on that of commit 2b22de9, both without a tree
+or wires (every clock propagated through unbuffered nets), so their slacks
+mean nothing and only their path counts are taken. X13 is the final layout
+of commit 6bef4f8 rebuilt by ``make`` in a build folder of its own (eight
+threads, fourteen for the route); its tree stage, setup (+0.085 ns) and
+hold (+0.095 ns) equal run X12's, which it reproduces. K3 is the check on
+X13 with its extracted parasitics, and K4 on X14, the final layout of the
+change. Slow is setup at the slow corner, fast is hold at the fast corner;
+the rule for ``core_clk`` to ``cfg_clk`` is the masked one, with
+``core_in_reset`` held high, and the figures without the mask are given
+beside it.
+
+=============================== ====================== ====================== ========================
+Figure                          K1 / K2 (synthesis)    K3 (X13, before)       K4 (X14, after)
+=============================== ====================== ====================== ========================
+``cfg_clk`` to ``core_clk``,    294 / 0 endpoints      294 endpoints, worst   0 endpoints (ok)
+slow                                                   -1.739 ns (FAIL)
+``cfg_clk`` to ``core_clk``,    n/a                    294 endpoints, worst   0 endpoints (ok)
+fast                                                   +0.648 ns (FAIL)
+``core_clk`` to ``cfg_clk``,    32 / 32 endpoints      32 endpoints, 18       32 endpoints, 32
+slow, without the mask                                 violated, worst -0.944 violated, worst -4.075
+                                                       ns                     ns
+``core_clk`` to ``cfg_clk``,    n/a                    32 endpoints, worst    32 endpoints, 16
+slow, ``core_in_reset`` high                           +0.378 ns (ok)         violated, worst -0.939
+                                                                              ns (FAIL)
+``core_clk`` to ``cfg_clk``,    n/a                    32 endpoints, worst    32 endpoints, worst
+fast, ``core_in_reset`` high                           +1.276 ns (ok; the     +1.708 ns (ok; the same
+                                                       same without the mask) without the mask)
+Verdict                         n/a                    RESET PATHS FAIL at    RESET PATHS FAIL at
+                                                       both corners           slow, PASS at fast
+=============================== ====================== ====================== ========================
+
+On X13 the worst path from the configuration reset runs from
+``u_cfg_reset.in_reset`` through the ``cfg_clk`` reset tree, a cleared
+register's RESET_B pin and the forwarding select into the weight table
+index ``u_integ.u_weights.capture_index[15]``, 1.739 ns late at the slow
+corner, one ``core_clk`` period after the reset edge: the case of a header
+loading at the first edge after the reset edge, whose sweep would have
+taken a mix of old and reset settings. The worst path from the core reset
+without the mask runs through ``core_in_reset``'s own preset pin, which
+sets a register that is already high, into ``axi_rdata[8]``, 0.944 ns
+late. With ``core_in_reset`` held high the 32 read data endpoints keep
+paths (the read multiplexers do not block every one of them by a single
+controlling input), and all of them meet.
+
+
+5 Layout of commit ad6d6b9 (P25 to X14)
+========================================
+
+The release checkout of commit 2b22de9, later ad6d6b9, ran the flow from
+synthesis on eight threads (fourteen for the route). P25 is its placement
+(setup +0.027 ns with ideal clocks, as P24's +0.007). C29 is its tree
+stage before the change of commit ad6d6b9: repair stopped at -1.002 ns on
+the core root gate's enable (-0.982 ns at the stage's end), a path that
+zigzags across the die through weak gates on long nets (an o21ai_1 at
+1.04 ns of slew on 0.068 pF); G25, its global route, stopped at -0.793 ns
+there, and the run was stopped in its detailed route. The wake buffers of
+commit ad6d6b9 (93 sg13g2_buf_8, one beside each driver over 0.35 ns of
+slew in the root gates' enable cone) gave C30 +0.324 ns setup and
++0.148 ns hold at the fast corner, and G26 +0.068 ns after the global
+route's repair (from -0.274 ns). X14 is the final layout: setup +0.313 ns
+at the slow corner and hold +0.086 ns at the fast corner on its own
+extraction (the flow's final report), with a clean detailed route.
+
+6 Sign-off
+==========
+
+Not run. The session ended before the sign-off of X14: neither ``make
+signoff`` nor ``signoff run`` has judged this layout, ``runs/signoff.csv``
+still holds release 1.1's figures, and the project checks other than
+``make reset-paths`` were not run on X14. CI's test command (``.ci/run``,
+which runs ``make ci``) passed in a clean clone of commit 78f870c with an
+empty HOME.
+
+7 Not done
+==========
+
+- ``make reset-paths`` fails on X14 at the slow corner: with
+  ``core_in_reset`` held high, 16 of the 32 read data endpoints miss, the
+  worst by 0.939 ns (``bank_offset[0]`` cleared by the core reset into
+  ``axi_rdata[24]``); X13 met the same rule with +0.378 ns. The reads
+  select zero for those registers in the RTL while ``core_in_reset`` is
+  high, but the mapped read multiplexers do not block every such path by
+  a controlling input, so the check times them, and the flow does not: no
+  stage enables the clear arcs, so repair never sees these paths. Open:
+  a mask that blocks structurally (for example the status inputs ANDed
+  with ``~core_in_reset`` in registers of their own), or these paths in
+  the flow's repair, and then the layout run again.
+- The sign-off of the new layout (S20, S21 were planned: the record run
+  and ``make signoff`` in a clean checkout) was not run.
+- The formal proofs' times (places 669 s against a time-out of 1,000 s)
+  were taken on a loaded machine; their spread on an idle one was not
+  measured.

@@ -21,33 +21,38 @@ clean checkout (run S13) and by `signoff run --release` (S14), nothing
 open (record `runs/release-1.1-run.rst`). Its layout idles at 3.617 mW
 between bursts (runs W1 to W3, record `runs/interval-power.rst`).
 
+The configuration reset now clears the settings that the core reads at a
+`cfg_clk` edge (commits 3d8da80 and 2b22de9; plan, section 7.3): before,
+the staged and committed sets were cleared asynchronously and reached the
+core through their clear pins on paths that no timing check covered. `make
+reset-paths` times every path from one domain's registers through an
+asynchronous pin to the other domain's registers on the final layout, with
+the clear and preset arcs enabled. On the layout of the change (commit ad6d6b9, run X14: setup +0.313 ns,
+hold +0.086 ns, clean route; not signed off) no configuration clear
+reaches the core (294 paths before, worst -1.739 ns on the rebuilt layout
+of commit 6bef4f8, X13), but `make reset-paths` fails at the slow corner:
+with `core_in_reset` held high, 16 of the core reset's 32 paths to the
+read data miss, the worst by 0.939 ns (X13: +0.378 ns). The sign-off of
+X14 (`make signoff`, `signoff run`) has not been run. Record
+`runs/reset-path-run.rst`.
+
 Release 1.2, root clock gates after both root multiplexers, is in work
 (record `runs/root-gate-run.rst`) and not released. The RTL, its bound
 checks and fault runs, the proofs and the tree are in, and the locked
-testbench passes unchanged. The release run of commit 65ebc21 (placement
-at a target density of 0.56, runs P24 to X10) routed and closed timing on
-its own extraction (setup +0.115 ns, hold +0.064 ns) and its sign-off
-(S18) passed every check but the record, which still holds release 1.1's
-figures. On that layout:
+testbench passes unchanged. The release run of commit 65ebc21 (runs P24 to
+X10) gave, on that layout:
 
 - idle power 0.8225 mW (target at most 1.0 mW; release 1.1: 3.617 mW),
   short idle window 0.8230 mW (runs W5, W6);
 - mean power over a 1.0 ms interval 2.008 mW (target at most 2.2 mW;
   2.139 mW at 0.9 ms, 1.900 mW at 1.1 ms; release 1.1: 4.745 mW);
 - burst energy 1,192.25 nJ, over the target of 1,183 nJ by 0.8%, mostly
-  in the integrator's larger leaf tree (run W4);
-- `make clock-final` fails: the integrator's registers reach 2.774 ns
-  against 2.7 ns and its trunk net 0.478 ns of slew against the 0.30 ns
-  clock-path limit, after a 566 um detour at the global route.
+  in the integrator's larger leaf tree (run W4).
 
-The ECO stage now puts a repeater on a clock net over the clock-path
-limit; on X10's route in the release build (run X12) that brought the
-latest sink to 2.656 ns and every tree pin under 0.30 ns, and `make
-clock-final` passes, but it keeps 0.044 ns where 0.10 ns is asked, and
-X12 is not signed off. Open: the burst energy, the insertion-delay margin,
-then the release run, its record and `--release`. The floorplan check's
-utilisation band is 1.5 points since the root gates' wake logic (54.17%
-over the frozen core).
+The power windows were not run again on the layout of the reset change.
+Open for release 1.2: the burst energy, the insertion-delay margin of 0.10
+ns, then the release run, its record and `--release`. The floorplan check's
+utilisation band is 1.5 points since the root gates' wake logic.
 
 The figures below are those of release 1.1's final layout. Clock figures
 are read on the sign-off's parasitics: maximum RC (1.12 times the nominal
@@ -101,7 +106,7 @@ the floorplan and scan targets.
 |---|---|
 | `make synth`, `make floorplan` ... `make final`, `make gds` | synthesis and the stages in `flow/`, databases in `build/pd/`; a stage reruns when the content of its inputs changes |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views/`, text views copied into `views/` |
-| `make bench`, `make xcheck`, `make scan-shift`, `make formal`, `make top-metal`, `make views-check`, `make clock`, `make clock-final`, `make check` | the project's own checks, each with a `-fault` run where it has one (`make bench-idle-fault` for the idle gate checks, `make bench-root-open-fault` and `make bench-root-closed-fault` for the root gates) |
+| `make bench`, `make xcheck`, `make scan-shift`, `make formal`, `make top-metal`, `make views-check`, `make clock`, `make clock-final`, `make check`, `make reset-paths` | the project's own checks, each with a `-fault` run where it has one (`make bench-idle-fault` for the idle gate checks, `make bench-root-open-fault` and `make bench-root-closed-fault` for the root gates) |
 | `make correlation`, `make power-parts` | stage estimates against the final extraction, and a sign-off power table split by part |
 | `make signoff` | the whole build, `signoff run signoff/irc.toml` and every project check |
 
