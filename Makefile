@@ -347,13 +347,16 @@ top-metal-fault:
 # configuration clear may reach a core register, since the settings that
 # the core reads reset at a cfg_clk edge. The core reset's clear of the
 # status registers, which the configuration domain reads, must be found,
-# and with core_in_reset held at 1 every path left must be met: the reads
-# select zero for those registers while core_in_reset is high, and the
-# bound assertion core_reset_masked (tb/irc_tb_reset_checks.sv) holds it
-# high whenever the core reset clears. The unmasked figures are reported
-# too. A run whose log lacks its verdict line did not measure.
+# and with core_in_reset held high every path left must be met: the bound
+# assertion core_reset_masked (tb/irc_tb_reset_checks.sv) holds it high
+# whenever the core reset clears, so the mask register is then in its reset
+# state. The kit's flip-flops only clear, so synthesis keeps core_in_reset,
+# which resets to one, inverted; the check holds the register's Q pin at
+# the value that its own clear gives it (0), read from the cell's clear arc.
+# The unmasked figures are reported too. A run whose log lacks its verdict
+# line did not measure.
 RESET_RULES := cfg_clk>core_clk:none core_clk>cfg_clk:masked
-RESET_MASK  := core_in_reset*/Q=1
+RESET_MASK  := core_in_reset*/Q=reset
 RESET_PATHS := build/reset_paths
 RESET_CASES := tests/cases/reset_paths
 RESET_CHECK := env $(addprefix -u ,IRC_RESET_DB IRC_RESET_NETLIST IRC_RESET_TOP IRC_RESET_SPEF IRC_RESET_CORNER \
@@ -379,8 +382,11 @@ reset-paths: final
 # setting cleared asynchronously (clear_path), its clocks at a tenth of
 # their periods (late), no core clear for the rule to find (no_path), and
 # with the mask rule, the fast clocks with the status read past its mask
-# (unmasked), which must fail, and with it (masked), which must pass. This
-# target succeeds only when each input gives its own result alone.
+# (unmasked), which must fail, and with it (masked), which must pass; the
+# mask register held at the value opposite to its reset value (inverted),
+# and the reset value asked of a mask register whose clear is tied off
+# (tied_mask), which must fail. This target succeeds only when each input
+# gives its own result alone.
 RESET_FAULTS := $(RESET_PATHS)/fault
 RESET_TIMED  := cfg_clk>core_clk:none core_clk>cfg_clk:timed
 RESET_MASKED := cfg_clk>core_clk:none core_clk>cfg_clk:masked
@@ -388,19 +394,21 @@ RESET_MASKED := cfg_clk>core_clk:none core_clk>cfg_clk:masked
 reset-paths-fault:
 	@rm -rf $(RESET_FAULTS) && mkdir -p $(RESET_FAULTS)
 	cp $(RESET_CASES)/good.v $(RESET_FAULTS)/good.v
-	for case in clear_path no_path unmasked; do \
+	for case in clear_path no_path unmasked tied_mask; do \
 	  sed -f $(RESET_CASES)/$$case.sed $(RESET_CASES)/good.v > $(RESET_FAULTS)/$$case.v; \
 	  ! cmp -s $(RESET_CASES)/good.v $(RESET_FAULTS)/$$case.v || exit 1; \
 	done
-	for run in good:good:case:timed clear_path:clear_path:case:timed late:good:fast:timed no_path:no_path:case:timed \
-	           masked:good:fast:masked unmasked:unmasked:fast:masked; do \
-	  IFS=: read name netlist sdc kind <<< "$$run"; \
+	for run in good:good:case:timed:reset clear_path:clear_path:case:timed:reset late:good:fast:timed:reset \
+	           no_path:no_path:case:timed:reset masked:good:fast:masked:reset unmasked:unmasked:fast:masked:reset \
+	           inverted:good:fast:masked:1 tied_mask:tied_mask:fast:masked:reset; do \
+	  IFS=: read name netlist sdc kind mask <<< "$$run"; \
 	  rules=$$( [ $$kind = timed ] && echo '$(RESET_TIMED)' || echo '$(RESET_MASKED)' ); \
 	  $(RESET_CHECK) IRC_RESET_NETLIST=$(RESET_FAULTS)/$$netlist.v IRC_SDC=$(RESET_CASES)/$$sdc.sdc \
-	    IRC_RESET_CORNER=slow IRC_RESET_RULES="$$rules" IRC_RESET_MASK='u_core_in_reset/Q=1' IRC_RESET_SHOW=1 \
+	    IRC_RESET_CORNER=slow IRC_RESET_RULES="$$rules" IRC_RESET_MASK="u_core_in_reset/Q=$$mask" \
+	    IRC_RESET_SHOW=1 \
 	    openroad -no_init -exit -threads 1 scripts/check_reset_paths.tcl > $(RESET_FAULTS)/$$name.log 2>&1; \
 	  echo "$$name: exit $$?"; \
-	  grep '^\(ok \|FAIL\|RESET PATHS\)' $(RESET_FAULTS)/$$name.log; \
+	  grep '^\(ok \|FAIL\|RESET PATHS\|Error\)' $(RESET_FAULTS)/$$name.log || true; \
 	done
 	grep -q '^RESET PATHS PASS$$' $(RESET_FAULTS)/good.log
 	grep -q '^FAIL  cfg_clk to core_clk through asynchronous pins: 1 endpoints' $(RESET_FAULTS)/clear_path.log
@@ -410,12 +418,18 @@ reset-paths-fault:
 	grep -q '^FAIL  core_clk reaches 0 endpoints' $(RESET_FAULTS)/no_path.log
 	grep -q '^FAIL  core_clk to cfg_clk through asynchronous pins: 0 endpoints' $(RESET_FAULTS)/no_path.log
 	grep -q '^RESET PATHS FAIL (2)$$' $(RESET_FAULTS)/no_path.log
-	grep -q '^ok    core_clk to cfg_clk through asynchronous pins with u_core_in_reset/Q=1: 0 endpoints' \
+	grep -q '^ok    core_clk to cfg_clk through asynchronous pins with u_core_in_reset/Q=0 (its reset value): 0 endpoints' \
 	  $(RESET_FAULTS)/masked.log
 	grep -q '^RESET PATHS PASS$$' $(RESET_FAULTS)/masked.log
-	grep -q '^FAIL  core_clk to cfg_clk through asynchronous pins with u_core_in_reset/Q=1: 1 endpoints, 1 violated' \
+	grep -q '^FAIL  core_clk to cfg_clk through asynchronous pins with u_core_in_reset/Q=0 (its reset value): 1 endpoints, 1 violated' \
 	  $(RESET_FAULTS)/unmasked.log
 	grep -q '^RESET PATHS FAIL (1)$$' $(RESET_FAULTS)/unmasked.log
+	grep -q '^FAIL  core_clk to cfg_clk through asynchronous pins with u_core_in_reset/Q=1: 1 endpoints, 1 violated' \
+	  $(RESET_FAULTS)/inverted.log
+	grep -q '^RESET PATHS FAIL (1)$$' $(RESET_FAULTS)/inverted.log
+	grep -q 'mask u_core_in_reset/Q: u_core_in_reset/RESET_B is held at 1, so the register never takes its reset value' \
+	  $(RESET_FAULTS)/tied_mask.log
+	! grep -q '^RESET PATHS' $(RESET_FAULTS)/tied_mask.log
 
 # ============================================================================
 # Scan shift

@@ -22,7 +22,14 @@
 #          left must meet its required time. The mask is the register that
 #          the other domain's reads select on while the clear acts, and a
 #          bound assertion of the testbench holds it at that value whenever
-#          the clear acts. The unmasked figures are reported beside it.
+#          the clear acts. VALUE is 0, 1 or reset: reset holds an output
+#          pin at the value that its register's own clear or preset gives
+#          it, read from the cell's clear and preset arcs, which is the
+#          mask's value whenever the mask register is in its reset state
+#          however synthesis has mapped it (a register that resets to one
+#          is kept inverted on a kit whose flip-flops only clear). The
+#          register's clear or preset pin must not be held inactive. The
+#          unmasked figures are reported beside it.
 # Before the rules are judged, each FROM clock must reach at least one
 # endpoint through an asynchronous pin, which shows that the arcs are traced.
 #
@@ -174,21 +181,62 @@ proc path_figures { paths } {
   return [list [llength $paths] $violations $worst_text]
 }
 
+# The value that the clear or preset of pin's register gives pin: the
+# output edge of the cell's clear and preset arcs to pin, from asynchronous
+# pins of the instance that are not held inactive
+proc reset_value { pin } {
+  set instance [get_property $pin full_name]
+  regsub {/[^/]+$} $instance {} instance
+  set port [get_property $pin lib_pin_name]
+  set cell [get_lib_cells -of_objects [get_cells $instance]]
+  set values {}
+  foreach arc_set [$cell timing_arc_sets] {
+    if { [$arc_set role] ne "Reg Set/Clr" || [[$arc_set to] name] ne $port } {
+      continue
+    }
+    set async [get_pins -quiet $instance/[[$arc_set from] name]]
+    if { [llength $async] == 0 || ![dict exists $::async_names [get_full_name $async]] } {
+      error "mask [get_full_name $pin]: [[$arc_set from] name] of $instance is not an asynchronous pin"
+    }
+    set held [sta::pin_sim_logic_value $async]
+    if { $held in {0 1} } {
+      error "mask [get_full_name $pin]: [get_full_name $async] is held at $held, so the register never takes its reset value"
+    }
+    foreach arc [$arc_set timing_arcs] {
+      set value [dict get {rise 1 fall 0} [$arc to_edge_name]]
+      if { $value ni $values } {
+        lappend values $value
+      }
+    }
+  }
+  if { [llength $values] != 1 } {
+    error "mask [get_full_name $pin]: the clear and preset arcs of [get_full_name [get_cells $instance]] give [expr { [llength $values] == 0 ? "no value" : "both values" }]"
+  }
+  return [lindex $values 0]
+}
+
 # Each mask pin held at its value, and the text that names them
 proc hold_masks {} {
   set names {}
   foreach mask $::masks {
-    if { ![regexp {^(.+)=([01])$} $mask -> pattern value] } {
-      error "mask $mask is not PIN=0 or PIN=1"
+    if { ![regexp {^(.+)=([01]|reset)$} $mask -> pattern value] } {
+      error "mask $mask is not PIN=0, PIN=1 or PIN=reset"
     }
     set pins [get_pins -quiet $pattern]
     if { [llength $pins] == 0 } {
       error "mask $pattern matches no pin"
     }
-    set_case_analysis $value $pins
-    lappend ::held_pins $pins
     foreach pin $pins {
-      lappend names "[get_full_name $pin]=$value"
+      if { $value eq "reset" } {
+        set held [reset_value $pin]
+        set name "[get_full_name $pin]=$held (its reset value)"
+      } else {
+        set held $value
+        set name "[get_full_name $pin]=$held"
+      }
+      set_case_analysis $held $pin
+      lappend ::held_pins $pin
+      lappend names $name
     }
   }
   return [join $names ", "]

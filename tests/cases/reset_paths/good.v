@@ -7,9 +7,12 @@
 // cells: the configuration domain's setting resets at a clock edge, and the
 // core's status register, cleared by the core reset, reaches the
 // configuration domain in time, and is blocked by the mask register
-// u_core_in_reset held at 1. clear_path.sed, no_path.sed and unmasked.sed
-// make the failing inputs from it, and fast.sdc times it too fast to be
-// met unless the mask is held.
+// u_core_in_reset held at its reset value. As synthesis maps a register
+// that resets to one on the kit's flip-flops, which only clear, the mask
+// register holds the inverse (the core open) and the core reset clears it.
+// clear_path.sed, no_path.sed, unmasked.sed and tied_mask.sed make the
+// failing inputs from it, and fast.sdc times it too fast to be met unless
+// the mask is held.
 module irc (
   input  wire core_clk,
   input  wire cfg_clk,
@@ -32,7 +35,6 @@ module irc (
   wire status;
   wire status_path;
   wire status_masked;
-  wire core_masked;
   wire core_open;
   wire read_data;
 
@@ -55,11 +57,10 @@ module irc (
   sg13g2_dfrbpq_1 u_setting   (.CLK (core_clk), .D (committed), .RESET_B (high), .Q (setting));
 
   // Core status register, read by the configuration domain through a mask
-  // register that shows the core in reset
+  // register that shows the core open, cleared by the core reset
   sg13g2_dfrbpq_1 u_status (.CLK (core_clk), .D (setting), .RESET_B (core_rst), .Q (status));
   sg13g2_buf_1    u_status_buf (.A (status), .X (status_path));
-  sg13g2_dfrbpq_1 u_core_in_reset (.CLK (core_clk), .D (core_rst_n), .RESET_B (high), .Q (core_masked));
-  sg13g2_inv_1    u_core_open (.A (core_masked), .Y (core_open));
+  sg13g2_dfrbpq_1 u_core_in_reset (.CLK (core_clk), .D (core_rst_n), .RESET_B (core_rst), .Q (core_open));
   sg13g2_and2_1   u_status_mask (.A (status_path), .B (core_open), .X (status_masked));
   sg13g2_dfrbpq_1 u_read (.CLK (cfg_clk), .D (status_masked), .RESET_B (cfg_rst), .Q (read_data));
   assign read_out = read_data;
