@@ -166,6 +166,13 @@ proc sta_pin_of { iterm } {
   }
   return $pin
 }
+# The global route's incremental mode routes only the nets that change
+# while it is open, and learns of a new net only from the pins connected
+# to it then: a repeater inserted before it opened left its output net
+# without guides, and the detailed route left that net without a wire
+# (three clock nets open on the layout of commit ad6d6b9). It therefore
+# opens before the repeaters go in.
+global_route -start_incremental
 foreach db_net [[top_block] getNets] {
   if { [$db_net getSigType] ne "CLOCK" } {
     continue
@@ -240,7 +247,6 @@ if { [llength $removable] > 0 || [dict size $sized] > 0 } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  global_route -start_incremental
   dict for {name master} $sized {
     foreach iterm [[[top_block] findInst $name] getITerms] {
       set net [$iterm getNet]
@@ -266,10 +272,23 @@ if { [llength $removable] > 0 || [dict size $sized] > 0 } {
     }
   }
   global_route -end_incremental -congestion_report_file $pd_dir/12_eco_hold_congestion.rpt
+  # Every signal net on a sized cell or a repeater must have guides, or the
+  # detailed route leaves it open without a word
+  dict for {name master} $sized {
+    foreach iterm [[[top_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+           && [llength [$net getGuides]] == 0 } {
+        error "net [$net getName] of $name has no global route guides"
+      }
+    }
+  }
   route_in_detail $pd_dir/12_eco_hold_drc.rpt
   filler_placement $fill_cells
   connect_supplies
   check_placement -verbose
+} else {
+  global_route -end_incremental -congestion_report_file $pd_dir/12_eco_hold_congestion.rpt
 }
 save_stage 12_eco_hold
 
