@@ -47,15 +47,16 @@ C2   High     Staging writes after a commit reach the next The commit copies sta
               the settings                                 committed set
 C3   High     An asynchronous reset assertion lets the     Both edges of each reset are synchronised;   ``test=resets``, ``test=crossings``;
               other domain capture half-reset values and   ports close first, registers reset two       ``make reset-paths`` on the final
-              drops ``vi_ready`` too late for the port     cycles later. The settings that the core     layout, both corners (run K4);
+              drops ``vi_ready`` too late for the port     cycles later. The settings that the core     layout, both corners (run K7);
                                                            reads reset on a synchronous clear, at a     ``core_reset_masked`` in ``make bench``
                                                            ``cfg_clk`` edge, so no clear pin lies on a
                                                            path to the core; the core reset's paths
                                                            through the status registers' clear pins
-                                                           to the read data are timed with one
-                                                           ``core_clk`` period and ``core_in_reset``
-                                                           held high, which an assertion holds
-                                                           (plan, section 7.3)
+                                                           to the read data are blocked with
+                                                           ``core_in_reset`` held at its reset value,
+                                                           which an assertion holds, and any left
+                                                           would be timed with one ``core_clk``
+                                                           period (plan, section 7.3)
 C5   High     After a truncated sweep the next sweep's     Head registers (R6) load the window at every ``test=stream``
               first beats use stored cells of the wrong    header leaving the look-ahead, whatever
               position                                     position the old sweep reached
@@ -345,8 +346,8 @@ V11  Low      Clock slew was held only at register clock   ``set_max_transition 
                                                                                                         at the tree stage, and C25's 0.375
                                                                                                         ns failed it; layout X10 fails it
                                                                                                         at 0.478 ns on the integrator's
-                                                                                                        trunk net, 0.277 ns with the ECO's
-                                                                                                        repeater (X11, development run)
+                                                                                                        trunk net, and X15 at 0.318 ns on
+                                                                                                        the ECO repeater's output net
 V12  Low      ``make clock-report`` discarded the          Each run's log is kept and the target stops  ``make clock-report`` on a missing
               measurement's output, and the correlation    without the closing line; every clock run    database, where it failed
               recipe took its variables from the caller    sets or clears its variables

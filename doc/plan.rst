@@ -296,16 +296,21 @@ reset values. The configuration domain's registers that the core reads
 (section 3) take it in place of the asynchronous reset, and it opens the
 configuration root gate and the register file's gate at each of those edges,
 so those registers hold their reset values at the same edges as the
-asynchronous reset would hold them, from any power-up state too. The core's status registers, which the configuration domain reads, keep
-the asynchronous reset. Those reads select the reset values while
+asynchronous reset would hold them, from any power-up state too.
+
+The core's status registers, which the configuration domain reads, keep the
+asynchronous reset. Those reads select the reset values while
 ``core_in_reset`` is high, from one edge before the core's reset edge
-(*Mayon IRC Ports and Registers*, sections 6.1 and 6.4), so the paths from
-the core reset through the status registers' clear pins and
-``core_in_reset``'s own preset pin to the read data register are timed with
-``core_in_reset`` held high, with one ``core_clk`` period like every path
-between the domains. The bound assertion ``core_reset_masked`` of ``make
-bench`` holds ``core_in_reset`` high at every edge at which the core reset
-clears, once the core domain has been open.
+(*Mayon IRC Ports and Registers*, sections 6.1 and 6.4), so that
+``core_in_reset`` is already at its reset value whenever the core reset
+clears: the paths from the core reset through the status registers' clear
+pins, and through the clear of ``core_in_reset``'s own register, to the read
+data register are blocked by ``core_in_reset`` held at its reset value (no
+such path is left on the final layout, run K7), and any path that it did not
+block would be timed with one ``core_clk`` period like every path between
+the domains. The bound assertion ``core_reset_masked`` of ``make bench``
+holds ``core_in_reset`` high at every edge at which the core reset clears,
+once the core domain has been open.
 
 OpenSTA times a path through a clear or preset pin only with its clear and
 preset arcs enabled. ``make reset-paths`` enables them and reads the final
@@ -313,11 +318,14 @@ layout in the functional mode with each corner's extracted parasitics, setup
 at the slow corner and hold at the fast corner. It fails if any path runs from
 a ``cfg_clk`` register through an asynchronous pin to a ``core_clk``
 endpoint, and if the paths from ``core_clk`` registers through an asynchronous
-pin to ``cfg_clk`` endpoints are missing or, with ``core_in_reset`` held high,
-miss their required time; their figures without the mask are reported too.
-Each of these fails on the check's test netlists (``make
-reset-paths-fault``), and the assertion on a copy whose ``core_in_reset``
-rises late (``make bench-reset-mask-fault``).
+pin to ``cfg_clk`` endpoints are missing or, with ``core_in_reset``'s
+register held at the value that its own clear gives it, leave a path that
+misses its required time; their figures without the mask are reported too.
+The kit's flip-flops only clear, so synthesis keeps ``core_in_reset``, which
+resets to one, inverted, and the check reads the held value (0 at the
+register's output) from the cell's clear arc. Each of these fails on the
+check's test netlists (``make reset-paths-fault``), and the assertion on a
+copy whose ``core_in_reset`` rises late (``make bench-reset-mask-fault``).
 
 The sequence, the minimum lengths and what each domain does while the other
 is in reset are given in *Mayon IRC Ports and Registers*, section 6.

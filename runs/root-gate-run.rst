@@ -457,10 +457,12 @@ Release 1.2 is not made. What keeps it open, on the layout X10:
   net (2.774 ns and 0.478 ns of slew at the slow corner on the sign-off's
   parasitics; 2.798 ns and 0.376 ns on the global route's estimate,
   against its stage limit of 2.70 ns). The ECO stage's repeater (X11,
-  and X12 in the release build) brings the final layout under both
-  limits but keeps 0.044 ns of the 0.10 ns margin; X12 was not signed off,
-  and ``make clock`` still reads the global route's estimate over its
-  stage limit, since the repeater goes in after the route.
+  and X12 in the release build) read under both limits, keeping 0.044 ns
+  of the 0.10 ns margin, but those figures were taken with the repeater's
+  output net unrouted; routed (run X15, record ``reset-path-run.rst``,
+  section 5) the integrator reaches 2.830 ns. ``make clock`` still reads
+  the global route's estimate over its stage limit, since the repeater
+  goes in after the route.
 - The record (``runs/signoff.csv``) still holds release 1.1's figures, so
   ``signoff run signoff/irc.toml`` fails it on any layout of this release
   until a release layout is recorded; ``--release`` was not run.

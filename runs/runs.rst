@@ -147,6 +147,8 @@ G25   Global route 6         n/a          -0.793    n/a       n/a        n/a    
 C30   Clock tree   6         n/a          +0.324    0.000     +0.148     n/a      n/a    n/a
 G26   Global route 6         n/a          +0.068    n/a       n/a        0        n/a    n/a
 X14   ECO          6         n/a          +0.313    0.000     +0.086     n/a      0      n/a
+X15   ECO          6         n/a          +0.312    0.000     +0.008     n/a      0      n/a
+S20   Sign-off     6         n/a          +0.312    0.000     +0.008     0        0      n/a
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -263,8 +265,14 @@ own, with the same figures. P25 to X14 are the layout of the
 configuration reset's synchronous clear (commits 2b22de9 and ad6d6b9): C29
 and G25 before the wake buffers of the tree stage, which stopped on the
 core root gate's enable, C30 to X14 with them; X14 is not signed off.
-Their cell counts and areas were not read. K1 to K4 are runs of the reset
-path check and are given in ``reset-path-run.rst``.
+Their cell counts and areas were not read. X14's build was lost with its
+machine; the flow of commit 7e7bfe7 built it again in a clean checkout
+with the same figures and views. X15 is the ECO round stage of commit
+d575524 and the stages after it on that build, which route the output
+nets of the ECO stage's clock repeaters (left open in X11 to X14), and S20
+its sign-off with the record (``signoff run --record``: SIGNOFF PASS, 30
+checks). K1 to K7 are runs of the reset path check and are given in
+``reset-path-run.rst``.
 
 2 Records
 =========
@@ -326,8 +334,9 @@ path check and are given in ``reset-path-run.rst``.
   that kept it from a release
 - ``root-gate-parts-burst.rst`` and ``root-gate-parts-idle.rst``: W4's and
   W5's power by part (generated)
-- ``reset-path-run.rst``: K1 to K4, X13 and P25 to X14, the
+- ``reset-path-run.rst``: K1 to K7, X13, P25 to X15, S20 and S21, the
   configuration reset's synchronous clear, the reset path check before and
-  after it, and the wake buffers of the tree stage
+  after it, the wake buffers of the tree stage, the route of the ECO
+  stage's clock repeaters and the sign-off of the result
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

@@ -22,19 +22,30 @@ open (record `runs/release-1.1-run.rst`). Its layout idles at 3.617 mW
 between bursts (runs W1 to W3, record `runs/interval-power.rst`).
 
 The configuration reset now clears the settings that the core reads at a
-`cfg_clk` edge (commits 3d8da80 and 2b22de9; plan, section 7.3): before,
-the staged and committed sets were cleared asynchronously and reached the
-core through their clear pins on paths that no timing check covered. `make
-reset-paths` times every path from one domain's registers through an
-asynchronous pin to the other domain's registers on the final layout, with
-the clear and preset arcs enabled. On the layout of the change (commit ad6d6b9, run X14: setup +0.313 ns,
-hold +0.086 ns, clean route; not signed off) no configuration clear
-reaches the core (294 paths before, worst -1.739 ns on the rebuilt layout
-of commit 6bef4f8, X13), but `make reset-paths` fails at the slow corner:
-with `core_in_reset` held high, 16 of the core reset's 32 paths to the
-read data miss, the worst by 0.939 ns (X13: +0.378 ns). The sign-off of
-X14 (`make signoff`, `signoff run`) has not been run. Record
-`runs/reset-path-run.rst`.
+`cfg_clk` edge (commits 3d8da80 and 2b22de9; plan, section 7.3), so no
+clear pin of that domain lies on a path into the core. `make reset-paths`
+times every path from one domain's registers through an asynchronous pin
+to the other domain's registers on the final layout, with the clear and
+preset arcs enabled, setup at the slow corner and hold at the fast corner
+on the sign-off's parasitics. It fails on the layout before the change
+(run K5: 294 paths from the configuration reset into the core, worst
+-1.739 ns) and passes on the current layout X15 (run K7: no such path;
+with `core_in_reset` at its reset value no path of the core reset reaches
+the read data). Record `runs/reset-path-run.rst`.
+
+X15 is the layout of commit d575524 (setup +0.312 ns, hold +0.008 ns on
+its own extraction). `signoff run signoff/irc.toml --record` gave SIGNOFF
+PASS on it (run S20, 30 checks; figures in `runs/signoff.csv`). Of the
+project's own checks, `make clock-final` fails on it: the
+integrator's registers reach 2.830 ns of insertion delay at the slow
+corner (2.838 ns in shift) against 2.7 ns, the domain skew is 0.671 ns
+(`core_clk`) and 0.792 ns (`scan_clk`) against 0.6 ns, and 0.318 ns of
+slew reaches the integrator's gate against 0.300 ns; `make clock` fails on
+the global route's estimate of the same nets. Both are listed in
+`signoff/pending`, and they make `make signoff` end with an error. The ECO stage's clock repeaters did not mend the
+integrator's trunk net: their output nets were left unrouted until
+commit d575524, so the figures that had shown them meeting the limits
+(runs X11 to X14) were read without those wires.
 
 Release 1.2, root clock gates after both root multiplexers, is in work
 (record `runs/root-gate-run.rst`) and not released. The RTL, its bound
@@ -50,8 +61,8 @@ X10) gave, on that layout:
   in the integrator's larger leaf tree (run W4).
 
 The power windows were not run again on the layout of the reset change.
-Open for release 1.2: the burst energy, the insertion-delay margin of 0.10
-ns, then the release run, its record and `--release`. The floorplan check's
+Open for release 1.2: the burst energy, the integrator's insertion delay
+above, then the release run and `--release`. The floorplan check's
 utilisation band is 1.5 points since the root gates' wake logic.
 
 The figures below are those of release 1.1's final layout. Clock figures
