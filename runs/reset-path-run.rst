@@ -296,6 +296,14 @@ repeater's output net leaves 0.318 ns of slew at the integrator's gate
 net of X10 (2.774 ns and 0.478 ns without a repeater, record
 ``root-gate-run.rst``, section 6), which the repeater does not mend.
 
+.. image:: reset-path-routed.png
+   :alt: Routed layout X15
+
+X15's final layout, drawn by ``flow/layout_image.tcl`` (the recipe of
+``make image-final``, written to ``runs/reset-path-routed.png``): the six
+macros along the core edges, the standard cells and their wires between
+them, and the ports on the south and the side edges.
+
 6 Sign-off
 ==========
 
@@ -309,8 +317,18 @@ after synthesis. The project's own checks ran in the same build beside
 it: every one passed, each fault run failing as it must, except ``make
 clock`` and ``make clock-final`` (section 7); ``make reset-paths`` is K7.
 
-S21 is ``make signoff`` in a clean checkout of the commit that records
-S20, on the same build: @@S21@@
+S21 is ``make signoff`` in a clean checkout of commit 7a6439c, which
+records S20, on the same build (its stages up to the GDS were current, the
+views were written again and equalled the committed ones), in 4,261 s:
+``signoff run signoff/irc.toml`` gave SIGNOFF PASS with 31 checks, the
+record among them, compared with S20's figures. Of the project's own
+checks every one passed, each fault run failing as it must (the places
+and window proofs passed with pdr's schedule off, ``make reset-paths``
+as K7), except ``make clock`` and ``make clock-final``, so ``make
+signoff`` ended with an error.
+
+CI's test command (``.ci/run``, which runs ``make ci``) passed in a clean
+clone of commit 7a6439c with an empty HOME, in 841 s.
 
 7 Not done
 ==========

@@ -149,6 +149,7 @@ G26   Global route 6         n/a          +0.068    n/a       n/a        0      
 X14   ECO          6         n/a          +0.313    0.000     +0.086     n/a      0      n/a
 X15   ECO          6         n/a          +0.312    0.000     +0.008     n/a      0      n/a
 S20   Sign-off     6         n/a          +0.312    0.000     +0.008     0        0      n/a
+S21   Sign-off     6         n/a          +0.312    0.000     +0.008     0        0      n/a
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -271,7 +272,9 @@ with the same figures and views. X15 is the ECO round stage of commit
 d575524 and the stages after it on that build, which route the output
 nets of the ECO stage's clock repeaters (left open in X11 to X14), and S20
 its sign-off with the record (``signoff run --record``: SIGNOFF PASS, 30
-checks). K1 to K7 are runs of the reset path check and are given in
+checks); S21 is ``make signoff`` on it in a clean checkout of commit
+7a6439c (SIGNOFF PASS, 31 checks; the project's ``clock`` and
+``clock-final`` fail). K1 to K7 are runs of the reset path check and are given in
 ``reset-path-run.rst``.
 
 2 Records

@@ -33,18 +33,20 @@ on the sign-off's parasitics. It fails on the layout before the change
 with `core_in_reset` at its reset value no path of the core reset reaches
 the read data). Record `runs/reset-path-run.rst`.
 
-X15 is the layout of commit d575524 (setup +0.312 ns, hold +0.008 ns on
-its own extraction). `signoff run signoff/irc.toml --record` gave SIGNOFF
-PASS on it (run S20, 30 checks; figures in `runs/signoff.csv`). Of the
-project's own checks, `make clock-final` fails on it: the
-integrator's registers reach 2.830 ns of insertion delay at the slow
+X15 is the layout of commit d575524 (setup +0.312 ns, hold +0.008 ns on its
+own extraction). `signoff run signoff/irc.toml --record` gave SIGNOFF PASS
+on it (run S20, 30 checks; figures in `runs/signoff.csv`), and so did `make
+signoff` from a clean checkout of commit 7a6439c (S21: 31 checks, the record
+among them). Of the project's own checks, `make clock-final` fails on it:
+the integrator's registers reach 2.830 ns of insertion delay at the slow
 corner (2.838 ns in shift) against 2.7 ns, the domain skew is 0.671 ns
-(`core_clk`) and 0.792 ns (`scan_clk`) against 0.6 ns, and 0.318 ns of
-slew reaches the integrator's gate against 0.300 ns; `make clock` fails on
-the global route's estimate of the same nets. Both are listed in
-`signoff/pending`, and they make `make signoff` end with an error. The ECO stage's clock repeaters did not mend the
-integrator's trunk net: their output nets were left unrouted until
-commit d575524, so the figures that had shown them meeting the limits
+(`core_clk`) and 0.792 ns (`scan_clk`) against 0.6 ns, and 0.318 ns of slew
+reaches the integrator's gate against 0.300 ns; `make clock` fails on the
+global route's estimate of the same nets. Both are listed in
+`signoff/pending`, and they make `make signoff` end with an error (S21);
+every other project check passed in S21. The ECO stage's clock repeaters did
+not mend the integrator's trunk net: their output nets were left unrouted
+until commit d575524, so the figures that had shown them meeting the limits
 (runs X11 to X14) were read without those wires.
 
 Release 1.2, root clock gates after both root multiplexers, is in work
