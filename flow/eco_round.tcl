@@ -148,13 +148,15 @@ puts "Worst setup slack with the extracted parasitics kept: [format %.3f [worst_
 # Both modes' constraints hold every pin of the tree to 0.30 ns at the slow
 # corner (set_max_transition -clock_path). A clock net whose routed wire
 # leaves one of its loads over that limit on the extracted parasitics gets
-# a sg13g2_buf_16 halfway between its driver and its loads' centre, which
-# takes over all its loads; both halves are routed again below with the
-# sized cells. In the release run of commit 65ebc21 (P24 to X10) the global
-# route took the integrator's trunk net (989 um of span) round the centre
-# with 566 um more wire, its three loads read 0.478 ns, and the
-# integrator's registers reached 2.774 ns of insertion delay against the
-# limit of 2.7 ns.
+# a sg13g2_buf_16 halfway along its global route, which takes over all its
+# loads; both halves are routed again below with the sized cells. The
+# trunk nets that leave the foot of the spine northward run through the
+# channel between banks 4 and 5, and the global route takes them round it
+# by the channel's east side, so a net's wire can run half as long again
+# as its span. Halfway along the route, each half starts with about half
+# of that wire and the resources that the old route freed; a point halfway
+# between the driver and its loads' centre can lie off the route, and its
+# halves are then routed round the same congestion again.
 set clock_slew_limit 0.30
 set clock_repeater   sg13g2_buf_16
 set repeaters 0
@@ -166,13 +168,118 @@ proc sta_pin_of { iterm } {
   }
   return $pin
 }
-# The global route's incremental mode routes only the nets that change
-# while it is open, and learns of a new net only from the pins connected
-# to it then: a repeater inserted before it opened left its output net
-# without guides, and the detailed route left that net without a wire
-# (three clock nets open on the layout of commit ad6d6b9). It therefore
-# opens before the repeaters go in.
-global_route -start_incremental
+
+# Point halfway along a net's global route from its driver, as a list
+# {x y length} in database units. The guides are taken as boxes, joined
+# where they touch whatever their layer, and walked from the box nearest
+# the driver between box centres (Dijkstra) to the box farthest along the
+# route. The point is moved along the route, a step of route_step at a
+# time either way, until it lies clear of every macro by macro_clearance.
+set route_step      [dbu 5.0]
+set macro_clearance [dbu 15.0]
+proc route_midpoint { db_net driver_xy } {
+  set boxes {}
+  foreach guide [$db_net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set boxes [lsort -unique $boxes]
+  set n [llength $boxes]
+  if { $n == 0 } {
+    error "clock net [$db_net getName] has no global route guides"
+  }
+  lassign $driver_xy dx dy
+  set start 0
+  set nearest ""
+  for { set i 0 } { $i < $n } { incr i } {
+    lassign [lindex $boxes $i] x0 y0 x1 y1
+    set d [expr { max(0, $x0 - $dx, $dx - $x1) + max(0, $y0 - $dy, $dy - $y1) }]
+    if { $nearest eq "" || $d < $nearest } {
+      set nearest $d
+      set start $i
+    }
+  }
+  set dist [lrepeat $n -1.0]
+  set prev [lrepeat $n -1]
+  set done [lrepeat $n 0]
+  lset dist $start 0.0
+  while { 1 } {
+    set u -1
+    for { set i 0 } { $i < $n } { incr i } {
+      if { ![lindex $done $i] && [lindex $dist $i] >= 0.0 &&
+           ($u < 0 || [lindex $dist $i] < [lindex $dist $u]) } {
+        set u $i
+      }
+    }
+    if { $u < 0 } {
+      break
+    }
+    lset done $u 1
+    lassign [lindex $boxes $u] a0 b0 a1 b1
+    for { set v 0 } { $v < $n } { incr v } {
+      lassign [lindex $boxes $v] c0 d0 c1 d1
+      if { [lindex $done $v] || $c0 > $a1 || $c1 < $a0 || $d0 > $b1 || $d1 < $b0 } {
+        continue
+      }
+      set w [expr { [lindex $dist $u] + abs(($c0 + $c1 - $a0 - $a1) / 2.0)
+                                      + abs(($d0 + $d1 - $b0 - $b1) / 2.0) }]
+      if { [lindex $dist $v] < 0.0 || $w < [lindex $dist $v] } {
+        lset dist $v $w
+        lset prev $v $u
+      }
+    }
+  }
+  set far $start
+  for { set i 0 } { $i < $n } { incr i } {
+    if { [lindex $dist $i] > [lindex $dist $far] } {
+      set far $i
+    }
+  }
+  # Points along the route, one each route_step from the driver's box
+  set corners {}
+  for { set i $far } { $i >= 0 } { set i [lindex $prev $i] } {
+    lassign [lindex $boxes $i] x0 y0 x1 y1
+    set corners [linsert $corners 0 [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]]]
+  }
+  set points [list [lindex $corners 0]]
+  for { set i 1 } { $i < [llength $corners] } { incr i } {
+    lassign [lindex $corners [expr { $i - 1 }]] px py
+    lassign [lindex $corners $i] qx qy
+    set steps [expr { max(1, int(ceil((abs($qx - $px) + abs($qy - $py)) / $::route_step))) }]
+    for { set k 1 } { $k <= $steps } { incr k } {
+      lappend points [list [expr { $px + ($qx - $px) * $k / double($steps) }] \
+                           [expr { $py + ($qy - $py) * $k / double($steps) }]]
+    }
+  }
+  set macros {}
+  foreach inst [[top_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macros [list [expr { [$box xMin] - $::macro_clearance }] [expr { [$box yMin] - $::macro_clearance }] \
+                           [expr { [$box xMax] + $::macro_clearance }] [expr { [$box yMax] + $::macro_clearance }]]
+    }
+  }
+  set half [expr { [llength $points] / 2 }]
+  for { set offset 0 } { $offset <= $half } { incr offset } {
+    foreach index [list [expr { $half + $offset }] [expr { $half - $offset }]] {
+      lassign [lindex $points $index] x y
+      set clear 1
+      foreach box $macros {
+        lassign $box x0 y0 x1 y1
+        if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+          set clear 0
+        }
+      }
+      if { $clear } {
+        return [list [expr { round($x) }] [expr { round($y) }] [lindex $dist $far]]
+      }
+    }
+  }
+  error "no point of the route of [$db_net getName] lies clear of the macros"
+}
+# Clock nets over the limit, each with its driver, loads and repeater spot,
+# read from the route before the incremental route opens
+set over_limit {}
 foreach db_net [[top_block] getNets] {
   if { [$db_net getSigType] ne "CLOCK" } {
     continue
@@ -196,19 +303,26 @@ foreach db_net [[top_block] getNets] {
   if { $worst <= $clock_slew_limit || $driver eq "" } {
     continue
   }
-  lassign [[$driver getInst] getLocation] dx dy
-  set sx 0.0
-  set sy 0.0
-  foreach pin $loads {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] lx ly
-    set sx [expr { $sx + $lx }]
-    set sy [expr { $sy + $ly }]
+  lassign [$driver getAvgXY] found dx dy
+  if { !$found } {
+    error "no location for the driver of [$db_net getName]"
   }
-  set n [llength $loads]
-  set spot [list [microns [expr { round(($dx + $sx / $n) / 2) }]] [microns [expr { round(($dy + $sy / $n) / 2) }]]]
+  lassign [route_midpoint $db_net [list $dx $dy]] mx my length
+  set spot [list [microns $mx] [microns $my]]
+  puts [format "Clock net %s: worst load slew %.3f ns over %.2f ns, %d loads, %.1f um of route, repeater at %s" \
+          [$db_net getName] $worst $clock_slew_limit [llength $loads] [microns [expr { round($length) }]] $spot]
+  lappend over_limit [list $loads $spot]
+}
+
+# The incremental global route routes only the nets that change while it
+# is open, and learns of a new net only from the pins connected to it then,
+# so it opens before the repeaters go in: a net made before it opened
+# would get no guides, and the detailed route would leave it without a
+# wire.
+global_route -start_incremental
+foreach entry $over_limit {
+  lassign $entry loads spot
   set name eco_clock_repeater_$repeaters
-  puts [format "Clock net %s: worst load slew %.3f ns over %.2f ns, %d loads, repeater %s at %s" \
-          [$db_net getName] $worst $clock_slew_limit $n $name $spot]
   with_kit_cells_free {
     insert_buffer -buffer_cell $clock_repeater -load_pins $loads -location $spot \
       -buffer_name $name -net_name $name
