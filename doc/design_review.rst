@@ -347,7 +347,10 @@ V11  Low      Clock slew was held only at register clock   ``set_max_transition 
                                                                                                         ns failed it; layout X10 fails it
                                                                                                         at 0.478 ns on the integrator's
                                                                                                         trunk net, and X15 at 0.318 ns on
-                                                                                                        the ECO repeater's output net
+                                                                                                        the ECO repeater's output net;
+                                                                                                        X16, with the repeaters halfway
+                                                                                                        along the routed nets, passes it
+                                                                                                        (worst 0.299 ns)
 V12  Low      ``make clock-report`` discarded the          Each run's log is kept and the target stops  ``make clock-report`` on a missing
               measurement's output, and the correlation    without the closing line; every clock run    database, where it failed
               recipe took its variables from the caller    sets or clears its variables

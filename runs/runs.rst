@@ -150,6 +150,8 @@ X14   ECO          6         n/a          +0.313    0.000     +0.086     n/a    
 X15   ECO          6         n/a          +0.312    0.000     +0.008     n/a      0      n/a
 S20   Sign-off     6         n/a          +0.312    0.000     +0.008     0        0      n/a
 S21   Sign-off     6         n/a          +0.312    0.000     +0.008     0        0      n/a
+X16   ECO          6         n/a          +0.313    0.000     +0.025     n/a      0      n/a
+S22   Sign-off     6         n/a          +0.313    0.000     +0.025     0        0      n/a
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -275,7 +277,12 @@ its sign-off with the record (``signoff run --record``: SIGNOFF PASS, 30
 checks); S21 is ``make signoff`` on it in a clean checkout of commit
 7a6439c (SIGNOFF PASS, 31 checks; the project's ``clock`` and
 ``clock-final`` fail). K1 to K7 are runs of the reset path check and are given in
-``reset-path-run.rst``.
+``reset-path-run.rst``. X16 is the ECO round stage of commit
+1cc031c, which puts each clock repeater halfway along its net's global
+route, and the stages after it, on a build of the flow of commit 3b5ce0d
+made from an empty folder; S22 is its sign-off with the record
+(``signoff run --record``: SIGNOFF PASS, 30 checks), and K8 the reset
+path check on it. They are given in ``clock-repeater-run.rst``.
 
 2 Records
 =========
@@ -341,5 +348,8 @@ checks); S21 is ``make signoff`` on it in a clean checkout of commit
   configuration reset's synchronous clear, the reset path check before and
   after it, the wake buffers of the tree stage, the route of the ECO
   stage's clock repeaters and the sign-off of the result
+- ``clock-repeater-run.rst``: X16, S22 and K8, the ECO stage's clock
+  repeaters halfway along the routed trunk nets, and the sign-off of the
+  result
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

@@ -12,11 +12,11 @@ irc,core_area_um2,3.34752e+06
 irc,die_area_um2,3.42857e+06
 irc,excepted_endpoints,16
 irc,exceptions,10
-irc,hold_slack_ns,0.007795
+irc,hold_slack_ns,0.024836
 irc,max_delays_ns,25.41
 irc,period_ns,8.47
-irc,power_mw,113.919
-irc,setup_slack_ns,0.311554
+irc,power_mw,113.925
+irc,setup_slack_ns,0.313059
 irc,synth_cells,111884
 irc,timed_endpoints,44421
-irc,wire_length_um,7.72356e+06
+irc,wire_length_um,7.7245e+06

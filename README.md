@@ -29,25 +29,39 @@ to the other domain's registers on the final layout, with the clear and
 preset arcs enabled, setup at the slow corner and hold at the fast corner
 on the sign-off's parasitics. It fails on the layout before the change
 (run K5: 294 paths from the configuration reset into the core, worst
--1.739 ns) and passes on the current layout X15 (run K7: no such path;
+-1.739 ns) and passes on the current layout X16 (run K8: no such path;
 with `core_in_reset` at its reset value no path of the core reset reaches
-the read data). Record `runs/reset-path-run.rst`.
+the read data). Records `runs/reset-path-run.rst` (K1 to K7) and
+`runs/clock-repeater-run.rst` (K8).
 
-X15 is the layout of commit d575524 (setup +0.312 ns, hold +0.008 ns on its
-own extraction). `signoff run signoff/irc.toml --record` gave SIGNOFF PASS
-on it (run S20, 30 checks; figures in `runs/signoff.csv`), and so did `make
-signoff` from a clean checkout of commit 7a6439c (S21: 31 checks, the record
-among them). Of the project's own checks, `make clock-final` fails on it:
-the integrator's registers reach 2.830 ns of insertion delay at the slow
-corner (2.838 ns in shift) against 2.7 ns, the domain skew is 0.671 ns
-(`core_clk`) and 0.792 ns (`scan_clk`) against 0.6 ns, and 0.318 ns of slew
-reaches the integrator's gate against 0.300 ns; `make clock` fails on the
-global route's estimate of the same nets. Both are listed in
-`signoff/pending`, and they make `make signoff` end with an error (S21);
-every other project check passed in S21. The ECO stage's clock repeaters did
-not mend the integrator's trunk net: their output nets were left unrouted
-until commit d575524, so the figures that had shown them meeting the limits
-(runs X11 to X14) were read without those wires.
+X16 is the current layout: the ECO round stage puts each clock repeater
+halfway along the net's global route (record "X16 and S22: Clock Repeaters
+Along the Routed Trunk"). Setup +0.313 ns at the slow corner and hold
++0.025 ns at the fast corner on its own extraction. `signoff run
+signoff/irc.toml --record` gave SIGNOFF PASS on it (run S22, 30 checks;
+figures in `runs/signoff.csv`), and every project check passed beside it
+except `make clock` and `make clock-final` (below). `make signoff` from a
+clean checkout was not run on X16; it was last run on X15 (S21).
+
+Clock-path slew on X16 (`make clock-final`, each corner on the sign-off's
+parasitics, the limit of 0.300 ns that both modes' constraints set with
+`set_max_transition -clock_path`): no pin over it in either mode at either
+corner, worst 0.299 ns at `clkbuf_0_bank2_gate_drive_out/A` at the slow
+corner. The two items of X15 under the names
+`irc:electrical:slew/func/slow_1p08V_125C` and
+`irc:electrical:slew/shift/slow_1p08V_125C` (0.3183 ns at
+`integ_enable_clock_013229/A`, 0.318 ns at `u_gate_integ.u_icg/CLK`) read
+0.196 ns on the ECO stage's own extraction of X16, and are within the
+limit on the final extraction above.
+
+`make clock-final` still fails on X16 at the slow corner: the integrator's
+registers reach 2.795 ns of insertion delay (2.803 ns in shift) against
+2.7 ns, and the domain skew is 0.643 ns (`core_clk`) and 0.757 ns
+(`scan_clk`) against 0.6 ns. `make clock` fails on the global route's
+estimate before the ECO stage's repeaters (2.733 ns; five clock pins over
+0.300 ns of slew at the slow corner, worst 0.431 ns, and one at the fast
+corner, 0.314 ns). Both are listed in `signoff/pending` and make `make
+signoff` end with an error.
 
 Release 1.2, root clock gates after both root multiplexers, is in work
 (record `runs/root-gate-run.rst`) and not released. The RTL, its bound
