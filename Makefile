@@ -92,7 +92,7 @@ synth-report: synth
 FLOORPLAN_SCRIPTS := floorplan macro_place pin_place scan_replace power_grid
 PLACE_SCRIPTS     := port_registers global_place scan_stitch detail_place
 CTS_SCRIPTS       := cts
-ROUTE_SCRIPTS     := global_route global_route_repair detail_route
+ROUTE_SCRIPTS     := global_route trunk_route global_route_repair detail_route
 ECO_SCRIPTS       := eco_round
 FINAL_SCRIPTS     := final
 
@@ -121,7 +121,7 @@ $(eval $(call pd_stage,cts,place,$(CTS_SCRIPTS)))
 # The ECO (flow/eco.tcl) runs inside the detailed route's session, which
 # sources it, and extracts saved databases in sessions of their own
 # (flow/extract.tcl): see those scripts for the runs behind it
-$(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS),flow/route_settings.tcl flow/eco.tcl flow/extract.tcl))
+$(eval $(call pd_stage,route,cts,$(ROUTE_SCRIPTS),flow/route_settings.tcl flow/trunk_guides.tcl flow/eco.tcl flow/extract.tcl))
 # Hold delay cells on failing setup paths come out, and a second ECO round
 # repairs on the result's own extracted parasitics (see flow/eco_round.tcl)
 $(eval $(call pd_stage,eco_round,route,$(ECO_SCRIPTS),flow/route_settings.tcl flow/eco.tcl flow/extract.tcl))

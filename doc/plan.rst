@@ -605,6 +605,30 @@ nets made the router drop the rule net by net under congestion (run G1)
 and stop the incremental route of the repair step with GRT-0229 (run G2),
 so it is not used; D2 shows the trunk itself growing by under 0.1 ns.
 
+The trunk is routed before the other nets. Every branch that leaves the
+foot northward runs up the centre of the core, where Metal4, the only
+vertical clock layer, is the most used in the block. Routed with the
+other nets, the integrator's branch went east round that centre along
+bank 5's west edge and back, 1,634 um of guides for 990 um of span, and
+the correlator's balance net likewise (run G27, the route stage of layout
+X16 run again). On X16 the integrator's gate took its clock 0.32 ns later
+than the tree stage had balanced it for, and its registers reached 2.795
+ns. The route stage therefore routes the trunk's 109 nets alone first
+(``flow/trunk_route.tcl``), on the clock layers with every layer held to
+two or three tracks a gcell, so that each net takes its straight course
+(the integrator's branch 994 um) and the trunk's wires spread over
+neighbouring gcells (four at most share one, in the row of the roots).
+While the other nets are routed (``flow/global_route_repair.tcl``), each
+gcell along these routes gives up, on the trunk's layer, the tracks of its
+trunk wires and one more; the router then takes the trunk's routes with
+the rest, and the detailed route follows them as guides. A trunk net whose
+pins change or move to another gcell in a repair is routed by the router
+instead. On the global route's estimate the integrator's registers then
+reach 2.611 ns, against 2.733 ns on X16's route, and no clock pin is over
+the slew limit (run G33). Clock layers of Metal2 to Metal5 routed the
+integrator's branch no shorter (1,699 um of guides, run G28), and the
+trunk is kept below TopMetal1, which carries the supply straps.
+
 On the final layout of run S3 (extracted, nominal rules) the latest sink of
 ``core_clk`` arrived at 2.619 ns at the slow corner, in bank 0, whose
 registers grew by up to 0.44 ns over C10. On the final layout of run S5 the

@@ -16,6 +16,28 @@
 set route_adjustments           {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10}
 set route_congestion_iterations 50
 
+# The clock trunk is routed alone first, on the clock layers, and holds
+# its gcells' tracks while the other nets are routed (flow/trunk_route.tcl,
+# flow/global_route_repair.tcl). Routed with the rest, the nets that leave
+# the foot of the spine northward went round the congested centre of the
+# core: the integrator's branch took 1,634 um of guides for 990 um of span,
+# the correlator's balance net 1,634 um for 790 um (run G27). Alone, with
+# every layer held back to trunk_route_adjustment (two of Metal4's fifteen
+# tracks a gcell left, so that the trunk's wires spread over neighbouring
+# gcells: four at most share one, in the row of the roots), they take 994
+# um and 886 um of route (run G33). Each gcell then holds
+# trunk_reserve_tracks tracks more than the trunk wires through it, of the
+# tracks a gcell has on that layer (gcell_tracks, 7.2 um over the pitch).
+# Holding the tracks of a trunk routed alone without that limit, in
+# regions of one gcell each, the other nets' route ended with an overflow
+# of 62 after 50 rounds (run G30).
+set trunk_route_adjustment      0.85
+set trunk_reserve_tracks        1
+set gcell_size                  7.2
+set gcell_tracks                {Metal4 15 Metal5 17}
+set vertical_layers             {Metal2 Metal4}
+set region_inset                2.0
+
 # Each margin covers the 90th percentile of the global route's estimate
 # less the final layout's extracted slack, over the final layout's worst
 # 200 endpoints (run F2): +0.066 ns for setup at the slow corner (the SRAM
