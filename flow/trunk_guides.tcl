@@ -151,7 +151,8 @@ proc write_guides_from_segments { net list } {
 # reaches near a gcell's edge as covering the gcell beyond it too: one
 # gcell's region 0.1 um inside its edges took 8 tracks off Metal4 at an
 # adjustment of 0.5, and 2.0 um inside them 4 (run G31, whose regions of a
-# gcell each left the other nets' route with an overflow of 1).
+# gcell each left the other nets' route congested, 25 over in its final
+# table).
 proc trunk_regions { counts vertical_layers } {
   set lines [dict create]
   dict for {key wires} $counts {

@@ -152,6 +152,13 @@ S20   Sign-off     6         n/a          +0.312    0.000     +0.008     0      
 S21   Sign-off     6         n/a          +0.312    0.000     +0.008     0        0      n/a
 X16   ECO          6         n/a          +0.313    0.000     +0.025     n/a      0      n/a
 S22   Sign-off     6         n/a          +0.313    0.000     +0.025     0        0      n/a
+G27   Global route 6         n/a          n/a       n/a       n/a        0        n/a    n/a
+G28   Global route 6         n/a          n/a       n/a       n/a        0        n/a    n/a
+G29   Global route 6         n/a          n/a       n/a       n/a        0        n/a    n/a
+G30   Global route 6         n/a          n/a       n/a       n/a        62       n/a    n/a
+G31   Global route 6         n/a          n/a       n/a       n/a        25       n/a    n/a
+G32   Global route 6         n/a          n/a       n/a       n/a        0        n/a    n/a
+G33   Global route 6         n/a          -0.132    -1.207    +0.051     0        n/a    n/a
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -283,6 +290,14 @@ route, and the stages after it, on a build of the flow of commit 3b5ce0d
 made from an empty folder; S22 is its sign-off with the record
 (``signoff run --record``: SIGNOFF PASS, 30 checks), and K8 the reset
 path check on it. They are given in ``clock-repeater-run.rst``.
+G27 to G29 are global routes of X16's route stage alone, on its
+``10_grt_split``: the stage as it was (G27), with clock layers Metal2 to
+Metal5 (G28) and Metal4 to TopMetal1 (G29); they give route lengths and
+clock arrivals only. G30 to G33 route the clock trunk alone first and
+hold its tracks while the other nets are routed: G30 and G31 ended
+congested, G32 routed the trunk again in the repair's full route, and G33
+is the route stage of commit a9d9f5f, with the timing after its repair.
+They are given in ``trunk-route-run.rst``.
 
 2 Records
 =========
@@ -351,5 +366,7 @@ path check on it. They are given in ``clock-repeater-run.rst``.
 - ``clock-repeater-run.rst``: X16, S22 and K8, the ECO stage's clock
   repeaters halfway along the routed trunk nets, and the sign-off of the
   result
+- ``trunk-route-run.rst``: G27 to G33, the trunk's detour round the
+  centre of the core and the route stage that routes the trunk first
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``
