@@ -159,6 +159,7 @@ G30   Global route 6         n/a          n/a       n/a       n/a        62     
 G31   Global route 6         n/a          n/a       n/a       n/a        25       n/a    n/a
 G32   Global route 6         n/a          n/a       n/a       n/a        0        n/a    n/a
 G33   Global route 6         n/a          -0.132    -1.207    +0.051     0        n/a    n/a
+D11   Detail route 6         n/a          n/a       n/a       n/a        n/a      0      n/a
 ===== ============ ========= ============ ========= ========= ========== ======== ====== ==================
 
 The DRC column of D1 is the router's own count, that of S1 the kit's deck.
@@ -297,7 +298,9 @@ clock arrivals only. G30 to G33 route the clock trunk alone first and
 hold its tracks while the other nets are routed: G30 and G31 ended
 congested, G32 routed the trunk again in the repair's full route, and G33
 is the route stage of commit a9d9f5f, with the timing after its repair.
-They are given in ``trunk-route-run.rst``.
+D11 is its first detailed route, with the router's own count; its antenna
+repair and the stages after it had not finished. They are given in
+``trunk-route-run.rst``.
 
 2 Records
 =========
@@ -366,7 +369,7 @@ They are given in ``trunk-route-run.rst``.
 - ``clock-repeater-run.rst``: X16, S22 and K8, the ECO stage's clock
   repeaters halfway along the routed trunk nets, and the sign-off of the
   result
-- ``trunk-route-run.rst``: G27 to G33, the trunk's detour round the
-  centre of the core and the route stage that routes the trunk first
+- ``trunk-route-run.rst``: G27 to G33 and D11, the trunk's detour round
+  the centre of the core and the route stage that routes the trunk first
 - ``signoff.csv``: the main figures of the last recorded sign-off run,
   written by ``signoff run --record``

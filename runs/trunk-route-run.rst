@@ -1,5 +1,5 @@
 ==========================================================
-G27 to G33: The Clock Trunk Routed Before the Other Nets
+G27 to D11: The Clock Trunk Routed Before the Other Nets
 ==========================================================
 
 1 Finding
@@ -152,15 +152,27 @@ corner. X16's route stage ended at +0.068 ns (G26). 17 pins were over
 their Liberty slew limit after the repair and 7 over their capacitance
 limit, which the ECO stages repair on extracted parasitics.
 
-5 Not done
+5 Detailed route (D11)
+======================
+
+D11 is the route stage's detailed route of G33 (``flow/detail_route.tcl``
+on fourteen threads, run by hand in the development build). Its first
+route ended with no violation in the router's count after 22 rounds (2 h
+21 min, 7,789,772 um of wire, nothing above Metal5), and 52 nets over the
+antenna ratio, for which the stage put in 91 diodes and routed again. That
+second route, the ECO inside the stage, the ECO rounds and the final
+layout had not finished when this record was written.
+
+6 Not done
 ==========
 
-- The detailed route, ECO rounds and final layout of G33, and with them
-  ``make clock-final``, the sign-off with the record, the project's own
-  checks and ``make signoff`` in a clean checkout, had not run when this
-  record was written.
+- The final layout of this flow, and with it ``make clock-final``, the
+  sign-off with the record, the project's own checks and ``make signoff``
+  in a clean checkout, have not run.
 - The ECO round stage's clock repeaters (commit 1cc031c) stay in the flow
   until the final layout shows whether any clock net still needs one.
+- CI's test command (``.ci/run``) passed in a clean clone of commit
+  a9d9f5f with an empty HOME (35 min, run at low priority beside D11).
 - G33's stages were run by hand in the development build (the trunk
   route and the repair stage, each in a session of its own with eight
   threads, as ``make`` runs them); the first global route of the stage

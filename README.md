@@ -36,13 +36,15 @@ the read data). Records `runs/reset-path-run.rst` (K1 to K7) and
 
 The route stage routes the clock trunk before the other nets and holds
 its tracks while they are routed (commit a9d9f5f, plan section 8.5,
-record "G27 to G33: The Clock Trunk Routed Before the Other Nets"). On
+record "G27 to D11: The Clock Trunk Routed Before the Other Nets"). On
 the global route's estimate of that stage (run G33, X16's placement and
 tree) the integrator's registers reach 2.611 ns in func and 2.620 ns in
 shift at the slow corner, the skew is 0.355 ns (`core_clk`) and 0.493 ns
-(`scan_clk`), and no clock pin is over the slew limit. Its detailed route,
-final layout and sign-off have not run yet, so the figures below are
-still those of X16, built by the flow before that commit.
+(`scan_clk`), and no clock pin is over the slew limit. Its first detailed
+route ended without violations (D11); its final layout and sign-off have
+not run yet, so the figures below are still those of X16, built by the
+flow before that commit, and `make clock-final` is not yet known to pass
+on the new flow.
 
 X16 is the last finished layout: the ECO round stage puts each clock repeater
 halfway along the net's global route (record "X16 and S22: Clock Repeaters
