@@ -298,8 +298,8 @@ clock arrivals only. G30 to G33 route the clock trunk alone first and
 hold its tracks while the other nets are routed: G30 and G31 ended
 congested, G32 routed the trunk again in the repair's full route, and G33
 is the route stage of commit a9d9f5f, with the timing after its repair.
-D11 is its first detailed route, with the router's own count; its antenna
-repair and the stages after it had not finished. They are given in
+D11 is its detailed route, with the router's own count; the ECO inside
+the stage and the stages after it had not finished. They are given in
 ``trunk-route-run.rst``.
 
 2 Records

@@ -159,9 +159,11 @@ D11 is the route stage's detailed route of G33 (``flow/detail_route.tcl``
 on fourteen threads, run by hand in the development build). Its first
 route ended with no violation in the router's count after 22 rounds (2 h
 21 min, 7,789,772 um of wire, nothing above Metal5), and 52 nets over the
-antenna ratio, for which the stage put in 91 diodes and routed again. That
-second route, the ECO inside the stage, the ECO rounds and the final
-layout had not finished when this record was written.
+antenna ratio, for which the stage put in 91 diodes and routed again. The
+second route also ended with no violation, and one net was still over the
+antenna ratio (the stage's ``11_route``). The ECO inside the stage, the
+ECO rounds and the final layout had not finished when this record was
+written.
 
 6 Not done
 ==========
